@@ -1,0 +1,582 @@
+Alcova-DTRIG interface
+======================
+
+This document gives what is seen at the ports and registers of both levels, fully enough to write a
+testbench from. Where two requests can meet on one address or resource, it gives the outcome, or says
+that the order is free. Times are in core_clk cycles unless a clock is named.
+
+Conventions
+-----------
+
+Every control and data port is active high, except the resets, which are active low. Every register is
+32 bits wide and every address is a byte address on a 4-byte boundary. Fields not listed read as 0 and
+ignore writes. A register that does not exist reads as 0 and ignores writes.
+
+``tbase`` is registered once at the east edge, so every timestamp in this document is the registered
+value and lags the pin by one core cycle.
+
+Top ports (``dtrig_top``)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``ppiN_rx_data[31:0]``
+     - in
+     - ``lnk_clkN``
+     - raw PPI bytes of port N, lane L in bits 8L+7:8L
+   * - ``ppiN_rx_valid[3:0]``
+     - in
+     - ``lnk_clkN``
+     - one bit per lane, the lane's byte is valid
+   * - ``ppiN_rx_active[3:0]``
+     - in
+     - ``lnk_clkN``
+     - one bit per lane, the lane is in an HS burst
+   * - ``lnk_clkN``, ``lnk_rst_nN``
+     - in
+     -
+     - byte clock and reset of port N (N = 0 to 7)
+   * - ``tbase[47:0]``
+     - in
+     - ``core_clk``
+     - instrument timebase, one count per core cycle in normal use
+   * - ``trig_valid``
+     - out
+     - ``core_clk``
+     - one-cycle pulse per trigger
+   * - ``trig_port[2:0]``
+     - out
+     - ``core_clk``
+     - port of the trigger, valid with ``trig_valid``
+   * - ``trig_time[47:0]``
+     - out
+     - ``core_clk``
+     - timestamp of the window end that triggered, valid with ``trig_valid``
+   * - ``ring_in_data[7:0]``, ``ring_in_frame``
+     - in
+     - ``ring_clk``
+     - register ring from the host
+   * - ``ring_out_data[7:0]``, ``ring_out_frame``
+     - out
+     - ``ring_clk``
+     - register ring to the host
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     -
+     - core clock (1.125 GHz) and reset
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     -
+     - ring clock (200 MHz) and reset
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - in
+     -
+     - scan shift clock, shift enable, test mode
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``scan_clk``
+     - scan chains; ``scan_out`` is 0 in the RTL and driven by the stitched chains
+
+``trig_port`` and ``trig_time`` are 0 whenever ``trig_valid`` is 0. ``ring_out_data`` is 0 whenever
+``ring_out_frame`` is 0. Every output is driven by a flop.
+
+Partition ports (``dtrig_port``)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``lnk_clk``, ``lnk_rst_n``
+     - in
+     -
+     - byte clock and reset
+   * - ``ppi_rx_data[31:0]``, ``ppi_rx_valid[3:0]``, ``ppi_rx_active[3:0]``
+     - in
+     - ``lnk_clk``
+     - PPI, as at the top
+   * - ``wr_valid``
+     - out
+     - ``core_clk``
+     - write channel word valid, one word per cycle at most
+   * - ``wr_kind[1:0]``
+     - out
+     - ``core_clk``
+     - 0 shadow write, 1 reference write, 2 window end, 3 never sent
+   * - ``wr_addr[7:0]``
+     - out
+     - ``core_clk``
+     - bank word address (window index divided by 4)
+   * - ``wr_data[119:0]``
+     - out
+     - ``core_clk``
+     - four 30-bit pixels, slot S in bits 30S+29:30S; for a window end, the marker fields below
+   * - ``wr_mask[3:0]``
+     - out
+     - ``core_clk``
+     - pixel slots written; 4'b1111 is a full word, anything else a partial word
+   * - ``wr_wake``
+     - out
+     - ``core_clk``
+     - high in the cycle before every ``wr_valid`` cycle
+   * - ``wr_credit``
+     - in
+     - ``core_clk``
+     - one-cycle pulse per freed slot of the bank pair's queue
+   * - ``evt_ecc_err``, ``evt_crc_err``
+     - out
+     - ``core_clk``
+     - one-cycle pulse per uncorrectable header, per CRC error
+   * - ``lnk_active``
+     - out
+     - ``lnk_clk``
+     - the link side holds data or the FIFO is not empty, or a clear handshake is pending
+   * - ``ring_pending``
+     - out
+     - ``ring_clk``
+     - a ring request waits for the core side, or the ring crossing is not realigned after a reset
+   * - ``core_idle``
+     - out
+     - ``core_clk``
+     - registered idle of the partition's core side (see Clock gating)
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     -
+     - ring clock and reset
+   * - ``ring_in_data[7:0]``, ``ring_in_frame``
+     - in
+     - ``ring_clk``
+     - ring from the previous node
+   * - ``ring_out_data[7:0]``, ``ring_out_frame``
+     - out
+     - ``ring_clk``
+     - ring to the next node
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     -
+     - gated core clock from the top, raw core reset
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     -
+     - scan; ``scan_out`` is 0 in the RTL
+
+Every partition output is driven by a flop. The reset inputs are raw: each level has its own reset
+synchronizer for each domain.
+
+Link receive
+------------
+
+Each lane delivers the bit stream of one D-PHY lane as bytes, least significant bit first in time.
+Bytes are not aligned: the HS sync byte 0xB8 may start at any of the eight bit positions. Taking the
+stream as the concatenation ``{byte[n+1], byte[n]}``, the lane is aligned at offset K (0 to 7) when
+``({byte[n+1], byte[n]} >> K) & 8'hFF == 8'hB8``. Before the sync byte the lane carries zeros
+(HS-zero). After it, aligned bytes follow at the same offset until ``rx_active`` falls. With an offset
+other than 0 the last payload byte is completed by bits of one further raw byte. Bits that do not
+complete a byte at burst end are dropped. ``rx_valid`` low means no byte in that cycle, and may happen
+at any time inside a burst.
+
+Packet bytes are dealt to the lanes in turn (byte i to lane i mod 4). The lanes may find their sync
+bytes up to three byte clocks apart, and the deskew stage lines them up. A burst carries whole packets,
+and up to three bytes of the last 32-bit word may be padding, which the framer drops at burst end. The
+four lanes are always used.
+
+Packets follow the DSI rules: a 4-byte header (data identifier with the virtual channel in bits 7:6
+and the data type in 5:0, two data bytes or the word count, least significant byte first, and the ECC
+byte with P0 to P5 in bits 5:0), then for a long packet the payload and a 2-byte CRC, least significant
+byte first. The ECC corrects one bit error in the first 24 bits and detects two. The CRC is
+CRC-16 with polynomial x^16+x^12+x^5+1, seed 0xFFFF, data bits taken least significant first, and no
+final inversion.
+
+.. list-table:: Data types handled
+   :header-rows: 1
+
+   * - data type
+     - packet
+     - action
+   * - 0x01, 0x11, 0x21, 0x31
+     - VSS, VSE, HSS, HSE
+     - video sync events (video mode)
+   * - 0x08
+     - EoTp
+     - bytes after it in the burst are dropped
+   * - 0x09, 0x19
+     - null, blanking
+     - payload skipped at 32 bits per cycle, CRC not checked
+   * - 0x3E
+     - RGB888
+     - pixels, 3 bytes each in the order R, G, B; widened to 10 bits by bit replication ({c, c[7:6]})
+   * - 0x0D
+     - RGB101010
+     - pixels of 30 bits packed least significant bit first: pixel i is payload bits 30i+29:30i, as
+       {R[9:0], G[9:0], B[9:0]} with B in the low bits
+   * - 0x05, 0x15
+     - DCS short write (no or one parameter)
+     - command mode: 0x3A (pixel format) in a 0x15
+   * - 0x39
+     - DCS long write
+     - command mode: first payload byte is the command (0x2A, 0x2B, 0x2C, 0x3C, 0x3A)
+   * - others
+     -
+     - dropped, long payloads skipped
+
+Packets whose virtual channel differs from ``CTRL.vc`` are dropped. A header with a corrected single-bit
+error is used and counted. A header with an uncorrectable error is dropped, pulses ``evt_ecc_err``, and
+the rest of the burst is dropped, because its length is unknown. A long packet whose CRC fails pulses
+``evt_crc_err`` and marks the open window with an error. Pixels already written are not rolled back.
+
+Pixel position and window
+-------------------------
+
+In video mode (``CTRL.mode`` = 0) VSS starts a frame. Each HSS starts a line, the first after VSS being
+line 0, and sets x to 0. Each pixel of a pixel packet (0x3E or 0x0D) takes the current x and y, and x
+then grows by 1.
+
+In command mode (``CTRL.mode`` = 1) the DCS commands 0x2A and 0x2B set the column range SC to EC and the
+page range SP to EP (four parameter bytes, start high byte first, then end). 0x2C sets the position to
+(SC, SP) and writes pixels from payload byte 1 on; 0x3C goes on from the position after the last pixel
+written. After column EC the position moves to SC of the next page; after (EC, EP) it returns to
+(SC, SP). The pixel format of command mode is ``CTRL.cmd_format``, which a DCS 0x3A also loads:
+parameter bit 3 set selects RGB101010, clear selects RGB888.
+
+A pixel is inside the window when ``x0 <= x < x0 + W`` and ``y0 <= y < y0 + H``. Its window index is
+``(y - y0) * W + (x - x0)``, its bank word ``index / 4`` and its slot ``index mod 4``. A window with
+W x H of 0 or over 1,024 takes no pixels. The window registers (``WIN_*``), ``CTRL.mode`` and
+``CTRL.capture`` take effect at the next VSS in video mode and at the next 0x2C in command mode.
+
+Window end
+~~~~~~~~~~
+
+In video mode the window ends when its last pixel (index W x H - 1) is written, or at the next VSE or VSS
+if that comes first after the window was opened by VSS. Each frame ends its window once.
+
+In command mode the window ends when the pixel at the rectangle's end (EC, EP) is written, provided
+that at least one window pixel was written since the last window end. A rectangle that touches no
+window pixel ends nothing. Partial and split updates (one 0x2C and any number of 0x3C) therefore give
+exactly one compare, once the rectangle is complete.
+
+At a window end the write combiner flushes every entry, and then sends one window-end word on the same
+channel, unless the window was a capture (see ``CTRL.capture``), which sends no window end.
+
+.. list-table:: Window-end word (``wr_kind`` = 2)
+   :header-rows: 1
+
+   * - bits of ``wr_data``
+     - field
+   * - 10:0
+     - pixels of the window written in this window (0 to 1,024)
+   * - 21:11
+     - W x H
+   * - 22
+     - video mode
+   * - 23
+     - a CRC or ECC error was seen while the window was open
+   * - 24
+     - the link FIFO overflowed while the window was open (pixels were dropped)
+
+``wr_addr`` and ``wr_mask`` are 0 in a window-end word, and the other ``wr_data`` bits are 0.
+
+Write channel
+-------------
+
+Each pixel in the window becomes a write of its bank word with its slot's bit set in ``wr_mask``.
+The combiner holds ``WC_ENTRIES`` words, each with its address and mask. A pixel for a word already
+held joins it. A word whose four slots are written is sent at once as a full word. When a pixel needs a
+new entry and none is free, the oldest entry is sent (eviction). Entries are sent oldest first. The
+channel sends a word only with a credit. The partition starts with 4 credits after reset (the depth
+of the bank pair's queue), spends one per word and regains one per ``wr_credit`` pulse.
+
+``wr_kind`` is 0 in compare mode and 1 for a capture window. Each slot written carries the pixel's 30
+bits. The top sets the written flag (bit 30 of the slot) and keeps bit 31 at 0.
+
+Register ring
+-------------
+
+The ring carries 7-byte packets, one byte per ``ring_clk`` cycle with ``*_frame`` high on each byte and
+low for at least one cycle between packets. A packet whose frame falls before its seventh byte, or
+stays high past it, is dropped.
+
+.. list-table:: Ring packet
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - bit 7 read (1) or write (0), bit 6 response, bit 5 error, bit 4 reserved (0), bits 3:0 node
+   * - 1, 2
+     - address bits 15:8, then 7:0
+   * - 3 to 6
+     - data bits 31:24, 23:16, 15:8, 7:0
+
+Nodes 0 to 7 are the ports, node 8 is the top, nodes 9 to 15 do not exist. The host sends a request
+(response 0) and waits for its response before sending the next. The ring master answers a request
+for node 8 itself, answers nodes 9 to 15 with response and error set, and sends requests for nodes 0 to
+7 round the ports in the order 0, 1, 2, 3, 7, 6, 5, 4. A port that is not addressed passes each byte on
+one ``ring_clk`` cycle later. The addressed port takes the whole packet off the ring, performs the access
+in its core domain, and sends the packet on with response set and, for a read, the data. The master
+passes the returning packet to ``ring_out``. The response of a write carries the written data.
+
+A request that reaches the master while an earlier one is unanswered is dropped, and sets
+``STATUS.ring_overrun``. A port whose core side is in reset, or whose ring crossing is not yet
+realigned after a reset, answers at once with response and error set and performs no access. The top
+does the same while its own core side is in reset.
+
+Registers of a port (nodes 0 to 7)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields (reset value 0)
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0 mode (0 video, 1 command); 1 capture; 3:2 vc; 4 cmd_format (0 RGB888, 1 RGB101010)
+   * - 0x04
+     - ``WIN_X0``
+     - RW
+     - 15:0 first column
+   * - 0x08
+     - ``WIN_Y0``
+     - RW
+     - 15:0 first line
+   * - 0x0C
+     - ``WIN_W``
+     - RW
+     - 10:0 width
+   * - 0x10
+     - ``WIN_H``
+     - RW
+     - 10:0 height
+   * - 0x14
+     - ``ERRORS``
+     - RO
+     - 7:0 corrected headers, 15:8 uncorrectable headers, 23:16 CRC errors, 31:24 FIFO overflows;
+       each saturates at 255 and clears on a write of any value
+   * - 0x18
+     - ``WINDOWS``
+     - RO
+     - 15:0 window ends sent, wrapping
+   * - 0x1C
+     - ``STATUS``
+     - RO
+     - 0 the link FIFO is realigned with the link side; 1 a capture is pending or open
+
+``CTRL.capture`` set by the ring turns the next window into a capture: its pixels are sent as reference
+writes and no window end follows. The bit clears itself at that window's end. ``cmd_format`` loaded by a
+decoded 0x3A is seen in ``CTRL`` at once; a ring write and a decoded 0x3A in the same cycle leave the
+decoded value.
+
+Registers of the top (node 8)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields (reset value 0 unless given)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44545247
+   * - 0x004
+     - ``PORT_EN``
+     - RW
+     - 7:0 a port's ``lnk_active`` may wake its partition
+   * - 0x008
+     - ``TRIG_EN``
+     - RW
+     - 7:0 a port's window decisions may raise a trigger
+   * - 0x00C
+     - ``TRIG_ERR_EN``
+     - RW
+     - 7:0 a window's error and overrun flags count as a mismatch
+   * - 0x010
+     - ``ARM``
+     - W1, RO
+     - write: 7:0 ports to arm; read: 7:0 clear sweep in progress
+   * - 0x014
+     - ``TRIG_COUNT``
+     - RO
+     - 31:0 triggers sent, wrapping
+   * - 0x018
+     - ``STATUS``
+     - RO, W1C
+     - 0 ring_overrun (sticky, cleared by writing 1)
+   * - 0x100 + 0x20 N
+     - ``TOL``
+     - RW
+     - tolerance of port N: 29:20 red, 19:10 green, 9:0 blue
+   * - 0x104 + 0x20 N
+     - ``FIRST_READ_LO``
+     - RO
+     - 31:0 timestamp of the first read of port N's last compared window
+   * - 0x108 + 0x20 N
+     - ``FIRST_READ_HI``
+     - RO
+     - 15:0 its bits 47:32
+   * - 0x10C + 0x20 N
+     - ``LAST_READ_LO``
+     - RO
+     - 31:0 timestamp of the last read of that window
+   * - 0x110 + 0x20 N
+     - ``LAST_READ_HI``
+     - RO
+     - 15:0 its bits 47:32
+   * - 0x114 + 0x20 N
+     - ``MISMATCH``
+     - RO
+     - 10:0 pixels outside tolerance in that window
+   * - 0x118 + 0x20 N
+     - ``RESULT``
+     - RO
+     - 0 triggered; 1 mismatch; 2 short (video, fewer pixels than W x H); 3 window error flag;
+       4 FIFO overrun flag; 5 bank overrun; 31:16 windows compared, wrapping
+   * - 0x200
+     - ``BANK_CTRL``
+     - RW
+     - 7:0 word address; 10:8 port; 11 bank (0 shadow, 1 reference); 12 write; 31 go, reads 1 until done
+   * - 0x210 to 0x21C
+     - ``BANK_DATA0`` to ``BANK_DATA3``
+     - RW
+     - word bits 31:0 to 127:96; a read access loads them
+
+A ring write to ``BANK_CTRL`` with bit 31 set starts one access of a bank word. A read loads
+``BANK_DATA*``; a write stores them as the whole word, flags included. A ``BANK_CTRL`` write while bit 31
+still reads 1 is ignored.
+
+Bank pair and compare
+---------------------
+
+Each bank word holds four 32-bit slots: colour in bits 29:0, written flag in bit 30, bit 31 at 0. A
+full word from the port is written as is, with the flag set in every slot. A partial word is a
+read-modify-write: the word is read, the masked slots are replaced and flagged, and the word is written
+back two cycles after the read. The pair takes one full word per cycle or one partial word per two
+cycles.
+
+Priorities at a bank pair, highest first: port writes and RMWs; ring accesses and the clear sweep;
+compare reads. A port is therefore never stalled by a compare. Requests of one class are served in
+arrival order.
+
+.. list-table:: Requests that meet on one bank
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - port write and RMW to one word
+     - served in channel order; an RMW's read sees every earlier write to the word
+   * - port write and ring access to one word
+     - the port write first; a ring read then sees it
+   * - port write and clear sweep
+     - the port write first; if the sweep has not yet passed the word, the sweep clears it, and the pair's
+       next window end is marked with a bank overrun
+   * - ring access and clear sweep
+     - arrival order; the sweep does not pause for ring accesses to other words
+   * - port shadow write to a word that a pending or running compare has not read yet
+     - the write lands, and the compare is marked with a bank overrun
+   * - compare read and anything else
+     - the compare read waits
+   * - arm of a port while its compare is running
+     - the compare finishes on the old flags as far as the sweep allows and is marked with a bank overrun
+
+Writing ``ARM`` bit N starts a clear sweep of port N's shadow bank (256 writes of 0) and clears port N's
+compare figures. A ring write to ``ARM`` while a sweep of that port runs restarts it.
+
+Each pair keeps one pending window end. The compare engine takes pending window ends in round-robin
+order, starting after the port served last, so that when all eight arrive at once they are compared in
+the order after the last one served, and none waits for more than seven others. A window end that
+reaches a pair whose previous one is still pending replaces it, and the replaced window counts as
+compared with a bank overrun flagged.
+
+The engine reads the words 0 to ceil(W x H / 4) - 1 of the shadow and reference banks, one address per
+cycle when no higher request meets it. A pixel slot is compared when both its flags are set and its
+index is below W x H. A compared pixel mismatches when any channel differs by more than that channel's
+``TOL`` field. A window's decision is a trigger when ``TRIG_EN`` has its port and any of: a mismatch;
+a short video window (fewer pixels written than W x H); or, with ``TRIG_ERR_EN``, an error, FIFO
+overrun or bank overrun flag. The trigger follows the last read by at most 10 cycles (7 planned), and
+``trig_time`` is the timestamp at which the window end reached its pair's pending slot. The engine
+decides one window at a time, so two triggers never meet in one cycle. A window that both mismatches
+and carries a flag gives one trigger, and ``RESULT`` records every reason.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``core_rst_n``
+     - every core-domain register of both levels, the core side of every crossing
+     - 16 ``core_clk`` cycles
+   * - ``lnk_rst_nN`` (``lnk_rst_n``)
+     - the aligner, deskew and FIFO write side of port N
+     - 8 running ``lnk_clkN`` cycles
+   * - ``ring_rst_n``
+     - the ring master's and every ring node's ring side
+     - 8 ``ring_clk`` cycles
+
+A reset may be asserted at any time. A reset of one domain alone clears that domain and its side of
+each crossing. The other side drops a partial transfer.
+
+After either side's reset the link FIFO is cleared by a four-phase handshake led by the core side. The
+core side holds the FIFO empty until the link side has cleared its write pointer and burst state and
+answered, and only then clears its read pointer. While it is pending, ``lnk_active`` stays high, so that
+a gated partition wakes for it. A link that has no running clock never answers, and its port stays
+empty. ``lnk_rst_nN`` acts only while ``lnk_clkN`` runs.
+
+The ring crossing of a port is realigned the same way after a ring or core reset, and ``ring_pending``
+stays high until it is done. Until then a request for that port is answered with error set. The top's
+ring crossing behaves alike.
+
+While ``core_rst_n`` is asserted every regional gate is open, and it stays open for 32 cycles after
+release. A port accepts no ring request and sends no write while its core side is in reset.
+
+Clock gating
+------------
+
+The clock controller opens each regional gate from an enable flop that it registers one cycle ahead.
+A gate stays open for at least 8 cycles after its last wake, whatever idle says. A region's own
+registered idle must also be high before its gate closes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - wakes on
+     - idle when
+   * - partition N
+     - ``lnk_active`` (masked by ``PORT_EN`` bit N), ``ring_pending`` (never masked), a credit owed to it
+     - ``core_idle``
+   * - bank pair N
+     - the port's ``wr_wake``, compare read, window-end pending, ring access or clear sweep, each one
+       cycle ahead
+     - queue empty, no RMW in flight, no sweep, no pending window end, no credit or read data to send
+   * - compare engine
+     - a pending window end at any pair, a ring access to its registers
+     - nothing queued, output register fired
+
+``core_idle`` is high only when every pipeline valid is clear, the FIFO read side is empty, every
+credit is home, no window end, flush or event is pending, the ring crossing has no request, the core
+side is out of reset, and every valid and pulse output is low. Combiner entries waiting for more
+pixels of an open window may stay. A stopped region's outputs hold 0.
+
+Scan
+----
+
+In shift mode ``test_mode`` and ``scan_en`` are 1, every clock mux selects ``scan_clk``, and every clock
+gate is open through its test enable. The chains are stitched after synthesis, so the RTL ties
+``scan_out`` to 0.
