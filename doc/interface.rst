@@ -248,7 +248,7 @@ parameter bit 3 set selects RGB101010, clear selects RGB888.
 
 A pixel is inside the window when ``x0 <= x < x0 + W`` and ``y0 <= y < y0 + H``. Its window index is
 ``(y - y0) * W + (x - x0)``, its bank word ``index / 4`` and its slot ``index mod 4``. A window with
-W x H of 0 or over 1,024 takes no pixels. The window registers (``WIN_*``), ``CTRL.mode`` and
+W x H of 0 or over 1,024 takes no pixels and sends no window end. The window registers (``WIN_*``), ``CTRL.mode`` and
 ``CTRL.capture`` take effect at the next VSS in video mode and at the next 0x2C in command mode.
 
 Window end
@@ -319,7 +319,14 @@ Nodes 0 to 7 are the ports, node 8 is the top, nodes 9 to 15 do not exist. The h
 (response 0) and waits for its response before sending the next. The ring master answers a request
 for node 8 itself, answers nodes 9 to 15 with response and error set, and sends requests for nodes 0 to
 7 round the ports in the order 0, 1, 2, 3, 7, 6, 5, 4. A port that is not addressed passes each byte on
-one ``ring_clk`` cycle later. The addressed port takes the whole packet off the ring, performs the access
+one ``ring_clk`` cycle later.
+
+Because the partition is one design placed eight times, a port does not know its node number. Inside
+the ring a request carries a hop count in place of the node: the master sets byte 0 bits 3:0 to the
+port's position on the ring (port 0 at 0, 1 at 1, 2 at 2, 3 at 3, 7 at 4, 6 at 5, 5 at 6, 4 at 7). A
+port that passes a request on with bits 3:0 not 0 decrements them by one, and a port takes a request
+that arrives with bits 3:0 at 0. Responses (bit 6 set) pass unchanged. The master writes the node
+number back into byte 0 of the response before ``ring_out``, so the host sees only node numbers. The addressed port takes the whole packet off the ring, performs the access
 in its core domain, and sends the packet on with response set and, for a read, the data. The master
 passes the returning packet to ``ring_out``. The response of a write carries the written data.
 
@@ -497,8 +504,8 @@ compare figures. A ring write to ``ARM`` while a sweep of that port runs restart
 Each pair keeps one pending window end. The compare engine takes pending window ends in round-robin
 order, starting after the port served last, so that when all eight arrive at once they are compared in
 the order after the last one served, and none waits for more than seven others. A window end that
-reaches a pair whose previous one is still pending replaces it, and the replaced window counts as
-compared with a bank overrun flagged.
+reaches a pair whose previous one is still pending (not yet taken by the engine) replaces it. The
+replaced window is not compared, and the new one is marked with a bank overrun.
 
 The engine reads the words 0 to ceil(W x H / 4) - 1 of the shadow and reference banks, one address per
 cycle when no higher request meets it. A pixel slot is compared when both its flags are set and its
