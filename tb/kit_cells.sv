@@ -1,6 +1,6 @@
 // Behavioural models of the few kit cells that the RTL instantiates, for the
 // project's own simulator runs. The sign-off bench brings the kit's models itself.
-module ICGx4_ASAP7_75t_R (
+module ICGx4_ASAP7_75t_L (
     output logic GCLK,
     input  logic ENA,
     input  logic SE,
@@ -19,7 +19,7 @@ module ICGx4_ASAP7_75t_R (
 
 endmodule
 
-module INVx2_ASAP7_75t_R (
+module INVx2_ASAP7_75t_L (
     output logic Y,
     input  logic A
 );
@@ -28,7 +28,7 @@ module INVx2_ASAP7_75t_R (
 
 endmodule
 
-module AO22x2_ASAP7_75t_R (
+module AO22x2_ASAP7_75t_L (
     output logic Y,
     input  logic A1,
     input  logic A2,

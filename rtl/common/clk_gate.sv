@@ -6,7 +6,7 @@ module clk_gate (
     output logic clk_out
 );
 
-    ICGx4_ASAP7_75t_R u_icg (
+    ICGx4_ASAP7_75t_L u_icg (
         .GCLK (clk_out),
         .ENA  (enable),
         .SE   (test_enable),

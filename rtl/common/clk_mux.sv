@@ -9,12 +9,12 @@ module clk_mux (
 
     logic select_func;
 
-    INVx2_ASAP7_75t_R u_sel_inv (
+    INVx2_ASAP7_75t_L u_sel_inv (
         .Y (select_func),
         .A (select_test)
     );
 
-    AO22x2_ASAP7_75t_R u_mux (
+    AO22x2_ASAP7_75t_L u_mux (
         .Y  (clk_out),
         .A1 (clk_func),
         .A2 (select_func),
