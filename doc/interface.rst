@@ -271,7 +271,8 @@ channel, unless the window was a capture (see ``CTRL.capture``), which sends no 
    * - bits of ``wr_data``
      - field
    * - 10:0
-     - pixels of the window written in this window (0 to 1,024)
+     - window pixels written since the last window end, saturating at 2,047 (a video frame writes each
+       window pixel at most once, so there it is at most W x H)
    * - 21:11
      - W x H
    * - 22
@@ -330,7 +331,8 @@ number back into byte 0 of the response before ``ring_out``, so the host sees on
 in its core domain, and sends the packet on with response set and, for a read, the data. The master
 passes the returning packet to ``ring_out``. The response of a write carries the written data.
 
-A request that reaches the master while an earlier one is unanswered is dropped, and sets
+A request in flight when ``ring_rst_n`` is asserted is lost, and the host sends it again after its own
+time-out. A request that reaches the master while an earlier one is unanswered is dropped, and sets
 ``STATUS.ring_overrun``. A port whose core side is in reset, or whose ring crossing is not yet
 realigned after a reset, answers at once with response and error set and performs no access. The top
 does the same while its own core side is in reset.
