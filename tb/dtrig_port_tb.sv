@@ -46,10 +46,17 @@ module dtrig_port_tb;
 
     assign core_clk = core_clk_free & gate_open;
 
+    // resets and ring inputs
+    // The test steps drive these from class methods. Verilator 5.046 does not schedule the logic
+    // behind a module variable that only a class method writes, so they are public, which has that
+    // logic evaluated again at the start of every time step.
+    logic       core_rst_n /*verilator public_flat_rw*/ = 0;
+    logic       lnk_rst_n /*verilator public_flat_rw*/ = 0;
+    logic       ring_rst_n /*verilator public_flat_rw*/ = 0;
+    logic [7:0] ring_in_data /*verilator public_flat_rw*/ = 0;
+    logic       ring_in_frame /*verilator public_flat_rw*/ = 0;
+
     // partition
-    logic         core_rst_n = 0;
-    logic         lnk_rst_n = 0;
-    logic         ring_rst_n = 0;
     logic         wr_valid;
     logic [1:0]   wr_kind;
     logic [7:0]   wr_addr;
@@ -62,8 +69,6 @@ module dtrig_port_tb;
     logic         lnk_active;
     logic         ring_pending;
     logic         core_idle;
-    logic [7:0]   ring_in_data = 0;
-    logic         ring_in_frame = 0;
     logic [7:0]   ring_out_data;
     logic         ring_out_frame;
     logic         scan_en = 0;
@@ -310,1210 +315,902 @@ module dtrig_port_tb;
         end
     end
 
-    // ring driver
+    // test steps
+    // These are class methods because Verilator copies a module task into every call site, which
+    // made the build take many minutes, while it builds each class task once.
+    class bench_steps;
 
-    task automatic ring_send(logic [55:0] packet, int length, output longint first_cycle);
-        for (int i = 0; i < length; i++) begin
-            @(negedge ring_clk);
-            ring_in_data = (i < 7) ? packet[55 - 8 * i -: 8] : 8'h5A;
-            ring_in_frame = 1;
-            if (i == 0) begin
-                first_cycle = ring_cycle + 1;
-            end
-        end
-        @(negedge ring_clk);
-        ring_in_data = 0;
-        ring_in_frame = 0;
-    endtask
+        // ring driver
 
-    task automatic ring_wait_packet(int timeout, output bit found, output logic [55:0] packet, output longint cycle);
-        found = 0;
-        packet = 0;
-        cycle = 0;
-        for (int i = 0; i < timeout; i++) begin
-            if (ring_received.size() > 0) begin
-                found = 1;
-                packet = ring_received.pop_front();
-                cycle = ring_received_cycle.pop_front();
-                return;
-            end
-            @(posedge ring_clk);
-        end
-    endtask
-
-    // One access to this port (hop count 0). A missing response is reported when required.
-    task automatic ring_access(bit read, int address, logic [31:0] data, output bit error, output logic [31:0] value,
-                               input int timeout = 400, input bit must_answer = 1, output bit answered);
-        logic [55:0] request;
-        logic [55:0] response;
-        longint first;
-        longint cycle;
-        bit found;
-        request = {read, 3'b000, 4'h0, 16'(address), data};
-        ring_send(request, 7, first);
-        ring_wait_packet(timeout, found, response, cycle);
-        answered = found;
-        error = 1;
-        value = 0;
-        if (!found) begin
-            if (must_answer) begin
-                fail($sformatf("no ring response to %s of %h", read ? "read" : "write", address));
-            end
-            return;
-        end
-        if (response[54] !== 1'b1 || response[55] !== read || response[52] !== 1'b0 || response[47:32] !== 16'(address)) begin
-            fail($sformatf("ring response %h to request %h", response, request));
-        end
-        error = response[53];
-        value = response[31:0];
-        if (!read && !error && value !== data) begin
-            fail($sformatf("write response carries %h, written %h", value, data));
-        end
-        repeat ($urandom_range(1, 3)) @(negedge ring_clk);
-    endtask
-
-    task automatic write_reg(int address, logic [31:0] data);
-        bit error;
-        bit answered;
-        logic [31:0] value;
-        ring_access(0, address, data, error, value, 400, 1, answered);
-        if (answered && error) begin
-            fail($sformatf("ring write of %h answered with error", address));
-        end
-        model.reg_write(address, data);
-    endtask
-
-    task automatic read_reg(int address, output logic [31:0] value);
-        bit error;
-        bit answered;
-        ring_access(1, address, 0, error, value, 400, 1, answered);
-        if (answered && error) begin
-            fail($sformatf("ring read of %h answered with error", address));
-        end
-    endtask
-
-    // after a reset: retry while the port answers with error
-    task automatic access_retry(bit read, int address, logic [31:0] data, output logic [31:0] value);
-        bit error;
-        bit answered;
-        for (int attempt = 0; attempt < 60; attempt++) begin
-            ring_access(read, address, data, error, value, 400, 1, answered);
-            if (answered && !error) begin
-                return;
-            end
-            repeat (10) @(posedge ring_clk);
-        end
-        fail($sformatf("ring access to %h still refused after 60 attempts", address));
-    endtask
-
-    task automatic write_reg_retry(int address, logic [31:0] data);
-        logic [31:0] value;
-        access_retry(0, address, data, value);
-        model.reg_write(address, data);
-    endtask
-
-    task automatic check_reg(int address, logic [31:0] mask = 32'hFFFF_FFFF);
-        logic [31:0] value;
-        logic [31:0] expected;
-        read_reg(address, value);
-        expected = model.reg_read(address);
-        if ((value & mask) !== (expected & mask)) begin
-            fail($sformatf("register %h reads %h, expected %h", address, value & mask, expected & mask));
-        end
-    endtask
-
-    task automatic set_window(int x0, int y0, int width, int height);
-        write_reg(REG_WIN_X0, x0);
-        write_reg(REG_WIN_Y0, y0);
-        write_reg(REG_WIN_W, width);
-        write_reg(REG_WIN_H, height);
-    endtask
-
-    // STATUS bit 0 after a reset
-    task automatic wait_realigned();
-        logic [31:0] value;
-        for (int attempt = 0; attempt < 60; attempt++) begin
-            access_retry(1, REG_STATUS, 0, value);
-            if (value[0]) begin
-                return;
-            end
-            repeat (20) @(posedge ring_clk);
-        end
-        fail("STATUS never shows the link FIFO realigned");
-    endtask
-
-    // link traffic
-
-    task automatic send_bursts(bytes_t bursts[$], int lp_cycles = 12, bit to_model = 1);
-        foreach (bursts[i]) begin
-            if (to_model) begin
-                model.burst(bursts[i]);
-            end
-            driver.send(bursts[i]);
-            driver.idle(lp_cycles);
-        end
-    endtask
-
-    task automatic send_burst(bytes_t burst, int lp_cycles = 12);
-        bytes_t bursts[$];
-        bursts.push_back(burst);
-        send_bursts(bursts, lp_cycles);
-    endtask
-
-    task automatic send_frame(video_frame frame, int lp_cycles = 12);
-        bytes_t bursts[$];
-        frame.build(bursts);
-        send_bursts(bursts, lp_cycles);
-    endtask
-
-    // no link traffic, no write for 300 cycles and every credit home
-    task automatic wait_quiet(int limit = 40000);
-        int waited;
-        waited = 0;
-        while (quiet_cycles < 300 || credits != 4 || (lnk_running && lnk_active === 1'b1)) begin
-            @(posedge core_clk_free);
-            if (++waited > limit) begin
-                fail("the port did not go quiet");
-                return;
-            end
-        end
-    endtask
-
-    task automatic checkpoint(string where);
-        wait_quiet();
-        scoreboard.checkpoint(where);
-        if (ecc_events != model.ecc_events) begin
-            fail($sformatf("%s: %0d evt_ecc_err pulses, expected %0d", where, ecc_events, model.ecc_events));
-            ecc_events = model.ecc_events;
-        end
-        if (crc_events != model.crc_events) begin
-            fail($sformatf("%s: %0d evt_crc_err pulses, expected %0d", where, crc_events, model.crc_events));
-            crc_events = model.crc_events;
-        end
-    endtask
-
-    task automatic check_counters();
-        check_reg(REG_ERRORS);
-        check_reg(REG_WINDOWS);
-        check_reg(REG_STATUS);
-        check_reg(REG_CTRL);
-    endtask
-
-    function automatic pixels_t row(int seed, int first_x, int y, int count);
-        pixels_t pixels;
-        for (int i = 0; i < count; i++) begin
-            pixels.push_back(test_pixel(seed, first_x + i, y));
-        end
-        return pixels;
-    endfunction
-
-    // pixels of a rectangle in write order
-    function automatic pixels_t rectangle(int seed, int sc, int ec, int sp, int ep);
-        pixels_t pixels;
-        for (int y = sp; y <= ep; y++) begin
-            for (int x = sc; x <= ec; x++) begin
-                pixels.push_back(test_pixel(seed, x, y));
-            end
-        end
-        return pixels;
-    endfunction
-
-    function automatic pixels_t slice(pixels_t pixels, int first, int count);
-        pixels_t part;
-        for (int i = first; i < first + count && i < pixels.size(); i++) begin
-            part.push_back(pixels[i]);
-        end
-        return part;
-    endfunction
-
-    // window contents of a frame, for traffic that a reset may cut
-    function automatic void frame_window(video_frame frame, int x0, int y0, int width, int height, ref pixel_t pixels[int]);
-        pixels.delete();
-        for (int y = y0; y < y0 + height && y < frame.height; y++) begin
-            for (int x = x0; x < x0 + width && x < frame.width; x++) begin
-                pixels[(y - y0) * width + (x - x0)] = frame.sent_pixel(x, y);
-            end
-        end
-    endfunction
-
-    // resets
-
-    task automatic pulse_core_reset(int cycles);
-        @(negedge core_clk_free);
-        core_rst_n = 0;
-        repeat (cycles) @(negedge core_clk_free);
-        core_rst_n = 1;
-    endtask
-
-    task automatic pulse_lnk_reset(int cycles);
-        @(negedge lnk_clk);
-        lnk_rst_n = 0;
-        repeat (cycles) @(negedge lnk_clk);
-        lnk_rst_n = 1;
-    endtask
-
-    task automatic pulse_ring_reset(int cycles);
-        @(negedge ring_clk);
-        ring_rst_n = 0;
-        repeat (cycles) @(negedge ring_clk);
-        ring_rst_n = 1;
-    endtask
-
-    // The first-cycle access after a ring reset is checked in the resets run alone.
-    task automatic settle_ring();
-        repeat (4) @(posedge ring_clk);
-    endtask
-
-    task automatic power_up();
-        core_rst_n = 0;
-        lnk_rst_n = 0;
-        ring_rst_n = 0;
-        repeat (40) @(negedge core_clk_free);
-        fork
-            begin
-                @(negedge lnk_clk);
-                lnk_rst_n = 1;
-            end
-            begin
+        task ring_send(logic [55:0] packet, int length, output longint first_cycle);
+            for (int i = 0; i < length; i++) begin
                 @(negedge ring_clk);
-                ring_rst_n = 1;
-            end
-            begin
-                @(negedge core_clk_free);
-                core_rst_n = 1;
-            end
-        join
-        model.core_reset();
-        settle_ring();
-        wait_realigned();
-    endtask
-
-    // the bench's view after a core reset
-    task automatic after_core_reset();
-        model.core_reset();
-        ecc_events = 0;
-        crc_events = 0;
-        model.ecc_events = 0;
-        model.crc_events = 0;
-    endtask
-
-    // Lossy traffic around a reset: the window's pixel values are still checked. The stretch ends
-    // with a VSE, once the FIFO is realigned, so that no window stays open.
-    task automatic end_lossy_stretch();
-        logic [31:0] value;
-        wait_realigned();
-        driver.send(short_packet(model.vc, DT_VSE));
-        driver.idle(12);
-        wait_quiet();
-        scoreboard.end_tolerant();
-        ecc_events = 0;
-        crc_events = 0;
-        model.ecc_events = 0;
-        model.crc_events = 0;
-        access_retry(1, REG_WINDOWS, 0, value);
-        model.windows_sent = value[15:0];
-        access_retry(0, REG_ERRORS, 0, value);
-        model.reg_write(REG_ERRORS, 0);
-    endtask
-
-    // a small frame that must arrive exactly
-    task automatic probe_frame(int seed, string where);
-        video_frame frame;
-        frame = new();
-        frame.width = 12;
-        frame.height = 3;
-        frame.seed = seed;
-        frame.blank_bytes = 0;
-        set_window(2, 0, 8, 3);
-        send_frame(frame, 6);
-        checkpoint(where);
-    endtask
-
-    //--------------------------------------------------------------------------------------------
-    // video mode
-
-    task automatic test_video();
-        video_frame frame;
-        bytes_t bursts[$];
-        bytes_t burst;
-        driver.gap_percent = 10;
-        driver.junk_when_invalid = 1;
-
-        // aligned window, RGB888
-        set_window(4, 2, 16, 6);
-        frame = new();
-        frame.width = 40;
-        frame.height = 10;
-        frame.seed = 11;
-        send_frame(frame);
-        checkpoint("RGB888 frame");
-
-        // unaligned window, RGB101010 in three packets per line with odd word counts
-        set_window(3, 1, 7, 5);
-        frame = new();
-        frame.width = 41;
-        frame.height = 8;
-        frame.seed = 12;
-        frame.rgb101010 = 1;
-        frame.packets_per_line = 3;
-        frame.blank_bytes = 7;
-        frame.null_bytes = 5;
-        send_frame(frame);
-        checkpoint("RGB101010 frame");
-
-        // RGB888 packets with odd word counts and leftover bytes
-        set_window(0, 0, 9, 2);
-        bursts = {};
-        burst = short_packet(0, DT_VSS);
-        burst = {burst, short_packet(0, DT_HSS), pixel_packet(0, row(13, 0, 0, 5), 0)};
-        burst = {burst, long_packet(0, DT_RGB888, {pack888(row(13, 5, 0, 4)), 8'hA5, 8'h5A})};
-        burst = {burst, short_packet(0, DT_HSS), long_packet(0, DT_RGB101010, {pack101010(row(13, 0, 1, 9)), 8'h33})};
-        burst = {burst, filler(0, DT_RGB888, 0), filler(0, DT_BLANK, 0), filler(0, DT_NULL, 1, -1)};
-        burst = {burst, short_packet(0, DT_VSE), eotp(0)};
-        send_burst(burst);
-        checkpoint("odd word counts");
-
-        // one-pixel windows at the first and the last pixel of a frame
-        frame = new();
-        frame.width = 9;
-        frame.height = 3;
-        frame.seed = 14;
-        set_window(0, 0, 1, 1);
-        send_frame(frame);
-        set_window(8, 2, 1, 1);
-        frame.seed = 15;
-        frame.rgb101010 = 1;
-        send_frame(frame);
-        checkpoint("one-pixel windows");
-
-        // 1,024 pixels, the whole frame in one burst
-        set_window(0, 0, 64, 16);
-        frame = new();
-        frame.width = 64;
-        frame.height = 16;
-        frame.seed = 16;
-        frame.one_burst = 1;
-        frame.with_eotp = 0;
-        send_frame(frame);
-        checkpoint("1,024-pixel window");
-
-        // one line of 1,024 at the bottom edge
-        set_window(0, 1, 1024, 1);
-        frame = new();
-        frame.width = 1024;
-        frame.height = 2;
-        frame.seed = 17;
-        frame.rgb101010 = 1;
-        frame.packets_per_line = 2;
-        send_frame(frame);
-        checkpoint("1,024 x 1 window");
-
-        // window over the right edge: short count at VSE
-        set_window(36, 2, 8, 3);
-        frame = new();
-        frame.width = 40;
-        frame.height = 6;
-        frame.seed = 18;
-        send_frame(frame);
-        checkpoint("window over the frame edge");
-
-        // a line missing inside the window
-        set_window(0, 0, 12, 6);
-        frame = new();
-        frame.width = 12;
-        frame.height = 6;
-        frame.seed = 19;
-        frame.missing_line = 3;
-        send_frame(frame);
-        checkpoint("missing line");
-
-        // windows that take nothing
-        set_window(0, 0, 0, 5);
-        frame.missing_line = -1;
-        send_frame(frame);
-        set_window(0, 0, 33, 32);
-        send_frame(frame);
-        checkpoint("empty and oversized windows");
-
-        // capture
-        set_window(2, 1, 8, 2);
-        write_reg(REG_CTRL, 32'h2);
-        check_reg(REG_STATUS);
-        frame.seed = 20;
-        send_frame(frame);
-        checkpoint("capture window");
-        check_reg(REG_CTRL);
-        check_reg(REG_STATUS);
-        frame.seed = 21;
-        send_frame(frame);
-        checkpoint("window after a capture");
-
-        // window registers change between lines: the open frame keeps its window
-        set_window(1, 1, 6, 3);
-        frame.seed = 22;
-        bursts = {};
-        frame.build(bursts);
-        send_bursts(slice_bursts(bursts, 0, 3));
-        set_window(0, 0, 4, 4);
-        send_bursts(slice_bursts(bursts, 3, bursts.size() - 3));
-        checkpoint("window change inside a frame");
-
-        // unknown data types, other virtual channels, EoTp with bytes after it
-        set_window(0, 0, 10, 3);
-        noise_frame(0, 23);
-        checkpoint("unknown types and other channels");
-        write_reg(REG_CTRL, 32'h8);
-        set_window(1, 0, 8, 3);
-        noise_frame(2, 24);
-        checkpoint("virtual channel 2");
-        check_counters();
-    endtask
-
-    function automatic bytes_t noise(int vc_other);
-        bytes_t bytes;
-        bytes = {short_packet(0, 8'h02), short_packet(0, 8'h22, 8'h21, 8'h01), short_packet(0, 8'h37, 8'h10, 8'h00)};
-        bytes = {bytes, long_packet(0, 8'h29, {short_packet(0, DT_VSS), short_packet(0, DT_HSS)})};
-        bytes = {bytes, long_packet(0, 8'h1E, pack888(row(99, 0, 0, 3)))};
-        bytes = {bytes, short_packet(vc_other, DT_VSS), short_packet(vc_other, DT_HSS)};
-        bytes = {bytes, pixel_packet(vc_other, row(98, 0, 0, 4), 0), short_packet(vc_other, DT_VSE)};
-        return bytes;
-    endfunction
-
-    task automatic noise_frame(int vc, int seed);
-        bytes_t burst;
-        int other;
-        other = vc == 0 ? 1 : 0;
-        burst = short_packet(vc, DT_VSS);
-        for (int y = 0; y < 3; y++) begin
-            burst = {burst, noise(other), short_packet(vc, DT_HSS), noise(other)};
-            burst = {burst, pixel_packet(vc, row(seed, 0, y, 6), 0), noise(other)};
-            burst = {burst, pixel_packet(vc, row(seed, 6, y, 6), 1), short_packet(vc, DT_HSE)};
-        end
-        burst = {burst, short_packet(vc, DT_VSE), eotp(vc), short_packet(vc, DT_VSS), short_packet(vc, DT_HSS)};
-        burst = {burst, pixel_packet(vc, row(seed + 1, 0, 0, 12), 0)};
-        send_burst(burst);
-    endtask
-
-    //--------------------------------------------------------------------------------------------
-    // command mode
-
-    task automatic enter_command_mode(bit rgb101010);
-        write_reg(REG_CTRL, {27'b0, rgb101010, 4'b0001});
-        send_burst(short_packet(model.vc, DT_VSS));
-    endtask
-
-    // one DCS update: column and page ranges, then 0x2C with the pixels in the given pieces
-    task automatic update(int seed, int sc, int ec, int sp, int ep, int pieces = 1, bit separate_bursts = 0, int extra = 0);
-        pixels_t pixels;
-        bytes_t burst;
-        int first;
-        bit rgb101010;
-        rgb101010 = model.cmd_format;
-        pixels = rectangle(seed, sc, ec, sp, ep);
-        for (int i = 0; i < extra; i++) begin
-            pixels.push_back(test_pixel(seed + 1, i, 0));
-        end
-        burst = {dcs_column(model.vc, sc, ec), dcs_page(model.vc, sp, ep)};
-        first = 0;
-        for (int piece = 0; piece < pieces; piece++) begin
-            int count;
-            count = (piece == pieces - 1) ? pixels.size() - first : pixels.size() / pieces;
-            burst = {burst, dcs_memory_write(model.vc, piece > 0, slice(pixels, first, count), rgb101010)};
-            first += count;
-            if (separate_bursts && piece < pieces - 1) begin
-                send_burst(burst);
-                burst = {};
-            end
-        end
-        send_burst(burst);
-    endtask
-
-    task automatic test_command();
-        bytes_t burst;
-        pixels_t pixels;
-        driver.gap_percent = 5;
-        enter_command_mode(0);
-        set_window(8, 4, 12, 8);
-
-        // full rectangle, RGB888 from CTRL
-        update(31, 8, 19, 4, 11);
-        checkpoint("full update");
-
-        // split update: 0x2C then two 0x3C, in separate bursts
-        update(32, 8, 19, 4, 11, 3, 1);
-        checkpoint("split update");
-
-        // partial update inside the window, then one larger than the window
-        update(33, 10, 13, 6, 7);
-        update(34, 4, 23, 2, 13);
-        checkpoint("partial and oversized updates");
-
-        // an update that touches no window pixel ends nothing
-        update(35, 30, 33, 0, 1);
-        checkpoint("update outside the window");
-
-        // pixel format from a DCS short write, then a long write, then the ring
-        send_burst(dcs_format(model.vc, 1, 0));
-        check_reg(REG_CTRL);
-        update(36, 8, 19, 4, 11, 2);
-        send_burst(dcs_format(model.vc, 0, 1));
-        check_reg(REG_CTRL);
-        update(37, 8, 19, 6, 11, 2, 1);
-        write_reg(REG_CTRL, 32'h11);
-        update(38, 9, 18, 4, 9);
-        checkpoint("pixel formats");
-        check_reg(REG_CTRL);
-
-        // wrap to the rectangle start: the second pass is a new window
-        write_reg(REG_CTRL, 32'h01);
-        update(39, 8, 11, 4, 5, 1, 0, 4);
-        pixels = row(40, 0, 0, 4);
-        send_burst(dcs_memory_write(model.vc, 1, pixels, 0));
-        checkpoint("wrap");
-
-        // odd word counts, leftover bytes, and commands to ignore
-        burst = {dcs_column(model.vc, 8, 12), dcs_page(model.vc, 4, 4)};
-        burst = {burst, long_packet(model.vc, DT_DCS_LONG, {DCS_WRITE_START, pack888(row(41, 8, 4, 4)), 8'h77, 8'h01})};
-        burst = {burst, long_packet(model.vc, DT_DCS_LONG, {8'h51, 8'hFF}), short_packet(model.vc, DT_DCS_SHORT0, 8'h29)};
-        burst = {burst, short_packet(model.vc, DT_DCS_SHORT1, 8'h51, 8'h0D), short_packet(model.vc, 8'h23, 8'h3A, 8'h0D)};
-        burst = {burst, long_packet(model.vc, DT_DCS_LONG, {DCS_WRITE_CONT, pack888(row(41, 12, 4, 1))})};
-        send_burst(burst);
-        checkpoint("odd word counts and ignored commands");
-        check_reg(REG_CTRL);
-
-        // capture in command mode
-        write_reg(REG_CTRL, 32'h03);
-        check_reg(REG_STATUS);
-        update(42, 8, 19, 4, 11, 2);
-        checkpoint("command-mode capture");
-        check_reg(REG_CTRL);
-        check_reg(REG_STATUS);
-
-        // a one-pixel window at the rectangle end
-        set_window(15, 9, 1, 1);
-        update(43, 12, 15, 8, 9);
-        checkpoint("one-pixel window");
-
-        // RGB101010 window of 1,024 pixels in two updates
-        write_reg(REG_CTRL, 32'h11);
-        set_window(0, 0, 32, 32);
-        update(44, 0, 31, 0, 15, 3);
-        update(45, 0, 31, 16, 31, 2);
-        checkpoint("two half-window updates");
-        check_counters();
-    endtask
-
-    //--------------------------------------------------------------------------------------------
-    // header and payload errors
-
-    task automatic test_errors();
-        bytes_t burst;
-        bytes_t bursts[$];
-        video_frame frame;
-        driver.gap_percent = 5;
-        set_window(0, 0, 16, 4);
-
-        // single-bit header errors are corrected
-        burst = flip_bit(short_packet(0, DT_VSS), 5);
-        for (int y = 0; y < 6; y++) begin
-            burst = {burst, flip_bit(short_packet(0, DT_HSS), $urandom_range(0, 23))};
-            burst = {burst, flip_bit(pixel_packet(0, row(51, 0, y, 16), y % 2), $urandom_range(0, 23))};
-        end
-        burst = {burst, flip_bit(short_packet(0, DT_VSE), 23)};
-        send_burst(burst);
-        checkpoint("corrected headers");
-        check_reg(REG_ERRORS);
-
-        // a double error drops the rest of the burst; the next VSS ends the window short
-        frame = new();
-        frame.width = 16;
-        frame.height = 6;
-        frame.seed = 52;
-        frame.one_burst = 1;
-        burst = short_packet(0, DT_VSS);
-        for (int y = 0; y < 6; y++) begin
-            if (y == 2) begin
-                burst = {burst, short_packet(0, DT_HSS), flip_bit(flip_bit(pixel_packet(0, row(52, 0, y, 16), 0), 3), 17)};
-            end else begin
-                burst = {burst, frame.line(y)};
-            end
-        end
-        burst = {burst, short_packet(0, DT_VSE)};
-        send_burst(burst);
-        frame.seed = 53;
-        send_frame(frame);
-        checkpoint("uncorrectable header");
-        check_reg(REG_ERRORS);
-
-        // CRC error in a pixel packet: event and window flag, pixels kept
-        burst = short_packet(0, DT_VSS);
-        for (int y = 0; y < 5; y++) begin
-            burst = {burst, short_packet(0, DT_HSS), filler(0, DT_BLANK, 9)};
-            if (y == 1) begin
-                burst = {burst, corrupt_crc(pixel_packet(0, row(54, 0, y, 16), 0))};
-                burst = {burst, corrupt_crc(filler(0, DT_NULL, 6)), corrupt_crc(filler(0, DT_BLANK, 3))};
-            end else begin
-                burst = {burst, pixel_packet(0, row(54, 0, y, 16), 0)};
-            end
-        end
-        send_burst(burst);
-        frame.seed = 55;
-        send_frame(frame);
-        checkpoint("CRC error");
-        check_reg(REG_ERRORS);
-
-        // errors outside a window
-        set_window(0, 0, 0, 0);
-        burst = {short_packet(0, DT_VSS), short_packet(0, DT_HSS), corrupt_crc(pixel_packet(0, row(56, 0, 0, 3), 0))};
-        burst = {burst, flip_bit(flip_bit(short_packet(0, DT_HSE), 0), 9), short_packet(0, DT_HSS)};
-        send_burst(burst);
-        checkpoint("errors without a window");
-        check_reg(REG_ERRORS);
-        write_reg(REG_ERRORS, 32'h1234);
-        check_reg(REG_ERRORS);
-
-        // counters saturate at 255
-        for (int i = 0; i < 6; i++) begin
-            burst = {};
-            for (int k = 0; k < 45; k++) begin
-                burst = {burst, flip_bit(short_packet(0, DT_HSE), (k + i) % 24)};
-                burst = {burst, corrupt_crc(pixel_packet(0, row(57, k, i, 1), 0))};
-            end
-            send_burst(burst, 4);
-        end
-        checkpoint("saturation");
-        check_reg(REG_ERRORS);
-        write_reg(REG_ERRORS, 0);
-        check_reg(REG_ERRORS);
-
-        // normal traffic afterwards
-        set_window(0, 0, 16, 4);
-        frame.one_burst = 0;
-        frame.seed = 58;
-        send_frame(frame);
-        checkpoint("frame after errors");
-        check_counters();
-    endtask
-
-    //--------------------------------------------------------------------------------------------
-    // gated core clock: window at the last pixel of a burst, then LP
-
-    task automatic expect_gate_closed(string where);
-        longint start_count;
-        start_count = gated_cycles;
-        repeat (400) @(posedge core_clk_free);
-        if (gated_cycles - start_count < 200) begin
-            fail($sformatf("%s: the partition gate did not close (core_idle stays low)", where));
-        end
-    endtask
-
-    task automatic test_gating();
-        video_frame frame;
-        bytes_t bursts[$];
-        logic [31:0] value;
-        gating = 1;
-        driver.gap_percent = 0;
-        expect_gate_closed("after power-up");
-
-        // video: the window ends at the last pixel of a line burst; VSE comes much later
-        set_window(36, 5, 4, 1);
-        frame = new();
-        frame.width = 40;
-        frame.height = 6;
-        frame.seed = 61;
-        frame.with_eotp = 0;
-        frame.hse = 0;
-        bursts = {};
-        frame.build(bursts);
-        send_bursts(slice_bursts(bursts, 0, bursts.size() - 1), 4);
-        expect_gate_closed("after the window's last burst");
-        checkpoint("window at the end of a burst");
-        send_bursts(slice_bursts(bursts, bursts.size() - 1, 1), 4);
-        checkpoint("VSE after LP");
-
-        // one pixel at the very end of a burst in RGB101010
-        set_window(39, 0, 1, 1);
-        frame.rgb101010 = 1;
-        frame.height = 1;
-        frame.vse = 0;
-        frame.seed = 62;
-        send_frame(frame, 4);
-        expect_gate_closed("after a one-pixel window");
-        checkpoint("one pixel at the end of a burst");
-
-        // command mode: the update ends the window in the burst's last bytes
-        enter_command_mode(0);
-        set_window(0, 0, 8, 8);
-        for (int i = 0; i < 4; i++) begin
-            update(63 + i, 2 * i, 2 * i + 1, 0, 7);
-            expect_gate_closed("after a command-mode update");
-        end
-        checkpoint("command-mode updates with a gated clock");
-
-        // a ring access wakes a stopped partition
-        read_reg(REG_WINDOWS, value);
-        if (value != model.windows_sent) begin
-            fail($sformatf("WINDOWS reads %0d through a stopped gate, expected %0d", value, model.windows_sent));
-        end
-        expect_gate_closed("after a ring access");
-
-        // core reset with the gate closed: the gate opens, the port restarts
-        pulse_core_reset(16);
-        after_core_reset();
-        wait_realigned();
-        probe_frame(67, "frame after a core reset with gating");
-        expect_gate_closed("after the last frame");
-        gating = 0;
-    endtask
-
-    //--------------------------------------------------------------------------------------------
-    // R3: narrow command-mode updates at full link rate
-
-    task automatic test_r3();
-        window_result last;
-        logic [31:0] value;
-        bytes_t burst;
-        driver.gap_percent = 0;
-        enter_command_mode(0);
-        set_window(0, 0, 4, 256);
-
-        // one column down the window: 256 partial words with no loss
-        update(71, 1, 1, 0, 255);
-        checkpoint("one column");
-        check_reg(REG_ERRORS);
-
-        // small cursors
-        for (int i = 0; i < 6; i++) begin
-            update(72 + i, i % 3, i % 3 + 1, 40 * i, 40 * i + 1);
-        end
-        update(78, 0, 3, 250, 255);
-        checkpoint("cursors");
-
-        // two columns in one burst: the second overflows the FIFO
-        burst = {dcs_column(model.vc, 2, 2), dcs_page(model.vc, 0, 255)};
-        burst = {burst, dcs_memory_write(model.vc, 0, rectangle(79, 2, 2, 0, 255), 0)};
-        burst = {burst, dcs_column(model.vc, 3, 3), dcs_memory_write(model.vc, 0, rectangle(80, 3, 3, 0, 255), 0)};
-        send_burst(burst);
-        foreach (model.done[i]) begin
-            model.done[i].lossy = 1;
-        end
-
-        // the last pixel again, in a burst of its own, ends the cut window
-        burst = {dcs_column(model.vc, 3, 3), dcs_page(model.vc, 255, 255)};
-        burst = {burst, dcs_memory_write(model.vc, 0, rectangle(80, 3, 3, 255, 255), 0)};
-        driver.send(burst);
-        driver.idle(12);
-        checkpoint("two columns");
-        read_reg(REG_ERRORS, value);
-        if (value[31:24] == 0) begin
-            fail("two columns in one burst: no FIFO overflow counted");
-        end
-        model.overflows = value[31:24];
-        write_reg(REG_ERRORS, 0);
-
-        // recovery
-        update(81, 0, 0, 0, 255);
-        checkpoint("column after an overflow");
-        check_counters();
-    endtask
-
-    //--------------------------------------------------------------------------------------------
-    // R4: full frames in one HS burst through blanking, link 200 ppm slow, gated core clock
-
-    task automatic test_r4();
-        video_frame frame;
-        gating = 1;
-        driver.gap_percent = 0;
-        expect_gate_closed("before the first frame");
-        set_window(100, 4, 64, 16);
-        frame = new();
-        frame.width = 400;
-        frame.height = 20;
-        frame.seed = 91;
-        frame.one_burst = 1;
-        frame.blank_bytes = 60;
-        frame.null_bytes = 24;
-        send_frame(frame);
-        checkpoint("RGB888 frame in one burst");
-        expect_gate_closed("between frames");
-        set_window(3, 0, 250, 4);
-        frame.width = 256;
-        frame.height = 6;
-        frame.rgb101010 = 1;
-        frame.seed = 92;
-        send_frame(frame);
-        checkpoint("RGB101010 frame in one burst");
-        check_counters();
-        gating = 0;
-    endtask
-
-    //--------------------------------------------------------------------------------------------
-    // R5: no link clock from power-up; link reset with the link clock stopped
-
-    task automatic expect_silence(int cycles, string where);
-        longint start_count;
-        start_count = words_sent;
-        repeat (cycles) @(posedge core_clk_free);
-        if (words_sent != start_count || ecc_events != 0 || crc_events != 0) begin
-            fail($sformatf("%s: the port sent %0d words and %0d events", where, words_sent - start_count, ecc_events + crc_events));
-        end
-    endtask
-
-    task automatic test_r5();
-        video_frame frame;
-        pixel_t pixels[int];
-        bytes_t bursts[$];
-        logic [31:0] value;
-
-        // power-up without a link clock
-        lnk_running = 0;
-        core_rst_n = 0;
-        ring_rst_n = 0;
-        lnk_rst_n = 0;
-        ppi.rx_data = 32'hB8B8_B8B8;
-        ppi.rx_valid = 4'hF;
-        ppi.rx_active = 4'hF;
-        repeat (40) @(negedge core_clk_free);
-        core_rst_n = 1;
-        ring_rst_n = 1;
-        settle_ring();
-        access_retry(0, REG_WIN_W, 16, value);
-        model.reg_write(REG_WIN_W, 16);
-        write_reg(REG_WIN_H, 4);
-        expect_silence(3000, "no link clock");
-        read_reg(REG_STATUS, value);
-        if (value[0]) begin
-            fail("STATUS shows the FIFO realigned with no link clock");
-        end
-
-        // the clock starts, with the link reset held for 8 cycles
-        ppi.rx_data = 0;
-        ppi.rx_valid = 0;
-        ppi.rx_active = 0;
-        lnk_running = 1;
-        repeat (8) @(negedge lnk_clk);
-        lnk_rst_n = 1;
-        wait_realigned();
-        probe_frame(101, "first frame after the link clock starts");
-
-        // link clock stopped in mid-burst, link reset asserted while it is stopped
-        frame = new();
-        frame.width = 12;
-        frame.height = 3;
-        frame.seed = 102;
-        frame.one_burst = 1;
-        frame_window(frame, 2, 0, 8, 3, pixels);
-        scoreboard.begin_tolerant(pixels, 24);
-        bursts = {};
-        frame.build(bursts);
-        fork
-            driver.send(bursts[0]);
-            begin
-                repeat (10) @(negedge lnk_clk);
-                lnk_running = 0;
-            end
-        join_any
-        #20;
-        lnk_rst_n = 0;
-        expect_silence(1500, "link clock stopped");
-
-        // core reset alone while the link clock is stopped: the port stays empty
-        pulse_core_reset(16);
-        after_core_reset();
-        access_retry(0, REG_WIN_W, 8, value);
-        model.reg_write(REG_WIN_W, 8);
-        write_reg(REG_WIN_H, 3);
-        write_reg(REG_WIN_X0, 2);
-        expect_silence(2000, "core reset with the link clock stopped");
-        read_reg(REG_STATUS, value);
-        if (value[0]) begin
-            fail("STATUS shows the FIFO realigned while the link clock is stopped");
-        end
-
-        // the link clock restarts under reset
-        driver.abort = 1;
-        lnk_running = 1;
-        repeat (8) @(negedge lnk_clk);
-        lnk_rst_n = 1;
-        while (driver.busy) begin
-            @(negedge lnk_clk);
-        end
-        end_lossy_stretch();
-        probe_frame(103, "frame after the link clock restarts");
-
-        // link clock stopped between bursts and restarted without a reset
-        lnk_running = 0;
-        #500;
-        lnk_running = 1;
-        probe_frame(104, "frame after a link clock pause");
-        check_counters();
-    endtask
-
-    //--------------------------------------------------------------------------------------------
-    // each reset alone in mid-traffic, and an access in the first cycle after it
-
-    task automatic lossy_frame_with_reset(int which, int delay, int length, int seed);
-        video_frame frame;
-        pixel_t pixels[int];
-        bytes_t bursts[$];
-        frame = new();
-        frame.width = 24;
-        frame.height = 8;
-        frame.seed = seed;
-        frame.one_burst = 1;
-        frame.blank_bytes = 20;
-        frame_window(frame, model.x0, model.y0, model.w, model.h, pixels);
-        scoreboard.begin_tolerant(pixels, model.w * model.h);
-        bursts = {};
-        frame.build(bursts);
-        fork
-            driver.send(bursts[0]);
-            begin
-                repeat (delay) @(negedge lnk_clk);
-                case (which)
-                    0: pulse_core_reset(length);
-                    default: pulse_lnk_reset(length);
-                endcase
-                // traffic in the first cycle after the reset
-                driver.abort = 1;
-                while (driver.busy) begin
-                    @(negedge lnk_clk);
-                end
-                driver.send(bursts[0]);
-            end
-        join
-    endtask
-
-    task automatic test_resets();
-        video_frame frame;
-        logic [31:0] value;
-        logic [55:0] request;
-        longint first;
-        bit error;
-        bit answered;
-
-        // from a random start, each reset alone at its minimum length
-        core_rst_n = 1;
-        lnk_rst_n = 1;
-        ring_rst_n = 1;
-        repeat (20) @(negedge core_clk_free);
-        pulse_core_reset(16);
-        repeat (30) @(negedge core_clk_free);
-        pulse_lnk_reset(8);
-        repeat (10) @(negedge lnk_clk);
-        pulse_ring_reset(8);
-        ring_received.delete();
-        ring_received_cycle.delete();
-        after_core_reset();
-        settle_ring();
-        wait_realigned();
-        write_reg_retry(REG_ERRORS, 0);
-        access_retry(1, REG_WINDOWS, 0, value);
-        model.windows_sent = value[15:0];
-        probe_frame(111, "after single resets from a random start");
-        check_counters();
-
-        // core reset in mid-frame, link traffic in the first cycle after it
-        set_window(4, 1, 12, 5);
-        lossy_frame_with_reset(0, 40, 16, 112);
-        after_core_reset();
-        end_lossy_stretch();
-        probe_frame(113, "after a core reset");
-
-        // ring access in the first cycle after a core reset
-        pulse_core_reset(16);
-        after_core_reset();
-        ring_access(0, REG_WIN_X0, 5, error, value, 400, 1, answered);
-        if (!error) begin
-            model.reg_write(REG_WIN_X0, 5);
-        end
-        check_reg(REG_WIN_X0);
-        wait_realigned();
-        probe_frame(114, "ring access right after a core reset");
-
-        // link reset in mid-frame, traffic in the first link cycle after it
-        set_window(4, 1, 12, 5);
-        lossy_frame_with_reset(1, 60, 8, 115);
-        end_lossy_stretch();
-        probe_frame(116, "after a link reset");
-
-        // ring reset in mid-frame: link traffic is not affected; access right after it
-        set_window(4, 1, 12, 5);
-        frame = new();
-        frame.width = 24;
-        frame.height = 8;
-        frame.seed = 117;
-        frame.one_burst = 1;
-        fork
-            send_frame(frame);
-            begin
-                repeat (60) @(negedge lnk_clk);
-                request = {8'h00, 16'(REG_WIN_Y0), 32'h7};
-                fork
-                    ring_send(request, 7, first);
-                    begin
-                        repeat (3) @(negedge ring_clk);
-                        pulse_ring_reset(8);
-                    end
-                join
-                ring_received.delete();
-                ring_received_cycle.delete();
-                ring_access(1, REG_WIN_Y0, 0, error, value, 400, 1, answered);
-                if (!error && value != model.y0 && value != 7) begin
-                    fail($sformatf("WIN_Y0 reads %h after a ring reset, expected %h or 7", value, model.y0));
+                ring_in_data = (i < 7) ? packet[55 - 8 * i -: 8] : 8'h5A;
+                ring_in_frame = 1;
+                if (i == 0) begin
+                    first_cycle = ring_cycle + 1;
                 end
             end
-        join
-        access_retry(0, REG_WIN_Y0, 1, value);
-        model.reg_write(REG_WIN_Y0, 1);
-        checkpoint("frame across a ring reset");
+            @(negedge ring_clk);
+            ring_in_data = 0;
+            ring_in_frame = 0;
+        endtask
 
-        // ring reset while a ring access waits for a stopped core clock
-        wait (ring_pending === 1'b0);
-        @(negedge core_clk_free);
-        core_running = 0;
-        request = {8'h00, 16'(REG_WIN_X0), 32'h55};
-        ring_send(request, 7, first);
-        repeat (6) @(posedge ring_clk);
-        if (ring_pending !== 1'b1) begin
-            fail("ring_pending low while a request waits for the core side");
-        end
-        pulse_ring_reset(8);
-        ring_received.delete();
-        ring_received_cycle.delete();
-        repeat (4) @(posedge ring_clk);
-        if (ring_pending !== 1'b1) begin
-            fail("ring_pending low after a ring reset with the core clock stopped");
-        end
-        ring_access(1, REG_WIN_Y0, 0, error, value, 60, 1, answered);
-        if (answered && !error) begin
-            fail("a request start_count the ring crossing is realigned was answered without error");
-        end
-        repeat (40) @(posedge ring_clk);
-        if (ring_received.size() != 0) begin
-            fail("a response appeared for a request dropped by the ring reset");
-        end
-        core_running = 1;
-        for (int i = 0; i < 400 && ring_pending !== 1'b0; i++) begin
-            @(posedge ring_clk);
-        end
-        if (ring_pending !== 1'b0) begin
-            fail("ring_pending stays high after the core clock restarts");
-        end
-        access_retry(1, REG_WIN_X0, 0, value);
-        if (value != model.x0 && value != 32'h55) begin
-            fail($sformatf("WIN_X0 reads %h, expected %h or 55", value, model.x0));
-        end
-        model.reg_write(REG_WIN_X0, value);
-        if (ring_received.size() != 0) begin
-            fail("an extra ring response appeared after the core clock restarted");
-            ring_received.delete();
-            ring_received_cycle.delete();
-        end
-        probe_frame(118, "after the ring reset with the core clock stopped");
-        check_counters();
-    endtask
+        task ring_wait_packet(int timeout, output bit found, output logic [55:0] packet, output longint cycle);
+            found = 0;
+            packet = 0;
+            cycle = 0;
+            for (int i = 0; i < timeout; i++) begin
+                if (ring_received.size() > 0) begin
+                    found = 1;
+                    packet = ring_received.pop_front();
+                    cycle = ring_received_cycle.pop_front();
+                    return;
+                end
+                @(posedge ring_clk);
+            end
+        endtask
 
-    //--------------------------------------------------------------------------------------------
-    // minimum-length resets together from a random start, and in each cycle of a crossing
-
-    task automatic test_reset_sweep();
-        logic [31:0] value;
-        logic [55:0] request;
-        longint first;
-        logic [55:0] response;
-        longint cycle;
-        bit found;
-
-        // every reset at its minimum length, together, from a random start
-        core_rst_n = 1;
-        lnk_rst_n = 1;
-        ring_rst_n = 1;
-        repeat (10) @(negedge core_clk_free);
-        fork
-            pulse_core_reset(16);
-            pulse_lnk_reset(8);
-            pulse_ring_reset(8);
-        join
-        ring_received.delete();
-        ring_received_cycle.delete();
-        after_core_reset();
-        settle_ring();
-        wait_realigned();
-        probe_frame(121, "after minimum resets together");
-
-        // core reset at each core cycle of a ring write
-        for (int offset = 0; offset < 24; offset++) begin
-            request = {8'h00, 16'(REG_WIN_X0), 32'(offset + 100)};
+        // One access to this port (hop count 0). A missing response is reported when required.
+        task ring_access(bit read, int address, logic [31:0] data, output bit error, output logic [31:0] value,
+                         input int timeout = 400, input bit must_answer = 1, output bit answered);
+            logic [55:0] request;
+            logic [55:0] response;
+            longint first;
+            longint cycle;
+            bit found;
+            request = {read, 3'b000, 4'h0, 16'(address), data};
             ring_send(request, 7, first);
-            repeat (offset) @(negedge core_clk_free);
-            pulse_core_reset(16);
-            ring_wait_packet(400, found, response, cycle);
+            ring_wait_packet(timeout, found, response, cycle);
+            answered = found;
+            error = 1;
+            value = 0;
             if (!found) begin
-                fail($sformatf("no ring response after a core reset %0d cycles into a write", offset));
+                if (must_answer) begin
+                    fail($sformatf("no ring response to %s of %h", read ? "read" : "write", address));
+                end
+                return;
             end
-            after_core_reset();
-            access_retry(1, REG_WIN_X0, 0, value);
-            if (value != 0) begin
-                fail($sformatf("WIN_X0 reads %h after a core reset %0d cycles into its write", value, offset));
+            if (response[54] !== 1'b1 || response[55] !== read || response[52] !== 1'b0 || response[47:32] !== 16'(address)) begin
+                fail($sformatf("ring response %h to request %h", response, request));
             end
-            if (offset % 6 == 5) begin
-                wait_realigned();
-                probe_frame(122 + offset, $sformatf("core reset %0d cycles into a ring write", offset));
+            error = response[53];
+            value = response[31:0];
+            if (!read && !error && value !== data) begin
+                fail($sformatf("write response carries %h, written %h", value, data));
             end
-        end
+            repeat ($urandom_range(1, 3)) @(negedge ring_clk);
+        endtask
 
-        // ring reset at each ring cycle of a ring write
-        wait_realigned();
-        for (int offset = 0; offset < 16; offset++) begin
-            access_retry(0, REG_WIN_Y0, 0, value);
-            request = {8'h00, 16'(REG_WIN_Y0), 32'(offset + 1)};
+        task write_reg(int address, logic [31:0] data);
+            bit error;
+            bit answered;
+            logic [31:0] value;
+            ring_access(0, address, data, error, value, 400, 1, answered);
+            if (answered && error) begin
+                fail($sformatf("ring write of %h answered with error", address));
+            end
+            model.reg_write(address, data);
+        endtask
+
+        task read_reg(int address, output logic [31:0] value);
+            bit error;
+            bit answered;
+            ring_access(1, address, 0, error, value, 400, 1, answered);
+            if (answered && error) begin
+                fail($sformatf("ring read of %h answered with error", address));
+            end
+        endtask
+
+        // after a reset: retry while the port answers with error
+        task access_retry(bit read, int address, logic [31:0] data, output logic [31:0] value);
+            bit error;
+            bit answered;
+            for (int attempt = 0; attempt < 60; attempt++) begin
+                ring_access(read, address, data, error, value, 400, 1, answered);
+                if (answered && !error) begin
+                    return;
+                end
+                repeat (10) @(posedge ring_clk);
+            end
+            fail($sformatf("ring access to %h still refused after 60 attempts", address));
+        endtask
+
+        task write_reg_retry(int address, logic [31:0] data);
+            logic [31:0] value;
+            access_retry(0, address, data, value);
+            model.reg_write(address, data);
+        endtask
+
+        task check_reg(int address, logic [31:0] mask = 32'hFFFF_FFFF);
+            logic [31:0] value;
+            logic [31:0] expected;
+            read_reg(address, value);
+            expected = model.reg_read(address);
+            if ((value & mask) !== (expected & mask)) begin
+                fail($sformatf("register %h reads %h, expected %h", address, value & mask, expected & mask));
+            end
+        endtask
+
+        task set_window(int x0, int y0, int width, int height);
+            write_reg(REG_WIN_X0, x0);
+            write_reg(REG_WIN_Y0, y0);
+            write_reg(REG_WIN_W, width);
+            write_reg(REG_WIN_H, height);
+        endtask
+
+        // STATUS bit 0 after a reset
+        task wait_realigned();
+            logic [31:0] value;
+            for (int attempt = 0; attempt < 60; attempt++) begin
+                access_retry(1, REG_STATUS, 0, value);
+                if (value[0]) begin
+                    return;
+                end
+                repeat (20) @(posedge ring_clk);
+            end
+            fail("STATUS never shows the link FIFO realigned");
+        endtask
+
+        // link traffic
+
+        task send_bursts(bytes_t bursts[$], int lp_cycles = 12, bit to_model = 1);
+            foreach (bursts[i]) begin
+                if (to_model) begin
+                    model.burst(bursts[i]);
+                end
+                driver.send(bursts[i]);
+                driver.idle(lp_cycles);
+            end
+        endtask
+
+        task send_burst(bytes_t burst, int lp_cycles = 12);
+            bytes_t bursts[$];
+            bursts.push_back(burst);
+            send_bursts(bursts, lp_cycles);
+        endtask
+
+        task send_frame(video_frame frame, int lp_cycles = 12);
+            bytes_t bursts[$];
+            frame.build(bursts);
+            send_bursts(bursts, lp_cycles);
+        endtask
+
+        // no link traffic, no write for 300 cycles and every credit home
+        task wait_quiet(int limit = 40000);
+            int waited;
+            waited = 0;
+            while (quiet_cycles < 300 || credits != 4 || (lnk_running && lnk_active === 1'b1)) begin
+                @(posedge core_clk_free);
+                if (++waited > limit) begin
+                    fail("the port did not go quiet");
+                    return;
+                end
+            end
+        endtask
+
+        task checkpoint(string where);
+            wait_quiet();
+            scoreboard.checkpoint(where);
+            if (ecc_events != model.ecc_events) begin
+                fail($sformatf("%s: %0d evt_ecc_err pulses, expected %0d", where, ecc_events, model.ecc_events));
+                ecc_events = model.ecc_events;
+            end
+            if (crc_events != model.crc_events) begin
+                fail($sformatf("%s: %0d evt_crc_err pulses, expected %0d", where, crc_events, model.crc_events));
+                crc_events = model.crc_events;
+            end
+        endtask
+
+        task check_counters();
+            check_reg(REG_ERRORS);
+            check_reg(REG_WINDOWS);
+            check_reg(REG_STATUS);
+            check_reg(REG_CTRL);
+        endtask
+
+        function pixels_t row(int seed, int first_x, int y, int count);
+            pixels_t pixels;
+            for (int i = 0; i < count; i++) begin
+                pixels.push_back(test_pixel(seed, first_x + i, y));
+            end
+            return pixels;
+        endfunction
+
+        // pixels of a rectangle in write order
+        function pixels_t rectangle(int seed, int sc, int ec, int sp, int ep);
+            pixels_t pixels;
+            for (int y = sp; y <= ep; y++) begin
+                for (int x = sc; x <= ec; x++) begin
+                    pixels.push_back(test_pixel(seed, x, y));
+                end
+            end
+            return pixels;
+        endfunction
+
+        function pixels_t slice(pixels_t pixels, int first, int count);
+            pixels_t part;
+            for (int i = first; i < first + count && i < pixels.size(); i++) begin
+                part.push_back(pixels[i]);
+            end
+            return part;
+        endfunction
+
+        // window contents of a frame, for traffic that a reset may cut
+        function void frame_window(video_frame frame, int x0, int y0, int width, int height, ref pixel_t pixels[int]);
+            pixels.delete();
+            for (int y = y0; y < y0 + height && y < frame.height; y++) begin
+                for (int x = x0; x < x0 + width && x < frame.width; x++) begin
+                    pixels[(y - y0) * width + (x - x0)] = frame.sent_pixel(x, y);
+                end
+            end
+        endfunction
+
+        // resets
+
+        task pulse_core_reset(int cycles);
+            @(negedge core_clk_free);
+            core_rst_n = 0;
+            repeat (cycles) @(negedge core_clk_free);
+            core_rst_n = 1;
+        endtask
+
+        task pulse_lnk_reset(int cycles);
+            @(negedge lnk_clk);
+            lnk_rst_n = 0;
+            repeat (cycles) @(negedge lnk_clk);
+            lnk_rst_n = 1;
+        endtask
+
+        task pulse_ring_reset(int cycles);
+            @(negedge ring_clk);
+            ring_rst_n = 0;
+            repeat (cycles) @(negedge ring_clk);
+            ring_rst_n = 1;
+        endtask
+
+        // The first-cycle access after a ring reset is checked in the resets run alone.
+        task settle_ring();
+            repeat (4) @(posedge ring_clk);
+        endtask
+
+        task power_up();
+            core_rst_n = 0;
+            lnk_rst_n = 0;
+            ring_rst_n = 0;
+            repeat (40) @(negedge core_clk_free);
             fork
-                ring_send(request, 7, first);
                 begin
-                    repeat (offset) @(negedge ring_clk);
-                    pulse_ring_reset(8);
+                    @(negedge lnk_clk);
+                    lnk_rst_n = 1;
+                end
+                begin
+                    @(negedge ring_clk);
+                    ring_rst_n = 1;
+                end
+                begin
+                    @(negedge core_clk_free);
+                    core_rst_n = 1;
                 end
             join
-            ring_received.delete();
-            ring_received_cycle.delete();
+            model.core_reset();
             settle_ring();
-            access_retry(1, REG_WIN_Y0, 0, value);
-            if (value != 0 && value != offset + 1) begin
-                fail($sformatf("WIN_Y0 reads %h after a ring reset %0d cycles into a write", value, offset));
+            wait_realigned();
+        endtask
+
+        // the bench's view after a core reset
+        task after_core_reset();
+            model.core_reset();
+            ecc_events = 0;
+            crc_events = 0;
+            model.ecc_events = 0;
+            model.crc_events = 0;
+        endtask
+
+        // Lossy traffic around a reset: the window's pixel values are still checked. The stretch ends
+        // with a VSE, once the FIFO is realigned, so that no window stays open.
+        task end_lossy_stretch();
+            logic [31:0] value;
+            wait_realigned();
+            driver.send(short_packet(model.vc, DT_VSE));
+            driver.idle(12);
+            wait_quiet();
+            scoreboard.end_tolerant();
+            ecc_events = 0;
+            crc_events = 0;
+            model.ecc_events = 0;
+            model.crc_events = 0;
+            access_retry(1, REG_WINDOWS, 0, value);
+            model.windows_sent = value[15:0];
+            access_retry(0, REG_ERRORS, 0, value);
+            model.reg_write(REG_ERRORS, 0);
+        endtask
+
+        // a small frame that must arrive exactly
+        task probe_frame(int seed, string where);
+            video_frame frame;
+            frame = new();
+            frame.width = 12;
+            frame.height = 3;
+            frame.seed = seed;
+            frame.blank_bytes = 0;
+            set_window(2, 0, 8, 3);
+            send_frame(frame, 6);
+            checkpoint(where);
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // video mode
+
+        task test_video();
+            video_frame frame;
+            bytes_t bursts[$];
+            bytes_t burst;
+            driver.gap_percent = 10;
+            driver.junk_when_invalid = 1;
+
+            // aligned window, RGB888
+            set_window(4, 2, 16, 6);
+            frame = new();
+            frame.width = 40;
+            frame.height = 10;
+            frame.seed = 11;
+            send_frame(frame);
+            checkpoint("RGB888 frame");
+
+            // unaligned window, RGB101010 in three packets per line with odd word counts
+            set_window(3, 1, 7, 5);
+            frame = new();
+            frame.width = 41;
+            frame.height = 8;
+            frame.seed = 12;
+            frame.rgb101010 = 1;
+            frame.packets_per_line = 3;
+            frame.blank_bytes = 7;
+            frame.null_bytes = 5;
+            send_frame(frame);
+            checkpoint("RGB101010 frame");
+
+            // RGB888 packets with odd word counts and leftover bytes
+            set_window(0, 0, 9, 2);
+            bursts = {};
+            burst = short_packet(0, DT_VSS);
+            burst = {burst, short_packet(0, DT_HSS), pixel_packet(0, row(13, 0, 0, 5), 0)};
+            burst = {burst, long_packet(0, DT_RGB888, {pack888(row(13, 5, 0, 4)), 8'hA5, 8'h5A})};
+            burst = {burst, short_packet(0, DT_HSS), long_packet(0, DT_RGB101010, {pack101010(row(13, 0, 1, 9)), 8'h33})};
+            burst = {burst, filler(0, DT_RGB888, 0), filler(0, DT_BLANK, 0), filler(0, DT_NULL, 1, -1)};
+            burst = {burst, short_packet(0, DT_VSE), eotp(0)};
+            send_burst(burst);
+            checkpoint("odd word counts");
+
+            // one-pixel windows at the first and the last pixel of a frame
+            frame = new();
+            frame.width = 9;
+            frame.height = 3;
+            frame.seed = 14;
+            set_window(0, 0, 1, 1);
+            send_frame(frame);
+            set_window(8, 2, 1, 1);
+            frame.seed = 15;
+            frame.rgb101010 = 1;
+            send_frame(frame);
+            checkpoint("one-pixel windows");
+
+            // 1,024 pixels, the whole frame in one burst
+            set_window(0, 0, 64, 16);
+            frame = new();
+            frame.width = 64;
+            frame.height = 16;
+            frame.seed = 16;
+            frame.one_burst = 1;
+            frame.with_eotp = 0;
+            send_frame(frame);
+            checkpoint("1,024-pixel window");
+
+            // one line of 1,024 at the bottom edge
+            set_window(0, 1, 1024, 1);
+            frame = new();
+            frame.width = 1024;
+            frame.height = 2;
+            frame.seed = 17;
+            frame.rgb101010 = 1;
+            frame.packets_per_line = 2;
+            send_frame(frame);
+            checkpoint("1,024 x 1 window");
+
+            // window over the right edge: short count at VSE
+            set_window(36, 2, 8, 3);
+            frame = new();
+            frame.width = 40;
+            frame.height = 6;
+            frame.seed = 18;
+            send_frame(frame);
+            checkpoint("window over the frame edge");
+
+            // a line missing inside the window
+            set_window(0, 0, 12, 6);
+            frame = new();
+            frame.width = 12;
+            frame.height = 6;
+            frame.seed = 19;
+            frame.missing_line = 3;
+            send_frame(frame);
+            checkpoint("missing line");
+
+            // windows that take nothing
+            set_window(0, 0, 0, 5);
+            frame.missing_line = -1;
+            send_frame(frame);
+            set_window(0, 0, 33, 32);
+            send_frame(frame);
+            checkpoint("empty and oversized windows");
+
+            // capture
+            set_window(2, 1, 8, 2);
+            write_reg(REG_CTRL, 32'h2);
+            check_reg(REG_STATUS);
+            frame.seed = 20;
+            send_frame(frame);
+            checkpoint("capture window");
+            check_reg(REG_CTRL);
+            check_reg(REG_STATUS);
+            frame.seed = 21;
+            send_frame(frame);
+            checkpoint("window after a capture");
+
+            // window registers change between lines: the open frame keeps its window
+            set_window(1, 1, 6, 3);
+            frame.seed = 22;
+            bursts = {};
+            frame.build(bursts);
+            send_bursts(slice_bursts(bursts, 0, 3));
+            set_window(0, 0, 4, 4);
+            send_bursts(slice_bursts(bursts, 3, bursts.size() - 3));
+            checkpoint("window change inside a frame");
+
+            // unknown data types, other virtual channels, EoTp with bytes after it
+            set_window(0, 0, 10, 3);
+            noise_frame(0, 23);
+            checkpoint("unknown types and other channels");
+            write_reg(REG_CTRL, 32'h8);
+            set_window(1, 0, 8, 3);
+            noise_frame(2, 24);
+            checkpoint("virtual channel 2");
+            check_counters();
+        endtask
+
+        function bytes_t noise(int vc_other);
+            bytes_t bytes;
+            bytes = {short_packet(0, 8'h02), short_packet(0, 8'h22, 8'h21, 8'h01), short_packet(0, 8'h37, 8'h10, 8'h00)};
+            bytes = {bytes, long_packet(0, 8'h29, {short_packet(0, DT_VSS), short_packet(0, DT_HSS)})};
+            bytes = {bytes, long_packet(0, 8'h1E, pack888(row(99, 0, 0, 3)))};
+            bytes = {bytes, short_packet(vc_other, DT_VSS), short_packet(vc_other, DT_HSS)};
+            bytes = {bytes, pixel_packet(vc_other, row(98, 0, 0, 4), 0), short_packet(vc_other, DT_VSE)};
+            return bytes;
+        endfunction
+
+        task noise_frame(int vc, int seed);
+            bytes_t burst;
+            int other;
+            other = vc == 0 ? 1 : 0;
+            burst = short_packet(vc, DT_VSS);
+            for (int y = 0; y < 3; y++) begin
+                burst = {burst, noise(other), short_packet(vc, DT_HSS), noise(other)};
+                burst = {burst, pixel_packet(vc, row(seed, 0, y, 6), 0), noise(other)};
+                burst = {burst, pixel_packet(vc, row(seed, 6, y, 6), 1), short_packet(vc, DT_HSE)};
             end
-            model.reg_write(REG_WIN_Y0, value);
-        end
-        write_reg_retry(REG_WIN_Y0, 0);
-        probe_frame(150, "after the ring reset sweep");
+            burst = {burst, short_packet(vc, DT_VSE), eotp(vc), short_packet(vc, DT_VSS), short_packet(vc, DT_HSS)};
+            burst = {burst, pixel_packet(vc, row(seed + 1, 0, 0, 12), 0)};
+            send_burst(burst);
+        endtask
 
-        // link reset at each link cycle of a burst
-        for (int offset = 0; offset < 24; offset += 2) begin
-            set_window(2, 0, 8, 3);
-            lossy_frame_with_reset(1, offset, 8, 160 + offset);
-            end_lossy_stretch();
-        end
-        probe_frame(190, "after the link reset sweep");
+        //--------------------------------------------------------------------------------------------
+        // command mode
 
-        // core reset at several points of a burst
-        for (int offset = 0; offset < 40; offset += 5) begin
-            set_window(2, 0, 8, 3);
-            lossy_frame_with_reset(0, offset, 16, 200 + offset);
+        task enter_command_mode(bit rgb101010);
+            write_reg(REG_CTRL, {27'b0, rgb101010, 4'b0001});
+            send_burst(short_packet(model.vc, DT_VSS));
+        endtask
+
+        // one DCS update: column and page ranges, then 0x2C with the pixels in the given pieces
+        task update(int seed, int sc, int ec, int sp, int ep, int pieces = 1, bit separate_bursts = 0, int extra = 0);
+            pixels_t pixels;
+            bytes_t burst;
+            int first;
+            bit rgb101010;
+            rgb101010 = model.cmd_format;
+            pixels = rectangle(seed, sc, ec, sp, ep);
+            for (int i = 0; i < extra; i++) begin
+                pixels.push_back(test_pixel(seed + 1, i, 0));
+            end
+            burst = {dcs_column(model.vc, sc, ec), dcs_page(model.vc, sp, ep)};
+            first = 0;
+            for (int piece = 0; piece < pieces; piece++) begin
+                int count;
+                count = (piece == pieces - 1) ? pixels.size() - first : pixels.size() / pieces;
+                burst = {burst, dcs_memory_write(model.vc, piece > 0, slice(pixels, first, count), rgb101010)};
+                first += count;
+                if (separate_bursts && piece < pieces - 1) begin
+                    send_burst(burst);
+                    burst = {};
+                end
+            end
+            send_burst(burst);
+        endtask
+
+        task test_command();
+            bytes_t burst;
+            pixels_t pixels;
+            driver.gap_percent = 5;
+            enter_command_mode(0);
+            set_window(8, 4, 12, 8);
+
+            // full rectangle, RGB888 from CTRL
+            update(31, 8, 19, 4, 11);
+            checkpoint("full update");
+
+            // split update: 0x2C then two 0x3C, in separate bursts
+            update(32, 8, 19, 4, 11, 3, 1);
+            checkpoint("split update");
+
+            // partial update inside the window, then one larger than the window
+            update(33, 10, 13, 6, 7);
+            update(34, 4, 23, 2, 13);
+            checkpoint("partial and oversized updates");
+
+            // an update that touches no window pixel ends nothing
+            update(35, 30, 33, 0, 1);
+            checkpoint("update outside the window");
+
+            // pixel format from a DCS short write, then a long write, then the ring
+            send_burst(dcs_format(model.vc, 1, 0));
+            check_reg(REG_CTRL);
+            update(36, 8, 19, 4, 11, 2);
+            send_burst(dcs_format(model.vc, 0, 1));
+            check_reg(REG_CTRL);
+            update(37, 8, 19, 6, 11, 2, 1);
+            write_reg(REG_CTRL, 32'h11);
+            update(38, 9, 18, 4, 9);
+            checkpoint("pixel formats");
+            check_reg(REG_CTRL);
+
+            // wrap to the rectangle start: the second pass is a new window
+            write_reg(REG_CTRL, 32'h01);
+            update(39, 8, 11, 4, 5, 1, 0, 4);
+            pixels = row(40, 0, 0, 4);
+            send_burst(dcs_memory_write(model.vc, 1, pixels, 0));
+            checkpoint("wrap");
+
+            // odd word counts, leftover bytes, and commands to ignore
+            burst = {dcs_column(model.vc, 8, 12), dcs_page(model.vc, 4, 4)};
+            burst = {burst, long_packet(model.vc, DT_DCS_LONG, {DCS_WRITE_START, pack888(row(41, 8, 4, 4)), 8'h77, 8'h01})};
+            burst = {burst, long_packet(model.vc, DT_DCS_LONG, {8'h51, 8'hFF}), short_packet(model.vc, DT_DCS_SHORT0, 8'h29)};
+            burst = {burst, short_packet(model.vc, DT_DCS_SHORT1, 8'h51, 8'h0D), short_packet(model.vc, 8'h23, 8'h3A, 8'h0D)};
+            burst = {burst, long_packet(model.vc, DT_DCS_LONG, {DCS_WRITE_CONT, pack888(row(41, 12, 4, 1))})};
+            send_burst(burst);
+            checkpoint("odd word counts and ignored commands");
+            check_reg(REG_CTRL);
+
+            // capture in command mode
+            write_reg(REG_CTRL, 32'h03);
+            check_reg(REG_STATUS);
+            update(42, 8, 19, 4, 11, 2);
+            checkpoint("command-mode capture");
+            check_reg(REG_CTRL);
+            check_reg(REG_STATUS);
+
+            // a one-pixel window at the rectangle end
+            set_window(15, 9, 1, 1);
+            update(43, 12, 15, 8, 9);
+            checkpoint("one-pixel window");
+
+            // RGB101010 window of 1,024 pixels in two updates
+            write_reg(REG_CTRL, 32'h11);
+            set_window(0, 0, 32, 32);
+            update(44, 0, 31, 0, 15, 3);
+            update(45, 0, 31, 16, 31, 2);
+            checkpoint("two half-window updates");
+            check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // header and payload errors
+
+        task test_errors();
+            bytes_t burst;
+            bytes_t bursts[$];
+            video_frame frame;
+            driver.gap_percent = 5;
+            set_window(0, 0, 16, 4);
+
+            // single-bit header errors are corrected
+            burst = flip_bit(short_packet(0, DT_VSS), 5);
+            for (int y = 0; y < 6; y++) begin
+                burst = {burst, flip_bit(short_packet(0, DT_HSS), $urandom_range(0, 23))};
+                burst = {burst, flip_bit(pixel_packet(0, row(51, 0, y, 16), y % 2), $urandom_range(0, 23))};
+            end
+            burst = {burst, flip_bit(short_packet(0, DT_VSE), 23)};
+            send_burst(burst);
+            checkpoint("corrected headers");
+            check_reg(REG_ERRORS);
+
+            // a double error drops the rest of the burst; the next VSS ends the window short
+            frame = new();
+            frame.width = 16;
+            frame.height = 6;
+            frame.seed = 52;
+            frame.one_burst = 1;
+            burst = short_packet(0, DT_VSS);
+            for (int y = 0; y < 6; y++) begin
+                if (y == 2) begin
+                    burst = {burst, short_packet(0, DT_HSS), flip_bit(flip_bit(pixel_packet(0, row(52, 0, y, 16), 0), 3), 17)};
+                end else begin
+                    burst = {burst, frame.line(y)};
+                end
+            end
+            burst = {burst, short_packet(0, DT_VSE)};
+            send_burst(burst);
+            frame.seed = 53;
+            send_frame(frame);
+            checkpoint("uncorrectable header");
+            check_reg(REG_ERRORS);
+
+            // CRC error in a pixel packet: event and window flag, pixels kept
+            burst = short_packet(0, DT_VSS);
+            for (int y = 0; y < 5; y++) begin
+                burst = {burst, short_packet(0, DT_HSS), filler(0, DT_BLANK, 9)};
+                if (y == 1) begin
+                    burst = {burst, corrupt_crc(pixel_packet(0, row(54, 0, y, 16), 0))};
+                    burst = {burst, corrupt_crc(filler(0, DT_NULL, 6)), corrupt_crc(filler(0, DT_BLANK, 3))};
+                end else begin
+                    burst = {burst, pixel_packet(0, row(54, 0, y, 16), 0)};
+                end
+            end
+            send_burst(burst);
+            frame.seed = 55;
+            send_frame(frame);
+            checkpoint("CRC error");
+            check_reg(REG_ERRORS);
+
+            // errors outside a window
+            set_window(0, 0, 0, 0);
+            burst = {short_packet(0, DT_VSS), short_packet(0, DT_HSS), corrupt_crc(pixel_packet(0, row(56, 0, 0, 3), 0))};
+            burst = {burst, flip_bit(flip_bit(short_packet(0, DT_HSE), 0), 9), short_packet(0, DT_HSS)};
+            send_burst(burst);
+            checkpoint("errors without a window");
+            check_reg(REG_ERRORS);
+            write_reg(REG_ERRORS, 32'h1234);
+            check_reg(REG_ERRORS);
+
+            // counters saturate at 255
+            for (int i = 0; i < 6; i++) begin
+                burst = {};
+                for (int k = 0; k < 45; k++) begin
+                    burst = {burst, flip_bit(short_packet(0, DT_HSE), (k + i) % 24)};
+                    burst = {burst, corrupt_crc(pixel_packet(0, row(57, k, i, 1), 0))};
+                end
+                send_burst(burst, 4);
+            end
+            checkpoint("saturation");
+            check_reg(REG_ERRORS);
+            write_reg(REG_ERRORS, 0);
+            check_reg(REG_ERRORS);
+
+            // normal traffic afterwards
+            set_window(0, 0, 16, 4);
+            frame.one_burst = 0;
+            frame.seed = 58;
+            send_frame(frame);
+            checkpoint("frame after errors");
+            check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // gated core clock: window at the last pixel of a burst, then LP
+
+        task expect_gate_closed(string where);
+            longint start_count;
+            start_count = gated_cycles;
+            repeat (400) @(posedge core_clk_free);
+            if (gated_cycles - start_count < 200) begin
+                fail($sformatf("%s: the partition gate did not close (core_idle stays low)", where));
+            end
+        endtask
+
+        task test_gating();
+            video_frame frame;
+            bytes_t bursts[$];
+            logic [31:0] value;
+            gating = 1;
+            driver.gap_percent = 0;
+            expect_gate_closed("after power-up");
+
+            // video: the window ends at the last pixel of a line burst; VSE comes much later
+            set_window(36, 5, 4, 1);
+            frame = new();
+            frame.width = 40;
+            frame.height = 6;
+            frame.seed = 61;
+            frame.with_eotp = 0;
+            frame.hse = 0;
+            bursts = {};
+            frame.build(bursts);
+            send_bursts(slice_bursts(bursts, 0, bursts.size() - 1), 4);
+            expect_gate_closed("after the window's last burst");
+            checkpoint("window at the end of a burst");
+            send_bursts(slice_bursts(bursts, bursts.size() - 1, 1), 4);
+            checkpoint("VSE after LP");
+
+            // one pixel at the very end of a burst in RGB101010
+            set_window(39, 0, 1, 1);
+            frame.rgb101010 = 1;
+            frame.height = 1;
+            frame.vse = 0;
+            frame.seed = 62;
+            send_frame(frame, 4);
+            expect_gate_closed("after a one-pixel window");
+            checkpoint("one pixel at the end of a burst");
+
+            // command mode: the update ends the window in the burst's last bytes
+            enter_command_mode(0);
+            set_window(0, 0, 8, 8);
+            for (int i = 0; i < 4; i++) begin
+                update(63 + i, 2 * i, 2 * i + 1, 0, 7);
+                expect_gate_closed("after a command-mode update");
+            end
+            checkpoint("command-mode updates with a gated clock");
+
+            // a ring access wakes a stopped partition
+            read_reg(REG_WINDOWS, value);
+            if (value != model.windows_sent) begin
+                fail($sformatf("WINDOWS reads %0d through a stopped gate, expected %0d", value, model.windows_sent));
+            end
+            expect_gate_closed("after a ring access");
+
+            // core reset with the gate closed: the gate opens, the port restarts
+            pulse_core_reset(16);
             after_core_reset();
-            end_lossy_stretch();
-        end
-        probe_frame(250, "after the core reset sweep");
+            wait_realigned();
+            probe_frame(67, "frame after a core reset with gating");
+            expect_gate_closed("after the last frame");
+            gating = 0;
+        endtask
 
-        // all three together in mid-traffic
-        for (int i = 0; i < 3; i++) begin
+        //--------------------------------------------------------------------------------------------
+        // R3: narrow command-mode updates at full link rate
+
+        task test_r3();
+            window_result last;
+            logic [31:0] value;
+            bytes_t burst;
+            driver.gap_percent = 0;
+            enter_command_mode(0);
+            set_window(0, 0, 4, 256);
+
+            // one column down the window: 256 partial words with no loss
+            update(71, 1, 1, 0, 255);
+            checkpoint("one column");
+            check_reg(REG_ERRORS);
+
+            // small cursors
+            for (int i = 0; i < 6; i++) begin
+                update(72 + i, i % 3, i % 3 + 1, 40 * i, 40 * i + 1);
+            end
+            update(78, 0, 3, 250, 255);
+            checkpoint("cursors");
+
+            // two columns in one burst: the second overflows the FIFO
+            burst = {dcs_column(model.vc, 2, 2), dcs_page(model.vc, 0, 255)};
+            burst = {burst, dcs_memory_write(model.vc, 0, rectangle(79, 2, 2, 0, 255), 0)};
+            burst = {burst, dcs_column(model.vc, 3, 3), dcs_memory_write(model.vc, 0, rectangle(80, 3, 3, 0, 255), 0)};
+            send_burst(burst);
+            foreach (model.done[i]) begin
+                model.done[i].lossy = 1;
+            end
+
+            // the last pixel again, in a burst of its own, ends the cut window
+            burst = {dcs_column(model.vc, 3, 3), dcs_page(model.vc, 255, 255)};
+            burst = {burst, dcs_memory_write(model.vc, 0, rectangle(80, 3, 3, 255, 255), 0)};
+            driver.send(burst);
+            driver.idle(12);
+            checkpoint("two columns");
+            read_reg(REG_ERRORS, value);
+            if (value[31:24] == 0) begin
+                fail("two columns in one burst: no FIFO overflow counted");
+            end
+            model.overflows = value[31:24];
+            write_reg(REG_ERRORS, 0);
+
+            // recovery
+            update(81, 0, 0, 0, 255);
+            checkpoint("column after an overflow");
+            check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // R4: full frames in one HS burst through blanking, link 200 ppm slow, gated core clock
+
+        task test_r4();
+            video_frame frame;
+            gating = 1;
+            driver.gap_percent = 0;
+            expect_gate_closed("before the first frame");
+            set_window(100, 4, 64, 16);
+            frame = new();
+            frame.width = 400;
+            frame.height = 20;
+            frame.seed = 91;
+            frame.one_burst = 1;
+            frame.blank_bytes = 60;
+            frame.null_bytes = 24;
+            send_frame(frame);
+            checkpoint("RGB888 frame in one burst");
+            expect_gate_closed("between frames");
+            set_window(3, 0, 250, 4);
+            frame.width = 256;
+            frame.height = 6;
+            frame.rgb101010 = 1;
+            frame.seed = 92;
+            send_frame(frame);
+            checkpoint("RGB101010 frame in one burst");
+            check_counters();
+            gating = 0;
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // R5: no link clock from power-up; link reset with the link clock stopped
+
+        task expect_silence(int cycles, string where);
+            longint start_count;
+            start_count = words_sent;
+            repeat (cycles) @(posedge core_clk_free);
+            if (words_sent != start_count || ecc_events != 0 || crc_events != 0) begin
+                fail($sformatf("%s: the port sent %0d words and %0d events", where, words_sent - start_count, ecc_events + crc_events));
+            end
+        endtask
+
+        task test_r5();
             video_frame frame;
             pixel_t pixels[int];
             bytes_t bursts[$];
-            set_window(2, 0, 8, 3);
+            logic [31:0] value;
+
+            // power-up without a link clock
+            lnk_running = 0;
+            core_rst_n = 0;
+            ring_rst_n = 0;
+            lnk_rst_n = 0;
+            ppi.rx_data = 32'hB8B8_B8B8;
+            ppi.rx_valid = 4'hF;
+            ppi.rx_active = 4'hF;
+            repeat (40) @(negedge core_clk_free);
+            core_rst_n = 1;
+            ring_rst_n = 1;
+            settle_ring();
+            access_retry(0, REG_WIN_W, 16, value);
+            model.reg_write(REG_WIN_W, 16);
+            write_reg(REG_WIN_H, 4);
+            expect_silence(3000, "no link clock");
+            read_reg(REG_STATUS, value);
+            if (value[0]) begin
+                fail("STATUS shows the FIFO realigned with no link clock");
+            end
+
+            // the clock starts, with the link reset held for 8 cycles
+            ppi.rx_data = 0;
+            ppi.rx_valid = 0;
+            ppi.rx_active = 0;
+            lnk_running = 1;
+            repeat (8) @(negedge lnk_clk);
+            lnk_rst_n = 1;
+            wait_realigned();
+            probe_frame(101, "first frame after the link clock starts");
+
+            // link clock stopped in mid-burst, link reset asserted while it is stopped
             frame = new();
-            frame.width = 24;
-            frame.height = 8;
-            frame.seed = 260 + i;
+            frame.width = 12;
+            frame.height = 3;
+            frame.seed = 102;
             frame.one_burst = 1;
             frame_window(frame, 2, 0, 8, 3, pixels);
             scoreboard.begin_tolerant(pixels, 24);
@@ -1522,167 +1219,486 @@ module dtrig_port_tb;
             fork
                 driver.send(bursts[0]);
                 begin
-                    repeat (20 + 7 * i) @(negedge lnk_clk);
-                    fork
-                        pulse_core_reset(16);
-                        pulse_lnk_reset(8);
-                        pulse_ring_reset(8);
-                    join
-                    driver.abort = 1;
+                    repeat (10) @(negedge lnk_clk);
+                    lnk_running = 0;
                 end
+            join_any
+            #20;
+            lnk_rst_n = 0;
+            expect_silence(1500, "link clock stopped");
+
+            // core reset alone while the link clock is stopped: the port stays empty
+            pulse_core_reset(16);
+            after_core_reset();
+            access_retry(0, REG_WIN_W, 8, value);
+            model.reg_write(REG_WIN_W, 8);
+            write_reg(REG_WIN_H, 3);
+            write_reg(REG_WIN_X0, 2);
+            expect_silence(2000, "core reset with the link clock stopped");
+            read_reg(REG_STATUS, value);
+            if (value[0]) begin
+                fail("STATUS shows the FIFO realigned while the link clock is stopped");
+            end
+
+            // the link clock restarts under reset
+            driver.abort = 1;
+            lnk_running = 1;
+            repeat (8) @(negedge lnk_clk);
+            lnk_rst_n = 1;
+            while (driver.busy) begin
+                @(negedge lnk_clk);
+            end
+            end_lossy_stretch();
+            probe_frame(103, "frame after the link clock restarts");
+
+            // link clock stopped between bursts and restarted without a reset
+            lnk_running = 0;
+            #500;
+            lnk_running = 1;
+            probe_frame(104, "frame after a link clock pause");
+            check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // each reset alone in mid-traffic, and an access in the first cycle after it
+
+        task lossy_frame_with_reset(int which, int delay, int length, int seed);
+            video_frame frame;
+            pixel_t pixels[int];
+            bytes_t bursts[$];
+            frame = new();
+            frame.width = 24;
+            frame.height = 8;
+            frame.seed = seed;
+            frame.one_burst = 1;
+            frame.blank_bytes = 20;
+            frame_window(frame, model.x0, model.y0, model.w, model.h, pixels);
+            scoreboard.begin_tolerant(pixels, model.w * model.h);
+            bursts = {};
+            frame.build(bursts);
+            fork
+                driver.send(bursts[0]);
+                begin
+                    repeat (delay) @(negedge lnk_clk);
+                    case (which)
+                        0: pulse_core_reset(length);
+                        default: pulse_lnk_reset(length);
+                    endcase
+                    // traffic in the first cycle after the reset
+                    driver.abort = 1;
+                    while (driver.busy) begin
+                        @(negedge lnk_clk);
+                    end
+                    driver.send(bursts[0]);
+                end
+            join
+        endtask
+
+        task test_resets();
+            video_frame frame;
+            logic [31:0] value;
+            logic [55:0] request;
+            longint first;
+            bit error;
+            bit answered;
+
+            // from a random start, each reset alone at its minimum length
+            core_rst_n = 1;
+            lnk_rst_n = 1;
+            ring_rst_n = 1;
+            repeat (20) @(negedge core_clk_free);
+            pulse_core_reset(16);
+            repeat (30) @(negedge core_clk_free);
+            pulse_lnk_reset(8);
+            repeat (10) @(negedge lnk_clk);
+            pulse_ring_reset(8);
+            ring_received.delete();
+            ring_received_cycle.delete();
+            after_core_reset();
+            settle_ring();
+            wait_realigned();
+            write_reg_retry(REG_ERRORS, 0);
+            access_retry(1, REG_WINDOWS, 0, value);
+            model.windows_sent = value[15:0];
+            probe_frame(111, "after single resets from a random start");
+            check_counters();
+
+            // core reset in mid-frame, link traffic in the first cycle after it
+            set_window(4, 1, 12, 5);
+            lossy_frame_with_reset(0, 40, 16, 112);
+            after_core_reset();
+            end_lossy_stretch();
+            probe_frame(113, "after a core reset");
+
+            // ring access in the first cycle after a core reset
+            pulse_core_reset(16);
+            after_core_reset();
+            ring_access(0, REG_WIN_X0, 5, error, value, 400, 1, answered);
+            if (!error) begin
+                model.reg_write(REG_WIN_X0, 5);
+            end
+            check_reg(REG_WIN_X0);
+            wait_realigned();
+            probe_frame(114, "ring access right after a core reset");
+
+            // link reset in mid-frame, traffic in the first link cycle after it
+            set_window(4, 1, 12, 5);
+            lossy_frame_with_reset(1, 60, 8, 115);
+            end_lossy_stretch();
+            probe_frame(116, "after a link reset");
+
+            // ring reset in mid-frame: link traffic is not affected; access right after it
+            set_window(4, 1, 12, 5);
+            frame = new();
+            frame.width = 24;
+            frame.height = 8;
+            frame.seed = 117;
+            frame.one_burst = 1;
+            fork
+                send_frame(frame);
+                begin
+                    repeat (60) @(negedge lnk_clk);
+                    request = {8'h00, 16'(REG_WIN_Y0), 32'h7};
+                    fork
+                        ring_send(request, 7, first);
+                        begin
+                            repeat (3) @(negedge ring_clk);
+                            pulse_ring_reset(8);
+                        end
+                    join
+                    ring_received.delete();
+                    ring_received_cycle.delete();
+                    ring_access(1, REG_WIN_Y0, 0, error, value, 400, 1, answered);
+                    if (!error && value != model.y0 && value != 7) begin
+                        fail($sformatf("WIN_Y0 reads %h after a ring reset, expected %h or 7", value, model.y0));
+                    end
+                end
+            join
+            access_retry(0, REG_WIN_Y0, 1, value);
+            model.reg_write(REG_WIN_Y0, 1);
+            checkpoint("frame across a ring reset");
+
+            // ring reset while a ring access waits for a stopped core clock
+            wait (ring_pending === 1'b0);
+            @(negedge core_clk_free);
+            core_running = 0;
+            request = {8'h00, 16'(REG_WIN_X0), 32'h55};
+            ring_send(request, 7, first);
+            repeat (6) @(posedge ring_clk);
+            if (ring_pending !== 1'b1) begin
+                fail("ring_pending low while a request waits for the core side");
+            end
+            pulse_ring_reset(8);
+            ring_received.delete();
+            ring_received_cycle.delete();
+            repeat (4) @(posedge ring_clk);
+            if (ring_pending !== 1'b1) begin
+                fail("ring_pending low after a ring reset with the core clock stopped");
+            end
+            ring_access(1, REG_WIN_Y0, 0, error, value, 60, 1, answered);
+            if (answered && !error) begin
+                fail("a request start_count the ring crossing is realigned was answered without error");
+            end
+            repeat (40) @(posedge ring_clk);
+            if (ring_received.size() != 0) begin
+                fail("a response appeared for a request dropped by the ring reset");
+            end
+            core_running = 1;
+            for (int i = 0; i < 400 && ring_pending !== 1'b0; i++) begin
+                @(posedge ring_clk);
+            end
+            if (ring_pending !== 1'b0) begin
+                fail("ring_pending stays high after the core clock restarts");
+            end
+            access_retry(1, REG_WIN_X0, 0, value);
+            if (value != model.x0 && value != 32'h55) begin
+                fail($sformatf("WIN_X0 reads %h, expected %h or 55", value, model.x0));
+            end
+            model.reg_write(REG_WIN_X0, value);
+            if (ring_received.size() != 0) begin
+                fail("an extra ring response appeared after the core clock restarted");
+                ring_received.delete();
+                ring_received_cycle.delete();
+            end
+            probe_frame(118, "after the ring reset with the core clock stopped");
+            check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // minimum-length resets together from a random start, and in each cycle of a crossing
+
+        task test_reset_sweep();
+            logic [31:0] value;
+            logic [55:0] request;
+            longint first;
+            logic [55:0] response;
+            longint cycle;
+            bit found;
+
+            // every reset at its minimum length, together, from a random start
+            core_rst_n = 1;
+            lnk_rst_n = 1;
+            ring_rst_n = 1;
+            repeat (10) @(negedge core_clk_free);
+            fork
+                pulse_core_reset(16);
+                pulse_lnk_reset(8);
+                pulse_ring_reset(8);
             join
             ring_received.delete();
             ring_received_cycle.delete();
             after_core_reset();
             settle_ring();
-            end_lossy_stretch();
-        end
-        probe_frame(270, "after resets together in mid-traffic");
-    endtask
+            wait_realigned();
+            probe_frame(121, "after minimum resets together");
 
-    //--------------------------------------------------------------------------------------------
-    // ring protocol and registers
-
-    task automatic test_ring();
-        logic [55:0] packet;
-        logic [55:0] received;
-        longint first;
-        longint cycle;
-        bit found;
-        bit error;
-        bit answered;
-        logic [31:0] value;
-        int addresses[$];
-        video_frame frame;
-
-        // requests for other ports pass with the hop count decremented, responses unchanged
-        for (int hop = 1; hop < 16; hop++) begin
-            packet = {1'b0, 3'b000, 4'(hop), 16'(REG_CTRL), 32'hFFFF_FFFF};
-            if (hop % 3 == 0) begin
-                packet[55] = 1'b1;
+            // core reset at each core cycle of a ring write
+            for (int offset = 0; offset < 24; offset++) begin
+                request = {8'h00, 16'(REG_WIN_X0), 32'(offset + 100)};
+                ring_send(request, 7, first);
+                repeat (offset) @(negedge core_clk_free);
+                pulse_core_reset(16);
+                ring_wait_packet(400, found, response, cycle);
+                if (!found) begin
+                    fail($sformatf("no ring response after a core reset %0d cycles into a write", offset));
+                end
+                after_core_reset();
+                access_retry(1, REG_WIN_X0, 0, value);
+                if (value != 0) begin
+                    fail($sformatf("WIN_X0 reads %h after a core reset %0d cycles into its write", value, offset));
+                end
+                if (offset % 6 == 5) begin
+                    wait_realigned();
+                    probe_frame(122 + offset, $sformatf("core reset %0d cycles into a ring write", offset));
+                end
             end
-            ring_send(packet, 7, first);
-            ring_wait_packet(20, found, received, cycle);
-            packet[51:48] = hop - 1;
-            if (!found || received !== packet || cycle != first + 1) begin
-                fail($sformatf("request with hop count %0d passed as %h at +%0d, expected %h at +1", hop, received, cycle - first, packet));
+
+            // ring reset at each ring cycle of a ring write
+            wait_realigned();
+            for (int offset = 0; offset < 16; offset++) begin
+                access_retry(0, REG_WIN_Y0, 0, value);
+                request = {8'h00, 16'(REG_WIN_Y0), 32'(offset + 1)};
+                fork
+                    ring_send(request, 7, first);
+                    begin
+                        repeat (offset) @(negedge ring_clk);
+                        pulse_ring_reset(8);
+                    end
+                join
+                ring_received.delete();
+                ring_received_cycle.delete();
+                settle_ring();
+                access_retry(1, REG_WIN_Y0, 0, value);
+                if (value != 0 && value != offset + 1) begin
+                    fail($sformatf("WIN_Y0 reads %h after a ring reset %0d cycles into a write", value, offset));
+                end
+                model.reg_write(REG_WIN_Y0, value);
             end
-        end
-        for (int i = 0; i < 6; i++) begin
-            packet = {1'b1, 1'b1, 1'(i % 2), 1'b0, 4'(i * 3), 16'(REG_CTRL), 32'(i * 32'h1111_1111)};
-            ring_send(packet, 7, first);
-            ring_wait_packet(20, found, received, cycle);
-            if (!found || received !== packet || cycle != first + 1) begin
-                fail($sformatf("response %h passed as %h at +%0d", packet, received, cycle - first));
+            write_reg_retry(REG_WIN_Y0, 0);
+            probe_frame(150, "after the ring reset sweep");
+
+            // link reset at each link cycle of a burst
+            for (int offset = 0; offset < 24; offset += 2) begin
+                set_window(2, 0, 8, 3);
+                lossy_frame_with_reset(1, offset, 8, 160 + offset);
+                end_lossy_stretch();
             end
-        end
-        check_reg(REG_CTRL);
+            probe_frame(190, "after the link reset sweep");
 
-        // packets of 6 and 8 bytes are dropped
-        ring_send({8'h00, 16'(REG_WIN_X0), 32'h1234}, 6, first);
-        ring_send({8'h00, 16'(REG_WIN_X0), 32'h1234}, 8, first);
-        repeat (100) @(posedge ring_clk);
-        if (ring_received.size() != 0) begin
-            fail("a malformed request was answered");
-            ring_received.delete();
-            ring_received_cycle.delete();
-        end
-        check_reg(REG_WIN_X0);
-
-        // read-write fields, read-only registers, registers that do not exist
-        write_reg(REG_CTRL, 32'hFFFF_FFE0);
-        check_reg(REG_CTRL);
-        write_reg(REG_CTRL, 32'h0000_001C);
-        check_reg(REG_CTRL);
-        write_reg(REG_WIN_X0, 32'hFFFF_FFFF);
-        write_reg(REG_WIN_Y0, 32'hA5A5_5A5A);
-        write_reg(REG_WIN_W, 32'hFFFF_FFFF);
-        write_reg(REG_WIN_H, 32'h0000_0F0F);
-        check_reg(REG_WIN_X0);
-        check_reg(REG_WIN_Y0);
-        check_reg(REG_WIN_W);
-        check_reg(REG_WIN_H);
-        write_reg(REG_WINDOWS, 32'hFFFF_FFFF);
-        write_reg(REG_STATUS, 32'hFFFF_FFFF);
-        check_reg(REG_WINDOWS);
-        check_reg(REG_STATUS);
-        addresses = '{'h20, 'h24, 'h3C, 'h40, 'h80, 'h100, 'h1000, 'h8000, 'h8004, 'hFFFC};
-        foreach (addresses[i]) begin
-            write_reg(addresses[i], 32'hFFFF_FFFF);
-            check_reg(addresses[i]);
-        end
-        check_reg(REG_CTRL);
-        check_reg(REG_WIN_X0);
-        write_reg(REG_CTRL, 0);
-
-        // accesses during a frame
-        set_window(0, 1, 16, 4);
-        frame = new();
-        frame.width = 20;
-        frame.height = 6;
-        frame.seed = 131;
-        fork
-            send_frame(frame);
-            for (int i = 0; i < 8; i++) begin
-                check_reg(REG_WIN_W);
-                check_reg(REG_CTRL);
+            // core reset at several points of a burst
+            for (int offset = 0; offset < 40; offset += 5) begin
+                set_window(2, 0, 8, 3);
+                lossy_frame_with_reset(0, offset, 16, 200 + offset);
+                after_core_reset();
+                end_lossy_stretch();
             end
-        join
-        checkpoint("frame with ring accesses");
-        check_counters();
-    endtask
+            probe_frame(250, "after the core reset sweep");
 
-    //--------------------------------------------------------------------------------------------
-    // sustained workload at full link rate
+            // all three together in mid-traffic
+            for (int i = 0; i < 3; i++) begin
+                video_frame frame;
+                pixel_t pixels[int];
+                bytes_t bursts[$];
+                set_window(2, 0, 8, 3);
+                frame = new();
+                frame.width = 24;
+                frame.height = 8;
+                frame.seed = 260 + i;
+                frame.one_burst = 1;
+                frame_window(frame, 2, 0, 8, 3, pixels);
+                scoreboard.begin_tolerant(pixels, 24);
+                bursts = {};
+                frame.build(bursts);
+                fork
+                    driver.send(bursts[0]);
+                    begin
+                        repeat (20 + 7 * i) @(negedge lnk_clk);
+                        fork
+                            pulse_core_reset(16);
+                            pulse_lnk_reset(8);
+                            pulse_ring_reset(8);
+                        join
+                        driver.abort = 1;
+                    end
+                join
+                ring_received.delete();
+                ring_received_cycle.delete();
+                after_core_reset();
+                settle_ring();
+                end_lossy_stretch();
+            end
+            probe_frame(270, "after resets together in mid-traffic");
+        endtask
 
-    task automatic test_workload();
-        video_frame frame;
-        longint lost;
-        driver.gap_percent = 0;
+        //--------------------------------------------------------------------------------------------
+        // ring protocol and registers
 
-        // video: 6 core cycles a full word, bursts of several thousand core cycles
-        set_window(64, 0, 128, 8);
-        frame = new();
-        frame.width = 512;
-        frame.height = 8;
-        frame.one_burst = 1;
-        frame.blank_bytes = 32;
-        for (int i = 0; i < 3; i++) begin
-            frame.seed = 300 + i;
-            frame.rgb101010 = i == 2;
-            send_frame(frame, 20);
-        end
-        checkpoint("video workload");
+        task test_ring();
+            logic [55:0] packet;
+            logic [55:0] received;
+            longint first;
+            longint cycle;
+            bit found;
+            bit error;
+            bit answered;
+            logic [31:0] value;
+            int addresses[$];
+            video_frame frame;
 
-        // command mode: two passes of a 32 x 32 window per burst, full words
-        enter_command_mode(0);
-        set_window(0, 0, 32, 32);
-        update(310, 0, 31, 0, 31, 1, 0, 1024);
-        write_reg(REG_CTRL, 32'h11);
-        update(311, 0, 31, 0, 31, 1, 0, 1024);
-        checkpoint("command-mode workload, full words");
+            // requests for other ports pass with the hop count decremented, responses unchanged
+            for (int hop = 1; hop < 16; hop++) begin
+                packet = {1'b0, 3'b000, 4'(hop), 16'(REG_CTRL), 32'hFFFF_FFFF};
+                if (hop % 3 == 0) begin
+                    packet[55] = 1'b1;
+                end
+                ring_send(packet, 7, first);
+                ring_wait_packet(20, found, received, cycle);
+                packet[51:48] = hop - 1;
+                if (!found || received !== packet || cycle != first + 1) begin
+                    fail($sformatf("request with hop count %0d passed as %h at +%0d, expected %h at +1", hop, received, cycle - first, packet));
+                end
+            end
+            for (int i = 0; i < 6; i++) begin
+                packet = {1'b1, 1'b1, 1'(i % 2), 1'b0, 4'(i * 3), 16'(REG_CTRL), 32'(i * 32'h1111_1111)};
+                ring_send(packet, 7, first);
+                ring_wait_packet(20, found, received, cycle);
+                if (!found || received !== packet || cycle != first + 1) begin
+                    fail($sformatf("response %h passed as %h at +%0d", packet, received, cycle - first));
+                end
+            end
+            check_reg(REG_CTRL);
 
-        // partial words at the bank's service rate: two pixels per word of a 4 x 256 window
-        write_reg(REG_CTRL, 32'h01);
-        set_window(0, 0, 4, 256);
-        update(312, 0, 1, 0, 255, 1, 0, 1024);
-        checkpoint("command-mode workload, partial words");
-        check_counters();
+            // packets of 6 and 8 bytes are dropped
+            ring_send({8'h00, 16'(REG_WIN_X0), 32'h1234}, 6, first);
+            ring_send({8'h00, 16'(REG_WIN_X0), 32'h1234}, 8, first);
+            repeat (100) @(posedge ring_clk);
+            if (ring_received.size() != 0) begin
+                fail("a malformed request was answered");
+                ring_received.delete();
+                ring_received_cycle.delete();
+            end
+            check_reg(REG_WIN_X0);
 
-        lost = scoreboard.pixels_expected - scoreboard.pixels_found;
-        $display("FIGURE lost_pixels %0d", lost);
-        if (lost != 0) begin
-            fail($sformatf("%0d window pixels lost", lost));
-        end
-    endtask
+            // read-write fields, read-only registers, registers that do not exist
+            write_reg(REG_CTRL, 32'hFFFF_FFE0);
+            check_reg(REG_CTRL);
+            write_reg(REG_CTRL, 32'h0000_001C);
+            check_reg(REG_CTRL);
+            write_reg(REG_WIN_X0, 32'hFFFF_FFFF);
+            write_reg(REG_WIN_Y0, 32'hA5A5_5A5A);
+            write_reg(REG_WIN_W, 32'hFFFF_FFFF);
+            write_reg(REG_WIN_H, 32'h0000_0F0F);
+            check_reg(REG_WIN_X0);
+            check_reg(REG_WIN_Y0);
+            check_reg(REG_WIN_W);
+            check_reg(REG_WIN_H);
+            write_reg(REG_WINDOWS, 32'hFFFF_FFFF);
+            write_reg(REG_STATUS, 32'hFFFF_FFFF);
+            check_reg(REG_WINDOWS);
+            check_reg(REG_STATUS);
+            addresses = '{'h20, 'h24, 'h3C, 'h40, 'h80, 'h100, 'h1000, 'h8000, 'h8004, 'hFFFC};
+            foreach (addresses[i]) begin
+                write_reg(addresses[i], 32'hFFFF_FFFF);
+                check_reg(addresses[i]);
+            end
+            check_reg(REG_CTRL);
+            check_reg(REG_WIN_X0);
+            write_reg(REG_CTRL, 0);
 
-    function automatic burst_list_t slice_bursts(bytes_t bursts[$], int first, int count);
-        burst_list_t part;
-        for (int i = first; i < first + count && i < bursts.size(); i++) begin
-            part.push_back(bursts[i]);
-        end
-        return part;
-    endfunction
+            // accesses during a frame
+            set_window(0, 1, 16, 4);
+            frame = new();
+            frame.width = 20;
+            frame.height = 6;
+            frame.seed = 131;
+            fork
+                send_frame(frame);
+                for (int i = 0; i < 8; i++) begin
+                    check_reg(REG_WIN_W);
+                    check_reg(REG_CTRL);
+                end
+            join
+            checkpoint("frame with ring accesses");
+            check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // sustained workload at full link rate
+
+        task test_workload();
+            video_frame frame;
+            longint lost;
+            driver.gap_percent = 0;
+
+            // video: 6 core cycles a full word, bursts of several thousand core cycles
+            set_window(64, 0, 128, 8);
+            frame = new();
+            frame.width = 512;
+            frame.height = 8;
+            frame.one_burst = 1;
+            frame.blank_bytes = 32;
+            for (int i = 0; i < 3; i++) begin
+                frame.seed = 300 + i;
+                frame.rgb101010 = i == 2;
+                send_frame(frame, 20);
+            end
+            checkpoint("video workload");
+
+            // command mode: two passes of a 32 x 32 window per burst, full words
+            enter_command_mode(0);
+            set_window(0, 0, 32, 32);
+            update(310, 0, 31, 0, 31, 1, 0, 1024);
+            write_reg(REG_CTRL, 32'h11);
+            update(311, 0, 31, 0, 31, 1, 0, 1024);
+            checkpoint("command-mode workload, full words");
+
+            // partial words at the bank's service rate: two pixels per word of a 4 x 256 window
+            write_reg(REG_CTRL, 32'h01);
+            set_window(0, 0, 4, 256);
+            update(312, 0, 1, 0, 255, 1, 0, 1024);
+            checkpoint("command-mode workload, partial words");
+            check_counters();
+
+            lost = scoreboard.pixels_expected - scoreboard.pixels_found;
+            $display("FIGURE lost_pixels %0d", lost);
+            if (lost != 0) begin
+                fail($sformatf("%0d window pixels lost", lost));
+            end
+        endtask
+
+        function burst_list_t slice_bursts(bytes_t bursts[$], int first, int count);
+            burst_list_t part;
+            for (int i = first; i < first + count && i < bursts.size(); i++) begin
+                part.push_back(bursts[i]);
+            end
+            return part;
+        endfunction
+
+    endclass
+
+    // The steps object is made here and not in the initial block, because creating it there would
+    // take a value from that thread's random generator and shift every later draw.
+    bench_steps steps = new();
 
     //--------------------------------------------------------------------------------------------
 
@@ -1704,23 +1720,23 @@ module dtrig_port_tb;
         $display("test %s, core period %0.4f ns", test_name, period_ns);
 
         if (test_name != "r5" && test_name != "resets" && test_name != "reset_sweep") begin
-            power_up();
+            steps.power_up();
         end
         case (test_name)
-            "video": test_video();
-            "command": test_command();
-            "errors": test_errors();
-            "gating": test_gating();
-            "r3": test_r3();
-            "r4": test_r4();
-            "r5": test_r5();
-            "resets": test_resets();
-            "reset_sweep": test_reset_sweep();
-            "ring": test_ring();
-            "workload": test_workload();
+            "video": steps.test_video();
+            "command": steps.test_command();
+            "errors": steps.test_errors();
+            "gating": steps.test_gating();
+            "r3": steps.test_r3();
+            "r4": steps.test_r4();
+            "r5": steps.test_r5();
+            "resets": steps.test_resets();
+            "reset_sweep": steps.test_reset_sweep();
+            "ring": steps.test_ring();
+            "workload": steps.test_workload();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
-        checkpoint("end of test");
+        steps.checkpoint("end of test");
         if (scoreboard.windows_checked == 0) begin
             fail("no window was checked");
         end
