@@ -248,8 +248,14 @@ parameter bit 3 set selects RGB101010, clear selects RGB888.
 
 A pixel is inside the window when ``x0 <= x < x0 + W`` and ``y0 <= y < y0 + H``. Its window index is
 ``(y - y0) * W + (x - x0)``, its bank word ``index / 4`` and its slot ``index mod 4``. A window with
-W x H of 0 or over 1,024 takes no pixels and sends no window end. The window registers (``WIN_*``), ``CTRL.mode`` and
-``CTRL.capture`` take effect at the next VSS in video mode and at the next 0x2C in command mode.
+W x H of 0 or over 1,024 takes no pixels and sends no window end.
+
+The window registers (``WIN_*``), ``CTRL.mode`` and ``CTRL.capture`` take effect at the next VSS or
+0x2C, whichever comes first, whatever mode is in force. A port switched to command mode by the ring
+therefore takes the new mode from the host's first memory write (0x2C), and a port switched to video
+mode from the next VSS. The DCS commands 0x2A, 0x2B and 0x3A are decoded in either mode, so a
+rectangle or format sent before that first 0x2C is kept. Pixel packets (0x3E, 0x0D) write pixels only
+in video mode, and 0x2C and 0x3C only in command mode.
 
 Window end
 ~~~~~~~~~~
