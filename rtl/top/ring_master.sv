@@ -52,20 +52,28 @@ module ring_master (
     localparam logic [15:0] STATUS_ADDRESS = 16'h0018;
 
     // input registers
+    // The host's bytes pass two unreset stages, as many as the reset synchronizer has, so a
+    // request whose first byte comes in the first cycle after ring_rst_n rises reaches the
+    // receiver just as the synchronized reset releases it.
+    logic [7:0] pin_data;
+    logic       pin_frame;
     logic [7:0] in_data;
     logic       in_frame;
     logic [7:0] return_data;
     logic       return_frame;
 
     always_ff @(posedge ring_clk) begin
+        pin_data  <= ring_in_data;
+        pin_frame <= ring_in_frame;
+        in_data   <= pin_data;
+        in_frame  <= pin_frame;
+    end
+
+    always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            in_data      <= '0;
-            in_frame     <= 1'b0;
             return_data  <= '0;
             return_frame <= 1'b0;
         end else begin
-            in_data      <= ring_in_data;
-            in_frame     <= ring_in_frame;
             return_data  <= chain_in_data;
             return_frame <= chain_in_frame;
         end
