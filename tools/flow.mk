@@ -1,0 +1,151 @@
+# Tool invocations of the flow, included by the Makefile.
+# Every stage runs again only when the content of its inputs changes: each has a stamp file of
+# md5 sums that is rewritten only when a sum differs.
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS := 8
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr -exit
+EQUIVALENCE := eqcheck
+SIGNOFF := signoff
+
+export PLATFORM_DIR
+export FLOW_DIR := $(CURDIR)/flow
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_2*.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_2*.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_2*.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_2*.lib.gz))
+
+# RTL of each level, as its design file lists it
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+PORT_RTL := $(call design_files,dtrig_port)
+TOP_RTL := $(call design_files,dtrig_top)
+
+FLOW_COMMON := flow/common/read.tcl flow/common/checks.tcl flow/common/constraints.tcl
+
+stamp = md5sum $(filter-out FORCE,$^) > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+router = cd $(@D) && $(1) $(ROUTER) $(CURDIR)/$(2) > logs/$(3).log 2>&1 || { tail -25 logs/$(3).log; exit 1; }
+
+.PHONY: FORCE
+.DELETE_ON_ERROR:
+FORCE:
+
+# Synthesis: TOP, RTL list, SDC, black box
+define synthesis
+$(BUILD)/$(1)/synth/inputs.md5: $(2) designs/$(1).json constraints/$(1).func.sdc tools/synth.tcl tools/units.awk FORCE
+	mkdir -p $$(@D)
+	@$$(stamp)
+
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/synth/inputs.md5
+	printf '%s\n' $(abspath $(2)) > $$(@D)/sources.f
+	$(SYNTHESIS) tools/synth.tcl $(1) $$(@D) constraints/$(1).func.sdc $$(@D)/sources.f $(3) > $$(@D)/synth.log 2>&1 \
+	    || { tail -25 $$(@D)/synth.log; exit 1; }
+	awk -f tools/units.awk $$@ > $$(@D)/cells_by_unit.rpt
+	cat $$(@D)/cells_by_unit.rpt
+endef
+
+$(eval $(call synthesis,dtrig_port,$(PORT_RTL),))
+$(eval $(call synthesis,dtrig_top,$(TOP_RTL),dtrig_port))
+
+# Port partition layout
+PORT := $(BUILD)/dtrig_port
+PORT_ENV := FLOW_TOP=dtrig_port FLOW_SDC=$(CURDIR)/constraints/dtrig_port.func.sdc
+
+$(PORT)/floorplan.md5: $(PORT)/synth/netlist.v flow/dtrig_port/floorplan.tcl flow/dtrig_port/settings.tcl $(FLOW_COMMON) FORCE
+	mkdir -p $(@D)/logs
+	@$(stamp)
+$(PORT)/floorplan.odb: $(PORT)/floorplan.md5
+	$(call router,$(PORT_ENV) FLOW_NETLIST=synth/netlist.v FLOW_OUTPUT_DB=floorplan.odb,flow/dtrig_port/floorplan.tcl,floorplan)
+	grep '^floorplan:' $(@D)/logs/floorplan.log
+
+$(PORT)/taps.md5: $(PORT)/floorplan.odb flow/common/taps.tcl flow/dtrig_port/settings.tcl $(FLOW_COMMON) FORCE
+	@$(stamp)
+$(PORT)/taps.odb: $(PORT)/taps.md5
+	$(call router,$(PORT_ENV) FLOW_INPUT_DB=floorplan.odb FLOW_OUTPUT_DB=taps.odb,flow/common/taps.tcl,taps)
+
+$(PORT)/grid.md5: $(PORT)/taps.odb flow/common/grid.tcl flow/dtrig_port/settings.tcl $(FLOW_COMMON) FORCE
+	@$(stamp)
+$(PORT)/grid.odb: $(PORT)/grid.md5
+	$(call router,$(PORT_ENV) FLOW_INPUT_DB=taps.odb FLOW_OUTPUT_DB=grid.odb,flow/common/grid.tcl,grid)
+
+$(PORT)/scan.md5: $(PORT)/grid.odb flow/common/scan_swap.tcl $(FLOW_COMMON) FORCE
+	@$(stamp)
+$(PORT)/scan.odb: $(PORT)/scan.md5
+	$(call router,$(PORT_ENV) FLOW_INPUT_DB=grid.odb FLOW_OUTPUT_DB=scan.odb,flow/common/scan_swap.tcl,scan)
+	grep '^scan:' $(@D)/logs/scan.log
+
+$(PORT)/place.md5: $(PORT)/scan.odb flow/common/place.tcl flow/dtrig_port/settings.tcl constraints/dtrig_port.func.sdc $(FLOW_COMMON) FORCE
+	@$(stamp)
+$(PORT)/place.odb: $(PORT)/place.md5
+	$(call router,$(PORT_ENV) FLOW_INPUT_DB=scan.odb FLOW_OUTPUT_DB=place.odb,flow/common/place.tcl,place)
+
+$(PORT)/repair.md5: $(PORT)/place.odb flow/common/repair.tcl flow/common/paths_by_unit.tcl flow/dtrig_port/settings.tcl \
+        constraints/dtrig_port.func.sdc $(FLOW_COMMON) FORCE
+	@$(stamp)
+$(PORT)/repair.odb $(PORT)/placed.def $(PORT)/placed.v &: $(PORT)/repair.md5
+	$(call router,$(PORT_ENV) FLOW_INPUT_DB=place.odb FLOW_OUTPUT_DB=repair.odb FLOW_OUTPUT_DEF=placed.def \
+	    FLOW_OUTPUT_NETLIST=placed.v FLOW_REPORTS=reports,flow/common/repair.tcl,repair)
+	cat $(@D)/reports/wns.rpt
+
+# Equivalence of the synthesized and the placed port netlists with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below.
+EQ_DIR = $(realpath $(BUILD))/dtrig_port/equivalence
+
+define equivalence_job
+	mkdir -p $(EQ_DIR)/in
+	cp $(PORT)/synth/reference.v $(PORT)/synth/reference.v.boxes $(EQ_DIR)/in/
+	cp $(1) $(EQ_DIR)/in/$(2).v
+	rm -rf $(EQ_DIR)/in/stages && cp -r $(PORT)/synth/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/$(2).v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'dtrig_port'"; \
+	  echo "verilog_design2_top: 'dtrig_port'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'lnk_clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: '$(2).json'"; } > $(EQ_DIR)/$(2).yaml
+	cd $(EQ_DIR) && $(EQUIVALENCE) --config $(2).yaml > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	tail -3 $(EQ_DIR)/$(2).log
+endef
+comma := ,
+
+$(PORT)/equivalence/synth.pass: $(PORT)/synth/netlist.v
+	$(call equivalence_job,$(PORT)/synth/netlist.v,synth)
+	touch $@
+
+# Until the chains are stitched the scan inputs are open, which the checker refuses; the copy ties
+# them low, and scan_en is held at 0 anyway.
+$(PORT)/equivalence/placed.pass: $(PORT)/placed.v $(PORT)/synth/netlist.v
+	mkdir -p $(@D)
+	perl -0pe 's/(SDFHx\d_ASAP7_75t_\w+\s[^;]*?)\)\);/index($$1, ".SI(") < 0 ? "$$1),\n    .SI(1'"'"'b0));" : "$$1));"/ge' \
+	    $(PORT)/placed.v > $(@D)/placed_tied.v
+	$(call equivalence_job,$(@D)/placed_tied.v,placed)
+	touch $@
+
+# Early sign-off: constraints and taps on the placed port, constraints on the top's netlist
+$(PORT)/early.pass: $(PORT)/placed.def signoff/dtrig_port.toml designs/dtrig_port.json constraints/dtrig_port.func.sdc constraints/dtrig_port.shift.sdc
+	$(SIGNOFF) run signoff/dtrig_port.toml --early $(PORT)/placed.def > $(PORT)/early.log 2>&1 || { tail -40 $(PORT)/early.log; exit 1; }
+	tail -40 $(PORT)/early.log
+	touch $@
+
+$(BUILD)/dtrig_top/early.pass: $(BUILD)/dtrig_top/synth/netlist.v signoff/dtrig_top.toml designs/dtrig_top.json constraints/dtrig_top.func.sdc constraints/dtrig_top.shift.sdc
+	$(SIGNOFF) run signoff/dtrig_top.toml --early $(BUILD)/dtrig_top/synth/netlist.v > $(@D)/early.log 2>&1 || { tail -40 $(@D)/early.log; exit 1; }
+	tail -40 $(@D)/early.log
+	touch $@
+
+# Floorplan held to the plan
+$(PORT)/floorplan_check.pass: $(PORT)/placed.def scripts/check_floorplan.tcl flow/dtrig_port/settings.tcl
+	tclsh scripts/check_floorplan.tcl $(PORT)/placed.def flow/dtrig_port/settings.tcl
+	touch $@
