@@ -1,0 +1,21 @@
+# Alcova-DTRIG build. The tool commands are in tools/flow.mk; see tools/README.rst.
+
+BUILD := build
+
+.PHONY: all ci synth-port floorplan-port place-port eqcheck-port early-port synth-top early-top check-floorplan
+
+all: ci
+
+include tools/flow.mk
+-include tools/flow_top.mk
+
+synth-port: $(BUILD)/dtrig_port/synth/netlist.v
+floorplan-port: $(BUILD)/dtrig_port/grid.odb
+place-port: $(BUILD)/dtrig_port/repair.odb
+eqcheck-port: $(BUILD)/dtrig_port/equivalence/synth.pass $(BUILD)/dtrig_port/equivalence/placed.pass
+early-port: $(BUILD)/dtrig_port/early.pass
+synth-top: $(BUILD)/dtrig_top/synth/netlist.v
+early-top: $(BUILD)/dtrig_top/early.pass
+check-floorplan: $(BUILD)/dtrig_port/floorplan_check.pass
+
+ci: synth-port place-port eqcheck-port early-port check-floorplan synth-top early-top

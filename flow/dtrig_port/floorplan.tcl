@@ -1,0 +1,59 @@
+# Port partition floorplan: outline from the synthesized area, rows, tracks and pins
+
+source $::env(FLOW_DIR)/common/read.tcl
+source $::env(FLOW_DIR)/dtrig_port/settings.tcl
+set block [ord::get_db_block]
+
+# Cell area with scan
+# Every DFFHQN becomes its SDFH twin after the floorplan, so the outline is sized for those.
+set square_um [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> size vt]} {
+        set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+        incr flops
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $square_um}]
+}
+
+# Outline
+# The die is an exact 2:1 rectangle whose height is a whole number of rows; the core keeps a margin of
+# a few rows on every side for the pins and the ends of the straps.
+set margin [expr {$core_margin_rows * $row_height}]
+set core_need [expr {$cell_area / $utilization}]
+set height [expr {(6 * $margin + sqrt(4 * $margin ** 2 + 8 * $core_need)) / 4}]
+set height [expr {round($height / $row_height) * $row_height}]
+set width [expr {$aspect * $height}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $width $height] \
+    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $square_um}]
+puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, cells with scan %.1f um2 (%d flops), utilization %.1f%%" \
+    $width $height $core_area $cell_area $flops [expr {100 * $cell_area / $core_area}]]
+
+# Layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Pins
+# core_clk sits at the middle of the inner edge, under the trunk's leaf. The PPI group and its
+# clock take the outer edge, everything else the inner edge, and the short edges stay empty.
+set outer_names {}
+foreach pattern $outer_ports {
+    foreach port [get_ports $pattern] { lappend outer_names [get_full_name $port] }
+}
+set inner_names {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $outer_names && $name ne $centre_port} { lappend inner_names $name }
+}
+place_pin -pin_name $centre_port -layer $pin_layer -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names $outer_names -region $outer_edge:*
+set_io_pin_constraint -pin_names $inner_names -region $inner_edge:*
+place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -corner_avoidance 2
+
+write_db $::env(FLOW_OUTPUT_DB)
