@@ -57,9 +57,11 @@ module port_fifo_write (
     assign link_clear = !writable;
 
     // entry storage
-    always_ff @(posedge clk) begin
-        if (write_word || write_mark) begin
-            storage[37*write_bin[5:0] +: 37] <= entry;
+    for (genvar e = 0; e < 64; e++) begin : g_entry
+        always_ff @(posedge clk) begin
+            if ((write_word || write_mark) && (write_bin[5:0] == 6'(e))) begin
+                storage[37*e +: 37] <= entry;
+            end
         end
     end
 
