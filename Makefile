@@ -2,12 +2,13 @@
 
 BUILD := build
 
-.PHONY: all ci synth-port floorplan-port place-port eqcheck-port early-port synth-top early-top check-floorplan
+.PHONY: all ci test synth-port floorplan-port place-port eqcheck-port early-port synth-top early-top check-floorplan
 
 all: ci
 
 include tools/flow.mk
--include tools/flow_top.mk
+include tools/flow_top.mk
+include model/murphi/model.mk
 
 synth-port: $(BUILD)/dtrig_port/synth/netlist.v
 floorplan-port: $(BUILD)/dtrig_port/grid.odb
@@ -19,3 +20,7 @@ early-top: $(BUILD)/dtrig_top/early.pass
 check-floorplan: $(BUILD)/dtrig_port/floorplan_check.pass
 
 ci: synth-port place-port eqcheck-port early-port check-floorplan synth-top early-top
+
+# what every landing runs (the README's test command)
+test:
+	scripts/landing_checks.sh

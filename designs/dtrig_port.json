@@ -66,7 +66,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +verilator+quiet",
+      "+test=video +verilator+quiet",
+      "+test=command +verilator+quiet",
+      "+test=errors +verilator+quiet",
+      "+test=ring +verilator+quiet",
+      "+test=gating +verilator+quiet",
+      "+test=r3 +verilator+quiet",
+      "+test=r4 +verilator+quiet",
+      "+test=r5 +verilator+quiet",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5 +verilator+quiet",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+9 +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",

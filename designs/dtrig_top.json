@@ -150,7 +150,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +verilator+quiet",
+      "+test=compare +verilator+quiet",
+      "+test=ring +verilator+quiet",
+      "+test=markers +verilator+quiet",
+      "+test=collide +verilator+quiet",
+      "+test=windows +verilator+quiet",
+      "+test=r1 +verilator+quiet",
+      "+test=r5 +verilator+quiet",
+      "+test=reset_core +verilator+quiet",
+      "+test=reset_ring +verilator+quiet",
+      "+test=reset_link +verilator+quiet",
+      "+test=reset_min +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",
