@@ -4,7 +4,7 @@
 // queue and the position stage can all take a new item. That enable is itself a
 // register, computed a cycle ahead, so that only its fan-out lies on the path.
 module dtrig_port #(
-    parameter int WC_ENTRIES = 4
+    parameter int WC_ENTRIES = 8
 ) (
     input  logic         lnk_clk,
     input  logic         lnk_rst_n,
