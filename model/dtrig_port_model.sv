@@ -84,6 +84,7 @@ package dtrig_port_model;
         int ep;
         int cx;
         int cy;
+        bit placed;
 
         window_result done[$];
         int pixels_in_windows;
@@ -121,6 +122,7 @@ package dtrig_port_model;
             ep = 0;
             cx = 0;
             cy = 0;
+            placed = 0;
         endfunction
 
         // the port's window state is unknown after lossy traffic; the bench ends it with VSE
@@ -165,6 +167,29 @@ package dtrig_port_model;
                 REG_STATUS: return {30'b0, capture, 1'b1};
                 default: return 0;
             endcase
+        endfunction
+
+        // Settings taken at a VSS or 0x2C in either mode. An open video window ends
+        // there, a command window is kept only while command mode stays, and the
+        // command-mode position is lost until the next 0x2C.
+        function void load_settings(bit frame_start);
+            if (!active_mode) begin
+                end_window();
+                current = null;
+            end else if (!mode) begin
+                current = null;
+            end
+            take_settings();
+            if (current != null) begin
+                current.capture = active_capture;
+                current.size = active_w * active_h;
+            end
+            if (frame_start && !active_mode && window_valid()) begin
+                open_window();
+            end
+            x = 0;
+            y = -1;
+            placed = 0;
         endfunction
 
         function void take_settings();
@@ -278,15 +303,7 @@ package dtrig_port_model;
 
         function void video_short(int data_type);
             case (data_type)
-                DT_VSS: begin
-                    end_window();
-                    take_settings();
-                    if (!active_mode && window_valid()) begin
-                        open_window();
-                    end
-                    x = 0;
-                    y = -1;
-                end
+                DT_VSS: load_settings(1);
                 DT_VSE: end_window();
                 DT_HSS: begin
                     y++;
@@ -313,19 +330,16 @@ package dtrig_port_model;
                     cmd_format = payload[1][3];
                 end
                 DCS_WRITE_START: begin
-                    take_settings();
-                    if (current != null) begin
-                        current.capture = active_capture;
-                        current.size = active_w * active_h;
-                    end
-                    cx = sc;
-                    cy = sp;
+                    load_settings(0);
                     if (active_mode) begin
+                        cx = sc;
+                        cy = sp;
+                        placed = 1;
                         unpack(payload, 1, cmd_format, 0);
                     end
                 end
                 DCS_WRITE_CONT: begin
-                    if (active_mode) begin
+                    if (active_mode && placed) begin
                         unpack(payload, 1, cmd_format, 0);
                     end
                 end
@@ -388,9 +402,7 @@ package dtrig_port_model;
                             unpack(payload, 0, data_type == DT_RGB101010, 1);
                         end
                     end else if (data_type == DT_DCS_LONG) begin
-                        if (active_mode) begin
-                            dcs(payload);
-                        end
+                        dcs(payload);
                     end
                     if (crc != crc16(payload)) begin
                         crc_errors++;
@@ -404,9 +416,10 @@ package dtrig_port_model;
                     if (data_type == DT_EOTP) begin
                         return;
                     end
-                    if (!active_mode) begin
+                    if (data_type == DT_VSS || !active_mode) begin
                         video_short(data_type);
-                    end else if (data_type == DT_DCS_SHORT1 && header_bits[15:8] == DCS_PIXEL_FORMAT) begin
+                    end
+                    if (data_type == DT_DCS_SHORT1 && header_bits[15:8] == DCS_PIXEL_FORMAT) begin
                         cmd_format = header_bits[19];
                     end
                 end

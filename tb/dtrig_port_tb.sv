@@ -234,6 +234,9 @@ module dtrig_port_tb;
     endtask
 
     // gate enable, registered one cycle ahead
+    // With strict_gate the gate keeps no hold after a wake, so lnk_active, ring_pending and
+    // core_idle alone must keep the partition clocked while it holds work.
+    bit   strict_gate = 0;
     logic lnk_active_meta = 0;
     logic lnk_active_sync = 0;
     logic ring_pending_meta = 0;
@@ -254,7 +257,36 @@ module dtrig_port_tb;
         end else if (wake_hold > 0) begin
             wake_hold--;
         end
-        gate_enable <= !gating || !core_rst_n || reset_hold > 0 || wake || wake_hold > 0 || core_idle !== 1'b1;
+        gate_enable <= !gating || !core_rst_n || reset_hold > 0 || wake || (wake_hold > 0 && !strict_gate)
+                       || core_idle !== 1'b1;
+    endtask
+
+    // Once a burst has been sent, the first cycle with lnk_active low and core_idle high must find
+    // every window the model has ended on the write channel, and core_idle must then stay high
+    // until lnk_active or ring_pending rises again. lnk_active is taken at the pin, not
+    // synchronized, so a word that the link side holds without raising it shows up here even when
+    // the core side happens to see it in time.
+    bit     delivery_check = 0;
+    bit     delivery_watch = 0;
+    bit     delivery_settled = 0;
+    int     delivery_checks = 0;
+
+    task automatic delivery_step();
+        if (!core_rst_n || ring_pending !== 1'b0) begin
+            delivery_settled = 0;
+        end else if (delivery_settled && lnk_active !== 1'b0) begin
+            fail("lnk_active rose again after a burst with no new traffic");
+            delivery_settled = 0;
+        end else if (delivery_settled && core_idle !== 1'b1) begin
+            fail("core_idle fell after lnk_active, with no new traffic: the link side held a word without lnk_active");
+            delivery_settled = 0;
+        end
+        if (delivery_watch && core_rst_n && lnk_active === 1'b0 && core_idle === 1'b1) begin
+            delivery_watch = 0;
+            delivery_settled = 1;
+            delivery_checks++;
+            scoreboard.checkpoint("lnk_active low and core_idle high after a burst");
+        end
     endtask
 
     always @(posedge core_clk_free) begin
@@ -264,6 +296,7 @@ module dtrig_port_tb;
         end else begin
             gated_cycles++;
         end
+        delivery_step();
         if (wr_valid === 1'b1 || (driver != null && driver.busy)) begin
             quiet_cycles = 0;
         end else begin
@@ -456,10 +489,13 @@ module dtrig_port_tb;
 
         task send_bursts(bytes_t bursts[$], int lp_cycles = 12, bit to_model = 1);
             foreach (bursts[i]) begin
+                delivery_watch = 0;
+                delivery_settled = 0;
                 if (to_model) begin
                     model.burst(bursts[i]);
                 end
                 driver.send(bursts[i]);
+                delivery_watch = delivery_check && to_model;
                 driver.idle(lp_cycles);
             end
         endtask
@@ -474,6 +510,47 @@ module dtrig_port_tb;
             bytes_t bursts[$];
             frame.build(bursts);
             send_bursts(bursts, lp_cycles);
+        endtask
+
+        // A burst whose last bytes are followed by cycles with rx_valid low before rx_active falls,
+        // as the PPI allows. The driver never ends a burst this way, so the lanes are driven here.
+        task send_burst_tail(bytes_t burst, int tail);
+            bytes_t raw[4];
+            int length;
+            delivery_watch = 0;
+            delivery_settled = 0;
+            model.burst(burst);
+            while (burst.size() % 4 != 0) begin
+                burst.push_back(8'h00);
+            end
+            driver.draw_alignment();
+            length = 0;
+            for (int lane = 0; lane < 4; lane++) begin
+                bytes_t lane_bytes;
+                for (int i = lane; i < burst.size(); i += 4) begin
+                    lane_bytes.push_back(burst[i]);
+                end
+                raw[lane] = driver.lane_stream(lane_bytes, lane);
+                length = raw[lane].size() > length ? raw[lane].size() : length;
+            end
+            driver.busy = 1;
+            @(negedge lnk_clk);
+            driver.vif.rx_active = 4'hF;
+            driver.vif.rx_valid = '0;
+            driver.vif.rx_data = '0;
+            for (int i = 0; i < length + tail; i++) begin
+                @(negedge lnk_clk);
+                for (int lane = 0; lane < 4; lane++) begin
+                    driver.vif.rx_valid[lane] = i < raw[lane].size();
+                    driver.vif.rx_data[8 * lane +: 8] = (i < raw[lane].size()) ? raw[lane][i] : 8'h00;
+                end
+            end
+            @(negedge lnk_clk);
+            driver.vif.rx_active = '0;
+            driver.vif.rx_valid = '0;
+            driver.busy = 0;
+            delivery_watch = delivery_check;
+            driver.idle(4);
         endtask
 
         // no link traffic, no write for 300 cycles and every credit home
@@ -841,6 +918,7 @@ module dtrig_port_tb;
         task test_command();
             bytes_t burst;
             pixels_t pixels;
+            video_frame frame;
             driver.gap_percent = 5;
             enter_command_mode(0);
             set_window(8, 4, 12, 8);
@@ -910,6 +988,35 @@ module dtrig_port_tb;
             update(44, 0, 31, 0, 15, 3);
             update(45, 0, 31, 16, 31, 2);
             checkpoint("two half-window updates");
+
+            // back to video from the ring: a 0x3C still writes in command mode until the next VSS
+            pixels = rectangle(46, 4, 11, 2, 3);
+            burst = {dcs_column(model.vc, 4, 11), dcs_page(model.vc, 2, 3)};
+            burst = {burst, dcs_memory_write(model.vc, 0, slice(pixels, 0, 8), 1)};
+            send_burst(burst);
+            write_reg(REG_CTRL, 32'h10);
+            set_window(3, 1, 12, 4);
+            send_burst(dcs_memory_write(model.vc, 1, slice(pixels, 8, 8), 1));
+            frame = new();
+            frame.width = 16;
+            frame.height = 5;
+            frame.seed = 47;
+            send_frame(frame);
+            checkpoint("back to video at the next VSS");
+            check_reg(REG_CTRL);
+
+            // Command mode from the ring with a host that never sends VSS. The rectangle and the
+            // format come while video mode is still in force, and the first 0x2C switches.
+            write_reg(REG_CTRL, 32'h01);
+            set_window(0, 0, 16, 8);
+            send_burst({dcs_column(model.vc, 2, 9), dcs_page(model.vc, 1, 4), dcs_format(model.vc, 1)});
+            check_reg(REG_CTRL);
+            pixels = rectangle(48, 2, 9, 1, 4);
+            send_burst(dcs_memory_write(model.vc, 0, slice(pixels, 0, 12), 1));
+            send_burst(dcs_memory_write(model.vc, 1, slice(pixels, 12, 20), 1));
+            checkpoint("command mode from the ring without VSS");
+            update(49, 0, 15, 0, 7, 2, 1);
+            checkpoint("second update without VSS");
             check_counters();
         endtask
 
@@ -1022,6 +1129,8 @@ module dtrig_port_tb;
             bytes_t bursts[$];
             logic [31:0] value;
             gating = 1;
+            strict_gate = 1;
+            delivery_check = 1;
             driver.gap_percent = 0;
             expect_gate_closed("after power-up");
 
@@ -1051,6 +1160,44 @@ module dtrig_port_tb;
             expect_gate_closed("after a one-pixel window");
             checkpoint("one pixel at the end of a burst");
 
+            // Bursts of one word reach an idle core side, so only lnk_active keeps the clock
+            // running until the core side sees the word.
+            set_window(0, 0, 4, 4);
+            frame = new();
+            frame.width = 4;
+            frame.height = 2;
+            frame.seed = 68;
+            frame.blank_bytes = 0;
+            frame.with_eotp = 0;
+            frame.hse = 0;
+            frame.vse = 0;
+            send_frame(frame, 4);
+            expect_gate_closed("after half a window");
+            send_burst(short_packet(model.vc, DT_VSE), 4);
+            expect_gate_closed("after a VSE alone");
+            checkpoint("window ended by a VSE alone");
+            frame.seed = 69;
+            send_frame(frame, 4);
+            expect_gate_closed("after half a window");
+            send_burst(short_packet(model.vc, DT_VSS), 4);
+            expect_gate_closed("after a VSS alone");
+            send_burst(short_packet(model.vc, DT_VSE), 4);
+            expect_gate_closed("after a VSE alone");
+            checkpoint("windows ended by a VSS and a VSE alone");
+
+            // The core side goes idle in the rx_valid gap at the end of each burst, so the burst's
+            // end reaches the FIFO on its own.
+            frame.seed = 70;
+            bursts = {};
+            frame.build(bursts);
+            foreach (bursts[i]) begin
+                send_burst_tail(bursts[i], 40);
+                expect_gate_closed("after a burst with an idle tail");
+            end
+            send_burst_tail(short_packet(model.vc, DT_VSE), 40);
+            expect_gate_closed("after a VSE with an idle tail");
+            checkpoint("bursts with an idle tail");
+
             // command mode: the update ends the window in the burst's last bytes
             enter_command_mode(0);
             set_window(0, 0, 8, 8);
@@ -1059,6 +1206,19 @@ module dtrig_port_tb;
                 expect_gate_closed("after a command-mode update");
             end
             checkpoint("command-mode updates with a gated clock");
+
+            // long rx_valid gaps let the core side go idle inside a burst
+            driver.gap_percent = 70;
+            for (int i = 0; i < 8; i++) begin
+                update(70 + i, i, i, 0, 7);
+                expect_gate_closed("after an update with long gaps");
+            end
+            driver.gap_percent = 0;
+            checkpoint("command-mode updates with long gaps");
+            send_burst_tail({dcs_column(model.vc, 0, 7), dcs_page(model.vc, 0, 7),
+                             dcs_memory_write(model.vc, 0, rectangle(78, 0, 7, 0, 7), 0)}, 40);
+            expect_gate_closed("after an update with an idle tail");
+            checkpoint("command-mode update with an idle tail");
 
             // a ring access wakes a stopped partition
             read_reg(REG_WINDOWS, value);
@@ -1073,7 +1233,13 @@ module dtrig_port_tb;
             wait_realigned();
             probe_frame(67, "frame after a core reset with gating");
             expect_gate_closed("after the last frame");
+            if (delivery_checks < 20) begin
+                fail($sformatf("only %0d bursts were followed by lnk_active low and core_idle high", delivery_checks));
+            end
+            $display("delivery checks %0d", delivery_checks);
             gating = 0;
+            strict_gate = 0;
+            delivery_check = 0;
         endtask
 
         //--------------------------------------------------------------------------------------------

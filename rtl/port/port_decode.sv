@@ -1,11 +1,12 @@
 // Packet decode and CRC check. We keep the mode in use here, because the packets that
-// count depend on it: in video mode the sync events and RGB888 or RGB101010 pixels,
-// in command mode the DCS writes (column, page, pixel format, and 0x2C or 0x3C with
-// pixels from payload byte 1 on). A VSS in video mode and a 0x2C in command mode
-// take the mode from CTRL and carry it to the position stage, which loads the
-// window there. The CRC runs over every long packet of the port's virtual channel
-// except null and blanking, at up to two bytes per cycle, and is compared in the
-// cycle of the last CRC byte.
+// write pixels depend on it: RGB888 or RGB101010 pixel packets in video mode, and the
+// pixels of a DCS 0x2C or 0x3C from payload byte 1 on in command mode. VSS and 0x2C
+// load CTRL.mode and the window in either mode, so the mode in use changes at the
+// first of them after a ring write. Their token carries CTRL.mode to the position
+// stage, which loads the window there. The sync events HSS and VSE count only in
+// video mode, and the DCS commands 0x2A, 0x2B and 0x3A in both. The CRC runs over
+// every long packet of the port's virtual channel except null and blanking, at up
+// to two bytes per cycle, and is compared in the cycle of the last CRC byte.
 module port_decode (
     input  logic        clk,
     input  logic        rst_n,
@@ -107,8 +108,8 @@ module port_decode (
     assign payload_cycle = data_cycle && packet_open && frame_payload != 2'd0;
     assign byte_value[0] = frame_bytes[7:0];
     assign byte_value[1] = frame_bytes[15:8];
-    assign sync_vss      = header_use && video_mode && frame_type == 6'h01;
-    assign short_format  = header_use && !video_mode && frame_type == 6'h15 && frame_wc[7:0] == 8'h3A;
+    assign sync_vss      = header_use && frame_type == 6'h01;
+    assign short_format  = header_use && frame_type == 6'h15 && frame_wc[7:0] == 8'h3A;
 
     // payload byte roles; byte 0 of a DCS long write is its command
     always_comb begin
@@ -117,12 +118,12 @@ module port_decode (
         dcs_window      = (current_command == 8'h2A) || (current_command == 8'h2B);
         start_now       = payload_cycle && packet_command && index == 3'd0 && byte_value[0] == 8'h2C;
 
-        // a 0x2C that switches to video mode writes no pixels
+        // A 0x2C writes its own pixels in the mode it loads, so its first cycle looks at CTRL
         pixel_mask = 2'b00;
         if (payload_cycle && packet_pixels) begin
             if (!packet_command) begin
                 pixel_mask = {frame_payload == 2'd2, 1'b1};
-            end else if (dcs_write && !(start_now && !ctrl_mode)) begin
+            end else if (dcs_write && (start_now ? ctrl_mode : !video_mode)) begin
                 pixel_mask = {frame_payload == 2'd2, index != 3'd0};
             end
         end
@@ -172,7 +173,7 @@ module port_decode (
             end
             if (frame_header) begin
                 packet_open    <= long_header;
-                packet_pixels  <= video_mode ? (frame_type == 6'h3E || frame_type == 6'h0D) : (frame_type == 6'h39);
+                packet_pixels  <= (video_mode && (frame_type == 6'h3E || frame_type == 6'h0D)) || frame_type == 6'h39;
                 packet_command <= (frame_type == 6'h39);
                 packet_format  <= (frame_type == 6'h0D);
                 pixel_started  <= 1'b0;
@@ -192,9 +193,6 @@ module port_decode (
                 end
                 if (start_now && packet_pixels) begin
                     video_mode <= !ctrl_mode;
-                    if (!ctrl_mode) begin
-                        packet_pixels <= 1'b0;
-                    end
                 end
                 if (pixel_mask != 2'b00) begin
                     pixel_started <= 1'b1;
