@@ -255,7 +255,20 @@ The window registers (``WIN_*``), ``CTRL.mode`` and ``CTRL.capture`` take effect
 therefore takes the new mode from the host's first memory write (0x2C), and a port switched to video
 mode from the next VSS. The DCS commands 0x2A, 0x2B and 0x3A are decoded in either mode, so a
 rectangle or format sent before that first 0x2C is kept. Pixel packets (0x3E, 0x0D) write pixels only
-in video mode, and 0x2C and 0x3C only in command mode.
+in video mode, and 0x2C and 0x3C only in command mode. A 0x3C writes nothing until a 0x2C has set
+the position.
+
+.. list-table:: Loads that change or keep the mode
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - 0x2C while video mode is in force and ``CTRL.mode`` is 0
+     - the open video window ends short, and no window opens until the next VSS
+   * - VSS while command mode is in force and ``CTRL.mode`` is 1
+     - the window registers are reloaded, and the command-mode position is lost until the next 0x2C
+   * - VSS that switches from command to video mode
+     - a partly written command window is dropped without a window end
 
 Window end
 ~~~~~~~~~~
