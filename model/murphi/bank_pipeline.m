@@ -600,6 +600,13 @@ invariant "credits are conserved"
   p.credits + (p.wr.valid ? 1 : 0) + (p.input.valid ? 1 : 0) + p.queue_count + (p.credit ? 1 : 0)
   = QDEPTH;
 
+-- The RTL stores a word in its queue entry on the edge it arrives and reads an
+-- RMW's slots from that entry in the read stage, so an arriving word must find an
+-- entry that is neither counted, nor in the input register, nor in the read stage.
+invariant "an arriving word finds a free queue entry"
+  (p.wr.valid ? 1 : 0) + (p.input.valid ? 1 : 0) + p.queue_count + (p.read_stage.valid ? 1 : 0)
+  <= QDEPTH;
+
 invariant "a word without an RMW in flight holds every write before it"
   forall a: addr_t do
     rmw_owns(p.read_stage, a) | rmw_owns(p.write_stage, a) | p.bank[a] = expect[a]

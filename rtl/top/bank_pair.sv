@@ -1,9 +1,9 @@
 // Bank pair: arbiter, RMW pipeline and read register beside one port's shadow and
-// reference SRAMs. Port words pass an input register and a 4-entry queue, and the
-// queue head wins the pair's one access per cycle ahead of the ring, the clear sweep
-// and compare reads, in that order. A partial word reads its bank word, registers
-// it, merges and writes it back two edges after the read, so two RMWs overlap; a
-// word that an RMW has read is held against every other write until it lands.
+// reference SRAMs. Port words enter a 4-entry queue, and the queue head wins the pair's
+// one access per cycle ahead of the ring, the clear sweep and compare reads, in that
+// order. A partial word reads its bank word, merges it into the read register and
+// writes it back two edges after the read, so two RMWs overlap; a word that an RMW has
+// read is held against every other write until it lands.
 module bank_pair (
     input  logic         clk,
     input  logic         rst_n,
@@ -39,24 +39,14 @@ module bank_pair (
 
     localparam int QUEUE_DEPTH = 4;
 
-    // input register
-    logic         in_valid;
-    logic [1:0]   in_kind;
-    logic [7:0]   in_addr;
-    logic [119:0] in_data;
-    logic [3:0]   in_mask;
+    // input stage; the word itself goes straight into its queue entry
+    logic in_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             in_valid <= 1'b0;
         end else begin
             in_valid <= wr_valid;
-        end
-        if (wr_valid) begin
-            in_kind <= wr_kind;
-            in_addr <= wr_addr;
-            in_data <= wr_data;
-            in_mask <= wr_mask;
         end
     end
 
@@ -85,38 +75,38 @@ module bank_pair (
     assign head_mask  = queue_mask[queue_read_pointer];
     assign head_full  = &head_mask;
 
-    // RMW stages: read done (read_*), word registered and written back (write_*)
+    // RMW stages: read done (read_*), merged word written back (write_*). The read stage
+    // takes its slots and mask from the word's queue entry, which is not reused before
+    // the write-back (see the queue below).
     logic         read_valid;
     logic         read_bank;
     logic [7:0]   read_addr;
+    logic [1:0]   read_entry;
     logic [119:0] read_data;
     logic [3:0]   read_mask;
     logic         write_valid;
     logic         write_bank;
     logic [7:0]   write_addr;
-    logic [119:0] write_data;
-    logic [3:0]   write_mask;
-    logic [127:0] write_word;
-    logic [127:0] merged_word;
     logic [127:0] full_word;
+
+    assign read_data = queue_data[read_entry];
+    assign read_mask = queue_mask[read_entry];
 
     always_comb begin
         for (int slot = 0; slot < 4; slot++) begin
             full_word[32*slot +: 32] = {2'b01, head_data[30*slot +: 30]};
-            if (write_mask[slot]) begin
-                merged_word[32*slot +: 32] = {2'b01, write_data[30*slot +: 30]};
-            end else begin
-                merged_word[32*slot +: 32] = write_word[32*slot +: 32];
-            end
         end
     end
+
+    // read register, loaded from both SRAMs on every edge
+    logic [127:0] word_shadow;
+    logic [127:0] word_reference;
 
     // ring request, sweep, window end and compare state
     logic         ring_valid;
     logic         ring_held_bank;
     logic         ring_held_we;
     logic [7:0]   ring_held_addr;
-    logic [127:0] ring_held_wdata;
     logic         ring_before_sweep;
     logic         arm_q;
     logic [7:0]   sweep_pointer;
@@ -173,13 +163,13 @@ module bank_pair (
     always_comb begin
         if (write_valid) begin
             bank_addr  = write_addr;
-            bank_wdata = merged_word;
+            bank_wdata = word_shadow;
         end else if (full_go || rmw_go) begin
             bank_addr  = head_addr;
             bank_wdata = full_word;
         end else if (ring_go) begin
             bank_addr  = ring_held_addr;
-            bank_wdata = ring_held_wdata;
+            bank_wdata = ring_wdata;
         end else if (sweep_go) begin
             bank_addr  = sweep_pointer;
             bank_wdata = '0;
@@ -228,6 +218,11 @@ module bank_pair (
     assign sweep_collision = port_lands && sweep_busy && bank_addr >= sweep_pointer;
 
     // queue and credit return
+    // A port word is stored on the edge it arrives and counted one edge later, as if it
+    // had passed an input register. A word that leaves the queue in cycle N returns its
+    // credit in cycle N + 1, and the partition's output flop can bring the next word into
+    // its entry in cycle N + 2 at the earliest, so the entry is still intact while the
+    // RMW read stage uses it in cycle N + 1.
     logic [2:0] queue_count_after_read;
 
     assign queue_count_after_read = queue_count - {2'b00, dequeue};
@@ -239,7 +234,7 @@ module bank_pair (
             queue_count         <= '0;
             wr_credit           <= 1'b0;
         end else begin
-            if (in_valid) begin
+            if (wr_valid) begin
                 queue_write_pointer <= queue_write_pointer + 2'd1;
             end
             if (dequeue) begin
@@ -248,18 +243,37 @@ module bank_pair (
             queue_count <= queue_count_after_read + {2'b00, in_valid};
             wr_credit   <= dequeue;
         end
-        if (in_valid) begin
-            queue_kind[queue_write_pointer] <= in_kind;
-            queue_addr[queue_write_pointer] <= in_addr;
-            queue_data[queue_write_pointer] <= in_data;
-            queue_mask[queue_write_pointer] <= in_mask;
+        if (wr_valid) begin
+            queue_kind[queue_write_pointer] <= wr_kind;
+            queue_addr[queue_write_pointer] <= wr_addr;
+            queue_data[queue_write_pointer] <= wr_data;
+            queue_mask[queue_write_pointer] <= wr_mask;
         end
     end
 
     // RMW pipeline; the forward covers an RMW that read the word the one ahead is writing
-    logic forward;
+    logic         forward;
+    logic [127:0] merge_base;
+    logic [127:0] merged_word;
 
     assign forward = write_valid && write_bank == read_bank && write_addr == read_addr;
+
+    always_comb begin
+        if (forward) begin
+            merge_base = word_shadow;
+        end else if (read_bank) begin
+            merge_base = reference_rdata;
+        end else begin
+            merge_base = shadow_rdata;
+        end
+        for (int slot = 0; slot < 4; slot++) begin
+            if (read_mask[slot]) begin
+                merged_word[32*slot +: 32] = {2'b01, read_data[30*slot +: 30]};
+            end else begin
+                merged_word[32*slot +: 32] = merge_base[32*slot +: 32];
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -270,24 +284,22 @@ module bank_pair (
             write_valid <= read_valid;
         end
         if (rmw_go) begin
-            read_bank <= head_bank;
-            read_addr <= head_addr;
-            read_data <= head_data;
-            read_mask <= head_mask;
+            read_bank  <= head_bank;
+            read_addr  <= head_addr;
+            read_entry <= queue_read_pointer;
         end
         if (read_valid) begin
             write_bank <= read_bank;
             write_addr <= read_addr;
-            write_data <= read_data;
-            write_mask <= read_mask;
-            if (forward) begin
-                write_word <= merged_word;
-            end else if (read_bank) begin
-                write_word <= reference_rdata;
-            end else begin
-                write_word <= shadow_rdata;
-            end
         end
+    end
+
+    // One access per cycle, so the read register serves whichever access read the SRAMs
+    // on the edge before: a compare read (both banks), a ring read, or an RMW, whose merged
+    // word it then holds for the write-back. The reference half always takes its SRAM.
+    always_ff @(posedge clk) begin
+        word_shadow    <= read_valid ? merged_word : shadow_rdata;
+        word_reference <= reference_rdata;
     end
 
     // pending window end
@@ -342,7 +354,7 @@ module bank_pair (
         end
     end
 
-    // read register, valid the edge after the SRAM took the address
+    // read stream, valid the edge after the SRAM took the address
     logic       compare_valid;
     logic       compare_last;
     logic [7:0] compare_addr;
@@ -357,8 +369,6 @@ module bank_pair (
             rd_valid        <= 1'b0;
             rd_last         <= 1'b0;
             rd_addr         <= '0;
-            rd_shadow       <= '0;
-            rd_ref          <= '0;
             rd_overrun      <= 1'b0;
         end else begin
             compare_valid   <= compare_go;
@@ -368,11 +378,13 @@ module bank_pair (
             rd_valid        <= compare_valid;
             rd_last         <= compare_last;
             rd_addr         <= compare_addr;
-            rd_shadow       <= compare_valid ? shadow_rdata : '0;
-            rd_ref          <= compare_valid ? reference_rdata : '0;
             rd_overrun      <= compare_last && compare_overrun;
         end
     end
+
+    // The read chain ORs the pairs together, so the data is zero outside the stream.
+    assign rd_shadow = rd_valid ? word_shadow : '0;
+    assign rd_ref    = rd_valid ? word_reference : '0;
 
     // clear sweep
     always_ff @(posedge clk) begin
@@ -408,19 +420,24 @@ module bank_pair (
     end
 
     // ring access
+    // The ring master holds ring_wdata from the request until the acknowledge, so the
+    // write data is taken from the port when the access goes.
     logic ring_stage_valid;
     logic ring_stage_we;
     logic ring_stage_bank;
+    logic ring_read_shadow;
+    logic ring_read_reference;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ring_valid        <= 1'b0;
-            ring_before_sweep <= 1'b0;
-            ring_stage_valid  <= 1'b0;
-            ring_stage_we     <= 1'b0;
-            ring_stage_bank   <= 1'b0;
-            ring_ack          <= 1'b0;
-            ring_rdata        <= '0;
+            ring_valid          <= 1'b0;
+            ring_before_sweep   <= 1'b0;
+            ring_stage_valid    <= 1'b0;
+            ring_stage_we       <= 1'b0;
+            ring_stage_bank     <= 1'b0;
+            ring_ack            <= 1'b0;
+            ring_read_shadow    <= 1'b0;
+            ring_read_reference <= 1'b0;
         end else begin
             if (ring_req) begin
                 ring_valid        <= 1'b1;
@@ -431,23 +448,23 @@ module bank_pair (
             end else if (arm_q && ring_valid) begin
                 ring_before_sweep <= 1'b1;
             end
-            ring_stage_valid <= ring_go;
-            ring_stage_we    <= ring_go && ring_held_we;
-            ring_stage_bank  <= ring_go && ring_held_bank;
-            ring_ack         <= ring_stage_valid;
-            if (ring_stage_valid && !ring_stage_we) begin
-                ring_rdata <= ring_stage_bank ? reference_rdata : shadow_rdata;
-            end else begin
-                ring_rdata <= '0;
-            end
+            ring_stage_valid    <= ring_go;
+            ring_stage_we       <= ring_go && ring_held_we;
+            ring_stage_bank     <= ring_go && ring_held_bank;
+            ring_ack            <= ring_stage_valid;
+            ring_read_shadow    <= ring_stage_valid && !ring_stage_we && !ring_stage_bank;
+            ring_read_reference <= ring_stage_valid && !ring_stage_we && ring_stage_bank;
         end
         if (ring_req) begin
-            ring_held_bank  <= ring_bank;
-            ring_held_we    <= ring_we;
-            ring_held_addr  <= ring_addr;
-            ring_held_wdata <= ring_wdata;
+            ring_held_bank <= ring_bank;
+            ring_held_we   <= ring_we;
+            ring_held_addr <= ring_addr;
         end
     end
+
+    // zero outside the acknowledge
+    assign ring_rdata = ({128{ring_read_shadow}} & word_shadow)
+                        | ({128{ring_read_reference}} & word_reference);
 
     // registered idle
     logic busy;

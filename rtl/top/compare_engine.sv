@@ -288,7 +288,6 @@ module compare_engine (
         if (!rst_n) begin
             trig_fire        <= 1'b0;
             trig_fire_port   <= '0;
-            trig_fire_time   <= '0;
             trigger_count    <= '0;
             first_read       <= '0;
             last_read        <= '0;
@@ -298,7 +297,6 @@ module compare_engine (
         end else begin
             trig_fire      <= decision_valid && decision_trigger;
             trig_fire_port <= (decision_valid && decision_trigger) ? port : 3'd0;
-            trig_fire_time <= (decision_valid && decision_trigger) ? window_time : 48'd0;
             if (decision_valid && decision_trigger) begin
                 trigger_count <= trigger_count + 32'd1;
             end
@@ -322,6 +320,10 @@ module compare_engine (
             end
         end
     end
+
+    // The window's time holds until the next window starts, two edges after the fire at
+    // the earliest, so the fire needs no copy of it.
+    assign trig_fire_time = trig_fire ? window_time : 48'd0;
 
     // register access
     logic [2:0]  reg_port;

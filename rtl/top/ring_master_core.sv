@@ -141,10 +141,15 @@ module ring_master_core (
 
     step_t      step;
     logic [7:0] arm_wake;
+    logic       data_held;
     logic       take;
     logic       local_write;
 
-    assign take        = (step == STEP_IDLE) && pending;
+    // The pairs take a bank write's data straight from BANK_DATA when the access goes, so
+    // BANK_DATA is held from the start of a bank write until its acknowledge: a host write
+    // to it in that time waits, and is answered once the access is done.
+    assign data_held   = bank_go && bank_write && to_bank_data && !req_read;
+    assign take        = (step == STEP_IDLE) && pending && !data_held;
     assign local_write = take && !req_read && !to_compare && !to_arm;
 
     always_ff @(posedge clk) begin
@@ -239,15 +244,14 @@ module ring_master_core (
     logic         bank_waiting;
     logic [127:0] bank_read;
 
-    // The pairs sit in a row, so their read data is gathered from the east end towards the west strip.
+    // The pairs sit in a row, so their read data is gathered from the east end towards the
+    // west strip. A pair drives zeros outside its acknowledge, so a plain OR serves.
     localparam int ROW_ORDER [8] = '{7, 3, 6, 2, 5, 1, 4, 0};
 
     always_comb begin
         bank_read = '0;
         for (int i = 0; i < 8; i++) begin
-            if (bank_ack[ROW_ORDER[i]]) begin
-                bank_read = bank_read | bank_rdata[ROW_ORDER[i]];
-            end
+            bank_read = bank_read | bank_rdata[ROW_ORDER[i]];
         end
     end
 
