@@ -15,7 +15,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Nets/*" visible false
 save_image -width $env(PICTURE_WIDTH) $env(PICTURE_PNG)
-exit

@@ -102,21 +102,33 @@ dict for {index inst} $partitions {
 # Bank pairs
 # The SRAMs of the southern pairs are also flipped north to south, which brings their clock,
 # address and control pins to the end nearer their partition.
+# Each pair also stays under its own partition column: where the partition row is the wider one,
+# the western pairs move east to the start of their column and the eastern pairs west to its end,
+# and the compare engine keeps what is left in the middle.
+set pair_x {}
 for {set slot 0} {$slot < 8} {incr slot} {
     set index [lindex $pair_order $slot]
+    set column_x [expr {$port_x0 + ($index % 4) * ($port_width + $port_channel)}]
+    set within [expr {$slot % 2}]
     if {$slot < 4} {
-        set x [expr {$row_west + $slot * $pair_pitch}]
+        set x [expr {max($row_west + $slot * $pair_pitch, $column_x + $within * $pair_pitch)}]
     } else {
-        set x [expr {$row_east - (8 - $slot) * $pair_pitch + $back_gap}]
+        set column_end [expr {$column_x + $port_width}]
+        set x [expr {min($row_east - (8 - $slot) * $pair_pitch + $back_gap,
+                         $column_end - (2 - $within) * $pair_pitch + $back_gap)}]
     }
+    lappend pair_x $x
     lassign [lsort [lmap inst [dict get $pairs $index] {$inst getName}]] west east
     lassign [dict get $sram_orientations [expr {$index < 4 ? "north" : "south"}]] west_orient east_orient
     place_macro -macro_name $west -location [list [snap $x $site_width] $sram_y] -orientation $west_orient
     set x [expr {$x + $sram_width + $pair_channel}]
     place_macro -macro_name $east -location [list [snap $x $site_width] $sram_y] -orientation $east_orient
 }
-set compare_west [expr {$row_west + 4 * $pair_pitch - $back_gap}]
-set compare_east [expr {$row_east - 4 * $pair_pitch + $back_gap}]
+set compare_west [expr {[lindex $pair_x 3] + $pair_width}]
+set compare_east [lindex $pair_x 4]
+if {$compare_east - $compare_west < $compare_min} {
+    error [format "floorplan: compare engine slot of %.2f um is under %.2f um" [expr {$compare_east - $compare_west}] $compare_min]
+}
 puts [format "floorplan: compare engine slot %.2f um from x = %.2f um" [expr {$compare_east - $compare_west}] $compare_west]
 
 foreach inst [$block getInsts] {

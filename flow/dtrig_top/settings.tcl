@@ -11,7 +11,8 @@ set site_width 0.054
 set pair_order {0 4 1 5 2 6 3 7}
 set pair_channel 16.0
 set back_gap 0.54
-set compare_min 60.0
+# The engine's 6,000 cells fill about half of a 36 x 84 um slot; the strips above and below add room.
+set compare_min 36.0
 set port_channel_max 10.0
 set port_channel_min 2.16
 set west_strip 16.2
