@@ -80,7 +80,7 @@ package dtrig_top_model;
         int unsigned end_page;
         int unsigned column;
         int unsigned page;
-        bit          touched;
+        bit          placed;
 
         // open window
         bit          window_open;
@@ -119,7 +119,7 @@ package dtrig_top_model;
             end_page = 0;
             column = 0;
             page = 0;
-            touched = 0;
+            placed = 0;
             window_open = 0;
             window_pixels = 0;
             window_error = 0;
@@ -208,33 +208,57 @@ package dtrig_top_model;
             end
         endfunction
 
-        // Video mode events
-        function void video_start();
-            if (window_open) begin
-                end_window();
+        // Settings taken at a VSS or 0x2C in either mode. An open video window ends
+        // there, a command window is kept only while command mode stays, and the
+        // command-mode position is lost until the next 0x2C.
+        function void load_registers(bit frame_start);
+            if (!active_mode) begin
+                if (window_open) begin
+                    end_window();
+                end
+            end else if (!mode) begin
+                window_open = 0;
+                window_pixels = 0;
+                window_error = 0;
+                window_overflow = 0;
             end
             take_registers();
-            frame_open = 1;
+            if (frame_start && !active_mode) begin
+                window_open = size_valid();
+                window_pixels = 0;
+                window_error = 0;
+                window_overflow = 0;
+            end
+            frame_open = frame_start && !active_mode;
             x = 0;
             y = -1;
-            window_open = size_valid() && !active_mode;
-            window_pixels = 0;
+            placed = 0;
+        endfunction
+
+        // Video mode events
+        function void video_start();
+            load_registers(1);
         endfunction
 
         function void video_end();
-            if (window_open) begin
+            if (!active_mode && window_open) begin
                 end_window();
             end
             frame_open = 0;
         endfunction
 
         function void line_start();
-            y++;
-            x = 0;
+            if (!active_mode) begin
+                y++;
+                x = 0;
+            end
         endfunction
 
         function void video_pixel(logic [29:0] colour);
             int index;
+            if (active_mode) begin
+                return;
+            end
             if (window_open) begin
                 index = window_index(x, y);
                 place_pixel(x, y, colour);
@@ -257,26 +281,29 @@ package dtrig_top_model;
         endfunction
 
         function void memory_write_start();
-            take_registers();
-            column = start_column;
-            page = start_page;
+            load_registers(0);
+            if (active_mode) begin
+                column = start_column;
+                page = start_page;
+                placed = 1;
+            end
         endfunction
 
+        // A command window opens at its first pixel, so an error marks it even before a
+        // pixel lands inside. It ends at (EC, EP) only once a window pixel was written.
         function void command_pixel(logic [29:0] colour);
-            int index;
-            if (active_mode) begin
-                index = window_index(column, page);
-                if (index >= 0) begin
-                    place_pixel(column, page, colour);
-                    touched = 1;
-                    window_open = 1;
-                end
-                if (column == end_column && page == end_page) begin
-                    if (touched) begin
-                        end_window();
-                    end
-                    touched = 0;
-                end
+            bit at_end;
+            if (!active_mode || !placed) begin
+                return;
+            end
+            at_end = (column == end_column) && (page == end_page);
+            if (!window_open) begin
+                window_open = size_valid();
+            end
+            place_pixel(column, page, colour);
+            if (at_end && window_open && window_pixels > 0) begin
+                end_window();
+                window_open = size_valid();
             end
             if (column == end_column) begin
                 column = start_column;
