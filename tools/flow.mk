@@ -149,3 +149,15 @@ $(BUILD)/dtrig_top/early.pass: $(BUILD)/dtrig_top/synth/netlist.v signoff/dtrig_
 $(PORT)/floorplan_check.pass: $(PORT)/placed.def scripts/check_floorplan.tcl flow/dtrig_port/settings.tcl
 	tclsh scripts/check_floorplan.tcl $(PORT)/placed.def flow/dtrig_port/settings.tcl
 	touch $@
+
+# Four-state reset check in the simulator: from an unknown start, every reset at its minimum length,
+# then no control output may be unknown. The test fails with +core_reset_cycles=1.
+RESET_X_SOURCES := $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv) model/fakeram_256x128.sv tb/kit_cells.sv tests/cases/reset_x_tb.sv
+
+.PHONY: reset-x
+reset-x:
+	mkdir -p $(BUILD)/reset_x
+	printf '%s\n' $(abspath $(RESET_X_SOURCES)) > $(BUILD)/reset_x/files.f
+	cd $(BUILD)/reset_x && poppy sim -f files.f --top reset_x_tb > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
+	grep -q "RESET X PASS" $(BUILD)/reset_x/sim.log || { tail -20 $(BUILD)/reset_x/sim.log; exit 1; }
+	tail -1 $(BUILD)/reset_x/sim.log
