@@ -42,6 +42,7 @@ step top-synthesis make synth-top
 step top-early make early-top
 step top-placement make place-top
 step top-floorplan make check-floorplan-top
+step reset-four-state make reset-x
 
 echo "landing checks: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS, 0.63 V, 100 C with 5% OCV and the
+specification's uncertainty; before clock tree synthesis the clocks are ideal. Figures that rest on
+the SRAM's typical-only view are estimates. A record of each run is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - 1
+     - port, ``WC_ENTRIES`` = 4
+     - 4239c5a
+     - placement
+     - +45.9
+     - 0
+     - +49.4
+     - not routed
+     - not routed
+     - 3,775 um2 of cells, 64.1%
+     - 001-first-synthesis
+   * - 2
+     - top, first synthesis
+     - 4239c5a
+     - synthesis
+     - -176.7 (estimate)
+     -
+     -
+     -
+     -
+     - 60,919 cells
+     - 002-top-area
+   * - 3
+     - port, ``WC_ENTRIES`` = 8
+     - 89085f4
+     - placement
+     - +38.8
+     - 0
+     - +60.0
+     - not routed
+     - not routed
+     - 4,157 um2 of cells, 64% of 117.18 x 58.59 um
+     - 001-first-synthesis
+   * - 4
+     - top, after the area cut and the column fix
+     - see record
+     - placement
+     - +61.4
+     - 0
+     - +9.8
+     - not routed
+     - not routed
+     - 87,777 um2 with macros, 75%; die 502.20 x 232.47 um
+     - 002-top-area
+   * - 5
+     - port, sign-off of lock, design, bench and mutants
+     - 460530b
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - mutants 2 survivors
+     - 003-mutant-baseline
