@@ -3,8 +3,9 @@ Alcova-DTRIG design review
 
 Before design work began, the plan was checked against the requirements by working concrete cases
 through it, and every fault below was shown with its failing case. The plan was then changed as
-stated, and the Alcova-DTRIG specification and interface carry the changes. A check marked planned
-has not run yet.
+stated, and the Alcova-DTRIG specification and interface carry the changes. The state is passes when
+every named run exists and passes, partly when some of the named checks have not run yet, planned when
+none has, and done for a one-off record.
 
 First review
 ------------
@@ -28,9 +29,11 @@ First review
      - Each region registers its own idle from its internal state. The compare engine is idle only
        after its output register fires. Every gate stays open for 32 cycles after core reset
        release.
-     - top bench run r1_static_image (the last window of a static command-mode image triggers
-       within the limit), gate-close assertions in the top bench, top bench run resets
-     - planned
+     - top bench run r1 (the last window of a static command-mode image, and a lone window end long
+       after its pixels, trigger within the limit), top bench run reset_core, port bench run gating
+       (idle with a strictly gated clock), and the port bench's check that ``core_idle`` is low in
+       reset, in every port run
+     - passes
    * - R2
      - ``lnk_active`` fell with ``rx_active`` while the last words were still in the aligner, the
        deskew stage and the FIFO synchronizer, so the gate closed before the window's last pixels
@@ -38,9 +41,9 @@ First review
      - high
      - ``lnk_active`` stays high while any link stage holds data or the write pointer differs from
        the synchronized read pointer.
-     - port bench run video (a window ending on the last pixel of a burst, followed by LP), top
-       bench run workload
-     - planned
+     - port bench runs video (a 1,024-pixel window ending on the last pixel of a burst, followed by
+       LP) and gating, top bench run r1 (a window whose last pixel ends a burst, then LP)
+     - passes
    * - R3
      - A bank without a write mask takes one partial word per two cycles. A one-pixel column down a
        4 x 256 window is 256 RMWs in 384 cycles of RGB888, 128 cycles over, and with equal rates on
@@ -49,18 +52,18 @@ First review
      - The service rate is stated. The FIFO holds 64 words (one worst column), the engine stalls on
        credits, and an overflow drops the rest of the burst, marks the window as overrun and is
        counted.
-     - port bench run r3_columns (column and cursor cases with no loss, two columns in one burst
-       flagged as overrun)
-     - planned
+     - port bench run r3 (column and cursor cases with no loss, two columns in one burst flagged as
+       overrun)
+     - passes
    * - R4
      - Equal link and core rates left no way to drain a wake-up backlog or a small clock offset in a
        long HS burst that stays in HS through blanking.
      - medium
      - Hosts run at 562.5 MHz at most, tolerance included, and the framer skips blanking and null
        payloads at 32 bits per cycle.
-     - port bench run r4_blanking (a full frame in HS through blanking, link 200 ppm below half the
-       core clock)
-     - planned
+     - port bench run r4 (full frames in HS through blanking, link 200 ppm below half the core clock,
+       gated core clock)
+     - passes
    * - R5
      - A link reset with ``lnk_clk`` stopped, or an unused port with no clock at power-up, left the
        write pointer random, and the core side read stale or random words. A random header passes
@@ -69,16 +72,18 @@ First review
      - A four-phase FIFO clear led by the core side after either reset, and a port whose clock is
        stopped stays empty. ``PORT_EN`` resets to 0 and masks the wake from ``lnk_active``.
        ``lnk_rst_nN`` acts only while its clock runs.
-     - port bench run r5_link_reset, top bench run r5_no_clock
-     - planned
+     - port bench run r5 (power-up without a link clock, a link reset with the clock stopped), top
+       bench run r5 (a port without a link clock, link resets with the clock stopped)
+     - passes
    * - R6
      - Command-mode pixels arrive in DCS long writes (0x39) carrying 0x2C or 0x3C, whose data type
        gives no pixel format, so nothing chose between RGB888 and RGB101010.
      - high
      - A per-port format bit (``CTRL.cmd_format``) loaded by a decoded 0x3A or by the ring, with
        pixels from payload byte 1.
-     - port bench run command (updates in both formats, format set by 0x3A and by the ring)
-     - planned
+     - port bench run command (updates in both formats, format set by a DCS short write, a long
+       write and the ring), top bench run windows (format set by a decoded 0x3A)
+     - passes
    * - R7
      - The skew windows added up to 110 ps. Partition pins at 330 +/- 15 ps and internal latency of
        170 +/- 40 ps put partition flops between 445 and 555 ps, against 100 ps.
@@ -86,7 +91,7 @@ First review
      - Skew is budgeted as a sum, with internal latency 170 +/- 20 ps, the top leaves inside the
        partition span and 30 ps left for landing and OCV. SRAM clock pins are outside the flop skew
        set.
-     - scripts check_trunk_plan and check_clock_tree on the routed design
+     - trunk plan check and clock-tree check on the routed design (scripts not written yet)
      - planned
    * - R8
      - The root mux and gate delays were faster than ASAP7's cells. The kit has no MUX2 (a buffer
@@ -95,7 +100,8 @@ First review
      - high
      - Clock cells come from an explicit LVT and SLVT list, and the trunk table was rebased (root
        55 ps, gate pins 320 ps, partition pins 342 ps).
-     - scripts check_trunk_plan and check_clock_tree at SS, SLVT share measured at both levels
+     - trunk plan check and clock-tree check at SS (scripts not written yet), SLVT share measured at
+       both levels on the final netlists
      - planned
    * - R9
      - In shift mode ``scan_clk`` reaches a partition's ``core_clk``, ``lnk_clk`` and ``ring_clk``
@@ -106,15 +112,16 @@ First review
      - A lockup latch wherever a partition chain changes clock pin, the ``scan_clk`` arrival at each
        partition pin in the trunk plan, and a latency range in the shift constraints.
      - flat shift-mode timing across the hierarchy, scan shift simulation through every chain on
-       the final netlists
+       the final netlists (the chains are not stitched yet)
      - planned
    * - R10
      - Pair channels of 14 um get no tap cells, because rows under 14 um beside a macro get none,
        and over the SRAMs only M6 runs east-west.
      - medium
      - Channels of 16 um, and the read chain on M6.
-     - script check_floorplan (channel widths, keep-outs), placement check
-     - planned
+     - floorplan check of both placed levels (channel widths, keep-outs, pin sides), which passes.
+       The check of the read chain on M6 needs the routed design and is planned.
+     - partly
    * - R11
      - The cell estimates did not follow from the function. The top's own datapath tallies 17,500 to
        20,000 cells against 16,000, and a partition's listed stages come to about 2,450 flops, short
@@ -123,8 +130,9 @@ First review
      - Both estimates are replaced by counted figures at the first synthesis. ``WC_ENTRIES`` is set
        within 2 to 8 and the planned size corrected, with no logic added or removed to reach a
        number.
-     - first-synthesis run record with cells by unit
-     - planned
+     - first synthesis with cells by unit and the cut of the top's storage (runs 1 and 2 of the run
+       table), ``WC_ENTRIES`` set to 8
+     - done
 
 Second review
 -------------
@@ -146,24 +154,28 @@ Second review
      - high
      - A gate stays open for at least 8 cycles after its last wake, whatever idle says. A lone
        partial word needs 7 cycles from its wake to the pair's own idle.
-     - top bench runs r1_static_image and collisions, with gate-close and credit-count assertions
-     - planned
+     - top bench runs r1 (a lone window end long after its pixels) and collide (bank traffic with
+       the gates free to close)
+     - passes
    * - S2
      - Pixels missing from a video frame (a missing or short line) kept the previous frame's flags
        and colours, so the compare passed them as if they had arrived.
      - high
      - The window-end word carries the count of pixels written and W x H. A video window with fewer
        pixels than W x H is short and triggers like a mismatch.
-     - port bench run video (count in the window-end word), top bench run workload (a short frame
-       triggers and is recorded as short)
-     - planned
+     - port bench run video (a missing line and a window over the frame edge, count in the
+       window-end word), top bench run windows (a frame that ends before the window triggers and is
+       recorded as short)
+     - passes
    * - S3
      - The top's IR-drop run left out the partitions' current, so a top grid carrying only a fraction
        of the block's current would pass.
      - high
      - Each partition's workload power, from its own sign-off run, is loaded at its supply pins in
        the top's analysis, and the top's run fails when the figure is missing.
-     - top sign-off run, static IR drop
+     - top sign-off run, static IR drop. The sign-off command loads a hardened block's power from
+       its own run at its instances by default, which covers this once the partition has a full
+       sign-off run.
      - planned
    * - S4
      - A ring or link reset that came while a partition's gate was closed went unseen by its core
@@ -172,20 +184,50 @@ Second review
      - high
      - Each ring or link reset raises a wake (``ring_pending`` or ``lnk_active``) and holds it until
        the core side has realigned the crossing, and no transfer is accepted before.
-     - port bench runs resets and r5_link_reset, top bench run resets
-     - planned
+     - port bench runs resets (a ring reset while a request waits on a stopped core clock) and r5
+       (link resets with the link clock stopped), top bench runs reset_ring, reset_link and
+       reset_min
+     - passes
    * - S5
      - The window end was undefined in command mode, so partial and split updates could give no
        compare or several.
      - high
      - The window ends when the pixel at the rectangle's end (EC, EP) is written, provided that a
        window pixel was written since the last window end.
-     - port bench run command (partial and split updates give exactly one window end)
-     - planned
+     - port bench run command (partial and split updates give exactly one window end), top bench
+       run windows (one 0x2C and two 0x3C give exactly one compare)
+     - passes
    * - S6
      - A ring access to a port whose ``PORT_EN`` bit was still 0 never woke the partition, so the
        ring hung waiting for the answer.
      - high
      - Only ``lnk_active`` is masked by ``PORT_EN``. ``ring_pending`` always wakes its partition.
-     - top bench run r5_no_clock (ring accesses to a port that is disabled and has no link clock)
-     - planned
+     - top bench run r5 (ring accesses before ``PORT_EN`` is set, one port without a link clock)
+     - passes
+
+Model checking
+--------------
+
+The Murphi models of the bank pair found one fault in the first cut of its rules (Alcova-DTRIG
+specification, Bank pair protocol).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - M1
+     - A port write that landed on the same edge as the clear sweep started was neither a collision
+       with the sweep, which was not yet busy, nor one of the window's earlier writes. The sweep
+       cleared it, and the next window end carried no bank overrun.
+     - high
+     - Such a write counts like the window's earlier writes, so the arm marks the next window end
+       with a bank overrun.
+     - pipeline model, which passes. A top bench case with a port write on the sweep's first edge is
+       planned, because run collide arms only where the window already holds writes or has none yet.
+     - partly

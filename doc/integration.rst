@@ -7,7 +7,8 @@ top's own logic. These notes give what the chip team receives and what it must p
 block's pins. The function and the registers are specified in the Alcova-DTRIG interface, and the
 sizes, budgets and derivations in the Alcova-DTRIG specification.
 
-This document is updated as sign-off runs land. No result is claimed here yet.
+This document is updated as sign-off runs land. The sizes below come from the first synthesis and
+placement of both levels. Nothing is routed yet, so no timing, power or sign-off result is claimed.
 
 Hand-off
 --------
@@ -52,8 +53,24 @@ The top places ports 0 to 3 along the north edge in orientation R0 and ports 4 t
 south edge in orientation MX, so that every partition's PPI edge faces the nearest die edge. Ports
 run west to east in each row, and port N + 4 sits below port N. Each partition's outer edge is a
 few microns inside the die edge, which leaves room for the port buffers and the ``lnk_clkN`` mux.
-The first estimate of the block is about 486 x 224 um, with each partition about 108 x 54 um. Both
-are estimates until the first synthesis.
+
+.. list-table:: Outline after placement
+   :header-rows: 1
+
+   * - item
+     - size
+   * - block (die)
+     - 502.20 x 232.47 um
+   * - partition, each of 8
+     - 117.18 x 58.59 um
+   * - channel between neighbouring partitions
+     - 2.16 um
+   * - margin between a partition row and the die edge
+     - 5.4 um
+   * - west strip, east strip
+     - 16.2 um, 10.8 um
+
+The outline may still change when the block is routed.
 
 Pins, clocks and resets
 -----------------------
@@ -67,21 +84,26 @@ Pins, clocks and resets
      - clock
    * - north
      - ``ppiN_rx_data``, ``ppiN_rx_valid``, ``ppiN_rx_active``, ``lnk_clkN``, ``lnk_rst_nN`` for
-       N = 0 to 3, each beside its partition
+       N = 0 to 3, each within the span of its own partition (2 um in from either end)
      - ``lnk_clkN``
    * - south
      - the same for N = 4 to 7
      - ``lnk_clkN``
    * - east
-     - ``tbase[47:0]``, ``trig_valid``, ``trig_port[2:0]``, ``trig_time[47:0]``
+     - ``tbase[47:0]``, ``trig_valid``, ``trig_port[2:0]``, ``trig_time[47:0]``, anywhere along the
+       edge
      - ``core_clk``
    * - west
-     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,
-       ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``
+     - ``core_clk`` level with the middle of the SRAM row, and ``core_rst_n``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``,
+       ``ring_out_frame`` within 40 um of it
      - ``core_clk``, ``ring_clk``
    * - west
-     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, within 40 um
+       of ``core_clk``
      - ``scan_clk``
+
+Signal pins are on M4 along the east and west edges and on M5 along the north and south edges.
 
 The PPI of each port is source synchronous with its ``lnk_clkN`` at the pins. ``core_clk``
 (1.125 GHz), ``ring_clk`` (200 MHz) and the eight link clocks (562.5 MHz at most) are asynchronous
@@ -124,11 +146,15 @@ own sign-off run. Any drop outside the block comes on top of this.
 Open items
 ----------
 
-* No level has been synthesized, placed or signed off yet, so every size, arrival and slack in the
-  specification is planned.
-* The cell counts and ``WC_ENTRIES`` are set at the first synthesis.
-* The partition outline and the die size are estimates. The SRAM row leaves only about 6.5 um of
-  spare width under the partition rows.
+* Both levels are synthesized and placed at the real clock with ideal clocks. Nothing is routed,
+  no clock tree is built, the scan chains are not stitched and no level has a full sign-off run, so
+  every arrival, skew, IR drop and final slack in the specification is still planned.
+* ``WC_ENTRIES`` is 8, and a partition counts 24,263 cells.
+* The top's own logic counts 43,315 cells, over the planned 16,000 and the locked ceiling of 32,000,
+  though within the 1.5 times the ceiling that the size check allows.
+* The outline is that of the first placement. The partition row is wider than the SRAM row, so the
+  channels between partitions are at their least width of 2.16 um and the SRAM row has about 40 um
+  spare, in two gaps of about 20 um between bank pairs.
 * Figures that rest on the SRAM model are estimates, because its Liberty is typical-only.
 * The ``scan_clk`` arrivals at the partitions' clock pins enter the trunk plan after the first clock
   tree.

@@ -168,8 +168,10 @@ Partition ports (``dtrig_port``)
      -
      - scan; ``scan_out`` is 0 in the RTL
 
-Every partition output is driven by a flop. The reset inputs are raw: each level has its own reset
-synchronizer for each domain.
+Every partition output is driven by a flop. ``wr_kind``, ``wr_addr``, ``wr_data`` and ``wr_mask``
+are 0 whenever ``wr_valid`` is 0. The top does not use ``evt_ecc_err`` and ``evt_crc_err``, and the
+same events are counted in the port's ``ERRORS``. The reset inputs are raw: each level has its own
+reset synchronizer for each domain.
 
 Link receive
 ------------
@@ -181,17 +183,21 @@ stream as the concatenation ``{byte[n+1], byte[n]}``, the lane is aligned at off
 (HS-zero). After it, aligned bytes follow at the same offset until ``rx_active`` falls. With an offset
 other than 0 the last payload byte is completed by bits of one further raw byte. Bits that do not
 complete a byte at burst end are dropped. ``rx_valid`` low means no byte in that cycle, and may happen
-at any time inside a burst.
+at any time inside a burst. A lane hunts for the sync byte only after it has seen ``rx_active`` low,
+so a burst that is already running when the link side leaves reset or its FIFO is cleared is ignored
+up to its end.
 
 Packet bytes are dealt to the lanes in turn (byte i to lane i mod 4). The lanes may find their sync
-bytes up to three byte clocks apart, and the deskew stage lines them up. A burst carries whole packets,
-and up to three bytes of the last 32-bit word may be padding, which the framer drops at burst end. The
+bytes up to three byte clocks apart, and the deskew stage lines them up. It holds 16 bytes per lane,
+so the skew between lanes plus the difference in their ``rx_valid`` gaps must stay within 16 bytes.
+A burst carries whole packets, and up to three bytes of the last 32-bit word may be padding, which the framer drops at burst end. The
 four lanes are always used.
 
 Packets follow the DSI rules: a 4-byte header (data identifier with the virtual channel in bits 7:6
 and the data type in 5:0, two data bytes or the word count, least significant byte first, and the ECC
 byte with P0 to P5 in bits 5:0), then for a long packet the payload and a 2-byte CRC, least significant
-byte first. The ECC corrects one bit error in the first 24 bits and detects two. The CRC is
+byte first. The ECC corrects one bit error in the first 24 bits and detects two. A single error in
+the six ECC bits themselves also counts as corrected, and ECC byte bits 7:6 are ignored. The CRC is
 CRC-16 with polynomial x^16+x^12+x^5+1, seed 0xFFFF, data bits taken least significant first, and no
 final inversion.
 
@@ -206,7 +212,7 @@ final inversion.
      - video sync events (video mode)
    * - 0x08
      - EoTp
-     - bytes after it in the burst are dropped
+     - bytes after it in the burst are dropped (own virtual channel only)
    * - 0x09, 0x19
      - null, blanking
      - payload skipped at 32 bits per cycle, CRC not checked
@@ -219,18 +225,29 @@ final inversion.
        {R[9:0], G[9:0], B[9:0]} with B in the low bits
    * - 0x05, 0x15
      - DCS short write (no or one parameter)
-     - command mode: 0x3A (pixel format) in a 0x15
+     - 0x3A (pixel format) in a 0x15, and every other short write is ignored
    * - 0x39
      - DCS long write
-     - command mode: first payload byte is the command (0x2A, 0x2B, 0x2C, 0x3C, 0x3A)
+     - first payload byte is the command (0x2A, 0x2B, 0x2C, 0x3C, 0x3A), and other commands are
+       ignored
    * - others
      -
-     - dropped, long payloads skipped
+     - dropped, but a long payload of the port's own channel has its CRC checked
 
-Packets whose virtual channel differs from ``CTRL.vc`` are dropped. A header with a corrected single-bit
-error is used and counted. A header with an uncorrectable error is dropped, pulses ``evt_ecc_err``, and
-the rest of the burst is dropped, because its length is unknown. A long packet whose CRC fails pulses
-``evt_crc_err`` and marks the open window with an error. Pixels already written are not rolled back.
+A data type is long when its bit 3 is set and bits 2:0 are not 0 (low nibble 0x9 to 0xF), and every
+other type is short. Packets whose virtual channel differs from ``CTRL.vc`` are skipped, and so are
+null and blanking packets, without a CRC check.
+
+A header with a corrected single-bit error is used and counted. A header with an uncorrectable error
+is dropped, pulses ``evt_ecc_err``, and the rest of the burst is dropped, because its length is
+unknown. The header counters in ``ERRORS`` and ``evt_ecc_err`` count headers of every virtual
+channel. A long packet whose CRC fails pulses ``evt_crc_err`` and marks the open window with an
+error. Pixels already written are not rolled back. A packet cut short by the end of its burst gives
+no CRC error, and the pixels it has written stay.
+
+When the link FIFO is full, the link side drops the rest of the burst and, as soon as there is room,
+writes an end marker into the FIFO. The core side counts one FIFO overflow in ``ERRORS`` for the
+marker and marks the window that is open when the marker is read.
 
 Pixel position and window
 -------------------------
@@ -240,11 +257,13 @@ line 0, and sets x to 0. Each pixel of a pixel packet (0x3E or 0x0D) takes the c
 then grows by 1.
 
 In command mode (``CTRL.mode`` = 1) the DCS commands 0x2A and 0x2B set the column range SC to EC and the
-page range SP to EP (four parameter bytes, start high byte first, then end). 0x2C sets the position to
-(SC, SP) and writes pixels from payload byte 1 on; 0x3C goes on from the position after the last pixel
-written. After column EC the position moves to SC of the next page; after (EC, EP) it returns to
-(SC, SP). The pixel format of command mode is ``CTRL.cmd_format``, which a DCS 0x3A also loads:
-parameter bit 3 set selects RGB101010, clear selects RGB888.
+page range SP to EP (four parameter bytes, start high byte first, then end). Each takes effect at its
+fourth parameter byte, and a shorter packet is ignored. 0x2C latches the rectangle, sets the position
+to (SC, SP) and writes pixels from payload byte 1 on, so a 0x2A or 0x2B sent after it applies from the
+next 0x2C. 0x3C goes on from the position after the last pixel written. After column EC the position
+moves to SC of the next page; after (EC, EP) it returns to (SC, SP). The pixel format of command mode
+is ``CTRL.cmd_format``, which a DCS 0x3A also loads: parameter bit 3 set selects RGB101010, clear
+selects RGB888.
 
 A pixel is inside the window when ``x0 <= x < x0 + W`` and ``y0 <= y < y0 + H``. Its window index is
 ``(y - y0) * W + (x - x0)``, its bank word ``index / 4`` and its slot ``index mod 4``. A window with
@@ -303,6 +322,11 @@ channel, unless the window was a capture (see ``CTRL.capture``), which sends no 
 
 ``wr_addr`` and ``wr_mask`` are 0 in a window-end word, and the other ``wr_data`` bits are 0.
 
+Bits 23 and 24 take the errors and FIFO overflows that reach the window stage before the window end.
+The CRC of the packet that carries a window's last pixel is checked after that window has ended, so it
+does not mark that window. In command mode, where a new window is open at once, it marks the next
+one.
+
 Write channel
 -------------
 
@@ -314,7 +338,8 @@ channel sends a word only with a credit. The partition starts with 4 credits aft
 of the bank pair's queue), spends one per word and regains one per ``wr_credit`` pulse.
 
 ``wr_kind`` is 0 in compare mode and 1 for a capture window. Each slot written carries the pixel's 30
-bits. The top sets the written flag (bit 30 of the slot) and keeps bit 31 at 0.
+bits, and the slots of a partial word that are not written are 0. The top sets the written flag (bit 30
+of the slot) and keeps bit 31 at 0.
 
 Register ring
 -------------
@@ -336,10 +361,12 @@ stays high past it, is dropped.
      - data bits 31:24, 23:16, 15:8, 7:0
 
 Nodes 0 to 7 are the ports, node 8 is the top, nodes 9 to 15 do not exist. The host sends a request
-(response 0) and waits for its response before sending the next. The ring master answers a request
-for node 8 itself, answers nodes 9 to 15 with response and error set, and sends requests for nodes 0 to
-7 round the ports in the order 0, 1, 2, 3, 7, 6, 5, 4. A port that is not addressed passes each byte on
-one ``ring_clk`` cycle later.
+(response 0) and waits for its response before sending the next. A packet from the host with the
+response bit set is ignored. The ring master answers a request for node 8 itself, answers nodes 9 to
+15 with response and error set, and sends requests for nodes 0 to 7 round the ports in the order 0, 1,
+2, 3, 7, 6, 5, 4. A port that is not addressed passes each byte on one ``ring_clk`` cycle later. A
+request that comes back round the ring without being taken is answered with response and error set.
+Every error response carries the request's address and data.
 
 Because the partition is one design placed eight times, a port does not know its node number. Inside
 the ring a request carries a hop count in place of the node: the master sets byte 0 bits 3:0 to the
@@ -351,10 +378,14 @@ in its core domain, and sends the packet on with response set and, for a read, t
 passes the returning packet to ``ring_out``. The response of a write carries the written data.
 
 A request in flight when ``ring_rst_n`` is asserted is lost, and the host sends it again after its own
-time-out. A request that reaches the master while an earlier one is unanswered is dropped, and sets
-``STATUS.ring_overrun``. A port whose core side is in reset, or whose ring crossing is not yet
-realigned after a reset, answers at once with response and error set and performs no access. The top
-does the same while its own core side is in reset.
+time-out. A request that reaches the master while an earlier one is unanswered, or while the previous
+response is still being sent on ``ring_out``, is dropped and sets ``STATUS.ring_overrun``. A request
+that reaches a port while the port holds or answers an earlier one is dropped there.
+
+A port whose core side is in reset, or whose ring crossing is not yet realigned after a reset, answers
+at once with response and error set and performs no access. A request that already waits for the core
+side is answered the same way when the core side starts a realignment. The top does the same while
+its own core side is in reset.
 
 Registers of a port (nodes 0 to 7)
 ----------------------------------
@@ -390,20 +421,21 @@ Registers of a port (nodes 0 to 7)
      - ``ERRORS``
      - RO
      - 7:0 corrected headers, 15:8 uncorrectable headers, 23:16 CRC errors, 31:24 FIFO overflows;
-       each saturates at 255 and clears on a write of any value
+       each saturates at 255 and clears on a write of any value (a write and a new event in the same
+       cycle leave 1)
    * - 0x18
      - ``WINDOWS``
      - RO
-     - 15:0 window ends sent, wrapping
+     - 15:0 window-end words sent on the write channel, counted as they leave, wrapping
    * - 0x1C
      - ``STATUS``
      - RO
      - 0 the link FIFO is realigned with the link side; 1 a capture is pending or open
 
 ``CTRL.capture`` set by the ring turns the next window into a capture: its pixels are sent as reference
-writes and no window end follows. The bit clears itself at that window's end. ``cmd_format`` loaded by a
-decoded 0x3A is seen in ``CTRL`` at once; a ring write and a decoded 0x3A in the same cycle leave the
-decoded value.
+writes and no window end follows. The bit clears itself at that window's end, and a ring write to
+``CTRL`` in the same cycle wins. ``cmd_format`` loaded by a decoded 0x3A is seen in ``CTRL`` at once;
+a ring write and a decoded 0x3A in the same cycle leave the decoded value.
 
 Registers of the top (node 8)
 -----------------------------
@@ -442,7 +474,7 @@ Registers of the top (node 8)
    * - 0x018
      - ``STATUS``
      - RO, W1C
-     - 0 ring_overrun (sticky, cleared by writing 1)
+     - 0 ring_overrun (sticky, cleared by writing 1 or by a ring reset)
    * - 0x100 + 0x20 N
      - ``TOL``
      - RW
@@ -481,9 +513,25 @@ Registers of the top (node 8)
      - RW
      - word bits 31:0 to 127:96; a read access loads them
 
+Addresses of node 8 above 0x3FF or off a 4-byte boundary read 0 and ignore writes.
+
+``STATUS.ring_overrun`` is kept on the ring side. A ring reset clears it and a core reset does not,
+and an overrun in the same cycle as the clearing write leaves it set.
+
+Writing ``ARM`` bit N clears port N's ``FIRST_READ``, ``LAST_READ``, ``MISMATCH`` and ``RESULT``, the
+count of windows compared included. A decision of port N in the same cycle is written after the clear,
+so the count reads 1. The compare engine samples a port's ``TOL`` when the compare of a window starts,
+and ``TRIG_EN`` and ``TRIG_ERR_EN`` when the window is decided.
+
+``RESULT`` bit 1 counts pixel mismatches only. The error, FIFO overrun and bank overrun flags set bits
+3 to 5 and cause a trigger only with ``TRIG_ERR_EN``. Bits 1 to 5 are recorded whatever ``TRIG_EN``
+says, and bit 0 is set only when the window triggered.
+
 A ring write to ``BANK_CTRL`` with bit 31 set starts one access of a bank word. A read loads
 ``BANK_DATA*``; a write stores them as the whole word, flags included. A ``BANK_CTRL`` write while bit 31
-still reads 1 is ignored.
+still reads 1 is ignored, all fields included. ``BANK_DATA*`` are held from the start of a bank write
+until its end, so a host write to them in that time is answered only after the access. A host write
+to them during a bank read lands at once and is then overwritten by the word read.
 
 Bank pair and compare
 ---------------------
@@ -492,11 +540,14 @@ Each bank word holds four 32-bit slots: colour in bits 29:0, written flag in bit
 full word from the port is written as is, with the flag set in every slot. A partial word is a
 read-modify-write: the word is read, the masked slots are replaced and flagged, and the word is written
 back two cycles after the read. The pair takes one full word per cycle or one partial word per two
-cycles.
+cycles. Two partial words to one word back to back keep that rate, because the second takes the
+merged word of the first on its way to the bank.
 
-Priorities at a bank pair, highest first: port writes and RMWs; ring accesses and the clear sweep;
-compare reads. A port is therefore never stalled by a compare. Requests of one class are served in
-arrival order.
+The pair makes one bank access per cycle. Priorities, highest first: port writes and RMWs; ring
+accesses; the clear sweep; compare reads. A window end that becomes pending takes the pair's access
+slot in its cycle, like a port write. A port is therefore never stalled by a compare. Requests of one
+class are served in arrival order. Shadow writes of every kind (port words, RMW write-backs, ring
+writes and sweep writes) count alike for the bank overrun marks below.
 
 .. list-table:: Requests that meet on one bank
    :header-rows: 1
@@ -510,21 +561,38 @@ arrival order.
    * - port write and clear sweep
      - the port write first; if the sweep has not yet passed the word, the sweep clears it, and the pair's
        next window end is marked with a bank overrun
-   * - ring access and clear sweep
-     - arrival order; the sweep does not pause for ring accesses to other words
-   * - port shadow write to a word that a pending or running compare has not read yet
+   * - ring access to the shadow bank waiting when an arm takes effect, or requested in the arm's cycle
+     - served before the sweep reaches its word
+   * - ring access to the shadow bank that arrives after an arm
+     - waits until the sweep has passed its word, so a read sees 0 and a write survives
+   * - ring access to the reference bank, or to a shadow word the sweep has passed
+     - served ahead of the sweep
+   * - shadow write to a word that a pending or running compare has not read yet
      - the write lands, and the compare is marked with a bank overrun
    * - compare read and anything else
      - the compare read waits
+   * - compare read between an RMW's read and its write-back
+     - the compare read sees the word before the write, and the write does not mark the compare
    * - arm of a port while its compare is running
-     - the compare finishes on the old flags as far as the sweep allows and is marked with a bank overrun
+     - the compare finishes on the old flags as far as the sweep allows and is marked with a bank overrun,
+       even if it ends before the sweep reaches its words
+   * - arm of a port while a window end is pending
+     - the sweep's first write marks the pending window end with a bank overrun
+   * - arm of a port whose open window has taken a shadow write since the last window end
+     - the next window end is marked with a bank overrun, and a port write on the sweep's first edge
+       counts the same
 
 Writing ``ARM`` bit N starts a clear sweep of port N's shadow bank (256 writes of 0) and clears port N's
 compare figures. A ring write to ``ARM`` while a sweep of that port runs restarts it.
 
+Bank contents are not reset. A port must therefore be armed after power-up and after every core reset
+before its first compare, and its reference bank holds no meaningful data until a capture or ring
+writes have filled it.
+
 Each pair keeps one pending window end. The compare engine takes pending window ends in round-robin
-order, starting after the port served last, so that when all eight arrive at once they are compared in
-the order after the last one served, and none waits for more than seven others. A window end that
+order, starting after the port served last (with port 0 first after reset), so that when all eight
+arrive at once they are compared in the order after the last one served, and none waits for more than
+seven others. A window end that
 reaches a pair whose previous one is still pending (not yet taken by the engine) replaces it. The
 replaced window is not compared, and the new one is marked with a bank overrun.
 
@@ -533,7 +601,7 @@ cycle when no higher request meets it. A pixel slot is compared when both its fl
 index is below W x H. A compared pixel mismatches when any channel differs by more than that channel's
 ``TOL`` field. A window's decision is a trigger when ``TRIG_EN`` has its port and any of: a mismatch;
 a short video window (fewer pixels written than W x H); or, with ``TRIG_ERR_EN``, an error, FIFO
-overrun or bank overrun flag. The trigger follows the last read by at most 10 cycles (7 planned), and
+overrun or bank overrun flag. The trigger follows the last read by at most 10 cycles (7 as built), and
 ``trig_time`` is the timestamp at which the window end reached its pair's pending slot. The engine
 decides one window at a time, so two triggers never meet in one cycle. A window that both mismatches
 and carries a flag gives one trigger, and ``RESULT`` records every reason.
@@ -559,6 +627,12 @@ Resets
 
 A reset may be asserted at any time. A reset of one domain alone clears that domain and its side of
 each crossing. The other side drops a partial transfer.
+
+Each reset synchronizer releases its domain two cycles of that domain's clock after the reset input
+rises, and the domain accepts nothing before. The ring receive framing is the exception. The master
+passes the host's bytes through two input stages, and each port's framing runs through reset, so a
+request whose first byte comes in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is received.
+Until the ring crossing is realigned it is answered with error set.
 
 After either side's reset the link FIFO is cleared by a four-phase handshake led by the core side. The
 core side holds the FIFO empty until the link side has cleared its write pointer and burst state and
@@ -594,7 +668,8 @@ registered idle must also be high before its gate closes.
        cycle ahead
      - queue empty, no RMW in flight, no sweep, no pending window end, no credit or read data to send
    * - compare engine
-     - a pending window end at any pair, a ring access to its registers
+     - a pending window end at any pair, a ring access to ``TRIG_COUNT``, ``TOL`` or the compare
+       figures, an ``ARM`` write
      - nothing queued, output register fired
 
 ``core_idle`` is high only when every pipeline valid is clear, the FIFO read side is empty, every
