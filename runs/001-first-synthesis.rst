@@ -33,8 +33,8 @@ it, because its 64 entries of 37 bits are flops.
    * - total
      - 22,211
 
-Each combiner entry costs about 430 cells. We then synthesized and placed the partition at
-several sizes and took the one nearest the planned 24,000 cells, as the specification asks.
+Each combiner entry costs about 430 cells. After a change in the decode stage the same size came to
+22,402 cells, and we then synthesized and placed the partition at several sizes and took the one nearest the planned 24,000 cells, as the specification asks.
 
 .. list-table:: Partition by combiner entries (synthesis, then placement at SS with 5% OCV)
    :header-rows: 1
