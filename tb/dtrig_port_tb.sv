@@ -129,6 +129,9 @@ module dtrig_port_tb;
     int     credit_timers[$];
     int     credits_owed = 0;
     int     service_left = 0;
+    longint hold_from_word = -1;
+    int     hold_length = 0;
+    int     hold_left = 0;
     bit     wake_before = 0;
     int     reset_cycles = 0;
     int     ecc_events = 0;
@@ -197,13 +200,16 @@ module dtrig_port_tb;
     endtask
 
     // The bank pair takes a full word per cycle and a partial word per two cycles, and frees the
-    // word's queue slot when it starts on it; the credit follows one to three cycles later.
+    // word's queue slot when it starts on it; the credit follows one to three cycles later. A test
+    // can hold wr_credit low for hold_length cycles once hold_from_word words have been sent.
     task automatic bank_pair_step();
         if (!core_rst_n) begin
             partial_queue.delete();
             credit_timers.delete();
             credits_owed = 0;
             service_left = 0;
+            hold_from_word = -1;
+            hold_left = 0;
             credits = 4;
             words_sent = 0;
             credits_returned = 0;
@@ -225,7 +231,14 @@ module dtrig_port_tb;
                 credit_timers.delete(i);
             end
         end
-        if (credits_owed > 0) begin
+        if (hold_from_word >= 0 && words_sent >= hold_from_word) begin
+            hold_from_word = -1;
+            hold_left = hold_length;
+        end
+        if (hold_left > 0) begin
+            hold_left--;
+            wr_credit <= 0;
+        end else if (credits_owed > 0) begin
             wr_credit <= 1;
             credits_owed--;
         end else begin
@@ -989,6 +1002,26 @@ module dtrig_port_tb;
             update(45, 0, 31, 16, 31, 2);
             checkpoint("two half-window updates");
 
+            // VSS with command mode kept: the window registers reload, and pixel packets, HSS and
+            // a 0x3C write nothing until the next 0x2C places the position again
+            set_window(2, 1, 8, 4);
+            burst = {short_packet(model.vc, DT_VSS), short_packet(model.vc, DT_HSS)};
+            for (int y = 0; y < 6; y++) begin
+                burst = {burst, short_packet(model.vc, DT_HSS), pixel_packet(model.vc, row(50 + y, 0, y, 12), y % 2)};
+            end
+            burst = {burst, dcs_memory_write(model.vc, 1, row(56, 0, 0, 8), 1), short_packet(model.vc, DT_VSE)};
+            send_burst(burst);
+            checkpoint("VSS in command mode");
+            check_counters();
+            update(57, 2, 9, 1, 4);
+            checkpoint("update after a VSS in command mode");
+
+            // one-pixel rectangle: each pixel ends a window, so the ends follow one another
+            write_reg(REG_CTRL, 32'h01);
+            update(58, 5, 5, 3, 3, 1, 0, 9);
+            checkpoint("one-pixel rectangle");
+            write_reg(REG_CTRL, 32'h11);
+
             // back to video from the ring: a 0x3C still writes in command mode until the next VSS
             pixels = rectangle(46, 4, 11, 2, 3);
             burst = {dcs_column(model.vc, 4, 11), dcs_page(model.vc, 2, 3)};
@@ -1290,6 +1323,19 @@ module dtrig_port_tb;
             // recovery
             update(81, 0, 0, 0, 255);
             checkpoint("column after an overflow");
+
+            // The bank pair holds its credits back from the start of each column, so that the
+            // pipeline stalls once the port's four credits and its queue of two are used. From
+            // the ninth pixel on each pixel evicts a word, so the stall comes at about the 14th
+            // pixel, and the column length moves the window end around it.
+            hold_length = 120;
+            for (int offset = 0; offset < 16; offset++) begin
+                hold_from_word = words_sent + offset % 2;
+                update(82 + offset, offset % 4, offset % 4, 8 * offset, 8 * offset + 10 + offset / 2);
+                wait_quiet();
+                hold_from_word = -1;
+            end
+            checkpoint("window ends during a credit stall");
             check_counters();
         endtask
 
