@@ -287,7 +287,8 @@ the position.
    * - VSS while command mode is in force and ``CTRL.mode`` is 1
      - the window registers are reloaded, and the command-mode position is lost until the next 0x2C
    * - VSS that switches from command to video mode
-     - a partly written command window is dropped without a window end
+     - a partly written command window is dropped without a window end, and the pixels it has
+       already received are sent to the bank first, ahead of any pixel of the next window
 
 Window end
 ~~~~~~~~~~

@@ -28,6 +28,7 @@ package dtrig_port_model;
         bit     error;
         bit     overrun;
         bit     lossy;          // an overflow may drop pixels: what arrives must be flagged
+        bit     dropped;        // left by a switch to video mode: pixels only, no window end
         pixel_t pixels[int];
     endclass
 
@@ -171,12 +172,18 @@ package dtrig_port_model;
 
         // Settings taken at a VSS or 0x2C in either mode. An open video window ends
         // there, a command window is kept only while command mode stays, and the
-        // command-mode position is lost until the next 0x2C.
+        // command-mode position is lost until the next 0x2C. A command window dropped
+        // by the switch to video mode sends no window end, but the pixels it already
+        // took still reach the bank ahead of the next window.
         function void load_settings(bit frame_start);
             if (!active_mode) begin
                 end_window();
                 current = null;
             end else if (!mode) begin
+                if (current != null && current.pixels.size() > 0) begin
+                    current.dropped = 1;
+                    done.push_back(current);
+                end
                 current = null;
             end
             take_settings();
@@ -441,6 +448,9 @@ package dtrig_port_model;
         longint pixels_expected;
         longint pixels_found;
 
+        // pixels received so far of the first dropped window
+        pixel_t dropped_pixels[int];
+
         // lossy stretch: no window order is known, pixel values and end fields are checked alone
         bit     tolerant;
         pixel_t tolerant_pixels[int];
@@ -502,6 +512,76 @@ package dtrig_port_model;
             windows_checked++;
         endfunction
 
+        function void retire_dropped(int position);
+            window_result expected;
+            expected = model.done[position];
+            if (!expected.lossy && dropped_pixels.size() < expected.pixels.size()) begin
+                fail($sformatf("dropped command window: %0d of its %0d pixels not sent before the next window",
+                               expected.pixels.size() - dropped_pixels.size(), expected.pixels.size()));
+            end
+            pixels_expected += expected.pixels.size();
+            pixels_found += dropped_pixels.size();
+            dropped_pixels.delete();
+            model.done.delete(position);
+        endfunction
+
+        // Windows that send no window end and lie ahead of the next one
+        function void retire_ahead();
+            while (model.done.size() > 0 && (model.done[0].capture || model.done[0].dropped)) begin
+                if (model.done[0].dropped) begin
+                    retire_dropped(0);
+                end else begin
+                    capture_done();
+                end
+            end
+        endfunction
+
+        // Takes a word of a dropped command window. All its pixels come ahead of the next
+        // window, so the first word that is not its own closes it.
+        function bit dropped_word(int kind, logic [7:0] address, logic [119:0] data, logic [3:0] mask);
+            forever begin
+                int  position;
+                bit  own;
+                position = -1;
+                for (int i = 0; i < model.done.size(); i++) begin
+                    if (model.done[i].dropped) begin
+                        position = i;
+                        break;
+                    end
+                    if (!model.done[i].capture) begin
+                        break;
+                    end
+                end
+                if (position < 0 || kind != (model.done[position].capture ? KIND_REFERENCE : KIND_SHADOW)) begin
+                    return 0;
+                end
+
+                own = 1;
+                for (int slot = 0; slot < 4; slot++) begin
+                    int index;
+                    index = 4 * address + slot;
+                    if (mask[slot] && (!model.done[position].pixels.exists(index)
+                                       || model.done[position].pixels[index] != data[30 * slot +: 30])) begin
+                        own = 0;
+                    end
+                end
+                if (!own) begin
+                    retire_dropped(position);
+                    continue;
+                end
+
+                for (int slot = 0; slot < 4; slot++) begin
+                    if (mask[slot]) begin
+                        dropped_pixels[4 * address + slot] = data[30 * slot +: 30];
+                    end
+                end
+                if (dropped_pixels.size() == model.done[position].pixels.size()) begin
+                    retire_dropped(position);
+                end
+                return 1;
+            end
+        endfunction
+
         function void end_word(logic [7:0] address, logic [119:0] data, logic [3:0] mask);
             window_result expected;
             int count;
@@ -520,9 +600,7 @@ package dtrig_port_model;
                 shadow_count = 0;
                 return;
             end
-            while (model.done.size() > 0 && model.done[0].capture) begin
-                capture_done();
-            end
+            retire_ahead();
             if (model.done.size() == 0) begin
                 fail($sformatf("window end (count %0d size %0d) not expected", count, data[21:11]));
                 shadow.delete();
@@ -581,6 +659,9 @@ package dtrig_port_model;
                     end
                 end
             end
+            if (!tolerant && dropped_word(kind, address, data, mask)) begin
+                return;
+            end
             if (kind == KIND_REFERENCE) begin
                 add(reference, reference_count, address, data, mask);
             end else begin
@@ -590,9 +671,7 @@ package dtrig_port_model;
 
         // at a quiet point every window the model has ended must have arrived
         function void checkpoint(string where);
-            while (model.done.size() > 0 && model.done[0].capture) begin
-                capture_done();
-            end
+            retire_ahead();
             if (model.done.size() > 0) begin
                 fail($sformatf("%s: %0d window ends missing (first: count %0d of %0d)", where, model.done.size(),
                                model.done[0].count, model.done[0].size));
@@ -632,6 +711,7 @@ package dtrig_port_model;
             shadow_count = 0;
             reference.delete();
             reference_count = 0;
+            dropped_pixels.delete();
             model.done.delete();
             model.forget_window();
         endfunction

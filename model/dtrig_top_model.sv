@@ -210,13 +210,16 @@ package dtrig_top_model;
 
         // Settings taken at a VSS or 0x2C in either mode. An open video window ends
         // there, a command window is kept only while command mode stays, and the
-        // command-mode position is lost until the next 0x2C.
+        // command-mode position is lost until the next 0x2C. A command window dropped
+        // by the switch to video mode sends no window end, but the pixels it already
+        // took still reach the bank ahead of the next window.
         function void load_registers(bit frame_start);
             if (!active_mode) begin
                 if (window_open) begin
                     end_window();
                 end
             end else if (!mode) begin
+                // its pixels went to the bank model as they were placed, so only the figures go
                 window_open = 0;
                 window_pixels = 0;
                 window_error = 0;

@@ -1038,6 +1038,22 @@ module dtrig_port_tb;
             checkpoint("back to video at the next VSS");
             check_reg(REG_CTRL);
 
+            // A command window dropped by the switch to video mode. The three pixels that wrap
+            // into a new window (indices 8 to 10) wait in the combiner when the VSS comes, and
+            // must reach the bank before the 10-pixel video window, which ends inside their word.
+            write_reg(REG_CTRL, 32'h01);
+            set_window(8, 4, 12, 8);
+            update(60, 16, 19, 4, 5, 1, 0, 3);
+            write_reg(REG_CTRL, 32'h00);
+            set_window(8, 4, 10, 1);
+            frame = new();
+            frame.width = 20;
+            frame.height = 6;
+            frame.seed = 61;
+            send_frame(frame);
+            checkpoint("command window dropped by VSS");
+            check_counters();
+
             // Command mode from the ring with a host that never sends VSS. The rectangle and the
             // format come while video mode is still in force, and the first 0x2C switches.
             write_reg(REG_CTRL, 32'h01);

@@ -56,6 +56,7 @@ module port_clip (
     logic        end_pixel;
     logic        end_sync;
     logic        window_end;
+    logic        window_drop;
 
     always_comb begin
         x_offset    = position_x - window_x0;
@@ -70,6 +71,10 @@ module port_clip (
                                && count_now != 11'd0);
         end_sync    = video && window_open && position_valid && (position_frame || position_vse || position_load);
         window_end  = end_pixel || end_sync;
+        // A switch to video mode drops the open command window without a window end. Its
+        // words still waiting in the combiner are flushed here, or they would be sent inside
+        // the next window.
+        window_drop = !video && window_open && position_valid && position_load && !position_mode;
     end
 
     always_ff @(posedge clk) begin
@@ -122,13 +127,13 @@ module port_clip (
             item_end_send <= 1'b0;
             item_end_word <= 25'd0;
         end else if (advance) begin
-            item_valid    <= position_valid && (in_window || window_end);
+            item_valid    <= position_valid && (in_window || window_end || window_drop);
             item_pixel    <= in_window;
             item_addr     <= index[9:2];
             item_slot     <= index[1:0];
             item_data     <= position_data;
             item_capture  <= capture;
-            item_end      <= position_valid && window_end;
+            item_end      <= position_valid && (window_end || window_drop);
             item_end_send <= position_valid && window_end && !capture;
             item_end_word <= {overrun_now, error_now, video, area, count_now};
         end
