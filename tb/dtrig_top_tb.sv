@@ -322,6 +322,7 @@ module dtrig_top_tb;
         int crc_line;
         int ecc1_line;
         int ecc2_line;
+        int foreign_eotp_line;
         int stop_after;
     } video_t;
 
@@ -560,6 +561,7 @@ module dtrig_top_tb;
             v.crc_line = -1;
             v.ecc1_line = -1;
             v.ecc2_line = -1;
+            v.foreign_eotp_line = -1;
             v.stop_after = -1;
             return v;
         endfunction
@@ -592,6 +594,9 @@ module dtrig_top_tb;
                 add(port, packet);
                 if (accepted) begin
                     pm.line_start();
+                end
+                if (y == v.foreign_eotp_line) begin
+                    add(port, eotp(v.vc ^ 1));
                 end
                 if (v.blank_bytes > 0) begin
                     add(port, filler(v.vc, DT_BLANK, v.blank_bytes));
@@ -778,6 +783,20 @@ module dtrig_top_tb;
             result_count_ok = 0;
             fail($sformatf("port %0d compared %0d windows, expected %0d (window end stranded or lost)",
                            port, result[31:16], count));
+        endtask
+
+        // An arm clears the port's figures, the count of windows compared included
+        task automatic check_figures_clear(logic [7:0] ports);
+            figures_t f;
+            for (int p = 0; p < 8; p++) begin
+                if (ports[p]) begin
+                    read_figures(p, f);
+                    check_equal($sformatf("FIRST_READ of port %0d after its arm", p), f.first_read, 0);
+                    check_equal($sformatf("LAST_READ of port %0d after its arm", p), f.last_read, 0);
+                    check_equal($sformatf("MISMATCH of port %0d after its arm", p), f.mismatch, 0);
+                    check_equal($sformatf("RESULT of port %0d after its arm", p), f.result, 0);
+                end
+            end
         endtask
 
         // Wait for every window end that the model holds, then check figures and triggers.
@@ -1018,6 +1037,7 @@ module dtrig_top_tb;
                     settle(8'hFF, 8'h00, 1);
                     lost_counted = 0;
                     arm_ports(8'hFF);
+                    check_figures_clear(8'hFF);
                 end
             end
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
@@ -1547,6 +1567,40 @@ module dtrig_top_tb;
                 check_equal($sformatf("shadow word %0d of port 3 after a sweep", a), word[63:0], 0);
                 check_equal($sformatf("shadow word %0d of port 3 after a sweep", a), word[127:64], 0);
             end
+
+            // ring accesses that arrive after an arm wait for the sweep, on every pair
+            for (int p = 0; p < 8; p++) begin
+                logic [127:0] early;
+                logic [127:0] late;
+                logic [31:0] control;
+                early = {4{32'h4000_0000 | 32'(p * 16'h0101 + 1)}};
+                late = {4{32'h4000_0000 | 32'(p * 16'h1010 + 2)}};
+                bank_write(p, 0, 255, early);
+                bank_write(p, 0, 254, early);
+                for (int i = 0; i < 4; i++) begin
+                    reg_write(TOP_NODE, 16'(BANK_DATA0 + 4 * i), late[32 * i +: 32]);
+                end
+                arm_raw(8'(1 << p), requested, answered);
+                model.arm(p);
+                reg_write(TOP_NODE, BANK_CTRL, 32'h8000_1000 | (32'(p) << 8) | 32'd255);
+                control = 32'h8000_0000;
+                for (int poll = 0; poll < 40 && control[31]; poll++) begin
+                    reg_read(TOP_NODE, BANK_CTRL, control);
+                end
+                if (control[31]) begin
+                    fail($sformatf("ring write to shadow word 255 of port %0d during a sweep never done", p));
+                end
+                bank_read(p, 0, 254, word);
+                check_equal($sformatf("shadow word 254 of port %0d read during its sweep", p), word[63:0], 0);
+                check_equal($sformatf("shadow word 254 of port %0d read during its sweep", p), word[127:64], 0);
+                wait_sweep(8'(1 << p));
+                bank_read(p, 0, 255, word);
+                check_equal($sformatf("shadow word 255 of port %0d written during its sweep", p), word[63:0],
+                            late[63:0]);
+                check_equal($sformatf("shadow word 255 of port %0d written during its sweep", p), word[127:64],
+                            late[127:64]);
+                model.bank[p][0][255] = late;
+            end
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
         endtask
 
@@ -1654,6 +1708,82 @@ module dtrig_top_tb;
             settle(8'h08);
 
             for (int p = 0; p < 4; p++) begin
+                reg_expect(p, WINDOWS, model.ports[p].window_ends, "WINDOWS");
+            end
+            reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
+            partial_words();
+        endtask
+
+        // Every port: partial words, credit stalls, page wrap, corrected headers and a foreign EoTp
+        task automatic partial_words();
+            video_t v;
+            for (int p = 0; p < 8; p++) begin
+                configure_port(p, 1, 0, 0, 0, 4, 256);
+                clear_errors(p);
+            end
+            arm_ports(8'hFF);
+            for (int p = 0; p < 8; p++) begin
+                set_capture(p);
+                build_rectangle(p, 0, 3, 0, 255);
+                build_memory_write(p, 0, 1024, 90 + p);
+                close_burst(p);
+            end
+            send_plans(8'hFF);
+            wait_capture_done(8'hFF);
+
+            // One column: every pixel starts a word of its own, so the combiner evicts single slots
+            // and the read-modify-writes outrun the bank pair's queue.
+            for (int p = 0; p < 8; p++) begin
+                plant(p, 2 * (p % 2), 7 + 13 * p, 0, 0, 9);
+                build_rectangle(p, 2 * (p % 2), 2 * (p % 2), 0, 255);
+                build_memory_write(p, 0, 256, 90 + p);
+                close_burst(p);
+            end
+            send_plans(8'hFF);
+            settle(8'hFF);
+
+            // two middle slots that merge in the combiner
+            for (int p = 0; p < 8; p++) begin
+                planted[p].delete();
+                build_rectangle(p, 1, 2, 0, 255);
+                build_memory_write(p, 0, 512, 90 + p, p % 2);
+                close_burst(p);
+            end
+            send_plans(8'hFF);
+            settle(8'hFF);
+
+            // After (EC, EP) the position returns to (SC, SP), so a 0x3C goes on from the first page.
+            for (int p = 0; p < 8; p++) begin
+                build_rectangle(p, 0, 3, 10 + p, 13 + p);
+                build_memory_write(p, 0, 16, 90 + p);
+                close_burst(p);
+            end
+            send_plans(8'hFF);
+            settle(8'hFF);
+            for (int p = 0; p < 8; p++) begin
+                build_memory_write(p, 1, 8, 90 + p, 1);
+                build_memory_write(p, 1, 8, 90 + p);
+                close_burst(p);
+            end
+            send_plans(8'hFF);
+            settle(8'hFF);
+
+            // video with a corrected header and an EoTp of another channel inside the burst
+            for (int p = 0; p < 8; p++) begin
+                configure_port(p, 0, 0, 0, 1, 16, 4);
+            end
+            arm_ports(8'hFF);
+            capture_video(8'hFF, 16, 6, 8'h00, 97);
+            for (int p = 0; p < 8; p++) begin
+                v = video(16, 6, 0, 97, p % 2);
+                v.ecc1_line = 1 + p % 3;
+                v.foreign_eotp_line = 2;
+                build_video(p, v);
+            end
+            send_plans(8'hFF);
+            settle(8'hFF);
+            for (int p = 0; p < 8; p++) begin
+                check_errors(p);
                 reg_expect(p, WINDOWS, model.ports[p].window_ends, "WINDOWS");
             end
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
@@ -2001,6 +2131,29 @@ module dtrig_top_tb;
                                    node, data, 32'h20 + k, old_value));
                 end
                 model_write(node, address, data);
+            end
+
+            // A request right behind a ring reset is answered, and the realigned crossing makes no
+            // access of its own. One and two accesses before the reset leave the request toggles in
+            // both phases.
+            for (int p = 0; p < 8; p++) begin
+                reg_write(p, CTRL, 32'h10);
+            end
+            for (int phase = 0; phase < 2; phase++) begin
+                for (int p = 0; p < 8; p++) begin
+                    if (phase == 1) begin
+                        reg_expect(p, CTRL, 32'h10, "CTRL before a ring reset");
+                    end
+                    pulse_ring_reset(8);
+                    first_access(p, CTRL, "a ring reset");
+                    for (int q = 0; q < 8; q++) begin
+                        reg_read_settled(q, CTRL, data);
+                        check_equal($sformatf("CTRL of port %0d after a ring reset", q), data, 32'h10);
+                    end
+                end
+            end
+            for (int p = 0; p < 8; p++) begin
+                reg_write(p, CTRL, 0);
             end
             reg_write(TOP_NODE, port_figure(7, 0), 0);
             for (int p = 0; p < 8; p++) begin
