@@ -30,8 +30,8 @@ step() {
 }
 
 # benches, coverage and mutants through the sign-off command
-step port-function signoff run signoff/dtrig_port.toml --only "${PORT_CHECKS:-lock,design,bench,mutants}" --out "$build/signoff/dtrig_port" -j 4
-step top-function signoff run signoff/dtrig_top.toml --only "${TOP_CHECKS:-lock,design,bench}" --out "$build/signoff/dtrig_top" -j 4
+step port-function signoff run signoff/dtrig_port.toml --only "${PORT_CHECKS:-lock,design,bench,mutants}" --out "$build/signoff/dtrig_port" -j 8
+step top-function signoff run signoff/dtrig_top.toml --only "${TOP_CHECKS:-lock,design,bench,mutants}" --out "$build/signoff/dtrig_top" -j 8
 
 # flow through placement, equivalence, early sign-off and floorplan checks
 step port-flow make synth-port place-port
