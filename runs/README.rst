@@ -64,13 +64,24 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - 87,777 um2 with macros, 75%; die 502.20 x 232.47 um
      - 002-top-area
    * - 5
-     - port, sign-off of lock, design, bench and mutants
-     - 460530b
+     - port, sign-off of lock, design, bench, coverage and mutants
+     - 8c249ed
      - RTL
      -
      -
      -
      -
      -
-     - mutants 2 survivors
+     - coverage 99.82% of lines, 98.55% of branches; mutants 29 of 30, 20 of 20
      - 003-mutant-baseline
+   * - 6
+     - top, sign-off of lock, design, bench and mutants (landing checks on a clean clone)
+     - 13efdfc
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - mutants 22 of 30 (bar 26), 16 of 20 (bar 14)
+     - 004-top-mutants
