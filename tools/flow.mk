@@ -90,6 +90,84 @@ $(PORT)/repair.odb $(PORT)/placed.def $(PORT)/placed.v &: $(PORT)/repair.md5
 	    FLOW_OUTPUT_NETLIST=placed.v FLOW_REPORTS=reports,flow/common/repair.tcl,repair)
 	cat $(@D)/reports/wns.rpt
 
+# Scan chains by location, then clock trees and repair at both corners
+LAYOUT_COMMON := flow/common/read_corners.tcl flow/common/checks.tcl flow/common/constraints.tcl flow/common/timing_reports.tcl
+
+$(PORT)/stitch.md5: $(PORT)/repair.odb flow/common/scan_stitch.tcl flow/dtrig_port/settings.tcl constraints/dtrig_port.func.sdc \
+        $(FLOW_COMMON) FORCE
+	@$(stamp)
+$(PORT)/stitch.odb: $(PORT)/stitch.md5
+	$(call router,$(PORT_ENV) FLOW_INPUT_DB=repair.odb FLOW_OUTPUT_DB=stitch.odb FLOW_REPORTS=reports,flow/common/scan_stitch.tcl,stitch)
+	grep '^scan:' $(@D)/logs/stitch.log
+
+$(PORT)/cts.md5: $(PORT)/stitch.odb flow/common/cts.tcl flow/dtrig_port/settings.tcl constraints/dtrig_port.func.sdc $(LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(PORT)/cts.odb: $(PORT)/cts.md5
+	$(call router,$(PORT_ENV) FLOW_INPUT_DB=stitch.odb FLOW_OUTPUT_DB=cts.odb FLOW_REPORTS=reports,flow/common/cts.tcl,cts)
+	cat $(@D)/reports/cts_timing.rpt
+
+# Global route and repair in functional mode, then shift hold on the routes
+$(PORT)/groute.md5: $(PORT)/cts.odb flow/common/global_route.tcl flow/dtrig_port/settings.tcl constraints/dtrig_port.func.sdc \
+        $(LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(PORT)/groute.odb: $(PORT)/groute.md5
+	$(call router,$(PORT_ENV) FLOW_INPUT_DB=cts.odb FLOW_OUTPUT_DB=groute.odb FLOW_REPORTS=reports,flow/common/global_route.tcl,groute)
+	grep -A12 'Final congestion report' $(@D)/logs/groute.log
+	cat $(@D)/reports/groute_timing.rpt
+
+$(PORT)/scan_hold.md5: $(PORT)/groute.odb flow/common/scan_hold.tcl flow/dtrig_port/settings.tcl constraints/dtrig_port.shift.sdc \
+        $(LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(PORT)/scan_hold.odb $(PORT)/scan_hold.guide &: $(PORT)/scan_hold.md5
+	$(call router,FLOW_TOP=dtrig_port FLOW_SDC=$(CURDIR)/constraints/dtrig_port.shift.sdc FLOW_INPUT_DB=groute.odb \
+	    FLOW_OUTPUT_DB=scan_hold.odb FLOW_OUTPUT_GUIDES=scan_hold.guide FLOW_REPORTS=reports,flow/common/scan_hold.tcl,scan_hold)
+	cat $(@D)/reports/scan_hold_timing.rpt
+
+# Detailed route, fill and the hand-off files
+$(PORT)/route.md5: $(PORT)/scan_hold.odb $(PORT)/scan_hold.guide flow/common/detailed_route.tcl flow/dtrig_port/settings.tcl \
+        constraints/dtrig_port.func.sdc $(LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(PORT)/route.odb: $(PORT)/route.md5
+	$(call router,$(PORT_ENV) FLOW_INPUT_DB=scan_hold.odb FLOW_INPUT_GUIDES=scan_hold.guide FLOW_OUTPUT_DB=route.odb \
+	    FLOW_REPORTS=reports,flow/common/detailed_route.tcl,route)
+	grep 'Number of violations' $(@D)/logs/route.log | tail -1
+
+$(PORT)/final.md5: $(PORT)/route.odb flow/common/finish.tcl flow/dtrig_port/settings.tcl constraints/dtrig_port.func.sdc \
+        $(LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef &: $(PORT)/final.md5
+	$(call router,$(PORT_ENV) FLOW_INPUT_DB=route.odb FLOW_OUTPUT_DB=final.odb FLOW_OUTPUT_DEF=final.def \
+	    FLOW_OUTPUT_NETLIST=final.v FLOW_OUTPUT_SPEF=final.spef FLOW_REPORTS=reports,flow/common/finish.tcl,finish)
+	grep '^finish:' $(@D)/logs/finish.log
+	cat $(@D)/reports/final_timing.rpt
+
+# GDS merge in KLayout, with the platform's layer map and LEF paths resolved from the DEF's folder
+PORT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PORT_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PORT)/gds.md5: $(PORT)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(PORT_CELL_GDS) FORCE
+	@$(stamp)
+$(PORT)/dtrig_port.gds: $(PORT)/gds.md5
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(@D)/klayout.lyt --lef-files $(PORT_LEFS) --reference-dir $(realpath $(@D)) \
+	    --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(@D)/logs/klayout_tech.log 2>&1 || { tail -20 $(@D)/logs/klayout_tech.log; exit 1; }
+	cd $(@D) && klayout -zz -rd design_name=dtrig_port -rd in_def=final.def -rd in_files="$(PORT_CELL_GDS)" \
+	    -rd seal_file="" -rd out_file=dtrig_port.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+	! grep '^\[ERROR\]' $(@D)/logs/gds.log
+
+# Views of the routed partition for the top, one corner a session
+$(PORT)/views/inputs.md5: $(PORT)/final.odb $(PORT)/final.spef constraints/dtrig_port.func.sdc flow/common/views.tcl \
+        flow/common/read_corners.tcl FORCE
+	mkdir -p $(@D)/logs
+	@$(stamp)
+$(PORT)/views/dtrig_port.lef $(PORT)/views/dtrig_port_SS.lib &: $(PORT)/views/inputs.md5
+	$(call router,$(PORT_ENV) FLOW_CORNER=SS FLOW_INPUT_DB=$(abspath $(PORT)/final.odb) FLOW_SPEF=$(abspath $(PORT)/final.spef) \
+	    FLOW_VIEWS=$(abspath $(@D)),flow/common/views.tcl,views_SS)
+$(PORT)/views/dtrig_port_TT.lib $(PORT)/views/dtrig_port_FF.lib: $(PORT)/views/dtrig_port_%.lib: $(PORT)/views/inputs.md5
+	$(call router,$(PORT_ENV) FLOW_CORNER=$* FLOW_INPUT_DB=$(abspath $(PORT)/final.odb) FLOW_SPEF=$(abspath $(PORT)/final.spef) \
+	    FLOW_VIEWS=$(abspath $(@D)),flow/common/views.tcl,views_$*)
+
 # Equivalence of the synthesized and the placed port netlists with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below.
