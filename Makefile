@@ -2,7 +2,7 @@
 
 BUILD := build
 
-.PHONY: all ci test synth-port floorplan-port place-port eqcheck-port early-port synth-top early-top check-floorplan
+.PHONY: all ci test synth-port floorplan-port place-port stitch-port cts-port route-port gds-port routed-views-port eqcheck-port early-port synth-top early-top check-floorplan
 
 all: ci
 
@@ -13,6 +13,11 @@ include model/murphi/model.mk
 synth-port: $(BUILD)/dtrig_port/synth/netlist.v
 floorplan-port: $(BUILD)/dtrig_port/grid.odb
 place-port: $(BUILD)/dtrig_port/repair.odb
+stitch-port: $(BUILD)/dtrig_port/stitch.odb
+cts-port: $(BUILD)/dtrig_port/cts.odb
+route-port: $(BUILD)/dtrig_port/final.odb
+gds-port: $(BUILD)/dtrig_port/dtrig_port.gds
+routed-views-port: $(addprefix $(BUILD)/dtrig_port/views/dtrig_port,.lef _SS.lib _TT.lib _FF.lib)
 eqcheck-port: $(BUILD)/dtrig_port/equivalence/synth.pass $(BUILD)/dtrig_port/equivalence/placed.pass
 early-port: $(BUILD)/dtrig_port/early.pass
 synth-top: $(BUILD)/dtrig_top/synth/netlist.v

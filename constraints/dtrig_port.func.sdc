@@ -77,7 +77,15 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports *_rst_n]
 set_false_path -hold -from [get_ports *_rst_n]
 
 # Scan ports
-# The chains are stitched after synthesis, and in functional mode nothing at the top reads scan_out.
+# In functional mode scan_en is 0, so no flop takes its scan input and nothing at the top reads
+# scan_out. The input delays keep the first scan input of each chain timed, as it is in shift, with
+# the share of the write channel, since the top's chain flops lie as far away.
+set_input_delay {*}$core_side -max 450 [get_ports scan_in*]
+set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
+# Each chain head carries about 1 ns of delay at SS for hold in shift, where scan_clk reaches the
+# three clock pins up to 250 ps apart. No flop takes that path in this mode, so it gets 2 ns.
+set_max_delay 2000 -from [get_ports scan_in*]
+set_output_delay {*}$core_side 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
 # Link to core crossings

@@ -4,7 +4,8 @@ design = "designs/dtrig_port.json"
 
 [files]
 synth = "build/dtrig_port/synth/netlist.v"
-def = "build/dtrig_port/placed.def"
+def = "build/dtrig_port/final.def"
+gds = "build/dtrig_port/dtrig_port.gds"
 
 [[mode]]
 name = "func"
@@ -19,6 +20,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock pin's tree to another; transparent while the leaving flop's clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate or test mux of its own, so test_mode is only carried to its boundary; the top's gates and clock muxes take it"
 
 # Port budgets of the partition, split with the top (the constraints give each reason)
 [[timing.port]]
@@ -66,6 +77,12 @@ input_ns = [0.030, 2.000]
 name = "ring_out_*"
 modes = ["func"]
 output_ns = [0.0, 2.000]
+
+# Chain heads in functional mode: scan_en is 0, so the delay only keeps them constrained
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
 
 # Shift: the tester's budget on every data and scan port
 [[timing.port]]

@@ -27,3 +27,33 @@ set keepouts {}
 set tap_distance 20
 set tap_cell TAPCELL_ASAP7_75t_R
 set place_density 0.70
+
+# Scan chains
+set scan_chain_count 4
+# Chains visit the ports' flops in this order, so that each ends on a core_clk flop, the clock that
+# times scan_out in functional mode.
+set scan_clock_ports {lnk_clk ring_clk core_clk}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_input_buffer BUFx2_ASAP7_75t_R
+set scan_band_um 1.08
+
+# Clock trees
+# Clock wires are estimated on M5, whose resistance is far below the platform's clock figure.
+# The small buffers put the routed core tree at about 175 ps, the partition's share of the trunk
+# plan; with BUFx8 to BUFx16f it came out near 148 ps.
+set clock_wire_layer M5
+set clock_buffers {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx8_ASAP7_75t_L
+set clock_max_skew 30
+set min_clock_routing_layer M4
+
+# Repair after the tree
+set port_buffer BUFx2_ASAP7_75t_R
+set setup_margin 20
+# Hold keeps 10 ps in hand, because flat timing at the top reads a few ps worse than the block alone.
+set hold_margin 10
+
+# Routing
+# A quarter of each layer's global capacity is kept back for the detailed router.
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
