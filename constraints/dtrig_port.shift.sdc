@@ -33,20 +33,24 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Port budgets count from the mean arrival of scan_clk at the registers, as in the functional mode.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
 # Scan chains
 # The tester drives and strobes at a 10 ns cycle: a fifth of it outside in each direction. What
 # takes the outputs, a flop at the top or the tester, sees them through at least 400 ps of wire.
-set_input_delay -clock scan_clk -max 2000 [get_ports scan_in*]
-set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
-set_output_delay -clock scan_clk -max 2000 [get_ports scan_out*]
-set_output_delay -clock scan_clk -min 400 [get_ports scan_out*]
+set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 400 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 400 [get_ports scan_out*]
 
 # Other ports
 # The tester changes them no sooner than 400 ps after its clock edge, which with the spread of
 # scan_clk at the three pins keeps a changing input from racing the shift.
 set data_inputs [get_ports -filter "direction == input" {ppi_rx_* wr_credit ring_in_* *_rst_n}]
-set_input_delay -clock scan_clk -max 2000 $data_inputs
-set_input_delay -clock scan_clk -min 400 $data_inputs
+set_input_delay {*}$outside -max 2000 $data_inputs
+set_input_delay {*}$outside -min 400 $data_inputs
 set data_outputs [get_ports -filter "direction == output" {wr_* evt_* lnk_active ring_pending core_idle ring_out_*}]
-set_output_delay -clock scan_clk -max 2000 $data_outputs
-set_output_delay -clock scan_clk -min 400 $data_outputs
+set_output_delay {*}$outside -max 2000 $data_outputs
+set_output_delay {*}$outside -min 400 $data_outputs
