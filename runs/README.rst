@@ -85,3 +85,14 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      -
      - mutants 22 of 30 (bar 26), 16 of 20 (bar 14)
      - 004-top-mutants
+   * - 7
+     - port, routed, one whole sign-off run
+     - ab20406
+     - routed, GDS
+     - +44.5 (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0 router violations; DRC passes (stock markers not judged)
+     - 4,217 um2 of cells, 66%
+     - 005-port-routed-signoff
