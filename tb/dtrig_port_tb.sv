@@ -141,13 +141,26 @@ module dtrig_port_tb;
     int     quiet_cycles = 0;
 
     // partition edges seen through the gate
+    // From a random start nothing is judged until a core reset of at least 16 cycles has been
+    // released. From then on the checks stay on, through every later reset.
     bit core_monitor_on = 0;
     bit ring_monitor_on = 0;
+    int first_reset_cycles = 0;
+
+    task automatic monitor_start();
+        if (core_monitor_on) begin
+            return;
+        end
+        if (!core_rst_n) begin
+            first_reset_cycles++;
+        end else if (first_reset_cycles >= 16) begin
+            core_monitor_on = 1;
+        end else begin
+            first_reset_cycles = 0;
+        end
+    endtask
 
     task automatic partition_edge();
-        if (!core_rst_n) begin
-            core_monitor_on = 1;
-        end
         if (!core_monitor_on) begin
             return;
         end
@@ -304,6 +317,7 @@ module dtrig_port_tb;
 
     always @(posedge core_clk_free) begin
         core_cycle++;
+        monitor_start();
         if (gate_open) begin
             partition_edge();
         end else begin

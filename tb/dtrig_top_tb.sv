@@ -233,6 +233,26 @@ module dtrig_top_tb;
         end
     end
 
+    // RTL assertions
+    // From a random start the design's own assertions are held off until a core reset of at least
+    // 16 cycles has been released, and stay on from then.
+    int assert_reset_cycles = 0;
+
+    initial begin
+        $assertoff(0, dut);
+        forever begin
+            @(posedge core_clk);
+            if (!core_rst_n) begin
+                assert_reset_cycles++;
+            end else if (assert_reset_cycles >= 16) begin
+                break;
+            end else begin
+                assert_reset_cycles = 0;
+            end
+        end
+        $asserton(0, dut);
+    end
+
     // Trigger monitor
 
     typedef struct {

@@ -4,6 +4,10 @@
 // The synchronized write pointer gets one more register than the link status, so a
 // link reset is always seen before its cleared write pointer. Leaving normal
 // operation also queues an empty end word, so that the framer drops a cut packet.
+// An answer counts only when it was seen low after the request rose. A link side
+// whose clock has never run can hold a stale answer, and once its clock starts it
+// runs two cycles from that state before its reset acts, so a stale answer drops
+// the request and the handshake starts again.
 module port_fifo_read (
     input  logic              clk,
     input  logic              rst_n,
@@ -36,6 +40,9 @@ module port_fifo_read (
     logic       ack_sync;
     logic       link_ok_sync;
     logic       cut_pending;
+    logic [1:0] ack_settle;
+    logic       ack_low;
+    logic       answered;
     logic       slot_free;
     logic       read_word;
 
@@ -65,8 +72,10 @@ module port_fifo_read (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_gray_late <= 7'd0;
+            ack_settle      <= 2'd0;
         end else begin
             write_gray_late <= write_gray_sync;
+            ack_settle      <= {ack_settle[0], 1'b1};
         end
     end
 
@@ -83,6 +92,8 @@ module port_fifo_read (
             read_bin      <= 7'd0;
             read_gray     <= 7'd0;
             cut_pending   <= 1'b0;
+            ack_low       <= 1'b0;
+            answered      <= 1'b0;
             word_valid    <= 1'b0;
             word_data     <= 32'd0;
             word_mask     <= 4'd0;
@@ -91,16 +102,27 @@ module port_fifo_read (
             // clear handshake
             case (state)
                 REQUEST: begin
+                    // the synchronizer shows its reset value for two cycles
+                    if (ack_settle[1] && !ack_sync) begin
+                        ack_low <= 1'b1;
+                    end
                     if (ack_sync) begin
                         read_bin      <= 7'd0;
                         read_gray     <= 7'd0;
                         clear_request <= 1'b0;
+                        ack_low       <= 1'b0;
+                        answered      <= ack_low;
                         state         <= RELEASE;
                     end
                 end
                 RELEASE: begin
                     if (!ack_sync) begin
-                        state <= RUN;
+                        if (answered) begin
+                            state <= RUN;
+                        end else begin
+                            clear_request <= 1'b1;
+                            state         <= REQUEST;
+                        end
                     end
                 end
                 default: begin
