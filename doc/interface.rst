@@ -639,7 +639,9 @@ After either side's reset the link FIFO is cleared by a four-phase handshake led
 core side holds the FIFO empty until the link side has cleared its write pointer and burst state and
 answered, and only then clears its read pointer. While it is pending, ``lnk_active`` stays high, so that
 a gated partition wakes for it. A link that has no running clock never answers, and its port stays
-empty. ``lnk_rst_nN`` acts only while ``lnk_clkN`` runs.
+empty. The core side counts an answer only after it has seen the answer low once, so an answer that
+is already high when the handshake starts (a link side that has not yet been reset) is refused and
+the handshake is repeated. ``lnk_rst_nN`` acts only while ``lnk_clkN`` runs.
 
 The ring crossing of a port is realigned the same way after a ring or core reset, and ``ring_pending``
 stays high until it is done. Until then a request for that port is answered with error set. The top's
