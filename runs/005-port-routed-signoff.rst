@@ -78,3 +78,30 @@ Diagnosis and fixes
 What was not run: the scan shift simulation through the chains, flat timing with the top, and a
 second whole run on the new clock buffer list (a partial run of 18 layout, timing and logic checks
 on it passed except the same two sdc items, with setup +82.4 ps and hold +9.6 ps).
+
+Second whole run
+----------------
+
+After those fixes the partition was rebuilt from its RTL to GDS and run again whole
+(``signoff run signoff/dtrig_port.toml --record``, 12 min 30 s on 10 cores)::
+
+    PASS  gatesim      22 of 22 items passed
+    PASS  sdc          22 of 22 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  slack        27 of 30 items passed
+            fail setup/func/SS: -0.1619 ns (at least 0), scan_lockup_1_0/Q to
+            u_ring_reset.stage1$_DFF_P_/SI; 1 of 12458 endpoints miss
+    figures: synth_cells=24452 cell_area_um2=4250.7 power_mw=8.6082 setup_slack_ns=-0.1619
+             hold_slack_ns=0.01011
+    SIGNOFF FAIL dtrig_port (not signed off): 26 passed; failed: slack
+
+The new chain order put a lockup latch on the link tree in front of a ring-clock flop's scan input.
+The functional SDC bounded every crossing but the link-to-ring one, which only the chains have, so
+the hop was timed as a path between two clocks of unrelated periods. It is now bounded like the
+other crossings (one core period, no hold). The recorded figures were not kept, because they come
+from the failing run.
+
+On the rebuilt layout with that bound, ``--only slack,exceptions,constrained,sdc`` passed every item,
+with setup +52.1 ps and hold +9.3 ps (``setup_slack_ns=0.052135 hold_slack_ns=0.009284``). A third
+whole run has not been made.

@@ -96,3 +96,14 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - 0 router violations; DRC passes (stock markers not judged)
      - 4,217 um2 of cells, 66%
      - 005-port-routed-signoff
+   * - 8
+     - port, rebuilt, second whole sign-off run, then slack with the link-to-ring bound
+     - see record
+     - routed, GDS
+     - -161.9, then +52.1
+     - one endpoint, then 0
+     - +10.1, then +9.3
+     - 0
+     - DRC and LVS pass
+     - 4,251 um2 of cells
+     - 005-port-routed-signoff
