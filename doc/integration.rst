@@ -8,7 +8,9 @@ block's pins. The function and the registers are specified in the Alcova-DTRIG i
 sizes, budgets and derivations in the Alcova-DTRIG specification.
 
 This document is updated as sign-off runs land. The sizes below come from the first synthesis and
-placement of both levels. Nothing is routed yet, so no timing, power or sign-off result is claimed.
+placement of both levels. The partition is routed and has had whole sign-off runs, which are not yet
+clean (run 7 and 8 in the run table). The top is placed only, so no top timing, power or sign-off
+result is claimed.
 
 Hand-off
 --------
@@ -146,9 +148,12 @@ own sign-off run. Any drop outside the block comes on top of this.
 Open items
 ----------
 
-* Both levels are synthesized and placed at the real clock with ideal clocks. Nothing is routed,
-  no clock tree is built, the scan chains are not stitched and no level has a full sign-off run, so
-  every arrival, skew, IR drop and final slack in the specification is still planned.
+* The partition is scan-stitched, routed and streamed to GDS, and its views at SS, TT and FF are
+  written from the routed layout, one corner a session. Its second whole sign-off run failed only
+  slack, on a scan hop that the functional SDC now bounds; a clean whole run is still to come.
+* The top is synthesized and placed at the real clock with ideal clocks. Its trunk, clock trees,
+  scan chains and routing are not built, so every top arrival, skew, IR drop and final slack in the
+  specification is still planned.
 * ``WC_ENTRIES`` is 8, and a partition counts 24,263 cells.
 * The top's own logic counts 43,315 cells, over the planned 16,000 and the locked ceiling of 32,000,
   though within the 1.5 times the ceiling that the size check allows.
