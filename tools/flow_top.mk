@@ -5,33 +5,23 @@
 TOP := $(BUILD)/dtrig_top
 TOP_NETLIST ?= $(TOP)/synth/netlist.v
 TOP_SDC ?= constraints/dtrig_top.func.sdc
-PORT_PLACED_DB ?= $(BUILD)/dtrig_port/repair.odb
-PORT_SDC ?= constraints/dtrig_port.func.sdc
 
 TOP_SCRIPTS := flow/dtrig_top/read.tcl flow/dtrig_top/settings.tcl flow/common/checks.tcl
-TOP_VIEWS := $(TOP)/views/dtrig_port.lef $(TOP)/views/dtrig_port_SS.lib
-TOP_ENV := FLOW_TOP=dtrig_top FLOW_CORNER=SS FLOW_PORT_LEF=$(abspath $(TOP)/views/dtrig_port.lef) \
-    FLOW_PORT_LIB=$(abspath $(TOP)/views/dtrig_port_SS.lib)
+# The partition's views come from its routed layout, one corner a session (tools/flow.mk).
+PORT_VIEWS := $(BUILD)/dtrig_port/views
+TOP_VIEWS := $(PORT_VIEWS)/dtrig_port.lef $(PORT_VIEWS)/dtrig_port_SS.lib
+TOP_ALL_VIEWS := $(TOP_VIEWS) $(PORT_VIEWS)/dtrig_port_TT.lib $(PORT_VIEWS)/dtrig_port_FF.lib
+TOP_ENV := FLOW_TOP=dtrig_top FLOW_CORNER=SS FLOW_PORT_LEF=$(abspath $(PORT_VIEWS)/dtrig_port.lef) \
+    FLOW_PORT_LIB=$(abspath $(PORT_VIEWS)/dtrig_port_SS.lib)
 
 .PHONY: views-port floorplan-top grid-top place-top check-floorplan-top early-top-placed
 
-views-port: $(TOP_VIEWS) $(TOP)/views/dtrig_port_TT.lib $(TOP)/views/dtrig_port_FF.lib
+views-port: $(TOP_ALL_VIEWS)
 floorplan-top: $(TOP)/floorplan.odb
 grid-top: $(TOP)/grid.odb
 place-top: $(TOP)/repair.odb
 check-floorplan-top: $(TOP)/floorplan_check.pass
 early-top-placed: $(TOP)/early_placed.pass
-
-# Partition views from its placed database, one corner a session
-$(TOP)/views/inputs.md5: $(PORT_PLACED_DB) $(PORT_SDC) flow/dtrig_top/views_port.tcl flow/dtrig_top/read.tcl FORCE
-	mkdir -p $(@D)/logs
-	$(stamp)
-$(TOP_VIEWS) &: $(TOP)/views/inputs.md5
-	$(call router,FLOW_CORNER=SS FLOW_INPUT_DB=$(abspath $(PORT_PLACED_DB)) FLOW_SDC=$(abspath $(PORT_SDC)) \
-	    FLOW_VIEWS=$(abspath $(@D)),flow/dtrig_top/views_port.tcl,views_SS)
-$(TOP)/views/dtrig_port_TT.lib $(TOP)/views/dtrig_port_FF.lib: $(TOP)/views/dtrig_port_%.lib: $(TOP)/views/inputs.md5
-	$(call router,FLOW_CORNER=$* FLOW_INPUT_DB=$(abspath $(PORT_PLACED_DB)) FLOW_SDC=$(abspath $(PORT_SDC)) \
-	    FLOW_VIEWS=$(abspath $(@D)),flow/dtrig_top/views_port.tcl,views_$*)
 
 # Floorplan, grid, scan flops, global placement, repair
 $(TOP)/floorplan.md5: $(TOP_NETLIST) $(TOP_VIEWS) flow/dtrig_top/floorplan.tcl $(TOP_SCRIPTS) FORCE
@@ -74,7 +64,7 @@ $(TOP)/floorplan_check.pass: $(TOP)/placed.def $(TOP_VIEWS) scripts/check_floorp
 	touch $@
 
 # Early sign-off on the placed top: constraints in every mode and corner, and taps
-$(TOP)/early_placed.pass: $(TOP)/placed.def $(TOP_VIEWS) $(TOP)/views/dtrig_port_TT.lib $(TOP)/views/dtrig_port_FF.lib \
+$(TOP)/early_placed.pass: $(TOP)/placed.def $(TOP_ALL_VIEWS) \
         signoff/dtrig_top.toml designs/dtrig_top.json $(TOP_SDC) constraints/dtrig_top.shift.sdc
 	$(SIGNOFF) run signoff/dtrig_top.toml --early $(TOP)/placed.def > $(TOP)/early_placed.log 2>&1 || { tail -40 $(TOP)/early_placed.log; exit 1; }
 	tail -40 $(TOP)/early_placed.log
