@@ -70,6 +70,14 @@ proc check_constrained {} {
                 continue
             }
         }
+        # Until the top stitches its chains, the partitions' scan inputs are tied low.
+        if {[regexp {^\[WARNING STA-3793\][^:]*: (.*?)(?: and (\d+) more)?\.$} $word -> pins more]} {
+            set names [split [string map {", " ,} $pins] ,]
+            set tied [llength [lsearch -all -regexp $names {^u_port\d+/scan_in\[\d+\]$}]]
+            if {$tied == [llength $names] && $tied + ($more eq "" ? 0 : $more) <= [llength [get_pins -quiet u_port*/scan_in*]]} {
+                continue
+            }
+        }
         if {$word ne "" && ![regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $word]} {
             lappend faults $word
         }
