@@ -107,3 +107,14 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - DRC and LVS pass
      - 4,251 um2 of cells
      - 005-port-routed-signoff
+   * - 9
+     - port, third whole sign-off run, with the run record
+     - c8345b3
+     - routed, GDS
+     - +52.1 (sign-off)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - DRC and LVS pass
+     - 4,245 um2 of cells, 65.8%
+     - 006-port-signoff-pass
