@@ -69,3 +69,93 @@ $(TOP)/early_placed.pass: $(TOP)/placed.def $(TOP_ALL_VIEWS) \
 	$(SIGNOFF) run signoff/dtrig_top.toml --early $(TOP)/placed.def > $(TOP)/early_placed.log 2>&1 || { tail -40 $(TOP)/early_placed.log; exit 1; }
 	tail -40 $(TOP)/early_placed.log
 	touch $@
+
+# Layout stages after placement read both corners, with the partition's view at each
+TOP_LAYOUT_ENV := FLOW_TOP=dtrig_top FLOW_PORT_VIEWS=$(abspath $(PORT_VIEWS)) FLOW_SDC=$(abspath $(TOP_SDC))
+TOP_LAYOUT_COMMON := $(TOP_ALL_VIEWS) $(TOP_SDC) flow/dtrig_top/settings.tcl flow/common/read_corners.tcl \
+    flow/common/checks.tcl flow/common/constraints.tcl flow/common/timing_reports.tcl
+
+.PHONY: trunk-top
+trunk-top: $(TOP)/trunk.odb
+
+# core_clk trunk and the gates at its leaves
+$(TOP)/trunk.md5: $(TOP)/repair.odb flow/dtrig_top/trunk.tcl $(TOP_LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(TOP)/trunk.odb: $(TOP)/trunk.md5
+	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=repair.odb FLOW_OUTPUT_DB=trunk.odb,flow/dtrig_top/trunk.tcl,trunk)
+	grep '^trunk:' $(@D)/logs/trunk.log
+
+.PHONY: stitch-top
+stitch-top: $(TOP)/stitch.odb
+
+# Scan chains through the top's flops and the partitions' chains
+$(TOP)/stitch.md5: $(TOP)/trunk.odb $(BUILD)/dtrig_port/reports/scan_chains.rpt flow/dtrig_top/scan_stitch.tcl $(TOP_LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(TOP)/stitch.odb: $(TOP)/stitch.md5
+	mkdir -p $(@D)/reports
+	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=trunk.odb FLOW_OUTPUT_DB=stitch.odb FLOW_REPORTS=reports \
+	    FLOW_PORT_CHAINS=$(abspath $(BUILD)/dtrig_port/reports/scan_chains.rpt),flow/dtrig_top/scan_stitch.tcl,stitch)
+	grep '^scan:' $(@D)/logs/stitch.log
+
+.PHONY: cts-top
+cts-top: $(TOP)/cts.odb
+
+# Clock trees below the trunk, branches levelled, repair at both corners
+$(TOP)/cts.md5: $(TOP)/stitch.odb flow/dtrig_top/cts.tcl $(TOP_LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(TOP)/cts.odb: $(TOP)/cts.md5
+	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=stitch.odb FLOW_OUTPUT_DB=cts.odb FLOW_REPORTS=reports,flow/dtrig_top/cts.tcl,cts)
+	grep '^cts:' $(@D)/logs/cts.log
+	cat $(@D)/reports/trunk_arrivals.rpt $(@D)/reports/cts_timing.rpt
+
+.PHONY: route-top gds-top
+route-top: $(TOP)/final.odb
+
+# Global route and repair in functional mode, then shift hold on the routes
+$(TOP)/groute.md5: $(TOP)/cts.odb flow/common/global_route.tcl $(TOP_LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(TOP)/groute.odb: $(TOP)/groute.md5
+	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=cts.odb FLOW_OUTPUT_DB=groute.odb FLOW_REPORTS=reports,flow/common/global_route.tcl,groute)
+	grep -A12 'Final congestion report' $(@D)/logs/groute.log
+	cat $(@D)/reports/groute_timing.rpt
+
+$(TOP)/scan_hold.md5: $(TOP)/groute.odb flow/common/scan_hold.tcl constraints/dtrig_top.shift.sdc $(TOP_LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(TOP)/scan_hold.odb $(TOP)/scan_hold.guide &: $(TOP)/scan_hold.md5
+	$(call router,$(TOP_LAYOUT_ENV) FLOW_SDC=$(CURDIR)/constraints/dtrig_top.shift.sdc FLOW_INPUT_DB=groute.odb \
+	    FLOW_OUTPUT_DB=scan_hold.odb FLOW_OUTPUT_GUIDES=scan_hold.guide FLOW_REPORTS=reports,flow/common/scan_hold.tcl,scan_hold)
+	cat $(@D)/reports/scan_hold_timing.rpt
+
+# Detailed route, fill and the hand-off files
+$(TOP)/route.md5: $(TOP)/scan_hold.odb $(TOP)/scan_hold.guide flow/common/detailed_route.tcl $(TOP_LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(TOP)/route.odb: $(TOP)/route.md5
+	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=scan_hold.odb FLOW_INPUT_GUIDES=scan_hold.guide FLOW_OUTPUT_DB=route.odb \
+	    FLOW_REPORTS=reports,flow/common/detailed_route.tcl,route)
+	grep 'Number of violations' $(@D)/logs/route.log | tail -1
+
+$(TOP)/final.md5: $(TOP)/route.odb flow/common/finish.tcl $(TOP_LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.md5
+	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=route.odb FLOW_OUTPUT_DB=final.odb FLOW_OUTPUT_DEF=final.def \
+	    FLOW_OUTPUT_NETLIST=final.v FLOW_OUTPUT_SPEF=final.spef FLOW_REPORTS=reports,flow/common/finish.tcl,finish)
+	grep '^finish:' $(@D)/logs/finish.log
+	cat $(@D)/reports/final_timing.rpt
+
+# GDS merge in KLayout: kit cells and the partition's own GDS. The SRAM abstract has no layout in
+# the platform, so its cells stay empty in the merge.
+TOP_LEFS := $(PORT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(PORT_VIEWS)/dtrig_port.lef)
+TOP_GDS_INPUTS := $(PORT_CELL_GDS) $(abspath $(BUILD)/dtrig_port/dtrig_port.gds)
+
+$(TOP)/gds.md5: $(TOP)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_GDS_INPUTS) FORCE
+	@$(stamp)
+$(TOP)/dtrig_top.gds: $(TOP)/gds.md5
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(realpath $(@D)) \
+	    --map-files $(wildcard $(PLATFORM_DIR)/*map) > $(@D)/logs/klayout_tech.log 2>&1 || { tail -20 $(@D)/logs/klayout_tech.log; exit 1; }
+	cd $(@D) && GDS_ALLOW_EMPTY='fakeram_256x128' klayout -zz -rd design_name=dtrig_top -rd in_def=final.def \
+	    -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" -rd out_file=dtrig_top.gds -rd tech_file=klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+	! grep '^\[ERROR\]' $(@D)/logs/gds.log
+
+gds-top: $(TOP)/dtrig_top.gds
