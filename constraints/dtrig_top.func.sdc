@@ -71,8 +71,18 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports *rst_n*]
 set_false_path -hold -from [get_ports *rst_n*]
 
 # Scan ports
-# The chains are stitched after synthesis, and in functional mode nothing outside reads scan_out.
+# In functional mode scan_en is 0, so no flop takes its scan input and nothing outside reads
+# scan_out. The input delays keep each chain's first scan input timed, as it is in shift. A chain
+# head crosses the die from the west edge, and no flop takes that path in this mode, so it gets 2 ns.
+set_input_delay {*}$core_side -max 400 [get_ports scan_in*]
+set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
+set_max_delay 2000 -from [get_ports scan_in*]
+set_output_delay {*}$core_side 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
+# The links into the partitions' chains carry nothing in this mode either, since the partitions'
+# scan_en is 0. Each partition's model puts about 1 ns of chain-head delay, kept for hold in shift,
+# behind those pins, so they get the same 2 ns as the chain heads.
+set_max_delay 2000 -to [get_pins u_port*/scan_in*]
 
 # Wake requests from the partitions
 # lnk_active (on the port's lnk_clk) and ring_pending (on ring_clk) enter two-flop synchronizers in

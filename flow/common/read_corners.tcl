@@ -27,6 +27,10 @@ foreach {corner kit_corner} $corners {
     }
     # The SRAM has a typical view only; the SDC derates it.
     read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    # The top reads the partition's own view at each corner.
+    if {[info exists ::env(FLOW_PORT_VIEWS)]} {
+        read_liberty -corner $corner $::env(FLOW_PORT_VIEWS)/dtrig_port_${kit_corner}.lib
+    }
 }
 
 read_db $::env(FLOW_INPUT_DB)

@@ -10,7 +10,8 @@ check_macros
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-global_placement -timing_driven -density $place_density
+
+global_placement -timing_driven -routability_driven -density $place_density
 
 write_db $::env(FLOW_OUTPUT_DB)
 write_def $::env(FLOW_OUTPUT_DEF)

@@ -20,7 +20,7 @@ set east_strip 10.8
 
 # Bands, south to north
 set edge_margin 5.4
-set band_strip 10.0
+set band_strip 24.0
 
 # Orientations: partitions put their PPI edge on the die edge, each SRAM its pins on the channel
 set port_orientations {north R0 south MX}
@@ -44,3 +44,42 @@ set row_min_width 12.0
 set tap_distance 20
 set tap_cell TAPCELL_ASAP7_75t_R
 set place_density 0.65
+
+# core_clk trunk
+# Trunk cells are LVT. The root buffer drives the long wire to the first repeater, and the
+# compare gate, which sits at the centre, is brought level by a short chain.
+set trunk_root_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set compare_delay_stages 2
+# Bank pair registers lie within this Manhattan distance of their gate.
+set pair_register_reach 10000.0
+
+# Scan chains
+set port_scan_chains 4
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_input_buffer BUFx2_ASAP7_75t_R
+set scan_band_um 1.08
+
+# Clock trees below the trunk
+set clock_wire_layer M5
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 25
+set clock_cluster_diameter 60
+set min_clock_routing_layer M4
+# The partition's mean core_clk flop arrival behind its pin at SS, from its sign-off run
+set port_internal_latency 181.0
+# Leaf branches are brought level with the partitions by buffers of about this delay.
+set branch_delay_cell BUFx4f_ASAP7_75t_L
+set branch_delay_step 20.0
+set branch_delay_limit 12
+
+# Repair after the tree
+set port_buffer BUFx2_ASAP7_75t_R
+set setup_margin 20
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

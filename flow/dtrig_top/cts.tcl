@@ -1,0 +1,172 @@
+# Top clock trees below the trunk, leaf trees brought level with the partitions, then setup and
+# hold repair against the propagated clocks
+
+source $::env(FLOW_DIR)/common/read_corners.tcl
+source $::env(FLOW_DIR)/dtrig_top/settings.tcl
+source $::env(FLOW_DIR)/common/constraints.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(FLOW_REPORTS)
+file mkdir $reports
+
+# Port buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
+# Leaf branches
+# Each gate's output, the ungated branch of the trunk and the ring clock root get a tree. The
+# trunk above them is built already and stays as it is, and so does each partition gate's single
+# wire to its partition pin.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_gate_(pair\d|compare)\.u_icg$} [$inst getName]]} {
+        lappend leaf_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+lappend leaf_nets [$block findNet trunk_free]
+lappend leaf_nets [[[$block findInst u_mux_ring.u_mux] findITerm Y] getNet]
+
+# Sinks of each branch, kept to judge the branches after the tree
+set branch_sinks {}
+foreach net $leaf_nets {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    dict set branch_sinks [$net getName] $sinks
+}
+
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer -max_skew $clock_max_skew -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+set_propagated_clock [all_clocks]
+
+set ::clock_tree_built 1
+read_checked_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Branch arrivals at SS
+proc arrival {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        error "cts: no pin $pin_name"
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || ![string is double $value]} {
+        error "cts: no arrival at $pin_name"
+    }
+    return $value
+}
+
+proc register_sinks {sinks} {
+    lsearch -all -inline -regexp $sinks {/CLK$}
+}
+
+proc branch_mean {sinks} {
+    set total 0.0
+    set count 0
+    foreach pin [register_sinks $sinks] {
+        set total [expr {$total + [arrival $pin]}]
+        incr count
+    }
+    expr {$count ? $total / $count : 0.0}
+}
+
+# Leaf flops of the top are brought to the partitions' mean flop arrival, which is the partition
+# pin's arrival plus the partition's own mean latency.
+set pin_total 0.0
+for {set port 0} {$port < 8} {incr port} {
+    set pin_total [expr {$pin_total + [arrival u_port$port/core_clk]}]
+}
+set core_target [expr {$pin_total / 8 + $port_internal_latency}]
+
+# A delay buffer goes between a branch's driver and its tree, one at a time, until the branch's
+# mean arrival is within half a buffer of the target.
+proc delay_branch {net_name count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::branch_delay_cell]
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    set driver_inst [$driver getInst]
+    set location [$driver_inst getLocation]
+    set kept [$driver_inst isDoNotTouch]
+    $driver_inst setDoNotTouch 0
+    $driver disconnect
+    set feed [odb::dbNet_create $block ${net_name}_delay_$count]
+    $feed setSigType CLOCK
+    $driver connect $feed
+    $driver_inst setDoNotTouch $kept
+    set buffer [odb::dbInst_create $block $master ${net_name}_delay_$count]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+}
+
+set ring_net [lindex [lmap net $leaf_nets {$net getName}] end]
+dict for {net_name sinks} $branch_sinks {
+    if {$net_name eq $ring_net} continue
+    for {set count 0} {$count < $branch_delay_limit} {incr count} {
+        set mean [branch_mean $sinks]
+        if {$mean >= $core_target - $branch_delay_step / 2} break
+        delay_branch $net_name $count
+        estimate_parasitics -placement
+    }
+    puts [format "cts: branch %s, %d delay buffers, mean flop arrival %.1f ps against %.1f ps" \
+        $net_name $count [branch_mean $sinks] $core_target]
+}
+detailed_placement
+
+# Trunk and branch report
+set report [open $reports/trunk_arrivals.rpt w]
+puts $report [format "%-36s %9s %9s %9s" point min_ps mean_ps max_ps]
+foreach inst [lsort [lmap inst [$block getInsts] {$inst getName}]] {
+    if {[regexp {^u_gate_.*\.u_icg$} $inst]} {
+        set value [arrival $inst/CLK]
+        puts $report [format "%-36s %9.1f %9.1f %9.1f" $inst/CLK $value $value $value]
+    }
+}
+for {set port 0} {$port < 8} {incr port} {
+    set value [arrival u_port$port/core_clk]
+    puts $report [format "%-36s %9.1f %9.1f %9.1f" u_port$port/core_clk $value $value $value]
+}
+dict for {net_name sinks} $branch_sinks {
+    set values [lmap pin [register_sinks $sinks] {arrival $pin}]
+    set rams [lsearch -all -inline -regexp $sinks {u_ram/}]
+    set values [lsort -real $values]
+    puts $report [format "%-36s %9.1f %9.1f %9.1f  (%d registers)" "branch $net_name" [lindex $values 0] \
+        [branch_mean $sinks] [lindex $values end] [llength $values]]
+    foreach ram $rams {
+        puts $report [format "%-36s %9.1f" "  SRAM $ram" [arrival $ram]]
+    }
+}
+close $report
+
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+report_worst_slack -max -digits 1 > $reports/cts_before_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_before_repair.rpt
+
+# Setup repair takes out no buffers, so that the port and chain head buffers stay.
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+check_constrained
+check_slvt_share
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/timing_reports.tcl
+write_timing_reports $reports cts
+
+write_db $::env(FLOW_OUTPUT_DB)
