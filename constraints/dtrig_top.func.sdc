@@ -72,26 +72,29 @@ set_false_path -hold -from [get_ports *rst_n*]
 
 # Scan ports
 # In functional mode scan_en is 0, so no flop takes its scan input and nothing outside reads
-# scan_out. The input delays keep each chain's first scan input timed, as it is in shift. A chain
-# head crosses the die from the west edge, and no flop takes that path in this mode, so it gets 2 ns.
-set_input_delay {*}$core_side -max 400 [get_ports scan_in*]
-set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
-set_max_delay 2000 -from [get_ports scan_in*]
-set_output_delay {*}$core_side 0 [get_ports scan_out*]
-set_false_path -to [get_ports scan_out*]
-# The links into the partitions' chains carry nothing in this mode either, since the partitions'
-# scan_en is 0. Each partition's model puts about 1 ns of chain-head delay, kept for hold in shift,
-# behind those pins, so they get the same 2 ns as the chain heads.
-set_max_delay 2000 -to [get_pins u_port*/scan_in*]
+# scan_out. The chains are stitched after placement, and until then scan_in is open and scan_out
+# tied, so these constraints apply to a stitched netlist. The input delays keep each chain's first
+# scan input timed, as it is in shift. A chain head crosses the die from the west edge, and no flop
+# takes that path in this mode, so it gets 2 ns. The links into the partitions' chains carry nothing
+# either, since the partitions' scan_en is 0. Each partition's model puts about 1 ns of chain-head
+# delay, kept for hold in shift, behind those pins, so they get the same 2 ns.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+    set_input_delay {*}$core_side -max 400 [get_ports scan_in*]
+    set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
+    set_max_delay 2000 -from [get_ports scan_in*]
+    set_output_delay {*}$core_side 0 [get_ports scan_out*]
+    set_false_path -to [get_ports scan_out*]
+    set_max_delay 2000 -to [get_pins u_port*/scan_in*]
+}
 
 # Wake requests from the partitions
 # lnk_active (on the port's lnk_clk) and ring_pending (on ring_clk) enter two-flop synchronizers in
 # the clock controller. One core period keeps the synchronizer's input clean; hold does not apply.
-set_max_delay $core_period -ignore_clock_latency -from [get_pins u_port*/lnk_active]
-set_false_path -hold -from [get_pins u_port*/lnk_active]
+set_max_delay $core_period -ignore_clock_latency -through [get_pins u_port*/lnk_active]
+set_false_path -hold -through [get_pins u_port*/lnk_active]
 # ring_pending is bounded the same way.
-set_max_delay $core_period -ignore_clock_latency -from [get_pins u_port*/ring_pending]
-set_false_path -hold -from [get_pins u_port*/ring_pending]
+set_max_delay $core_period -ignore_clock_latency -through [get_pins u_port*/ring_pending]
+set_false_path -hold -through [get_pins u_port*/ring_pending]
 
 # Ring master crossings
 # Request and acknowledge toggles with held data between ring_clk and core_clk, bounded to one core
