@@ -53,6 +53,7 @@ module dtrig_top_tb;
     ppi_driver  drivers[8];
     // Kept at module level so that a forked loop sees it change.
     bit         link7_junk = 0;
+    bit         lane_gaps = 0;
 
     initial begin
         void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -1762,6 +1763,18 @@ module dtrig_top_tb;
             send_plans(8'hFF);
             settle(8'hFF);
 
+            // The same column again with every pixel unlike the reference. The pipeline stalls
+            // here with pixels inside it, and a pixel lost in a stall keeps the first pass's
+            // value, so it would be missing from MISMATCH.
+            for (int p = 0; p < 8; p++) begin
+                planted[p].delete();
+                build_rectangle(p, 2 * (p % 2), 2 * (p % 2), 0, 255);
+                build_memory_write(p, 0, 256, 90 + p, 1);
+                close_burst(p);
+            end
+            send_plans(8'hFF);
+            settle(8'hFF);
+
             // two middle slots that merge in the combiner
             for (int p = 0; p < 8; p++) begin
                 planted[p].delete();
@@ -1863,6 +1876,33 @@ module dtrig_top_tb;
             close_burst(0);
             send_plans(8'h01);
             settle(8'h01);
+            reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
+            held_by_port_enable();
+        endtask
+
+        // With its PORT_EN bit clear a port's link does not wake its partition, so a frame that
+        // fits the link FIFO waits there, uncompared, until the bit is set.
+        task automatic held_by_port_enable();
+            logic [31:0] result;
+            for (int p = 0; p < 8; p++) begin
+                configure_port(p, 0, 0, 0, 1, 8, 2);
+            end
+            arm_ports(8'hFF);
+            capture_video(8'hFF, 8, 3, 8'h00, 84);
+            reg_write(TOP_NODE, PORT_EN, 32'h00);
+            repeat (100) @(posedge core_clk);
+            for (int p = 0; p < 8; p++) begin
+                build_video(p, video(8, 3, 0, 84, 1));
+            end
+            send_plans(8'hFF);
+            check_quiet(2000, "while its PORT_EN bit is clear");
+            for (int p = 0; p < 8; p++) begin
+                reg_read(TOP_NODE, port_figure(p, 24), result);
+                check_equal($sformatf("windows of port %0d compared while its PORT_EN bit is clear", p),
+                            result[31:16], model.compared[p]);
+            end
+            reg_write(TOP_NODE, PORT_EN, 32'hFF);
+            settle(8'hFF);
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
         endtask
 
@@ -2239,6 +2279,57 @@ module dtrig_top_tb;
                 link_reset_case(k % 8, k, 8);
             end
             standard_round(8'hFF);
+            reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
+            lane_lead();
+        endtask
+
+        // rx_valid low in every third byte clock
+        task automatic gap_cadence(int port);
+            int phase;
+            phase = 0;
+            while (lane_gaps) begin
+                @(posedge drivers[port].vif.clk);
+                phase = (phase + 1) % 3;
+                drivers[port].gap_percent = (phase == 0) ? 100 : 0;
+            end
+            drivers[port].gap_percent = 0;
+        endtask
+
+        // Each lane in turn three bytes ahead of the other three, with gaps. The leading lane's
+        // bytes then wait in the deskew buffer through the gaps, with its write pointer passing
+        // every entry. The long idle after each frame lets its window be compared before the next.
+        task automatic lane_lead();
+            for (int p = 0; p < 8; p++) begin
+                clear_errors(p);
+                drivers[p].random_alignment = 0;
+            end
+            lane_gaps = 1;
+            fork
+                gap_cadence(0);
+                gap_cadence(1);
+                gap_cadence(2);
+                gap_cadence(3);
+                gap_cadence(4);
+                gap_cadence(5);
+                gap_cadence(6);
+                gap_cadence(7);
+            join_none
+            for (int lead = 0; lead < 4; lead++) begin
+                for (int p = 0; p < 8; p++) begin
+                    for (int lane = 0; lane < 4; lane++) begin
+                        drivers[p].skew[lane] = (lane == lead) ? 0 : 3;
+                        drivers[p].offset[lane] = (lane + lead + p) % 8;
+                    end
+                    build_video(p, video(16, 6, 0, 61));
+                end
+                send_plans(8'hFF, 300);
+            end
+            lane_gaps = 0;
+            settle(8'hFF);
+            for (int p = 0; p < 8; p++) begin
+                drivers[p].random_alignment = 1;
+                check_errors(p);
+            end
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
         endtask
 
