@@ -8,6 +8,7 @@ all: ci
 
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/scan.mk
 include model/murphi/model.mk
 
 synth-port: $(BUILD)/dtrig_port/synth/netlist.v
