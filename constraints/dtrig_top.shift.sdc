@@ -1,5 +1,7 @@
 # dtrig_top, scan shift (times in ps, loads in fF)
 
+source /opt/signoff/sdc.tcl
+
 set scan_period 10000.0
 
 # Clock
@@ -34,18 +36,25 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Scan chains
-# The tester drives and strobes at a 10 ns cycle: a fifth of it outside in each direction.
-set_input_delay -clock scan_clk -max 2000 [get_ports scan_in*]
-set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
-set_output_delay -clock scan_clk -max 2000 [get_ports scan_out*]
-set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+# The tester drives and strobes at a 10 ns cycle: a fifth of it outside in each direction, counted
+# from the registers' mean arrival of scan_clk, as the specification's budgets are.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 400 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Other ports
 # The tester changes inputs no sooner than 400 ps after its clock edge and strobes outputs with
 # the same tester budget as the chains.
 set data_inputs [get_ports -filter "direction == input" {ppi* tbase* ring_in* *rst_n*}]
-set_input_delay -clock scan_clk -max 2000 $data_inputs
-set_input_delay -clock scan_clk -min 400 $data_inputs
+set_input_delay {*}$outside -max 2000 $data_inputs
+set_input_delay {*}$outside -min 400 $data_inputs
+# In this mode every register of the partitions takes its scan input, so the PPI words that reach
+# their input registers are not captured. scan_clk reaches the far link clock muxes late, and hold
+# buffers put there for this mode would break the functional PPI budget, so PPI hold is left to the
+# functional mode. The scan shift simulation toggles PPI throughout the shift.
+set_false_path -hold -from [get_ports ppi*]
 set data_outputs [get_ports -filter "direction == output" {trig_* ring_out*}]
-set_output_delay -clock scan_clk -max 2000 $data_outputs
-set_output_delay -clock scan_clk -min 0 $data_outputs
+set_output_delay {*}$outside -max 2000 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs

@@ -48,3 +48,48 @@ load_ff = 4
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another or into a partition's chain; transparent while the leaving register's clock is low"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port*.lnk_active", "u_port*.ring_pending", "u_ring_master.align_req", "u_ring_master.req_toggle", "u_ring_master.u_core.ack_toggle", "u_ring_master.u_core.align_ack", "u_ring_master.u_core.core_up"]
+reason = "wake requests from the partitions' link and ring sides, and the ring master's request, acknowledge, realign and ready flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.request"]
+to = ["u_ring_master.u_core.*"]
+reason = "the request fields are held on the ring side until the request toggle has crossed and been acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_core.ack_rdata"]
+to = ["u_ring_master.response"]
+reason = "the response data is held on the core side until the acknowledge toggle has crossed"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_port*.scan_in"]
+reason = "scan links into the partitions' chains; in functional mode the partitions' scan_en is 0, so no register takes them, and in shift every register runs on scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_port*.core_rst_n"]
+modes = ["func"]
+reason = "raw core reset into the top's synchronizer and each partition's own"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_port*.ring_rst_n"]
+modes = ["func"]
+reason = "raw ring reset into the top's synchronizer and each partition's own"
+
+[[crossing]]
+scheme = "reset"
+from = ["lnk_rst_n*"]
+to = ["u_port*.lnk_rst_n"]
+modes = ["func"]
+reason = "raw link reset of each port into its partition's own synchronizer"

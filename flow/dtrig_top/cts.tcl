@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
         lappend leaf_nets [[$inst findITerm GCLK] getNet]
     }
 }
-lappend leaf_nets [$block findNet trunk_free]
+lappend leaf_nets [$block findNet trunk_free_clk]
 lappend leaf_nets [[[$block findInst u_mux_ring.u_mux] findITerm Y] getNet]
 
 # Sinks of each branch, kept to judge the branches after the tree
@@ -99,7 +99,7 @@ proc delay_branch {net_name count} {
     set kept [$driver_inst isDoNotTouch]
     $driver_inst setDoNotTouch 0
     $driver disconnect
-    set feed [odb::dbNet_create $block ${net_name}_delay_$count]
+    set feed [odb::dbNet_create $block ${net_name}_delay_${count}_in]
     $feed setSigType CLOCK
     $driver connect $feed
     $driver_inst setDoNotTouch $kept
@@ -112,6 +112,61 @@ proc delay_branch {net_name count} {
 }
 
 set ring_net [lindex [lmap net $leaf_nets {$net getName}] end]
+
+# A gate whose tree came out later than the target, because global placement spread its registers
+# wide, is fed from an earlier point of the trunk through a buffer of its own at that point, which
+# drives the long wire to the gate, and the
+# levelling below then brings it back to the target. The trunk point is the latest one that, with
+# an estimate of the long wire's delay, still leaves a buffer's delay in hand.
+set trunk_points {}
+foreach inst [$block getInsts] {
+    if {[regexp {^trunk_(root|west_repeater|centre|half_\w+|column_\d+)$} [$inst getName]]} {
+        dict set trunk_points [$inst getName] [arrival [$inst getName]/Y]
+    }
+}
+set early_feeds 0
+dict for {net_name sinks} $branch_sinks {
+    if {$net_name eq $ring_net} continue
+    set late [expr {[branch_mean $sinks] - $core_target}]
+    if {$late <= $branch_delay_step / 2} continue
+    set gate [[[$block findNet $net_name] getFirstOutput] getInst]
+    set clock_pin [$gate findITerm CLK]
+    set needed [expr {[arrival [$gate getName]/CLK] - $late - $early_feed_margin}]
+    set chosen ""
+    set chosen_arrival -1
+    lassign [$gate getLocation] gate_x gate_y
+    dict for {point point_arrival} $trunk_points {
+        lassign [[$block findInst $point] getLocation] point_x point_y
+        set distance [expr {(abs($point_x - $gate_x) + abs($point_y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
+        set expected [expr {$point_arrival + $early_feed_wire * $distance}]
+        if {$expected <= $needed && $expected > $chosen_arrival} {
+            set chosen $point
+            set chosen_arrival $expected
+        }
+    }
+    if {$chosen eq ""} {
+        puts "cts: no trunk point is early enough for [$gate getName]"
+        continue
+    }
+    set kept [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $clock_pin disconnect
+    set feed [odb::dbNet_create $block trunk_feed_${early_feeds}_clk]
+    $feed setSigType CLOCK
+    $clock_pin connect $feed
+    $gate setDoNotTouch $kept
+    set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] trunk_feed_$early_feeds]
+    [$buffer findITerm A] connect [[[$block findInst $chosen] findITerm Y] getNet]
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation {*}[[$block findInst $chosen] getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr early_feeds
+    estimate_parasitics -placement
+    puts [format "cts: gate %s fed from %s (%.1f ps with its wire), its branch was %.1f ps late" [$gate getName] \
+        $chosen $chosen_arrival $late]
+}
+
 dict for {net_name sinks} $branch_sinks {
     if {$net_name eq $ring_net} continue
     for {set count 0} {$count < $branch_delay_limit} {incr count} {

@@ -81,7 +81,9 @@ puts [format "floorplan: partition row %.2f um with channels of %.2f um, SRAM ro
     $port_row_width $port_channel $sram_row_width]
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
-initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height]
+# The core stops short of the die edge, so that the rails' via stacks keep clear of the edge pins.
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Partitions

@@ -61,6 +61,86 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Straps clear of the partitions' outer pins
+# The partitions' PPI, link clock and reset pins sit on M5 at their outer edge, so the router
+# reaches them up the strip between partition and die edge on M5. A strap of the core grid in line
+# with such a pin blocks that way, and the router then lands on the partition's own obstruction.
+# Strap pieces in the strip within a pin's reach are removed with their vias, and the strip's rails
+# stay fed by the other straps.
+set reach [expr {round(0.35 * [$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set blocked {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dtrig_port"} continue
+    set box [$inst getBBox]
+    set north [expr {[$box yMin] > [$die yMax] / 2}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        set pin [$iterm getBBox]
+        if {$north && [$pin yMax] >= [$box yMax]} {
+            lappend blocked [list [expr {[$pin xMin] - $reach}] [expr {[$pin xMax] + $reach}] [$box yMax] [$die yMax]]
+        } elseif {!$north && [$pin yMin] <= [$box yMin]} {
+            lappend blocked [list [expr {[$pin xMin] - $reach}] [expr {[$pin xMax] + $reach}] [$die yMin] [$box yMin]]
+        }
+    }
+}
+set removed 0
+proc in_span {sbox span} {
+    lassign $span x0 x1 y0 y1
+    expr {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMin] >= $y0 && [$sbox yMax] <= $y1}
+}
+proc via_kind {sbox} {
+    string tolower [lindex [split [[$sbox getBlockVia] getName] _] 0]
+}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] ? [via_kind $sbox] ni {via45 via56} : [[$sbox getTechLayer] getName] ne "M5"} continue
+            foreach span $blocked {
+                if {[in_span $sbox $span]} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+
+# A short M8 piece that joined only removed straps would float: it goes with its stacks.
+set die_box [list 0 [$die xMax]]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set boxes [$swire getWires]
+        set floating {}
+        foreach sbox $boxes {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M8"} continue
+            set strip_piece 0
+            foreach span $blocked {
+                if {[in_span $sbox [concat $die_box [lrange $span 2 3]]]} { set strip_piece 1 }
+            }
+            if {!$strip_piece} continue
+            set inside {}
+            set fed 0
+            foreach other $boxes {
+                if {$other eq $sbox} continue
+                if {[$other xMin] < [$sbox xMin] || [$other xMax] > [$sbox xMax] ||
+                    [$other yMin] < [$sbox yMin] || [$other yMax] > [$sbox yMax]} continue
+                lappend inside $other
+                if {[$other isVia] && [via_kind $other] eq "via56"} { set fed 1 }
+            }
+            if {!$fed} {
+                lappend floating $sbox {*}$inside
+            }
+        }
+        foreach sbox [lsort -unique $floating] {
+            odb::dbSBox_destroy $sbox
+            incr removed
+        }
+    }
+}
+puts "grid: [llength $blocked] partition pins at the outer edges, $removed strap and via pieces removed in line with them"
+
 check_supplies 0
 
 write_db $::env(FLOW_OUTPUT_DB)

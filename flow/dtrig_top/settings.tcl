@@ -20,6 +20,7 @@ set east_strip 10.8
 
 # Bands, south to north
 set edge_margin 5.4
+set core_inset 0.54
 set band_strip 24.0
 
 # Orientations: partitions put their PPI edge on the die edge, each SRAM its pins on the channel
@@ -30,7 +31,7 @@ set sram_orientations {north {MY R0} south {R180 MX}}
 set min_routing_layer M2
 set max_routing_layer M7
 set pin_layer_horizontal M4
-set pin_layer_vertical M5
+set pin_layer_vertical M3
 set supply_pin_layer M9
 
 # Pin sides
@@ -51,8 +52,8 @@ set place_density 0.65
 set trunk_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set compare_delay_stages 2
-# Bank pair registers lie within this Manhattan distance of their gate.
-set pair_register_reach 10000.0
+# Outputs whose registers stand beside their pins
+set edge_output_ports {trig_*}
 
 # Scan chains
 set port_scan_chains 4
@@ -74,6 +75,10 @@ set port_internal_latency 181.0
 set branch_delay_cell BUFx4f_ASAP7_75t_L
 set branch_delay_step 20.0
 set branch_delay_limit 12
+# A late branch's gate is fed from a trunk point at least this much earlier than it needs.
+set early_feed_margin 40.0
+# Delay of the long wire to such a gate, in ps per um, for choosing the trunk point
+set early_feed_wire 0.3
 
 # Repair after the tree
 set port_buffer BUFx2_ASAP7_75t_R

@@ -36,7 +36,8 @@ proc trunk_buffer {name master_name in_net x y} {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $in_net
-    set out_net [odb::dbNet_create $block $name]
+    # Net and cell names differ, since a netlist reader takes a shared name for a clash.
+    set out_net [odb::dbNet_create $block ${name}_clk]
     $out_net setSigType CLOCK
     [$inst findITerm Y] connect $out_net
     move_to $inst $x $y
@@ -172,25 +173,6 @@ for {set pair 0} {$pair < 8} {incr pair} {
     place_gate u_gate_pair$pair.u_icg $net_column($column) [dict get $channel_x $pair] $y
 }
 
-# Registers of a bank pair that global placement drew far from their pair (the marker time, for
-# one, towards the timebase at the east edge) would stretch the pair's tree over the die. They are
-# moved to their gate, and repair buffers the long data wires instead.
-set drawn_in 0
-for {set pair 0} {$pair < 8} {incr pair} {
-    set gate [inst_named u_gate_pair$pair.u_icg]
-    lassign [$gate getLocation] gate_x gate_y
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
-        lassign [$inst getLocation] x y
-        if {[microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] > $pair_register_reach} {
-            $inst setLocation $gate_x $gate_y
-            incr drawn_in
-        }
-    }
-}
-puts "trunk: $drawn_in bank pair registers drawn in to their gate"
-
 # The compare gate is near the centre, so a short chain of buffers brings it level with the others
 set net $net_centre
 for {set stage 0} {$stage < $compare_delay_stages} {incr stage} {
@@ -208,6 +190,33 @@ foreach iterm $free_loads {
 }
 puts [format "trunk: root net had %d gates and %d ungated loads" [dict size $gates] [llength $free_loads]]
 puts [format "trunk: centre at %.2f um, middle of the SRAM row at %.2f um" $compare_x $middle_y]
+
+# Trigger output registers at the east edge
+# Global placement drew them towards the compare engine, which left a long wire to their pins
+# inside the output budget. Each register, and the inverter that its QN output needs, moves beside
+# its pin; repair then buffers the short wires back to the engine.
+set moved_registers 0
+foreach bterm [$block getBTerms] {
+    if {![string match $edge_output_ports [$bterm getName]]} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {[microns [$pin_box xMin]] - 2.0}]
+    set pin_y [microns [$pin_box yMin]]
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        move_to $inst $pin_x $pin_y
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr moved_registers
+            break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+}
+puts "trunk: $moved_registers output registers moved beside their pins"
 
 # Legal placement, trunk cells kept in place
 detailed_placement
