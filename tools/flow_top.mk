@@ -119,11 +119,11 @@ $(TOP)/groute.odb: $(TOP)/groute.md5
 	grep -A12 'Final congestion report' $(@D)/logs/groute.log
 	cat $(@D)/reports/groute_timing.rpt
 
-$(TOP)/scan_hold.md5: $(TOP)/groute.odb flow/common/scan_hold.tcl constraints/dtrig_top.shift.sdc $(TOP_LAYOUT_COMMON) FORCE
+$(TOP)/scan_hold.md5: $(TOP)/groute.odb flow/dtrig_top/scan_hold.tcl flow/common/scan_hold.tcl constraints/dtrig_top.shift.sdc $(TOP_LAYOUT_COMMON) FORCE
 	@$(stamp)
 $(TOP)/scan_hold.odb $(TOP)/scan_hold.guide &: $(TOP)/scan_hold.md5
 	$(call router,$(TOP_LAYOUT_ENV) FLOW_SDC=$(CURDIR)/constraints/dtrig_top.shift.sdc FLOW_INPUT_DB=groute.odb \
-	    FLOW_OUTPUT_DB=scan_hold.odb FLOW_OUTPUT_GUIDES=scan_hold.guide FLOW_REPORTS=reports,flow/common/scan_hold.tcl,scan_hold)
+	    FLOW_OUTPUT_DB=scan_hold.odb FLOW_OUTPUT_GUIDES=scan_hold.guide FLOW_REPORTS=reports,flow/dtrig_top/scan_hold.tcl,scan_hold)
 	cat $(@D)/reports/scan_hold_timing.rpt
 
 # Detailed route, fill and the hand-off files
@@ -134,6 +134,8 @@ $(TOP)/route.odb: $(TOP)/route.md5
 	    FLOW_REPORTS=reports,flow/common/detailed_route.tcl,route)
 	grep 'Number of violations' $(@D)/logs/route.log | tail -1
 
+# A failed extraction (a short left by the router) keeps the written layout for inspection and sign-off.
+.PRECIOUS: $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v
 $(TOP)/final.md5: $(TOP)/route.odb flow/common/finish.tcl $(TOP_LAYOUT_COMMON) FORCE
 	@$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.md5
