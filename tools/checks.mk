@@ -1,0 +1,104 @@
+# The project's own checks of the targets that sign-off does not measure, included by the Makefile
+# after tools/flow.mk, whose ROUTER and THREADS they use. Each check prints its table, keeps it in
+# $(CHECKS) and fails on a miss, a missing input or a figure that it cannot read.
+
+CHECKS ?= $(BUILD)/checks
+CHECK_LEVEL ?= top
+CHECK_TOP_NETLIST ?= $(BUILD)/dtrig_top/final.v
+CHECK_TOP_SPEF ?= $(BUILD)/dtrig_top/final.spef
+CHECK_PORT_NETLIST ?= $(BUILD)/dtrig_port/final.v
+CHECK_PORT_SPEF ?= $(BUILD)/dtrig_port/final.spef
+CHECK_PLAN ?= doc/trunk_plan.csv
+CHECK_DESIGN = $(if $(filter port,$(CHECK_LEVEL)),dtrig_port,dtrig_top)
+CHECK_FUNC_SDC ?= constraints/$(CHECK_DESIGN).func.sdc
+CHECK_SHIFT_SDC ?= constraints/$(CHECK_DESIGN).shift.sdc
+CHECK_PORT_FUNC_SDC ?= constraints/dtrig_port.func.sdc
+CHECK_PORT_SHIFT_SDC ?= constraints/dtrig_port.shift.sdc
+
+FLAT_RUNS := func.SS func.FF shift.SS shift.FF
+GATE_CORNERS := SS FF
+# The FF column of the plan is judged only when it holds a value.
+TRUNK_CORNERS = SS $(if $(shell awk -F, 'NR > 1 && $$4 != ""' $(CHECK_PLAN) 2>/dev/null),FF)
+
+.PHONY: checks checks-selftest check-flat-timing check-clock-tree check-trunk-plan check-gate-enable \
+    check-gated-share check-slvt-share $(FLAT_RUNS:%=flat-timing-%)
+
+checks: check-flat-timing check-clock-tree check-trunk-plan check-gate-enable check-gated-share check-slvt-share
+
+CHECK_ENV = FLOW_LEVEL=$(CHECK_LEVEL) FLOW_THREADS=$(THREADS) FLOW_REPORTS=$(abspath $(CHECKS)) \
+    FLOW_TOP_NETLIST=$(abspath $(CHECK_TOP_NETLIST)) FLOW_TOP_SPEF=$(abspath $(CHECK_TOP_SPEF)) \
+    FLOW_PORT_NETLIST=$(abspath $(CHECK_PORT_NETLIST)) FLOW_PORT_SPEF=$(abspath $(CHECK_PORT_SPEF))
+
+# One session of the timer: script, report name, more environment. The recipe fails here only if
+# the session ended without its report; the report's last line carries the verdict.
+check_session = (rm -f $(CHECKS)/$(2).rpt; mkdir -p $(CHECKS)/logs; cd $(CHECKS) && \
+    $(CHECK_ENV) $(3) $(ROUTER) $(CURDIR)/scripts/$(1) > logs/$(2).log 2>&1; \
+    test -f $(2).rpt || { tail -20 logs/$(2).log; exit 1; })
+check_verdict = status=0; for report in $(1); do cat $$report; echo; \
+    tail -1 $$report | grep -q ': PASS$$' || status=1; done; exit $$status
+# The mode's constraints, and the partition's own for the crossings inside it
+check_sdc = FLOW_SDC="$(abspath $(if $(filter func,$(1)),$(CHECK_FUNC_SDC),$(CHECK_SHIFT_SDC)))" \
+    FLOW_PORT_SDC=$(abspath $(if $(filter func,$(1)),$(CHECK_PORT_FUNC_SDC),$(CHECK_PORT_SHIFT_SDC)))
+
+# Flat timing of both levels, each mode at each corner
+$(FLAT_RUNS:%=flat-timing-%): flat-timing-%:
+	@$(call check_session,flat_timing.tcl,flat_timing.$*,FLOW_MODE=$(basename $*) \
+	    $(call check_sdc,$(basename $*)) FLOW_CORNER=$(subst .,,$(suffix $*)))
+
+check-flat-timing: $(FLAT_RUNS:%=flat-timing-%)
+	@$(call check_verdict,$(FLAT_RUNS:%=$(CHECKS)/flat_timing.%.rpt))
+
+# Clock insertion and skew through the hierarchy
+check-clock-tree:
+	@$(call check_session,check_clock_tree.tcl,clock_tree,$(call check_sdc,func) FLOW_CORNER=SS)
+	@$(call check_verdict,$(CHECKS)/clock_tree.rpt)
+
+# Trunk arrivals against the plan
+check-trunk-plan:
+	@$(foreach corner,$(TRUNK_CORNERS),$(call check_session,check_trunk_plan.tcl,trunk_plan.$(corner), \
+	    $(call check_sdc,func) FLOW_CORNER=$(corner) FLOW_PLAN=$(abspath $(CHECK_PLAN))) &&) true
+	@$(call check_verdict,$(TRUNK_CORNERS:%=$(CHECKS)/trunk_plan.%.rpt))
+
+# Regional gate enables against their own clocks
+check-gate-enable:
+	@$(foreach corner,$(GATE_CORNERS),$(call check_session,check_gate_enable.tcl,gate_enable.$(corner), \
+	    $(call check_sdc,func) FLOW_CORNER=$(corner)) &&) true
+	@$(call check_verdict,$(GATE_CORNERS:%=$(CHECKS)/gate_enable.%.rpt))
+
+# Netlist counts
+check-gated-share:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/check_gated_share.py --top $(CHECK_TOP_NETLIST) --port $(CHECK_PORT_NETLIST) \
+	    --report $(CHECKS)/gated_share.rpt
+
+check-slvt-share:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/check_slvt_share.py dtrig_port=$(CHECK_PORT_NETLIST) \
+	    $(if $(filter port,$(CHECK_LEVEL)),,dtrig_top=$(CHECK_TOP_NETLIST)) --report $(CHECKS)/slvt_share.rpt
+
+# Each check fed a bad input must fail, and fail with the line named here: case, make words, line.
+SELFTEST = $(CHECKS)/selftest
+expect_failure = rm -rf $(SELFTEST)/$(1) $(SELFTEST)/$(1).log; mkdir -p $(SELFTEST); \
+    if $(MAKE) --no-print-directory $(2) CHECKS=$(SELFTEST)/$(1) > $(SELFTEST)/$(1).log 2>&1; then \
+        echo "selftest $(1): the check passed a bad input"; exit 1; fi; \
+    grep -q -e '$(3)' $(SELFTEST)/$(1).log || { tail -20 $(SELFTEST)/$(1).log; \
+        echo "selftest $(1): the check failed, but not on its bad input"; exit 1; }; \
+    echo "selftest $(1): $$(grep -m1 -e '$(3)' $(SELFTEST)/$(1).log)"
+
+checks-selftest:
+	@$(call expect_failure,flat_timing,check-flat-timing CHECK_LEVEL=port FLAT_RUNS=func.SS \
+	    CHECK_FUNC_SDC="constraints/dtrig_port.func.sdc tests/checks/tight_core_clock.sdc",fault: setup: worst slack -)
+	@$(call expect_failure,clock_tree,check-clock-tree CHECK_LEVEL=port \
+	    CHECK_FUNC_SDC="constraints/dtrig_port.func.sdc tests/checks/late_core_clock.sdc",fault: core_clk: latest arrival)
+	@$(call expect_failure,trunk_plan_unparsed,check-trunk-plan \
+	    CHECK_PLAN=tests/checks/trunk_plan_unparsed.csv,unparsed row)
+	@$(call expect_failure,trunk_plan_no_compare,check-trunk-plan \
+	    CHECK_PLAN=tests/checks/trunk_plan_no_compare.csv,fault: u_gate_compare.u_icg/CLK: a gate clock pin with no row)
+	@$(call expect_failure,gate_enable,check-gate-enable GATE_CORNERS=SS \
+	    CHECK_FUNC_SDC="constraints/dtrig_top.func.sdc tests/checks/tight_core_clock.sdc",enable setup slack -)
+	@$(call expect_failure,gated_share,check-gated-share CHECK_TOP_NETLIST=tests/checks/gated_share_bad.v \
+	    CHECK_PORT_NETLIST=tests/checks/gated_share_bad.v,fault: .* below 90%)
+	@mkdir -p $(SELFTEST)
+	@sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(CHECK_PORT_NETLIST) > $(SELFTEST)/port_slvt.v
+	@$(call expect_failure,slvt_share,check-slvt-share CHECK_LEVEL=port \
+	    CHECK_PORT_NETLIST=$(SELFTEST)/port_slvt.v,fault: dtrig_port: .* of its cells are SLVT)
