@@ -9,6 +9,7 @@ all: ci
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/scan.mk
+include tools/checks.mk
 include model/murphi/model.mk
 
 synth-port: $(BUILD)/dtrig_port/synth/netlist.v
