@@ -2,7 +2,7 @@
 
 BUILD := build
 
-.PHONY: all ci test synth-port floorplan-port place-port stitch-port cts-port route-port gds-port routed-views-port eqcheck-port early-port synth-top early-top check-floorplan
+.PHONY: all ci test synth-port floorplan-port place-port stitch-port cts-port route-port gds-port routed-views-port equivalence-port early-port synth-top early-top check-floorplan
 
 all: ci
 
@@ -20,13 +20,13 @@ cts-port: $(BUILD)/dtrig_port/cts.odb
 route-port: $(BUILD)/dtrig_port/final.odb
 gds-port: $(BUILD)/dtrig_port/dtrig_port.gds
 routed-views-port: $(addprefix $(BUILD)/dtrig_port/views/dtrig_port,.lef _SS.lib _TT.lib _FF.lib)
-eqcheck-port: $(BUILD)/dtrig_port/equivalence/synth.pass $(BUILD)/dtrig_port/equivalence/placed.pass
+equivalence-port: $(BUILD)/dtrig_port/equivalence/synth.pass $(BUILD)/dtrig_port/equivalence/placed.pass
 early-port: $(BUILD)/dtrig_port/early.pass
 synth-top: $(BUILD)/dtrig_top/synth/netlist.v
 early-top: $(BUILD)/dtrig_top/early.pass
 check-floorplan: $(BUILD)/dtrig_port/floorplan_check.pass
 
-ci: synth-port place-port eqcheck-port early-port check-floorplan synth-top early-top
+ci: synth-port place-port equivalence-port early-port check-floorplan synth-top early-top
 
 # what every landing runs (the README's test command)
 test:

@@ -35,7 +35,7 @@ step top-function signoff run signoff/dtrig_top.toml --only "${TOP_CHECKS:-lock,
 
 # flow through placement, equivalence, early sign-off and floorplan checks
 step port-flow make synth-port place-port
-step port-equivalence make eqcheck-port
+step port-equivalence make equivalence-port
 step port-early make early-port
 step port-floorplan make check-floorplan
 step top-synthesis make synth-top

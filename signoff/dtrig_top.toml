@@ -76,20 +76,19 @@ reason = "scan links into the partitions' chains; in functional mode the partiti
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1", "u_port*.core_rst_n"]
+to = ["u_core_reset.stage1"]
 modes = ["func"]
-reason = "raw core reset into the top's synchronizer and each partition's own"
+reason = "raw core reset into the top's synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.stage1", "u_port*.ring_rst_n"]
+to = ["u_ring_reset.stage1"]
 modes = ["func"]
-reason = "raw ring reset into the top's synchronizer and each partition's own"
+reason = "raw ring reset into the top's synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["lnk_rst_n*"]
-to = ["u_port*.lnk_rst_n"]
-modes = ["func"]
-reason = "raw link reset of each port into its partition's own synchronizer"
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "lnk_rst_n*"]
+to = ["u_port*.core_rst_n", "u_port*.ring_rst_n", "u_port*.lnk_rst_n"]
+reason = "raw resets into the partitions, each of which synchronizes them in its own domains; the partition's own sign-off checks those synchronizers"
