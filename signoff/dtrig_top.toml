@@ -28,9 +28,9 @@ lib = { SS = "build/dtrig_port/views/dtrig_port_SS.lib", TT = "build/dtrig_port/
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage = "layout"
-reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
+reason = "the flops become scan flops after the floorplan and the chains are stitched after placement, through the partitions' chains, whose inputs the RTL ties low"
 
 # Shift: the tester's budget on every data and scan port
 [[timing.port]]
