@@ -7,6 +7,9 @@ source $::env(FLOW_DIR)/common/checks.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# A fanout limit of the flow's own makes repair build trees for the wide nets, the core reset among
+# them, which it otherwise buffered as one long chain across the die.
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -250,6 +250,7 @@ puts "scan: $latches lockup latches"
 
 # Legal placement and the loads the chains add
 source $::env(FLOW_DIR)/common/constraints.tcl
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -80,6 +80,9 @@ set early_feed_margin 40.0
 # Delay of the long wire to such a gate, in ps per um, for choosing the trunk point
 set early_feed_wire 0.3
 
+# Fanout limit for repair at placement and after the chains
+set max_fanout 24
+
 # Repair after the tree
 set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 20
