@@ -2,7 +2,7 @@
 
 BUILD := build
 
-.PHONY: all ci test synth-port floorplan-port place-port stitch-port cts-port route-port gds-port routed-views-port equivalence-port early-port synth-top early-top check-floorplan
+.PHONY: all ci test signoff synth-port floorplan-port place-port stitch-port cts-port route-port gds-port routed-views-port equivalence-port early-port synth-top early-top check-floorplan
 
 all: ci
 
@@ -31,3 +31,14 @@ ci: synth-port place-port equivalence-port early-port check-floorplan synth-top 
 # what every landing runs (the README's test command)
 test:
 	scripts/landing_checks.sh
+
+# Every level from the netlist to GDS, the sign-off command at each level, then the project's own
+# checks and the scan shift simulations. Every step runs; the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-port routed-views-port gds-top
+	status=0; \
+	$(SIGNOFF) run signoff/dtrig_port.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/dtrig_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k checks checks-selftest scan-shift-port scan-shift-top scan-shift-selftest || status=1; \
+	exit $$status

@@ -50,11 +50,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set data_inputs [get_ports -filter "direction == input" {ppi* tbase* ring_in* *rst_n*}]
 set_input_delay {*}$outside -max 2000 $data_inputs
 set_input_delay {*}$outside -min 400 $data_inputs
-# In this mode every register of the partitions takes its scan input, so the PPI words that reach
-# their input registers are not captured. scan_clk reaches the far link clock muxes late, and hold
-# buffers put there for this mode would break the functional PPI budget, so PPI hold is left to the
-# functional mode. The scan shift simulation toggles PPI throughout the shift.
-set_false_path -hold -from [get_ports ppi*]
 set data_outputs [get_ports -filter "direction == output" {trig_* ring_out*}]
 set_output_delay {*}$outside -max 2000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs

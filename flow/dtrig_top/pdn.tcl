@@ -44,7 +44,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # V6 cuts at the default pitch stand 34 nm apart, and the deck wants 45 nm.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stack's M6 and M7 pads stay under the 640 nm that M6 allows across its direction.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M7 M8}
 # V8 arrays need the wider pitch, else the layout's via cuts break spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -191,6 +191,71 @@ foreach iterm $free_loads {
 puts [format "trunk: root net had %d gates and %d ungated loads" [dict size $gates] [llength $free_loads]]
 puts [format "trunk: centre at %.2f um, middle of the SRAM row at %.2f um" $compare_x $middle_y]
 
+# scan_clk distribution
+# Repair buffered scan_clk as one chain past every clock mux, so that in shift the core root saw it
+# about 470 ps late and the ring root far earlier, and the chain's ends missed the port budgets by
+# up to 0.58 ns. The chain is taken out: the core and ring muxes beside the pin take scan_clk
+# straight from it, and each link clock mux gets a buffer of its own, fed along the middle of the
+# die by a spine of buffers like the trunk's.
+set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_loads {}
+set chain_cells {}
+set pending [list $scan_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match {BUF*} [[$inst getMaster] getName]]} {
+            lappend chain_cells $inst
+            lappend pending [[$inst findITerm Y] getNet]
+        } else {
+            lappend scan_loads $iterm
+        }
+    }
+}
+foreach iterm $scan_loads {
+    $iterm disconnect
+}
+foreach inst $chain_cells {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$out ne $scan_net && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+        odb::dbNet_destroy $out
+    }
+}
+set spine_x [list 3.0 $repeater_x $compare_x [dict get $channel_x 6]]
+set spine_nets {}
+set net $scan_net
+for {set stage 0} {$stage < [llength $spine_x]} {incr stage} {
+    set net [trunk_buffer scan_spine_$stage $trunk_buffer $net [lindex $spine_x $stage] [expr {$middle_y - 2.0}]]
+    lappend spine_nets $net
+}
+set link_muxes 0
+foreach iterm $scan_loads {
+    set inst [$iterm getInst]
+    if {![regexp {^u_mux_lnk(\d+)\.} [$inst getName] -> port]} {
+        $iterm connect $scan_net
+        continue
+    }
+    lassign [$inst getLocation] mux_x mux_y
+    set mux_x [microns $mux_x]
+    set nearest 0
+    for {set stage 1} {$stage < [llength $spine_x]} {incr stage} {
+        if {abs([lindex $spine_x $stage] - $mux_x) < abs([lindex $spine_x $nearest] - $mux_x)} {
+            set nearest $stage
+        }
+    }
+    set mux_y [microns $mux_y]
+    set feed_y [expr {$mux_y > $middle_y ? $sram_top + 10.0 : $sram_bottom - 10.0}]
+    set feed [trunk_buffer scan_link_$port $trunk_buffer [lindex $spine_nets $nearest] $mux_x $feed_y]
+    $iterm connect $feed
+    incr link_muxes
+}
+puts [format "trunk: scan_clk chain of %d buffers replaced by a spine to %d link clock muxes" \
+    [llength $chain_cells] $link_muxes]
+
 # Trigger output registers at the east edge
 # Global placement drew them towards the compare engine, which left a long wire to their pins
 # inside the output budget. Each register, and the inverter that its QN output needs, moves beside
