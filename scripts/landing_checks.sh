@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Checks that every landing must pass: the benches through sign-off at both levels,
+# Checks that every landing must pass: the benches, coverage and mutants through sign-off at both levels,
 # the flow through placement with its equivalence and floorplan checks, and the early
 # sign-off of each level. Every step runs; the script fails if any step failed.
 set -u
@@ -30,8 +30,8 @@ step() {
 }
 
 # benches, coverage and mutants through the sign-off command
-step port-function signoff run signoff/dtrig_port.toml --only "${PORT_CHECKS:-lock,design,bench,mutants}" --out "$build/signoff/dtrig_port" -j 8
-step top-function signoff run signoff/dtrig_top.toml --only "${TOP_CHECKS:-lock,design,bench,mutants}" --out "$build/signoff/dtrig_top" -j 8
+step port-function signoff run signoff/dtrig_port.toml --only "${PORT_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/dtrig_port" -j 8
+step top-function signoff run signoff/dtrig_top.toml --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/dtrig_top" -j 8
 
 # flow through placement, equivalence, early sign-off and floorplan checks
 step port-flow make synth-port place-port

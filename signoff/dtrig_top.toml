@@ -27,10 +27,10 @@ gds = "build/dtrig_port/dtrig_port.gds"
 lib = { SS = "build/dtrig_port/views/dtrig_port_SS.lib", TT = "build/dtrig_port/views/dtrig_port_TT.lib", FF = "build/dtrig_port/views/dtrig_port_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops become scan flops after the floorplan and the chains are stitched after placement, through the partitions' chains, whose inputs the RTL ties low"
+reason = "the flops become scan flops after the floorplan and the chains are stitched after placement, through the partitions' chains; the RTL ties the partitions' scan inputs low, and with scan_en at 0 no partition register takes them"
 
 # Shift: the tester's budget on every data and scan port
 [[timing.port]]
