@@ -7,10 +7,9 @@ top's own logic. These notes give what the chip team receives and what it must p
 block's pins. The function and the registers are specified in the Alcova-DTRIG interface, and the
 sizes, budgets and derivations in the Alcova-DTRIG specification.
 
-This document is updated as sign-off runs land. The sizes below come from the first synthesis and
-placement of both levels. The partition is routed and has had whole sign-off runs, which are not yet
-clean (run 7 and 8 in the run table). The top is placed only, so no top timing, power or sign-off
-result is claimed.
+This document is updated as sign-off runs land. The partition is routed and signed off (run 9 in the
+run table). The top is routed with its trunk, clock trees and scan chains, and its first whole
+sign-off runs are recorded in the run table with every miss, so its figures are not yet final.
 
 Hand-off
 --------
@@ -26,7 +25,8 @@ The Makefile builds every view from a clean checkout, and none of them is commit
      - notes
    * - GDS
      - partition, top
-     - the top's GDS has the partition and SRAM layouts merged in
+     - the top's GDS has the partition's layout merged in, and an empty cell for each SRAM, whose
+       layout the chip team supplies
    * - LEF abstract
      - partition, top
      - pins, blockages and the M6 (partition) or M9 (top) supply straps
@@ -62,7 +62,7 @@ few microns inside the die edge, which leaves room for the port buffers and the 
    * - item
      - size
    * - block (die)
-     - 502.20 x 232.47 um
+     - 502.20 x 260.01 um
    * - partition, each of 8
      - 117.18 x 58.59 um
    * - channel between neighbouring partitions
@@ -105,7 +105,8 @@ Pins, clocks and resets
        of ``core_clk``
      - ``scan_clk``
 
-Signal pins are on M4 along the east and west edges and on M5 along the north and south edges.
+Signal pins are on M4 along the east and west edges and on M3 along the north and south edges,
+where M3 carries no supply strap.
 
 The PPI of each port is source synchronous with its ``lnk_clkN`` at the pins. ``core_clk``
 (1.125 GHz), ``ring_clk`` (200 MHz) and the eight link clocks (562.5 MHz at most) are asynchronous
@@ -148,24 +149,18 @@ own sign-off run. Any drop outside the block comes on top of this.
 Open items
 ----------
 
-* The partition is scan-stitched, routed and streamed to GDS, and its views at SS, TT and FF are
-  written from the routed layout, one corner a session. Its second whole sign-off run failed only
-  slack, on a scan hop that the functional SDC now bounds; a clean whole run is still to come.
-* The top is synthesized and placed at the real clock with ideal clocks. Its trunk, clock trees,
-  scan chains and routing are not built, so every top arrival, skew, IR drop and final slack in the
-  specification is still planned.
-* ``WC_ENTRIES`` is 8, and a partition counts 24,263 cells.
-* The top's own logic counts 43,315 cells, over the planned 16,000 and the locked ceiling of 32,000,
+* The partition is signed off (run 9 in the run table). Its views at SS, TT and FF are written from
+  its routed layout, one corner a session, and the top is built and timed on them.
+* The top is routed to GDS with its trunk, regional gates, scan chains and clock trees. Its whole
+  sign-off runs (runs 11 and 12) and the project's own checks are on record, and what still fails
+  is listed in the sign-off's pending list with its figure.
+* The routed trunk lands about 20% earlier than the trunk plan at every gate and partition pin,
+  because the plan was set from the tree stage's placement estimate. Insertion (at most 502 ps) and
+  skew (64 ps) through the hierarchy are within their limits.
+* The top's own logic counts 43,299 cells, over the planned 16,000 and the locked ceiling of 32,000,
   though within the 1.5 times the ceiling that the size check allows.
-* The outline is that of the first placement. The partition row is wider than the SRAM row, so the
-  channels between partitions are at their least width of 2.16 um and the SRAM row has about 40 um
-  spare, in two gaps of about 20 um between bank pairs.
-* Figures that rest on the SRAM model are estimates, because its Liberty is typical-only.
-* The ``scan_clk`` arrivals at the partitions' clock pins enter the trunk plan after the first clock
-  tree.
-* The partitions' workload power for the top's IR analysis comes from their own sign-off runs.
-* The routed trunk must land within 15 ps of the plan at every partition pin and gate.
-* Hold at the SRAM inputs at FF and at the PPI input registers is met with hold buffers, still to be
-  placed.
-* The read path through the 8:1 mux, CRC and unpacking in partitions packed at 62%, and the gate
-  enable paths are the timing risks to watch.
+* Figures that rest on the SRAM model are estimates, because its Liberty is typical-only, and the
+  SRAM has no layout in the platform, so the merged GDS holds an empty cell in its place.
+* In shift mode ``scan_clk`` reaches the far link clock muxes up to about 650 ps after the core
+  root, so the partitions' link trees shift later than their core trees; lockup latches sit at
+  every move between trees.

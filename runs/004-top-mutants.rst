@@ -32,9 +32,15 @@ We sorted the survivors by what a port could show.
    * - ``port_write_out`` bit 0 of a 2-bit sum compared with 1
      - nothing (only bit 1 decides)
      - none: equivalent, not settled by the proof
-   * - position ``position_row_in``, position ``area`` step, deskew constant
-     - still being analysed
-     - open
+   * - position ``position_row_in``, deskew constant, test enable held high, credit decrement
+     - a pixel lost in a pipeline stall; a leading lane overwritten during an rx_valid gap; a port
+       woken while its PORT_EN bit is clear
+     - top bench: a second one-column round unlike the reference (windows), a lane leading by three
+       bytes with rx_valid low every third byte clock (reset_link), a frame held in the link FIFO
+       until PORT_EN is set (r1)
+   * - position ``area`` step
+     - nothing: the area is recomputed in a cycle that always follows the step that changes it
+     - none: equivalent, not settled by the proof
 
 The landing checks on a clean clone of commit 13efdfc then gave::
 
@@ -43,3 +49,11 @@ The landing checks on a clean clone of commit 13efdfc then gave::
 
 with 16 of 20 in control logic. The remaining gap is listed in ``signoff/pending``. The check took
 17 minutes on 8 cores, most of it in the proofs.
+
+With those three runs extended, a sign-off run of bench and mutants on the same draw (commit
+026d2d1's bench, 24 minutes on 4 cores) caught 26 of 30 (86.7%, bar 85%) and 16 of 20 in control
+logic (80%, bar 70%), so the bar is met and the pending row is gone.
+
+Coverage on the same bench is 98.38% of lines and 96.63% of branches. The four that still survive
+in the main draw are two power-only gate mutants, the equivalent write-out sum bit and the clock
+mux select held at 0, which acts only in shift mode, where no RTL bench runs.
