@@ -91,8 +91,10 @@ First review
      - Skew is budgeted as a sum, with internal latency 170 +/- 20 ps, the top leaves inside the
        partition span and 30 ps left for landing and OCV. SRAM clock pins are outside the flop skew
        set.
-     - trunk plan check and clock-tree check on the routed design (scripts not written yet)
-     - planned
+     - clock-tree check through the hierarchy on the routed top (run 12): flops 437.4 to 501.8 ps,
+       skew 64.4 ps, SRAM clock pins listed apart. The trunk plan check fails (the routed trunk lands
+       22 to 72 ps early against a plan set from placement estimates).
+     - partly
    * - R8
      - The root mux and gate delays were faster than ASAP7's cells. The kit has no MUX2 (a buffer
        and AO22 take 83 to 94 ps in RVT) and ICGx8DC takes 31 to 37 ps, which put the latest
@@ -100,9 +102,10 @@ First review
      - high
      - Clock cells come from an explicit LVT and SLVT list, and the trunk table was rebased (root
        55 ps, gate pins 320 ps, partition pins 342 ps).
-     - trunk plan check and clock-tree check at SS (scripts not written yet), SLVT share measured at
-       both levels on the final netlists
-     - planned
+     - clock-tree check at SS (latest flop 501.8 ps against 595 ps) and SLVT share on the final
+       netlists (15.19% at the top, 2.70% in the partition), which pass (run 12); the trunk plan
+       check fails as under R7
+     - partly
    * - R9
      - In shift mode ``scan_clk`` reaches a partition's ``core_clk``, ``lnk_clk`` and ``ring_clk``
        pins by different routes, up to about 250 ps apart and different for each instance, so chain
@@ -111,9 +114,9 @@ First review
      - medium
      - A lockup latch wherever a partition chain changes clock pin, the ``scan_clk`` arrival at each
        partition pin in the trunk plan, and a latency range in the shift constraints.
-     - flat shift-mode timing across the hierarchy, scan shift simulation through every chain on
-       the final netlists (the chains are not stitched yet)
-     - planned
+     - flat shift-mode timing across the hierarchy at SS and FF (hold +24.6 and +9.2 ps) and scan
+       shift simulation through every chain on the final netlists, both passing (run 12)
+     - passes
    * - R10
      - Pair channels of 14 um get no tap cells, because rows under 14 um beside a macro get none,
        and over the SRAMs only M6 runs east-west.
@@ -174,9 +177,9 @@ Second review
      - Each partition's workload power, from its own sign-off run, is loaded at its supply pins in
        the top's analysis, and the top's run fails when the figure is missing.
      - top sign-off run, static IR drop. The sign-off command loads a hardened block's power from
-       its own run at its instances by default, which covers this once the partition has a full
-       sign-off run.
-     - planned
+       its own run at its instances by default, and the top's sign-off notes that each partition
+       counts with the 8.344 mW of its own run; the top's IR check passes (runs 11 and 12).
+     - passes
    * - S4
      - A ring or link reset that came while a partition's gate was closed went unseen by its core
        side, so the crossing lost step and later transfers were taken from stale pointers or

@@ -118,3 +118,38 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - DRC and LVS pass
      - 4,245 um2 of cells, 65.8%
      - 006-port-signoff-pass
+   * - 10
+     - top, first routed layout, whole sign-off stopped after 14 checks
+     - ba15727 with the pin and core-inset changes of 6dbf206 not yet committed
+     - routed with 106 router violations, GDS
+     - -919.2 (sign-off)
+     - 24.75 ns over 122 endpoints
+     - -0.6 (sign-off, FF)
+     - 0
+     - 106 router violations (shorts at partition edge pins); LVS found 6 shorts
+     - die 502.20 x 260.01 um
+     - 007-top-routed-signoff
+   * - 11
+     - top, clean route, second whole sign-off run
+     - 6dbf206
+     - routed, GDS
+     - -17.6 (sign-off)
+     - 26 endpoints, 216.5 ps in all
+     - +6.9 (sign-off)
+     - 0
+     - 0 router violations; DRC failed M6.W.2 and V7.M7.EN.1 on grid via stacks
+     - die 502.20 x 260.01 um
+     - 007-top-routed-signoff
+   * - 12
+     - top, build of record, whole sign-off with the run record, and the own checks
+     - 2b7f304 (configuration of a66c6a5)
+     - routed, GDS, SIGNOFF PASS
+     - 0.0 (sign-off)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - DRC and LVS pass; IR 1.30%
+     - die 502.20 x 260.01 um, 67.9%
+     - 007-top-routed-signoff
+
+The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 12 all use it.
