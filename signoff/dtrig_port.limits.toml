@@ -45,3 +45,8 @@ uncertainty_ns = [0.010, 0.150]
 [[goal]]
 figure = "bench_lost_pixels"
 max = 0
+
+# frozen outline: 117.18 x 58.59 um, 2:1 at 62% utilization of the placed cells
+[[goal]]
+figure = "die_area_um2"
+max = 6866

@@ -82,3 +82,8 @@ max = 256
 [[goal]]
 figure = "bench_max_trigger_latency_cycles"
 max = 10
+
+# frozen outline: 502.20 x 260.01 um, eight partitions with channels of at most 10 um and the SRAM row
+[[goal]]
+figure = "die_area_um2"
+max = 130578
