@@ -7,6 +7,8 @@ set column [dict get {SS 2 FF 3} $::env(FLOW_CORNER)]
 set source [open $::env(FLOW_PLAN)]
 set rows [split [string trimright [string map {\r ""} [read $source]] \n] \n]
 close $source
+# Lines that open with # name the plan's source
+set rows [lsearch -all -inline -not -regexp $rows {^#}]
 if {[lindex $rows 0] ne "point,pin,ss_ps,ff_ps,tolerance_ps"} {
     error "trunk plan: the header is '[lindex $rows 0]', not point,pin,ss_ps,ff_ps,tolerance_ps"
 }

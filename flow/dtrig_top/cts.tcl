@@ -40,7 +40,10 @@ foreach net $leaf_nets {
     dict set branch_sinks [$net getName] $sinks
 }
 
-set_wire_rc -clock -layer $clock_wire_layer
+# Estimates from the extraction rules
+# Without them the trunk's wires were priced about 20% slow against extraction, and every branch
+# was levelled to a target about 65 ps later than the routed partition pins.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -buf_list $clock_buffers \
     -root_buf $clock_root_buffer -max_skew $clock_max_skew -sink_clustering_enable \

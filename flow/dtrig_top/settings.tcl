@@ -62,7 +62,6 @@ set scan_input_buffer BUFx2_ASAP7_75t_R
 set scan_band_um 1.08
 
 # Clock trees below the trunk
-set clock_wire_layer M5
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
