@@ -21,6 +21,7 @@ GATE_CORNERS := SS FF
 TRUNK_CORNERS = SS $(if $(shell awk -F, 'NR > 1 && $$4 != ""' $(CHECK_PLAN) 2>/dev/null),FF)
 
 .PHONY: checks checks-selftest check-flat-timing check-clock-tree check-trunk-plan check-gate-enable \
+    trunk-plan trunk-calibration \
     check-gated-share check-slvt-share $(FLAT_RUNS:%=flat-timing-%)
 
 checks: check-flat-timing check-clock-tree check-trunk-plan check-gate-enable check-gated-share check-slvt-share
@@ -58,6 +59,29 @@ check-trunk-plan:
 	@$(foreach corner,$(TRUNK_CORNERS),$(call check_session,check_trunk_plan.tcl,trunk_plan.$(corner), \
 	    $(call check_sdc,func) FLOW_CORNER=$(corner) FLOW_PLAN=$(abspath $(CHECK_PLAN))) &&) true
 	@$(call check_verdict,$(TRUNK_CORNERS:%=$(CHECKS)/trunk_plan.%.rpt))
+
+# Trunk segments at one corner: database, parasitics, table name, more environment
+trunk_segments = (mkdir -p $(CHECKS)/logs; cd $(CHECKS) && FLOW_CORNER=$(4) FLOW_INPUT_DB=$(abspath $(1)) \
+    FLOW_PORT_VIEWS=$(abspath $(BUILD)/dtrig_port/views) FLOW_SDC=$(abspath $(CHECK_FUNC_SDC)) \
+    TRUNK_PARASITICS=$(2) TRUNK_OUT=$(3).csv $(5) $(ROUTER) $(CURDIR)/scripts/trunk_segments.tcl > logs/$(3).log 2>&1 \
+    || { tail -20 logs/$(3).log; exit 1; })
+PLAN_DB ?= $(BUILD)/dtrig_top/cts.odb
+
+# The plan file from the tree stage's layout, with wires estimated from the extraction rules
+trunk-plan:
+	@$(call trunk_segments,$(PLAN_DB),rules,trunk_segments.tree.SS,SS)
+	@$(call trunk_segments,$(PLAN_DB),rules,trunk_segments.tree.FF,FF)
+	python3 scripts/trunk_plan.py plan $(CHECKS)/trunk_segments.tree.SS.csv $(CHECKS)/trunk_segments.tree.FF.csv \
+	    --source "the tree stage at SS and FF, wires estimated from the extraction rules" > $(CHECK_PLAN).new
+	mv $(CHECK_PLAN).new $(CHECK_PLAN)
+
+# Estimates of the tree stage against the routed, extracted trunk at SS
+trunk-calibration:
+	@$(call trunk_segments,$(CHECK_TOP_NETLIST:.v=.odb),spef,trunk_segments.routed.SS,SS,TRUNK_SPEF=$(abspath $(CHECK_TOP_SPEF)))
+	@$(call trunk_segments,$(PLAN_DB),rules,trunk_segments.tree.SS,SS)
+	@$(call trunk_segments,$(PLAN_DB),layers,trunk_segments.tree_layers.SS,SS)
+	python3 scripts/trunk_plan.py compare $(CHECKS)/trunk_segments.routed.SS.csv $(CHECKS)/trunk_segments.tree.SS.csv \
+	    $(CHECKS)/trunk_segments.tree_layers.SS.csv | tee $(CHECKS)/trunk_calibration.rpt
 
 # Regional gate enables against their own clocks
 check-gate-enable:
