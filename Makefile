@@ -34,11 +34,17 @@ test:
 
 # Every level from the netlist to GDS, the sign-off command at each level, then the project's own
 # checks and the scan shift simulations. Every step runs; the target fails if any of them failed.
+# The top's shift simulation runs beside the sign-off on its own two threads.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_THREADS ?= 12
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) gds-port routed-views-port gds-top
-	status=0; \
-	$(SIGNOFF) run signoff/dtrig_port.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/dtrig_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k checks checks-selftest scan-shift-port scan-shift-top scan-shift-selftest || status=1; \
+	status=0; mkdir -p $(SCAN_SHIFT); \
+	$(MAKE) scan-shift-top > $(SCAN_SHIFT)/top.log 2>&1 & shift=$$!; \
+	$(SIGNOFF) run signoff/dtrig_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/dtrig_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$shift || status=1; cat $(SCAN_SHIFT)/top.log; \
+	$(MAKE) -k checks checks-selftest reports reports-selftest scan-shift-port scan-shift-selftest || status=1; \
 	exit $$status
