@@ -126,3 +126,34 @@ checks-selftest:
 	@sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(CHECK_PORT_NETLIST) > $(SELFTEST)/port_slvt.v
 	@$(call expect_failure,slvt_share,check-slvt-share CHECK_LEVEL=port \
 	    CHECK_PORT_NETLIST=$(SELFTEST)/port_slvt.v,fault: dtrig_port: .* of its cells are SLVT)
+
+# Worst endpoints by class (setup at SS, hold at FF, each mode) and placed instances by kind
+WORST_RUNS := func.SS shift.SS func.FF shift.FF
+CHECK_TOP_DEF ?= $(BUILD)/dtrig_top/final.def
+CHECK_PORT_DEF ?= $(BUILD)/dtrig_port/final.def
+
+.PHONY: reports reports-selftest report-worst-paths report-placed-cells $(WORST_RUNS:%=worst-paths-%)
+
+reports: report-worst-paths report-placed-cells
+
+$(WORST_RUNS:%=worst-paths-%): worst-paths-%:
+	@$(call check_session,worst_paths.tcl,worst_paths.$*,FLOW_MODE=$(basename $*) \
+	    $(call check_sdc,$(basename $*)) FLOW_CORNER=$(subst .,,$(suffix $*)))
+
+report-worst-paths: $(WORST_RUNS:%=worst-paths-%)
+	@$(call check_verdict,$(WORST_RUNS:%=$(CHECKS)/worst_paths.%.rpt))
+
+report-placed-cells:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/placed_cells.py --top $(CHECK_TOP_DEF) --port $(CHECK_PORT_DEF) \
+	    --top-synthesis $(BUILD)/dtrig_top/synth/netlist.v --port-synthesis $(BUILD)/dtrig_port/synth/netlist.v \
+	    --report $(CHECKS)/placed_cells.rpt
+
+# A design with no clock gives no path; a DEF cut short has no end.
+reports-selftest:
+	@mkdir -p $(SELFTEST)
+	@: > $(SELFTEST)/no_clocks.sdc
+	@$(call expect_failure,worst_paths,report-worst-paths WORST_RUNS=func.SS CHECK_LEVEL=port \
+	    CHECK_FUNC_SDC=$(SELFTEST)/no_clocks.sdc,fault: setup: no path read)
+	@head -n 60000 $(CHECK_PORT_DEF) > $(SELFTEST)/port_cut.def
+	@$(call expect_failure,placed_cells,report-placed-cells CHECK_PORT_DEF=$(SELFTEST)/port_cut.def,the file ends before END DESIGN)
