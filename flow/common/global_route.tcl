@@ -17,6 +17,8 @@ estimate_parasitics -global_routing
 write_timing_reports $reports groute_before_repair
 
 global_route -start_incremental
+# Repair settings of the router's own (tools/hooks)
+source $::env(FLOW_REPAIR_HOOK)
 repair_design
 # Setup repair takes out no buffers, so that the port buffers stay.
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal

@@ -204,7 +204,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
 
     # Through the partition's chains; every one of them ends on a core_clk flop
-    set port_clock [[$port findITerm core_clk] getNet]
+    # A latch between two of a partition's chains opens on the ungated branch, which is levelled
+    # to the partition's flops. On the partition's gate it opened 180 ps before the flop that
+    # feeds it and took the path's time by borrowing.
+    set port_clock [$block findNet trunk_free_clk]
     for {set part 0} {$part < $port_scan_chains} {incr part} {
         set scan_in [$port findITerm "scan_in\[$part\]"]
         set pin_box [$scan_in getBBox]

@@ -251,7 +251,12 @@ foreach iterm $scan_loads {
     set feed_y [expr {$mux_y > $middle_y ? $sram_top + 10.0 : $sram_bottom - 10.0}]
     set feed [trunk_buffer scan_link_$port $trunk_buffer [lindex $spine_nets $nearest] $mux_x $feed_y]
     $iterm connect $feed
+    lappend spine_nets $feed
     incr link_muxes
+}
+# scan_clk is no clock in the functional constraints, so repair would buffer the spine as data.
+foreach net $spine_nets {
+    $net setDoNotTouch 1
 }
 puts [format "trunk: scan_clk chain of %d buffers replaced by a spine to %d link clock muxes" \
     [llength $chain_cells] $link_muxes]
