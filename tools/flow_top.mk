@@ -112,7 +112,7 @@ $(TOP)/cts.odb: $(TOP)/cts.md5
 route-top: $(TOP)/final.odb
 
 # Global route and repair in functional mode, then shift hold on the routes
-$(TOP)/groute.md5: $(TOP)/cts.odb flow/common/global_route.tcl $(TOP_LAYOUT_COMMON) FORCE
+$(TOP)/groute.md5: $(TOP)/cts.odb flow/common/global_route.tcl tools/hooks/repair.tcl $(TOP_LAYOUT_COMMON) FORCE
 	@$(stamp)
 $(TOP)/groute.odb: $(TOP)/groute.md5
 	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=cts.odb FLOW_OUTPUT_DB=groute.odb FLOW_REPORTS=reports,flow/common/global_route.tcl,groute)
