@@ -11,8 +11,8 @@ if {![dict exists $sides $corner]} {
 lassign [dict get $sides $corner] side label
 set path_count 20
 # Up to this many paths are read from each group, so that the worst flops and ports past the
-# lockup latches are among them.
-set group_count 100
+# lockup latches, and past the partitions' eight copies, are among them.
+set group_count 400
 
 # Paths as the timer prints them, clock paths expanded and input pins shown
 # FLOW_PATHS_TEXT reads a report kept from an earlier run instead, so that the parser can be tried
@@ -22,6 +22,18 @@ if {[info exists ::env(FLOW_PATHS_TEXT)] && $::env(FLOW_PATHS_TEXT) ne ""} {
 } else {
     report_checks -path_delay $side -group_path_count $group_count -endpoint_path_count 1 -sort_by_slack \
         -format full_clock_expanded -fields {input_pin} -digits 3 > $reports/$check.paths.rpt
+    # The top's own registers and outputs, which the partitions' copies can push out of the list
+    set own {}
+    foreach cell [all_registers -cells] {
+        if {[string first / [get_full_name $cell]] < 0} {
+            lappend own $cell
+        }
+    }
+    if {[llength $own]} {
+        report_checks -path_delay $side -to [concat $own [all_outputs]] -group_path_count $path_count \
+            -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -fields {input_pin} -digits 3 \
+            >> $reports/$check.paths.rpt
+    }
     set text [read_text $reports/$check.paths.rpt]
 }
 
@@ -231,7 +243,12 @@ if {![llength $paths]} {
 
 # Figures of each path; cell and wire delays must add up to the data path
 set records {}
+set seen {}
 foreach path $paths {
+    # An endpoint read in both reports counts once.
+    set key "[dict get $path end] [dict get $path slack]"
+    if {[dict exists $seen $key]} continue
+    dict set seen $key 1
     dict with path {
         set data [expr {$arrival - $data_start - $given}]
         if {abs($cell + $wire - $data) > 0.05} {
@@ -315,6 +332,20 @@ if {$latches} {
     }
     lappend lines "" {*}[path_table "Worst $label endpoints of $mode at $corner other than latches" \
         [lrange $edge_triggered 0 $last]]
+}
+
+# The partitions' eight copies fill the list, so the top's own endpoints follow apart.
+set top_own {}
+foreach record $records {
+    if {![string match u_port* [dict get $record end_unit]] && ![dict get $record latch]} {
+        lappend top_own $record
+    }
+}
+if {[llength $top_own]} {
+    lappend lines "" {*}[path_table "Worst $label endpoints of $mode at $corner outside the partitions" \
+        [lrange $top_own 0 $last]]
+} elseif {$level eq "top"} {
+    lappend faults "$label: no endpoint outside the partitions read"
 }
 
 finish_check $check $lines
