@@ -10,6 +10,7 @@ include tools/flow.mk
 include tools/flow_top.mk
 include tools/scan.mk
 include tools/checks.mk
+include tools/handoff.mk
 include model/murphi/model.mk
 
 synth-port: $(BUILD)/dtrig_port/synth/netlist.v
