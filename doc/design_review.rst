@@ -91,10 +91,11 @@ First review
      - Skew is budgeted as a sum, with internal latency 170 +/- 20 ps, the top leaves inside the
        partition span and 30 ps left for landing and OCV. SRAM clock pins are outside the flop skew
        set.
-     - clock-tree check through the hierarchy on the routed top (run 12): flops 437.4 to 501.8 ps,
-       skew 64.4 ps, SRAM clock pins listed apart. The trunk plan check fails (the routed trunk lands
-       22 to 72 ps early against a plan set from placement estimates).
-     - partly
+     - clock-tree check through the hierarchy on the routed top (run 17): flops 451.9 to 479.8 ps,
+       skew 27.8 ps, SRAM clock pins and lockup latches inside that span. Trunk plan check (run 17):
+       every gate and partition pin within 15 ps of the plan at SS and FF, partition pins within
+       5 ps of each other.
+     - passes
    * - R8
      - The root mux and gate delays were faster than ASAP7's cells. The kit has no MUX2 (a buffer
        and AO22 take 83 to 94 ps in RVT) and ICGx8DC takes 31 to 37 ps, which put the latest
@@ -102,10 +103,9 @@ First review
      - high
      - Clock cells come from an explicit LVT and SLVT list, and the trunk table was rebased (root
        55 ps, gate pins 320 ps, partition pins 342 ps).
-     - clock-tree check at SS (latest flop 501.8 ps against 595 ps) and SLVT share on the final
-       netlists (15.19% at the top, 2.70% in the partition), which pass (run 12); the trunk plan
-       check fails as under R7
-     - partly
+     - clock-tree check at SS (latest flop 479.8 ps against 595 ps), SLVT share on the final
+       netlists and the trunk plan check, which pass (run 17)
+     - passes
    * - R9
      - In shift mode ``scan_clk`` reaches a partition's ``core_clk``, ``lnk_clk`` and ``ring_clk``
        pins by different routes, up to about 250 ps apart and different for each instance, so chain

@@ -1,166 +1,366 @@
 Alcova-DTRIG integration notes
 ==============================
 
-Alcova-DTRIG is handed to chip integration as one hard block, ``dtrig_top``, which contains eight
-placements of the hardened port partition ``dtrig_port``, sixteen ``fakeram_256x128`` SRAMs and the
-top's own logic. These notes give what the chip team receives and what it must provide at the
-block's pins. The function and the registers are specified in the Alcova-DTRIG interface, and the
-sizes, budgets and derivations in the Alcova-DTRIG specification.
+Alcova-DTRIG goes into the chip as one hard block, ``dtrig_top``. It holds eight placements of the
+hardened port partition ``dtrig_port``, sixteen ``fakeram_256x128`` SRAMs in eight bank pairs, and
+the logic of the top: bank arbiters, compare engine, trigger and timestamp logic, register ring
+master, clock controller and the ``core_clk`` trunk with its seventeen regional gates. It is built
+in ASAP7 and signed off at 1.125 GHz at SS, 0.63 V and 100 C. The function and the registers are
+given in the Alcova-DTRIG interface, and the sizes and budgets are derived in the Alcova-DTRIG
+specification. These notes give what the chip must provide at the pins of the block and what its
+figures rest on.
 
-This document is updated as sign-off runs land. The partition is routed and signed off (run 9 in the
-run table). The top is routed with its trunk, clock trees and scan chains, and its first whole
-sign-off runs are recorded in the run table with every miss, so its figures are not yet final.
+The views (GDS, LEF, Liberty at SS, TT and FF, netlists with the scan chain order, SPEF, standalone
+constraints of each mode and corner, and the trunk plan) come from the hand-off set (make handoff),
+which is built from the final layouts of both levels and described in the Alcova-DTRIG hand-off
+set. The measured figures below are from run 17, the clean build of commit a488c62, which is the
+build of record in the run table.
 
-Hand-off
---------
+Outline and placement
+---------------------
 
-The Makefile builds every view from a clean checkout, and none of them is committed.
+.. table:: Outline (run 17)
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 20 55
+   ================================================  ==================
+   item                                              size
+   ================================================  ==================
+   block (die)                                       502.20 x 260.01 um
+   core inset from the die edge, every side          0.54 um
+   partition ``dtrig_port``, each of 8               117.18 x 58.59 um
+   SRAM ``fakeram_256x128``, each of 16              16.72 x 84 um
+   channel between neighbouring partitions in a row  about 2.16 um
+   die edge to a partition's outer edge              5.4 um
+   west strip, east strip                            16.2 um, 10.8 um
+   ================================================  ==================
 
-   * - view
-     - levels
-     - notes
-   * - GDS
-     - partition, top
-     - the top's GDS has the partition's layout merged in, and an empty cell for each SRAM, whose
-       layout the chip team supplies
-   * - LEF abstract
-     - partition, top
-     - pins, blockages and the M6 (partition) or M9 (top) supply straps
-   * - Liberty
-     - partition, top
-     - timing at the sign-off corners. Paths through the SRAMs rest on a typical-only model with a
-       10% derate, so those figures are estimates.
-   * - netlist
-     - partition, top
-     - final netlist with the stitched scan chains
-   * - SPEF
-     - partition, top
-     - extracted from the routed layout
-   * - SDC
-     - partition, top
-     - one set for ``func`` and one for ``shift``
-   * - trunk plan
-     - top
-     - the planned ``core_clk`` arrival and latency budget of every region, against which the
-       routed trunk is checked
+Ports 0 to 3 stand in the north row in orientation R0, and ports 4 to 7 in the south row in MX, so
+that the PPI edge of each partition faces the nearest die edge. Port N + 4 stands under port N. The
+margin between a partition and the die edge holds the port buffers and the ``lnk_clkN`` mux.
 
-Partition placement
--------------------
+.. table:: Partition placement, lower left corner of the placed outline (run 17)
 
-The top places ports 0 to 3 along the north edge in orientation R0 and ports 4 to 7 along the
-south edge in orientation MX, so that every partition's PPI edge faces the nearest die edge. Ports
-run west to east in each row, and port N + 4 sits below port N. Each partition's outer edge is a
-few microns inside the die edge, which leaves room for the port buffers and the ``lnk_clkN`` mux.
+   ==========================  =============================  ======  ===========
+   instances                   x (um)                         y (um)  orientation
+   ==========================  =============================  ======  ===========
+   ``u_port0`` to ``u_port3``  16.22, 135.55, 254.88, 374.26  196.02  R0
+   ``u_port4`` to ``u_port7``  16.22, 135.55, 254.88, 374.26  5.40    MX
+   ==========================  =============================  ======  ===========
 
-.. list-table:: Outline after placement
-   :header-rows: 1
+The SRAM row runs between the two partition rows. Bank pair N stands in port N's column, and the
+order from west to east is pairs 0, 4, 1, 5, the compare engine, then pairs 2, 6, 3, 7. The top
+routes M1 to M7, and M8 and M9 carry only the supply grid. A partition routes M1 to M6, has its
+signal pins on M5 and its supply pins on M6.
 
-   * - item
-     - size
-   * - block (die)
-     - 502.20 x 260.01 um
-   * - partition, each of 8
-     - 117.18 x 58.59 um
-   * - channel between neighbouring partitions
-     - 2.16 um
-   * - margin between a partition row and the die edge
-     - 5.4 um
-   * - west strip, east strip
-     - 16.2 um, 10.8 um
+Pins
+----
 
-The outline may still change when the block is routed.
-
-Pins, clocks and resets
------------------------
+Signal pins are on M3 along the north and south edges, where M3 carries no supply strap, and on M4
+along the east and west edges. The positions are those of run 17.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 10 58 32
 
    * - edge
      - pins
-     - clock
+     - position
    * - north
-     - ``ppiN_rx_data``, ``ppiN_rx_valid``, ``ppiN_rx_active``, ``lnk_clkN``, ``lnk_rst_nN`` for
-       N = 0 to 3, each within the span of its own partition (2 um in from either end)
-     - ``lnk_clkN``
+     - ``ppiN_rx_data[31:0]``, ``ppiN_rx_valid[3:0]``, ``ppiN_rx_active[3:0]``, ``lnk_clkN`` and
+       ``lnk_rst_nN`` for N = 0 to 3
+     - over port N's outer pins, x 87.3 to 123.0 um for port 0 and one partition pitch (about
+       119.3 um) further east for each next port
    * - south
      - the same for N = 4 to 7
-     - ``lnk_clkN``
+     - at the same x as port N - 4
    * - east
-     - ``tbase[47:0]``, ``trig_valid``, ``trig_port[2:0]``, ``trig_time[47:0]``, anywhere along the
-       edge
-     - ``core_clk``
+     - ``tbase[47:0]``, ``trig_valid``, ``trig_port[2:0]``, ``trig_time[47:0]``
+     - y 73.3 to 100.5 um
    * - west
-     - ``core_clk`` level with the middle of the SRAM row, and ``core_rst_n``, ``ring_clk``,
-       ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``,
-       ``ring_out_frame`` within 40 um of it
-     - ``core_clk``, ``ring_clk``
-   * - west
-     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, within 40 um
-       of ``core_clk``
-     - ``scan_clk``
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,
+       ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``, ``scan_clk``, ``scan_en``,
+       ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - y 90.2 to 169.9 um, ``core_clk`` at y 130.0 um
 
-Signal pins are on M4 along the east and west edges and on M3 along the north and south edges,
-where M3 carries no supply strap.
+Port budgets
+~~~~~~~~~~~~
 
-The PPI of each port is source synchronous with its ``lnk_clkN`` at the pins. ``core_clk``
-(1.125 GHz), ``ring_clk`` (200 MHz) and the eight link clocks (562.5 MHz at most) are asynchronous
-to one another. The port budgets are given in the Alcova-DTRIG specification, Port timing. The
-trigger output budget assumes that the acquisition controller sits across the die.
+Each budget is the share of the clock period that lies outside the block (Alcova-DTRIG
+specification, Port timing). An input budget gives the latest (max) and earliest (min) time at
+which the chip may change the input, and an output budget the time left outside the block for the
+wire and the receiving register. Each port is registered at its first or last flop inside the
+block. The PPI counts from ``lnk_clkN`` at the pins, because the link is source synchronous. The
+other budgets count from the mean clock arrival at the block's port registers.
 
-Every reset is active low and raw at the pin, and the block synchronizes it in each domain. The
-minimum lengths are given in the Alcova-DTRIG interface, Resets. ``lnk_rst_nN`` acts only while
-``lnk_clkN`` runs, and a port whose link clock is stopped stays empty.
+.. table:: Functional mode, ps
 
-After power-up and after every core reset, software must write ``PORT_EN`` for the ports in use and
-arm each port before its first compare, because bank contents are not reset. A port that is
-enabled while its link clock is stopped may keep its partition's clock gate open.
+   ==============  =====================================  ============  ========  ============
+   interface       pins                                   clock         min, max  counted from
+   ==============  =====================================  ============  ========  ============
+   PPI input       ``ppiN_rx_*``                          ``lnk_clkN``  100, 800  the pin
+   timebase input  ``tbase[47:0]``                        ``core_clk``  0, 400    mean arrival
+   trigger output  ``trig_valid``, ``trig_port``,         ``core_clk``  0, 490    mean arrival
+                   ``trig_time``
+   ring input      ``ring_in_data``, ``ring_in_frame``    ``ring_clk``  0, 1,750  mean arrival
+   ring output     ``ring_out_data``, ``ring_out_frame``  ``ring_clk``  0, 1,750  mean arrival
+   chain heads     ``scan_in[7:0]``                       ``core_clk``  0, 400    mean arrival
+   ==============  =====================================  ============  ========  ============
 
-Register ring
--------------
+The trigger budget assumes that the acquisition controller sits across the die. ``scan_out`` is
+not timed in this mode. Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs into
+4 fF, so a weaker driver or a larger load must be timed again on the block's model.
 
-The ring enters and leaves at the west edge and is closed inside the block. The ring master answers
-the top's registers itself and passes requests for the ports round the partitions in the order
-0, 1, 2, 3, 7, 6, 5, 4. The host sees only node numbers and sends one request at a time.
+A chip register on one of the pins counted from the mean arrival has the stated budget when its
+clock arrives as late after the edge at the block's clock pin as the port registers inside the
+block. Any difference comes out of the outside share.
+
+.. table:: Mean clock arrival at the port registers (run 17, sign-off), ps
+
+   ===========================================  =====  =====  =====  ==========================
+   clock and pins                               SS     TT     FF     port register spread at SS
+   ===========================================  =====  =====  =====  ==========================
+   ``core_clk``: ``tbase``, ``trig_*``, chains  431.2  325.2  265.4  11.6 (limit 44.4)
+   ``ring_clk``: ``ring_in*``, ``ring_out*``    328.8  248.2  202.2  5.8 (limit 250)
+   ``scan_clk`` in shift: data and scan ports   443.3  332.3  269.4  104.1 (limit 500)
+   ===========================================  =====  =====  =====  ==========================
+
+Clocks and modes
+----------------
+
+.. table::
+
+   ============================  ====================  ===========  ==========================
+   clock                         period                setup, hold  use
+                                                       uncertainty
+   ============================  ====================  ===========  ==========================
+   ``core_clk``                  888.9 ps (1.125 GHz)  25, 10 ps    core of both levels, gated
+   ``lnk_clk0`` to ``lnk_clk7``  1,777.8 ps at least   50, 10 ps    link side of port N
+   ``ring_clk``                  5 ns (200 MHz)        150, 10 ps   register ring, never gated
+   ``scan_clk``                  10 ns (100 MHz)       50, 10 ps    scan shift only
+   ============================  ====================  ===========  ==========================
+
+The functional clocks are asynchronous to one another, and every crossing between them lies inside
+the block (link FIFO, toggle handshakes with held data, two-flop synchronizers), so the chip need
+not relate their phases. Each clock root has a mux, built from an AO22 because the kit has no
+MUX2, that selects ``scan_clk`` when ``test_mode`` is 1. The ``core_clk`` and ``ring_clk`` muxes
+stand at the west entry, and each ``lnk_clkN`` mux in the margin beside its partition's
+``lnk_clk`` pin, which ``scan_clk`` reaches over a buffered spine.
+
+.. table:: Modes
+
+   =========  =============  ===========  ====================  ===================================
+   mode       ``test_mode``  ``scan_en``  register clock        regional gates
+   =========  =============  ===========  ====================  ===================================
+   ``func``   0              0            its functional clock  follow their enables
+   ``shift``  1              1            ``scan_clk``          held open through their test enable
+   =========  =============  ===========  ====================  ===================================
+
+``test_mode`` and ``scan_en`` are held constant in each mode and have no budget. Only these two
+modes are constrained and signed off. A capture with ``test_mode`` at 1 and ``scan_en`` at 0 has no
+constraints of its own and has not been timed.
 
 Scan
 ----
 
-The block has eight scan chains, from ``scan_in[N]`` to ``scan_out[N]``. Chain N holds part of the
-top's own flops and passes through the four chains of port N. The chains shift at 100 MHz on
-``scan_clk`` with ``test_mode`` and ``scan_en`` at 1, when every clock mux selects ``scan_clk`` and
-every clock gate is held open. The scan flops have only a QN output, so the data inverts at every flop
-of a chain, and the chain order comes with the netlist.
+The top stitches its flops and the partitions' chains into eight chains from ``scan_in[N]`` to
+``scan_out[N]``. Chain N passes the top's flops on several clock branches, ending with bank pair
+N, and then the four chains of port N. The flops are SDFH cells with only a QN output, so the data
+inverts at each flop. The chain order of each level is in its chain report in the hand-off set.
 
-Power
------
+.. table:: Chains (run 17, the top's chain report and the flow log)
 
-The block has one supply pair, VDD and VSS, delivered on M9 straps that expect flip-chip bumps at a
-50 um pitch for each rail. Sign-off treats the bumps as ideal sources on the straps under them.
-The block's static IR drop is held to 2% per rail at SS, split as 0.5% inside a partition and
-1.5% at the top, with each SRAM counted at 3 mW and each partition at the workload power of its
-own sign-off run. Any drop outside the block comes on top of this.
+   ================  =========  ================  ============  ===================  ============
+   chain             top flops  partition chains  flops in all  lockup latches, top  ``scan_out``
+                                                                                     inverted
+   ================  =========  ================  ============  ===================  ============
+   0, 1, 2, 4, 5, 6  1,341      4, of port N      7,568         7                    no
+   3                 1,341      4, of port 3      7,568         6                    no
+   7                 1,340      4, of port 7      7,567         6                    yes
+   ================  =========  ================  ============  ===================  ============
 
-Open items
-----------
+A partition's four chains hold 1,557, 1,557, 1,557 and 1,556 flops, with four lockup latches
+inside the partition. A full load of a chain therefore takes 7,568 shift cycles, 75.7 us at
+100 MHz. In shift the tester takes a fifth of the 10 ns cycle on each side. Inputs may change from
+400 ps to 2 ns after the mean ``scan_clk`` arrival at the registers, and outputs have 2 ns
+outside.
 
-* The partition is signed off (run 9 in the run table). Its views at SS, TT and FF are written from
-  its routed layout, one corner a session, and the top is built and timed on them.
-* The top is routed to GDS with its trunk, regional gates, scan chains and clock trees. Its whole
-  sign-off runs (runs 11 and 12) and the project's own checks are on record, and what still fails
-  is listed in the sign-off's pending list with its figure.
-* The routed trunk lands about 20% earlier than the trunk plan at every gate and partition pin,
-  because the plan was set from the tree stage's placement estimate. Insertion (at most 502 ps) and
-  skew (64 ps) through the hierarchy are within their limits.
-* The top's own logic counts 43,299 cells, over the planned 16,000 and the locked ceiling of 32,000,
-  though within the 1.5 times the ceiling that the size check allows.
-* Figures that rest on the SRAM model are estimates, because its Liberty is typical-only, and the
-  SRAM has no layout in the platform, so the merged GDS holds an empty cell in its place.
-* In shift mode ``scan_clk`` reaches the far link clock muxes up to about 650 ps after the core
-  root, so the partitions' link trees shift later than their core trees; lockup latches sit at
-  every move between trees.
+A lockup latch sits wherever a chain passes from one clock branch to another, because in shift
+``scan_clk`` reaches the ring, core and link trees by different routes. The top has 54 of them. A
+latch opens on the clock of the register that leaves it. The latches between the chains of a
+partition are on the top's ungated branch, which arrives with the partition's flops (Alcova-DTRIG
+specification, Trunk plan).
+
+Resets
+------
+
+The resets are active low and raw at the pins. Each level synchronizes them with two flops in each
+of its domains (the link reset only in the partition, since the top has no link register), and the
+registers reset synchronously behind them. A reset may be asserted at any time, and must be held
+for its minimum length (Alcova-DTRIG interface, Resets). At the pin each reset is asynchronous, and
+its wire to the first synchronizer stage is only bounded to one core period (888.9 ps).
+
+.. table::
+
+   ==============  =============================
+   reset           minimum length
+   ==============  =============================
+   ``core_rst_n``  16 ``core_clk`` cycles
+   ``lnk_rst_nN``  8 running ``lnk_clkN`` cycles
+   ``ring_rst_n``  8 ``ring_clk`` cycles
+   ==============  =============================
+
+``lnk_rst_nN`` acts only while ``lnk_clkN`` runs, and a port whose link clock never runs stays
+empty. While ``core_rst_n`` is low the regional gates are open, and they stay open for 32 cycles
+after release. Bank contents are not reset, so after power-up and after each core reset software
+must write ``PORT_EN`` for the ports in use and arm each port (``ARM``) before its first compare. A
+port that is enabled while its link clock is stopped may keep its partition's gate open.
+
+Supply and power
+----------------
+
+The block has one supply pair, VDD and VSS, at 0.63 V at SS. At the top, 20 straps per rail run the
+full height on M9, 1.6 um wide, with one VDD and one VSS strap every 25 um across the die. Below
+them lie an M8 and M9 mesh, M7 straps that land on the partitions' M6 pins, and M5 straps over the
+SRAMs, whose supply pins are M4 straps. A partition has 11 straps per rail on M6, 0.288 um wide at
+a 5.4 um pitch, running east to west over its whole width above M1 and M2 rails and M5 straps.
+These are the straps of run 17.
+
+The grid expects flip-chip bumps at a 50 um pitch for each rail. Sign-off takes them as ideal
+sources on the M9 straps beneath, so any drop outside the block comes on top of the figures
+below. Static IR drop is held to 2% per rail at SS, split as 0.5% inside a partition and 1.5% at
+the top, because the drops of the two levels add.
+
+.. table:: Power and static IR drop on each level's workload at SS (run 17, sign-off)
+
+   ================  =================  =========  ===============  ===============  =====
+   level             power at its pins  at 0.63 V  drop on VDD      drop on VSS      limit
+   ================  =================  =========  ===============  ===============  =====
+   partition, each   8.34 mW            13.2 mA    0.19% (1.21 mV)  0.18% (1.12 mV)  0.5%
+   top, whole block  127.9 mW           203 mA     1.30% (8.21 mV)  1.20% (7.56 mV)  1.5%
+   ================  =================  =========  ===============  ===============  =====
+
+The top's figure counts the eight partitions at 8.34 mW each (66.8 mW) and the sixteen SRAMs at
+the assumed 3 mW each (48 mW), plus 7.2 mW that the SRAM's timing model gives on the workload and
+6.0 mW for the cells of the top. The worst point of each rail lies inside a partition (VDD in
+port 0, VSS in port 5). Added, the two levels come to 1.49% on VDD and 1.38% on VSS, against the 2%
+limit. The activity comes from bench runs without cell delays, so glitch power is left out.
+
+Memories
+--------
+
+The sixteen ``fakeram_256x128`` SRAMs (single port, 256 x 128, every signal pin on M4 on one edge,
+no write mask) are placeholders. The platform has no layout for them, so their cell is empty in the
+merged GDS, and the chip team must put a memory with the same abstract in their place. DRC and LVS
+took each SRAM as a black box with its LEF pins. Its timing model is typical only, so the SRAM
+arcs carry a 10% derate in the constraints instead of the 5% used elsewhere. Its power is the
+assumed 3 mW plus what that model gives. Each figure that rests on the SRAM (the slack of its
+paths, the load of its clock pin, power and IR drop) is therefore an estimate, and must be redone
+with the real memory's views. The benches use the project's own model of the SRAM, in which a write
+replaces the word.
+
+Core-clock trunk
+----------------
+
+``core_clk`` runs from the west pin through the root mux and a driven wire to the die centre, and
+from there as a balanced tree to the seventeen regional gates: one beside each partition's
+``core_clk`` pin, one per bank pair and one for the compare engine. The trunk is built by script.
+Its plan gives the arrival at each gate and partition pin at SS and FF, and the routed layout must
+land within 15 ps of it (Alcova-DTRIG specification, Trunk plan). The plan is
+``doc/trunk_plan.csv``, and it is part of the hand-off set.
+
+.. table:: Late clock arrivals with the 5% derate (run 17, own checks on both levels), ps
+
+   ==============================================  ==============  ==============  ==========
+   point                                           SS              FF              limit
+   ==============================================  ==============  ==============  ==========
+   compare gate clock pin                          202.2           126.1
+   other 16 gate clock pins                        245.3 to 255.7  154.4 to 164.4
+   gates and partition pins against the plan       within 1.9      within 1.1      15
+   partition ``core_clk`` pins                     279.9 to 284.9  176.7 to 181.1  spread 30
+   ``core_clk`` at the flops of both levels        451.9 to 479.8                  595 latest
+   skew over those flops                           27.8                            100
+   ``core_clk`` at the SRAM clock pins             458.2 to 477.6
+   ``lnk_clkN`` at the partition's flops, 8 ports  206.9 to 234.2                  350 latest
+   ``lnk_clkN`` skew inside one port               5.8                             80
+   ==============================================  ==============  ==============  ==========
+
+33,189 of the 33,659 ``core_clk`` flops (98.60%) and all sixteen SRAMs are behind a regional gate.
+The enable of each gate, registered one cycle ahead beside it, keeps 417.2 to 520.3 ps of setup
+slack at SS and 125.6 to 177.8 ps of hold slack at FF. The sign-off's clock figures count only the
+registers of the top, one mode at a time, and read 443.3 ps of latency and 147.3 ps of skew. That
+skew is the spread in shift, where the ring registers clock 100 to 150 ps ahead of the core
+registers (Alcova-DTRIG specification, Trunk plan).
+
+Timing results
+--------------
+
+The sign-off times each level on its extracted layout at SS, TT and FF in both modes, with 5%
+derates and the specification's uncertainty. The top's run takes each partition as its Liberty
+model, so the project's own check also times both levels flat, at SS and FF.
+
+.. table:: Worst slack (run 17), ps
+
+   ==================================  ========  ========  ========  =======  =======  =======
+   level, mode, analysis               setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
+   ==================================  ========  ========  ========  =======  =======  =======
+   partition, func, sign-off           52.1      215.0     265.1     24.6     16.1     9.3
+   partition, shift, sign-off          4,545.3   4,592.1   4,616.9   24.6     16.1     9.3
+   top, func, sign-off                 112.9     210.1     249.9     24.0     14.6     7.8
+   top, shift, sign-off                4,249.0   4,466.9   4,582.1   24.0     14.6     7.8
+   both levels flat, func, own check   47.8                228.6     24.1              9.2
+   both levels flat, shift, own check  4,250.2             4,585.0   24.1              9.2
+   ==================================  ========  ========  ========  =======  =======  =======
+
+No path has negative slack. The worst flat setup path is the same one in each of the eight
+partitions, inside the position stage. At the outputs the sign-off reads a worst setup slack of
+130.2 ps at SS (``trig_time[3]``) and a worst hold slack of 77.3 ps at FF (``trig_time[18]``).
+Paths that touch an SRAM are estimates, as explained under Memories.
+
+What was run and what was not
+-----------------------------
+
+.. list-table:: Run on the layout of run 17
+   :header-rows: 1
+   :widths: 60 40
+
+   * - what
+     - result
+   * - sign-off of the partition, all checks, both modes at SS, TT and FF
+     - SIGNOFF PASS, 27 checks passed, 7 not applicable
+   * - sign-off of the top, all checks, both modes at SS, TT and FF
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+   * - within both sign-off runs: the benches on the RTL and on the synthesized and final
+       netlists, coverage, mutants, equivalence of the final netlist with the synthesized one and
+       with the RTL, crossings, DRC, LVS, power and static IR drop
+     - pass
+   * - own checks: flat timing, clock tree, trunk plan, gate enables, gated share, SLVT share,
+       worst paths and placed cells
+     - pass, and each check fails on its bad input
+   * - scan shift simulation of the top's final netlist, all eight chains at once, with the
+       functional clocks running and the PPI, timebase and ring inputs toggling
+     - pass, no wrong cycle in 30,593 (chain 7: 30,594) per chain
+   * - scan shift simulation of the partition's final netlist, its four chains with its three clock
+       pins 50 to 350 ps behind ``scan_clk`` in two orders
+     - pass, no wrong cycle in 6,549 (chain 3: 6,550) per chain
+
+The following was not run, or was run only in part:
+
+* crosstalk (signal integrity) analysis of any kind. The router's crosstalk repair is turned off
+  (run record Closure, Changes and the runs that judged them), because no limit asks for it.
+* ATPG, so the block comes with no test patterns and no fault coverage. The capture mode is
+  neither constrained nor timed.
+* gate-level simulation with the layout's delays. The benches ran on the netlists without cell
+  delays, and the scan shift bench gives the scan flops a fixed 20 ps clock to output and no other
+  cell a delay.
+* electromigration and dynamic IR drop. The IR analysis is static, at the workload's average
+  power, with ideal sources on the M9 straps.
+* an antenna check, since the kit has no antenna rules.
+* LVS with device extraction. The kit has no LVS deck, so the GDS's metal and vias were traced to
+  the cells' pins, and at the top the partitions and SRAMs were traced to their pins only.
+* DRC of the whole die. The deck ran on 276 of the top's 1,377 windows and 36 of the partition's
+  72, and markers in rules that stock blocks also break (16 rules at the top, 9 in the partition)
+  were not judged.
+* a crossing search in shift mode, and at the top a search inside the partitions, which the
+  partition's run checks. Gray coding and the stability of crossing data are left to the benches.
+* equivalence in scan. The proofs hold ``scan_en`` at 0 and do not compare ``scan_out``.
+* a check of the partition's Liberty against its layout. The top's sign-off times the partitions
+  by it, and only the project's flat check, at SS and FF, times both levels without it.

@@ -151,5 +151,49 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - DRC and LVS pass; IR 1.30%
      - die 502.20 x 260.01 um, 67.9%
      - 007-top-routed-signoff
+   * - 13
+     - top, tree stage reads the extraction rules, plan rewritten from it
+     - 13d17fe
+     - routed (scratch build)
+     - 0.0 (flow, lockup latches borrowing)
+     - 0
+     - +9.5 (flow, FF)
+     - 0
+     - 0 router violations; trunk within 4.2 ps of its plan
+     - die 502.20 x 260.01 um
+     - 008-closure
+   * - 14
+     - top, no crosstalk cures, partition-chain lockups on the ungated branch, scan_clk spine whole
+     - 19e0837
+     - routed (scratch build)
+     - +86.6 (flow)
+     - 0
+     - +9.4 (flow, FF)
+     - 0
+     - 0 router violations; electrical repair buffers 12,617 to 632; core_clk skew 43.1 ps
+     - die 502.20 x 260.01 um
+     - 008-closure
+   * - 15
+     - both levels, extraction rules at every stage (not kept)
+     - 19e0837 with the rules in every read script
+     - routed (scratch build)
+     - +98.5 top, +38.2 partition (flow)
+     - 0
+     - +9.7 (flow, FF)
+     - 0
+     - 0 router violations; top setup repair buffers 19,912 to 19,487
+     - die 502.20 x 260.01 um
+     - 008-closure
+   * - 16
+     - top, bank pair regions for global placement
+     - a488c62
+     - routed (scratch build)
+     - +102.2 (flow)
+     - 0
+     - +9.3 (flow, FF)
+     - 0
+     - 0 router violations; no early-fed gate; core_clk skew 27.8 ps; trunk within 1.4 ps
+     - die 502.20 x 260.01 um
+     - 008-closure
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 12 all use it.
