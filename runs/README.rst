@@ -195,5 +195,16 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - 0 router violations; no early-fed gate; core_clk skew 27.8 ps; trunk within 1.4 ps
      - die 502.20 x 260.01 um
      - 008-closure
+   * - 17
+     - both levels, clean build of record: make signoff with the run record on a fresh clone
+     - a488c62
+     - routed, GDS, SIGNOFF PASS at both levels
+     - +112.9 top, +52.1 partition (sign-off)
+     - 0
+     - +7.8 top, +9.3 partition (sign-off, FF)
+     - 0
+     - DRC and LVS pass; IR 1.30% top, 0.19% partition; own checks and scan shift pass
+     - die 502.20 x 260.01 um, 67.5%; partition 65.8%
+     - 008-closure
 
-The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 12 all use it.
+The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 17 all use it.

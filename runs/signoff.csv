@@ -16,16 +16,16 @@ dtrig_port,wire_length_um,113708
 dtrig_top,bench_compare_cycles,256
 dtrig_top,bench_lost_pixels,0
 dtrig_top,bench_trigger_latency_cycles,7
-dtrig_top,cell_area_um2,10394.5
+dtrig_top,cell_area_um2,9887.4
 dtrig_top,core_area_um2,129755
 dtrig_top,die_area_um2,130577
-dtrig_top,excepted_endpoints,756
+dtrig_top,excepted_endpoints,760
 dtrig_top,exceptions,18
-dtrig_top,hold_slack_ns,0.009144
+dtrig_top,hold_slack_ns,0.007774
 dtrig_top,max_delays_ns,2.8889
 dtrig_top,period_ns,0.8889
-dtrig_top,power_mw,127.309
-dtrig_top,setup_slack_ns,0
+dtrig_top,power_mw,127.911
+dtrig_top,setup_slack_ns,0.112896
 dtrig_top,synth_cells,43299
-dtrig_top,timed_endpoints,37779
-dtrig_top,wire_length_um,1.05884e+06
+dtrig_top,timed_endpoints,37781
+dtrig_top,wire_length_um,1.18493e+06
