@@ -239,3 +239,33 @@ placed database holds 28,349 of them before the repair stage takes some out agai
 not traced to one net class in this round, and they are listed as open. The scan inputs reach their
 chain heads through up to 21 slew buffers, since a chain head stands at its first flop, far from
 the west pins.
+
+Worst endpoints by class
+------------------------
+
+``make reports`` (``scripts/worst_paths.tcl``) on run 17, flat across both levels with the flow's
+parasitics: the worst 20 setup endpoints at SS and hold endpoints at FF of each mode, and apart from
+them the top's own registers and outputs, which the partitions' eight copies push out of the first
+list. Classes, worst slack in ps, cell share and repair-buffer share of the data path:
+
+.. code-block:: text
+
+   func, setup at SS
+   u_port*/u_position -> u_port*/u_position, core_clk   20   47.8  100%   0%
+   top's own: u_trig_out -> (port), core_clk             2   95.6  100%  54%
+              (port) -> (top), core_clk (tbase)          1  113.8   98%  78%
+              u_pair* -> u_pair*, core_clk               2  113.9   96%  37%
+   shift, setup at SS
+   scan_lockup -> u_port*/u_fifo_write, scan_clk        20 4250.2
+   func and shift, hold at FF
+   u_port*/u_clip -> u_port*/u_position                  8    9.2
+   u_pair* -> u_pair*                                    4    9.3
+   u_port*/u_ring_core -> u_port*/u_ring_core            8   10.0
+
+No class sits at 0 ps. The worst setup path is the partition's own ``u_position`` (17 cells,
+767 ps of cell delay and 1.5 ps of wire), which the partition's sign-off has at +52.1 ps with its
+own extraction. The top's worst own endpoints keep 95 ps and more, their wire share is under 4%, and
+none of them crosses the SRAM row or passes the 8:1 read mux. The hold endpoints sit at the 10 ps
+that repair aims at, less the difference between the flow's and the sign-off's extraction (the
+sign-off reads +7.8 ps at the top). Repair's 20 ps setup target is met everywhere; in run 12 it was
+unreachable only in the sense that the lockup latches' borrowing always reads 0.0 ps.
