@@ -264,8 +264,8 @@ list. Classes, worst slack in ps, cell share and repair-buffer share of the data
 
 No class sits at 0 ps. The worst setup path is the partition's own ``u_position`` (17 cells,
 767 ps of cell delay and 1.5 ps of wire), which the partition's sign-off has at +52.1 ps with its
-own extraction. The top's worst own endpoints keep 95 ps and more, their wire share is under 4%, and
-none of them crosses the SRAM row or passes the 8:1 read mux. The hold endpoints sit at the 10 ps
+own extraction. The top's worst own endpoints keep 95 ps and more, and their wire share is under
+4%. The hold endpoints sit at the 10 ps
 that repair aims at, less the difference between the flow's and the sign-off's extraction (the
 sign-off reads +7.8 ps at the top). Repair's 20 ps setup target is met everywhere; in run 12 it was
 unreachable only in the sense that the lockup latches' borrowing always reads 0.0 ps.
