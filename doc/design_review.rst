@@ -114,8 +114,8 @@ First review
      - medium
      - A lockup latch wherever a partition chain changes clock pin, the ``scan_clk`` arrival at each
        partition pin in the trunk plan, and a latency range in the shift constraints.
-     - flat shift-mode timing across the hierarchy at SS and FF (hold +24.6 and +9.2 ps) and scan
-       shift simulation through every chain on the final netlists, both passing (run 12)
+     - flat shift-mode timing across the hierarchy at SS and FF (hold +24.1 and +9.2 ps) and scan
+       shift simulation through every chain on the final netlists, both passing (run 17)
      - passes
    * - R10
      - Pair channels of 14 um get no tap cells, because rows under 14 um beside a macro get none,
