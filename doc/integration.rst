@@ -315,6 +315,33 @@ partitions, inside the position stage. At the outputs the sign-off reads a worst
 130.2 ps at SS (``trig_time[3]``) and a worst hold slack of 77.3 ps at FF (``trig_time[18]``).
 Paths that touch an SRAM are estimates, as explained under Memories.
 
+Timing model of the block
+-------------------------
+
+The block's Liberty model at each corner is written from the routed top with the partitions' own
+models, one corner a session, from constraints without an input driver. ``make handoff-model``
+times it against the flat layout (both netlists and the flow's parasitics) on sample ports of every
+interface, with each port at 0 from its clock. The model's output arcs carry no derate, so the chip
+must derate the model by 5% late and early, as the block's own constraints do. With that derate it
+agrees with the layout within 0.9 ps.
+
+.. table:: Model against layout, largest difference on the sampled ports (run 17), ps
+
+   ========================  ===========  ========================  ===========  ========================
+   interface, check          SS as built  SS with the 5% derate     FF as built  FF with the 5% derate
+   ========================  ===========  ========================  ===========  ========================
+   PPI setup and hold        0.7          0.7                       0.6          0.6
+   ``tbase`` setup and hold  0.0          0.0                       0.0          0.0
+   ``trig_*`` output delay   32.1         0.5                       18.9         0.5
+   ``ring_in*`` setup, hold  0.0          0.0                       0.0          0.0
+   ``ring_out*`` delay       51.0         0.9                       26.7         0.7
+   ========================  ===========  ========================  ===========  ========================
+
+No sampled path starts or ends at an SRAM, so none of these rests on the SRAM's typical model. The
+standalone constraints of the hand-off set were read on the handed-off views of each level, mode
+and corner with no warning or error, and gave the sign-off's port slacks within 0.0 ps
+(``make handoff-check``).
+
 What was run and what was not
 -----------------------------
 

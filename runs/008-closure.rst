@@ -269,3 +269,35 @@ own extraction. The top's worst own endpoints keep 95 ps and more, and their wir
 that repair aims at, less the difference between the flow's and the sign-off's extraction (the
 sign-off reads +7.8 ps at the top). Repair's 20 ps setup target is met everywhere; in run 12 it was
 unreachable only in the sense that the lockup latches' borrowing always reads 0.0 ps.
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release -j 12`` on the checkout and build of run 17, one level at
+a time after it. A release run takes every check, allows no open item and compares the main figures
+with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   port release start 2026-12-26T06:51:06Z
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dtrig_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   port release end 2026-12-26T07:03:42Z rc 0
+   top release start 2026-12-26T07:03:42Z
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dtrig_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   top release end 2026-12-26T07:56:31Z rc 0
+
+Release 1.0 is the design of commit a488c62 as built and signed off in run 17, with these release
+runs (18 and 19 in the run table).
+
+Hand-off set
+------------
+
+``make handoff handoff-check handoff-model handoff-selftest`` ran on run 17's build from a fresh
+clone of commit 16c5d00, whose build-side files equal a488c62's. It wrote the set without rebuilding
+a layout stage. The top's GDS was merged again, because its stamp holds the clone's absolute paths,
+and it came out at the same size from the same DEF. The first ``handoff-check`` ran beside the top's
+release run and failed on ``dtrig_top.shift.TT``, whose sign-off table that run was rewriting at the
+time. It was run again after the release run's timing: every standalone SDC of both levels, modes
+and corners read with no warning or error and gave the sign-off's port slacks within 0.0 ps.

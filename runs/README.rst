@@ -206,5 +206,27 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - DRC and LVS pass; IR 1.30% top, 0.19% partition; own checks and scan shift pass
      - die 502.20 x 260.01 um, 67.5%; partition 65.8%
      - 008-closure
+   * - 18
+     - partition, release bars on run 17's build
+     - a488c62
+     - SIGNOFF PASS with --release (28 passed, record 16 of 16)
+     - +52.1 (sign-off)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - as run 17
+     - as run 17
+     - 008-closure
+   * - 19
+     - top, release bars on run 17's build
+     - a488c62
+     - SIGNOFF PASS with --release (30 passed, record 18 of 18)
+     - +112.9 (sign-off)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - as run 17
+     - as run 17
+     - 008-closure
 
-The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 17 all use it.
+The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 19 all use it.
