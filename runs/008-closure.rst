@@ -301,3 +301,9 @@ and it came out at the same size from the same DEF. The first ``handoff-check`` 
 release run and failed on ``dtrig_top.shift.TT``, whose sign-off table that run was rewriting at the
 time. It was run again after the release run's timing: every standalone SDC of both levels, modes
 and corners read with no warning or error and gave the sign-off's port slacks within 0.0 ps.
+
+Landing checks
+--------------
+
+``.ci/run`` on a fresh clone of commit 4460674 with no HOME, after the release runs: ``landing
+checks: 11 passed, 0 failed`` in 1,411 s. The commits after it change documents and run records only.
