@@ -215,12 +215,12 @@ $(PORT)/equivalence/placed.pass: $(PORT)/placed.v $(PORT)/synth/netlist.v
 
 # Early sign-off: constraints and taps on the placed port, constraints on the top's netlist
 $(PORT)/early.pass: $(PORT)/placed.def signoff/dtrig_port.toml designs/dtrig_port.json constraints/dtrig_port.func.sdc constraints/dtrig_port.shift.sdc
-	$(SIGNOFF) run signoff/dtrig_port.toml --early $(PORT)/placed.def > $(PORT)/early.log 2>&1 || { tail -40 $(PORT)/early.log; exit 1; }
+	$(SIGNOFF) run signoff/dtrig_port.toml --early $(PORT)/placed.def -j $(THREADS) > $(PORT)/early.log 2>&1 || { tail -40 $(PORT)/early.log; exit 1; }
 	tail -40 $(PORT)/early.log
 	touch $@
 
 $(BUILD)/dtrig_top/early.pass: $(BUILD)/dtrig_top/synth/netlist.v signoff/dtrig_top.toml designs/dtrig_top.json constraints/dtrig_top.func.sdc constraints/dtrig_top.shift.sdc
-	$(SIGNOFF) run signoff/dtrig_top.toml --early $(BUILD)/dtrig_top/synth/netlist.v > $(@D)/early.log 2>&1 || { tail -40 $(@D)/early.log; exit 1; }
+	$(SIGNOFF) run signoff/dtrig_top.toml --early $(BUILD)/dtrig_top/synth/netlist.v -j $(THREADS) > $(@D)/early.log 2>&1 || { tail -40 $(@D)/early.log; exit 1; }
 	tail -40 $(@D)/early.log
 	touch $@
 
@@ -237,6 +237,6 @@ RESET_X_SOURCES := $(wildcard rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv) model/
 reset-x:
 	mkdir -p $(BUILD)/reset_x
 	printf '%s\n' $(abspath $(RESET_X_SOURCES)) > $(BUILD)/reset_x/files.f
-	cd $(BUILD)/reset_x && poppy sim -f files.f --top reset_x_tb > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
+	cd $(BUILD)/reset_x && poppy sim --threads $(THREADS) --build-threads $(THREADS) -f files.f --top reset_x_tb > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
 	grep -q "RESET X PASS" $(BUILD)/reset_x/sim.log || { tail -20 $(BUILD)/reset_x/sim.log; exit 1; }
 	tail -1 $(BUILD)/reset_x/sim.log

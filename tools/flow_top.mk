@@ -66,7 +66,7 @@ $(TOP)/floorplan_check.pass: $(TOP)/placed.def $(TOP_VIEWS) scripts/check_floorp
 # Early sign-off on the placed top: constraints in every mode and corner, and taps
 $(TOP)/early_placed.pass: $(TOP)/placed.def $(TOP_ALL_VIEWS) \
         signoff/dtrig_top.toml designs/dtrig_top.json $(TOP_SDC) constraints/dtrig_top.shift.sdc
-	$(SIGNOFF) run signoff/dtrig_top.toml --early $(TOP)/placed.def > $(TOP)/early_placed.log 2>&1 || { tail -40 $(TOP)/early_placed.log; exit 1; }
+	$(SIGNOFF) run signoff/dtrig_top.toml --early $(TOP)/placed.def -j $(THREADS) > $(TOP)/early_placed.log 2>&1 || { tail -40 $(TOP)/early_placed.log; exit 1; }
 	tail -40 $(TOP)/early_placed.log
 	touch $@
 
