@@ -7,42 +7,71 @@ cd "$(dirname "$0")/.."
 
 build=build/test
 mkdir -p "$build"
-passed=0
-failed=0
-failures=""
+rm -f "$build"/*.result
 
+# Steps run in lanes side by side, so each keeps its verdict in NAME.result for the count at the end.
 step() {
     local name="$1"
     shift
     local log="$build/$name.log"
     local start
     start=$(date +%s)
-    if "$@" >"$log" 2>&1; then
+    {
+        if "$@" >"$log" 2>&1; then
+            echo "PASS  $name  ($(( $(date +%s) - start )) s)"
+        else
+            echo "FAIL  $name  ($(( $(date +%s) - start )) s), last lines of $log:"
+            tail -n 15 "$log" | sed 's/^/    /'
+        fi
+        grep -E '^(PASS|FAIL|OPEN)  |^SIGNOFF|^figures' "$log" | sed 's/^/    /' || true
+    } >"$build/$name.result.new"
+    mv "$build/$name.result.new" "$build/$name.result"
+    cat "$build/$name.result"
+}
+
+# CI has 15 cores. The flow lane takes 8, since every tool of the flow is pinned to 8, and the
+# sign-off lane the other 7. The top's mutants then run alone on all 15.
+
+# flow through placement, equivalence, early sign-off and floorplan checks
+# The make steps share one lane because every make run rewrites the md5 stamps on its way, and two
+# runs at once could tear a stamp and start a rebuild.
+(
+    step port-flow make synth-port place-port
+    step port-equivalence make equivalence-port
+    step port-early make early-port
+    step port-floorplan make check-floorplan
+    step top-synthesis make synth-top
+    step top-early make early-top
+    step top-placement make place-top
+    step top-floorplan make check-floorplan-top
+    step reset-four-state make reset-x
+) &
+
+# benches, coverage and the partition's mutants through the sign-off command
+(
+    step port-function signoff run signoff/dtrig_port.toml --only "${PORT_CHECKS:-lock,design,bench,coverage,mutants}" \
+        --out "$build/signoff/dtrig_port" -j 7
+    step top-function signoff run signoff/dtrig_top.toml --only "${TOP_CHECKS:-lock,design,bench,coverage}" \
+        --out "$build/signoff/dtrig_top" -j 7
+) &
+wait
+
+# the top's mutants
+step top-mutants signoff run signoff/dtrig_top.toml --only mutants --out "$build/signoff/dtrig_top_mutants" -j 15
+
+# count
+passed=0
+failed=0
+failures=""
+for name in port-function top-function top-mutants port-flow port-equivalence port-early port-floorplan \
+        top-synthesis top-early top-placement top-floorplan reset-four-state; do
+    if head -n 1 "$build/$name.result" 2>/dev/null | grep -q '^PASS  '; then
         passed=$((passed + 1))
-        echo "PASS  $name  ($(( $(date +%s) - start )) s)"
     else
         failed=$((failed + 1))
         failures="$failures $name"
-        echo "FAIL  $name  ($(( $(date +%s) - start )) s), last lines of $log:"
-        tail -n 15 "$log" | sed 's/^/    /'
     fi
-    grep -E '^(PASS|FAIL|OPEN)  |^SIGNOFF|^figures' "$log" | sed 's/^/    /' || true
-}
-
-# benches, coverage and mutants through the sign-off command
-step port-function signoff run signoff/dtrig_port.toml --only "${PORT_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/dtrig_port" -j 8
-step top-function signoff run signoff/dtrig_top.toml --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" --out "$build/signoff/dtrig_top" -j 8
-
-# flow through placement, equivalence, early sign-off and floorplan checks
-step port-flow make synth-port place-port
-step port-equivalence make equivalence-port
-step port-early make early-port
-step port-floorplan make check-floorplan
-step top-synthesis make synth-top
-step top-early make early-top
-step top-placement make place-top
-step top-floorplan make check-floorplan-top
-step reset-four-state make reset-x
+done
 
 echo "landing checks: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
