@@ -3,6 +3,7 @@
 
 source $::env(FLOW_DIR)/common/read_corners.tcl
 source $::env(FLOW_DIR)/dtrig_top/settings.tcl
+set_wire_rc -signal -layer $signal_wire_layer
 source $::env(FLOW_DIR)/common/constraints.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 

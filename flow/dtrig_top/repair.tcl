@@ -6,6 +6,20 @@ source $::env(FLOW_DIR)/common/constraints.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_wire_rc -signal -layer $signal_wire_layer
+
+# SRAM read data
+# The SRAMs' read data nets meet their slew, load and timing limits unbuffered, but repair cuts
+# every long net into pieces of about 30 um, which put over 4,000 buffers on them. They are
+# kept as routed from the SRAM pins.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_pair*.u_ram [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set_dont_touch [get_nets [[$iterm getNet] getName]]
+        }
+    }
+}
 
 # A fanout limit of the flow's own makes repair build trees for the wide nets, the core reset among
 # them, which it otherwise buffered as one long chain across the die.
@@ -14,8 +28,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Setup repair here sizes cells only. With ideal clocks it also buffered thousands of long paths,
+# which the repairs after the clock tree meet with sizing and far fewer buffers.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

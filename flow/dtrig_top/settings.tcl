@@ -21,7 +21,7 @@ set east_strip 10.8
 # Bands, south to north
 set edge_margin 5.4
 set core_inset 0.54
-set band_strip 24.0
+set band_strip 20.0
 
 # Orientations: partitions put their PPI edge on the die edge, each SRAM its pins on the channel
 set port_orientations {north R0 south MX}
@@ -78,6 +78,11 @@ set branch_delay_limit 12
 set early_feed_margin 40.0
 # Delay of the long wire to such a gate, in ps per um, for choosing the trunk point
 set early_feed_wire 0.3
+
+# Wire values of the placement estimates
+# Routed top nets of 60 um and more extract at 21.9 ohm/um and 0.20 fF/um (median), close to M4,
+# where the kit's signal average is 32.3 ohm/um. Placement-stage repair prices long nets by M4.
+set signal_wire_layer M4
 
 # Fanout limit for repair at placement and after the chains
 set max_fanout 24
