@@ -134,7 +134,7 @@ CHECK_PORT_DEF ?= $(BUILD)/dtrig_port/final.def
 
 .PHONY: reports reports-selftest report-worst-paths report-placed-cells $(WORST_RUNS:%=worst-paths-%)
 
-reports: report-worst-paths report-placed-cells
+reports: report-worst-paths report-placed-cells report-repair-classes
 
 $(WORST_RUNS:%=worst-paths-%): worst-paths-%:
 	@$(call check_session,worst_paths.tcl,worst_paths.$*,FLOW_MODE=$(basename $*) \
@@ -148,6 +148,21 @@ report-placed-cells:
 	@python3 scripts/placed_cells.py --top $(CHECK_TOP_DEF) --port $(CHECK_PORT_DEF) \
 	    --top-synthesis $(BUILD)/dtrig_top/synth/netlist.v --port-synthesis $(BUILD)/dtrig_port/synth/netlist.v \
 	    --report $(CHECKS)/placed_cells.rpt
+
+# Repair cells of the top by the net that they serve, then each large class again without its
+# buffers, one session a class
+REPAIR_CLASS_ENV = FLOW_CORNER=SS FLOW_INPUT_DB=$(abspath $(CHECK_TOP_DEF:.def=.odb)) \
+    FLOW_PORT_LIB=$(abspath $(BUILD)/dtrig_port/views/dtrig_port_SS.lib) FLOW_SDC=$(abspath $(CHECK_FUNC_SDC))
+
+.PHONY: report-repair-classes
+report-repair-classes:
+	@$(call check_session,repair_classes.tcl,repair_classes,$(REPAIR_CLASS_ENV))
+	@rm -f $(CHECKS)/repair_classes.without.rpt
+	@cd $(CHECKS) && while IFS= read -r class; do \
+	    $(CHECK_ENV) $(REPAIR_CLASS_ENV) FLOW_REMOVE_CLASS="$$class" $(ROUTER) $(CURDIR)/scripts/repair_classes.tcl \
+	        >> logs/repair_classes.without.log 2>&1 || { tail -20 logs/repair_classes.without.log; exit 1; }; \
+	done < repair_classes.list
+	@cat $(CHECKS)/repair_classes.rpt $(CHECKS)/repair_classes.without.rpt
 
 # A design with no clock gives no path; a DEF cut short has no end.
 reports-selftest:
