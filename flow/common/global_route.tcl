@@ -20,6 +20,16 @@ global_route -start_incremental
 # Repair settings of the router's own (tools/hooks)
 source $::env(FLOW_REPAIR_HOOK)
 repair_design
+# Test input trees, repaired once more with their case values lifted (settings)
+if {[info exists test_inputs]} {
+    dict for {port value} $test_inputs {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design
+    dict for {port value} $test_inputs {
+        set_case_analysis $value [get_ports $port]
+    }
+}
 # Setup repair takes out no buffers, so that the port buffers stay.
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal
 detailed_placement

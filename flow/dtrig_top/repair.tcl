@@ -26,6 +26,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
+# Test input trees, repaired once more with their case values lifted (settings)
+dict for {port value} $test_inputs {
+    unset_case_analysis [get_ports $port]
+}
+repair_design
+dict for {port value} $test_inputs {
+    set_case_analysis $value [get_ports $port]
+}
 detailed_placement
 
 # Setup repair here sizes cells only. With ideal clocks it also buffered thousands of long paths,

@@ -84,6 +84,11 @@ set early_feed_wire 0.3
 # where the kit's signal average is 32.3 ohm/um. Placement-stage repair prices long nets by M4.
 set signal_wire_layer M4
 
+# Test inputs with their functional values
+# Every mode holds them constant, so repair passes over their trees, while sign-off holds every net
+# to the slew and load limits. Repair takes them once more with the case values lifted.
+set test_inputs {test_mode 0 scan_en 0}
+
 # Fanout limit for repair at placement and after the chains
 set max_fanout 24
 
