@@ -154,6 +154,8 @@ report-placed-cells:
 REPAIR_CLASS_ENV = FLOW_CORNER=SS FLOW_INPUT_DB=$(abspath $(CHECK_TOP_DEF:.def=.odb)) \
     FLOW_PORT_LIB=$(abspath $(BUILD)/dtrig_port/views/dtrig_port_SS.lib) FLOW_SDC=$(abspath $(CHECK_FUNC_SDC))
 
+REPAIR_CLASS_LIST ?= repair_classes.list
+
 .PHONY: report-repair-classes
 report-repair-classes:
 	@$(call check_session,repair_classes.tcl,repair_classes,$(REPAIR_CLASS_ENV))
@@ -161,7 +163,7 @@ report-repair-classes:
 	@cd $(CHECKS) && while IFS= read -r class; do \
 	    $(CHECK_ENV) $(REPAIR_CLASS_ENV) FLOW_REMOVE_CLASS="$$class" $(ROUTER) $(CURDIR)/scripts/repair_classes.tcl \
 	        >> logs/repair_classes.without.log 2>&1 || { tail -20 logs/repair_classes.without.log; exit 1; }; \
-	done < repair_classes.list
+	done < $(REPAIR_CLASS_LIST)
 	@cat $(CHECKS)/repair_classes.rpt $(CHECKS)/repair_classes.without.rpt
 
 # A design with no clock gives no path; a DEF cut short has no end.
@@ -170,5 +172,8 @@ reports-selftest:
 	@: > $(SELFTEST)/no_clocks.sdc
 	@$(call expect_failure,worst_paths,report-worst-paths WORST_RUNS=func.SS CHECK_LEVEL=port \
 	    CHECK_FUNC_SDC=$(SELFTEST)/no_clocks.sdc,fault: setup: no path read)
+	@printf '%s\n' 'pair -> no such unit' > $(SELFTEST)/repair_classes_unknown.list
+	@$(call expect_failure,repair_classes,report-repair-classes \
+	    REPAIR_CLASS_LIST=$(abspath $(SELFTEST))/repair_classes_unknown.list,no class .pair -> no such unit.)
 	@head -n 60000 $(CHECK_PORT_DEF) > $(SELFTEST)/port_cut.def
 	@$(call expect_failure,placed_cells,report-placed-cells CHECK_PORT_DEF=$(SELFTEST)/port_cut.def,the file ends before END DESIGN)
