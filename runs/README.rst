@@ -228,5 +228,280 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - as run 17
      - as run 17
      - 008-closure
+   * - 20
+     - top, repair cells of run 17 classed by net, each large class timed without its buffers
+     - a42cc85 on run 17's build
+     - report
+     - as run 17
+     - 0
+     - as run 17
+     - as run 17
+     - -
+     - 23,372 setup repair and scan_en buffers, 3,550 rebuilt cells in 111 classes
+     - 009-area-recovery
+   * - 21
+     - top, no resize kept from timed placement
+     - scratch build
+     - global route
+     - -35.2 (flow)
+     - -138.6
+     - -
+     - 17,256 tracks over capacity
+     - not routed
+     - 63,956 cells at repair
+     - 009-area-recovery
+   * - 22
+     - top, run 21 with each pair region on its partition's side
+     - scratch build
+     - global route
+     - -99.6 (flow)
+     - -678.9
+     - -
+     - 15,293
+     - not routed
+     - 67,347 cells at repair
+     - 009-area-recovery
+   * - 23
+     - top, run 21 without pair regions
+     - scratch build
+     - routed
+     - +50.6 (flow)
+     - 0
+     - +10.1 (flow, FF)
+     - 2,153, all with free tracks
+     - 0 router violations
+     - 61,578 cells
+     - 009-area-recovery
+   * - 24
+     - top, run 21 with regions for registers only
+     - scratch build
+     - global route
+     - -228.3 (flow)
+     - -3049.0
+     - -
+     - 32,052
+     - not routed
+     - 72,064 cells at repair
+     - 009-area-recovery
+   * - 25
+     - top, no pair regions, resize kept
+     - scratch build
+     - global route
+     - +77.5 (flow)
+     - 0
+     - -
+     - 428
+     - not routed
+     - 64,664 cells at repair; three early-fed gates
+     - 009-area-recovery
+   * - 26
+     - top, run 23 with a compare engine region
+     - scratch build
+     - global route
+     - +79.4 (flow)
+     - 0
+     - -
+     - 2,026
+     - not routed
+     - 62,275 cells at repair
+     - 009-area-recovery
+   * - 27
+     - top, run 23 with a 120 ps setup margin after the tree
+     - scratch build
+     - routed
+     - +92.9 (flow)
+     - 0
+     - +10.1 (flow, FF)
+     - 2,682
+     - 0 router violations
+     - 63,631 cells
+     - 009-area-recovery
+   * - 28
+     - top, run 23 with 10 um strips
+     - scratch build
+     - global route stopped (GRT-0232)
+     - -
+     - -
+     - -
+     - 45,125
+     - not routed
+     - die 502.20 x 232.47 um
+     - 009-area-recovery
+   * - 29
+     - top, run 23 with 16 um strips
+     - scratch build
+     - global route
+     - -66.5 (flow)
+     - -613.5
+     - -
+     - 31,577
+     - not routed
+     - die 502.20 x 244.35 um
+     - 009-area-recovery
+   * - 30
+     - top, run 23 with 20 um strips
+     - scratch build
+     - routed
+     - +48.8 (flow)
+     - 0
+     - +10.5 (flow, FF)
+     - 1,462, all with free tracks
+     - 0 router violations
+     - 63,247 cells; die 502.20 x 252.45 um
+     - 009-area-recovery
+   * - 31
+     - top, run 30 with long nets priced at M4
+     - scratch build
+     - routed
+     - +82.5 (flow)
+     - 0
+     - +10.2 (flow, FF)
+     - 792
+     - 0 router violations
+     - 60,134 cells
+     - 009-area-recovery
+   * - 32
+     - top, run 30 with a 140 ps setup margin after the tree
+     - scratch build
+     - routed
+     - +110.3 (flow)
+     - 0
+     - +9.1 (flow, FF)
+     - 1,455
+     - 0 router violations
+     - 63,753 cells, SLVT 18.4%
+     - 009-area-recovery
+   * - 33
+     - top, run 31 with a 130 ps setup margin after the tree
+     - scratch build
+     - routed
+     - +76.2 (flow)
+     - 0
+     - +9.5 (flow, FF)
+     - 845
+     - 0 router violations
+     - 62,123 cells
+     - 009-area-recovery
+   * - 34
+     - top, run 31 with 16 um strips
+     - scratch build
+     - detailed route, with violations
+     - -
+     - -
+     - -
+     - 29,738
+     - 274 router violations
+     - die 502.20 x 244.35 um
+     - 009-area-recovery
+   * - 35
+     - top, run 31 with M4 pricing at the scan chain stage (not kept)
+     - 9fc5fb6 with the chain stage priced at M4
+     - routed
+     - +31.0 (flow)
+     - 0
+     - +10.7 (flow, FF)
+     - 1,268
+     - 0 router violations
+     - 61,818 cells
+     - 009-area-recovery
+   * - 36
+     - top, run 31 with the SRAM read data unbuffered
+     - scratch build
+     - routed
+     - +104.3 (flow)
+     - 0
+     - +9.0 (flow, FF)
+     - 932
+     - 0 router violations
+     - 61,085 cells
+     - 009-area-recovery
+   * - 37
+     - top, run 36 with sizing only at the placement repair
+     - 9fc5fb6
+     - routed; sign-off slack PASS, electrical FAIL (49 SE pins over the slew limit)
+     - +93.3 (flow)
+     - 0
+     - +9.5 (flow, FF)
+     - 702
+     - 0 router violations
+     - 56,063 cells
+     - 009-area-recovery
+   * - 38
+     - both levels, clean build of record: make signoff with the run record on a fresh clone
+     - 9b72a94
+     - routed, GDS, SIGNOFF PASS at both levels
+     - +107.8 top, +52.1 partition (sign-off)
+     - 0
+     - +9.5 top, +9.3 partition (sign-off, FF)
+     - 0
+     - DRC and LVS pass; IR 1.35% top, 0.19% partition; own checks and scan shift pass
+     - die 502.20 x 252.45 um, 68.7%; 56,133 cells; partition as run 17
+     - 009-area-recovery
+   * - 39
+     - partition, release bars on run 38's build
+     - 9b72a94
+     - SIGNOFF PASS with --release (28 passed, record 16 of 16)
+     - +52.1 (sign-off)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - as run 38
+     - as run 38
+     - 009-area-recovery
+   * - 40
+     - top, release bars on run 38's build
+     - 9b72a94
+     - no verdict: the machine was shut down during the run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 009-area-recovery
+   * - 41
+     - both levels, clean build of record on a new machine: make signoff with the run record on a fresh clone
+     - 7801fb6
+     - routed, GDS, SIGNOFF PASS at both levels; final layouts byte for byte those of run 38
+     - +107.8 top, +52.1 partition (sign-off)
+     - 0
+     - +9.5 top, +9.3 partition (sign-off, FF)
+     - 0
+     - DRC and LVS pass; IR 1.35% top, 0.19% partition; own checks and scan shift pass
+     - die 502.20 x 252.45 um, 68.7%; 56,133 cells; partition as run 17
+     - 009-area-recovery
+   * - 42
+     - partition, release bars on run 41's build
+     - 7801fb6
+     - SIGNOFF PASS with --release (28 passed, record 16 of 16)
+     - +52.1 (sign-off)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - as run 41
+     - as run 41
+     - 009-area-recovery
+   * - 43
+     - top, release bars on run 41's build
+     - 7801fb6
+     - SIGNOFF PASS with --release (30 passed, record 18 of 18)
+     - +107.8 (sign-off)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - as run 41
+     - as run 41
+     - 009-area-recovery
+   * - 44
+     - both levels, hand-off set of run 41's build: make handoff handoff-check handoff-selftest handoff-model
+     - 7801fb6
+     - hand-off set written; standalone constraints within 0.0 ps of the sign-off's port slacks in 12 of 12 level, mode and corner runs; self-test failed on its 3 bad inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - model within 0.8 ps of the flat layout once derated
+     - 009-area-recovery
 
-The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 19 all use it.
+The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it.

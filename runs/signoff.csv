@@ -16,16 +16,16 @@ dtrig_port,wire_length_um,113708
 dtrig_top,bench_compare_cycles,256
 dtrig_top,bench_lost_pixels,0
 dtrig_top,bench_trigger_latency_cycles,7
-dtrig_top,cell_area_um2,9887.4
-dtrig_top,core_area_um2,129755
-dtrig_top,die_area_um2,130577
+dtrig_top,cell_area_um2,8771.61
+dtrig_top,core_area_um2,125967
+dtrig_top,die_area_um2,126780
 dtrig_top,excepted_endpoints,760
 dtrig_top,exceptions,18
-dtrig_top,hold_slack_ns,0.007774
+dtrig_top,hold_slack_ns,0.009546
 dtrig_top,max_delays_ns,2.8889
 dtrig_top,period_ns,0.8889
-dtrig_top,power_mw,127.911
-dtrig_top,setup_slack_ns,0.112896
+dtrig_top,power_mw,127.107
+dtrig_top,setup_slack_ns,0.107772
 dtrig_top,synth_cells,43299
 dtrig_top,timed_endpoints,37781
-dtrig_top,wire_length_um,1.18493e+06
+dtrig_top,wire_length_um,1.06211e+06
