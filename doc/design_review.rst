@@ -91,10 +91,10 @@ First review
      - Skew is budgeted as a sum, with internal latency 170 +/- 20 ps, the top leaves inside the
        partition span and 30 ps left for landing and OCV. SRAM clock pins are outside the flop skew
        set.
-     - clock-tree check through the hierarchy on the routed top (run 17): flops 451.9 to 479.8 ps,
-       skew 27.8 ps, SRAM clock pins and lockup latches inside that span. Trunk plan check (run 17):
+     - clock-tree check through the hierarchy on the routed top (run 41): flops 453.5 to 482.9 ps,
+       skew 29.4 ps, SRAM clock pins and lockup latches inside that span. Trunk plan check (run 41):
        every gate and partition pin within 15 ps of the plan at SS and FF, partition pins within
-       5 ps of each other.
+       3.7 ps of each other.
      - passes
    * - R8
      - The root mux and gate delays were faster than ASAP7's cells. The kit has no MUX2 (a buffer
@@ -103,8 +103,8 @@ First review
      - high
      - Clock cells come from an explicit LVT and SLVT list, and the trunk table was rebased (root
        55 ps, gate pins 320 ps, partition pins 342 ps).
-     - clock-tree check at SS (latest flop 479.8 ps against 595 ps), SLVT share on the final
-       netlists and the trunk plan check, which pass (run 17)
+     - clock-tree check at SS (latest flop 482.9 ps against 595 ps), SLVT share on the final
+       netlists and the trunk plan check, which pass (run 41)
      - passes
    * - R9
      - In shift mode ``scan_clk`` reaches a partition's ``core_clk``, ``lnk_clk`` and ``ring_clk``
@@ -114,8 +114,8 @@ First review
      - medium
      - A lockup latch wherever a partition chain changes clock pin, the ``scan_clk`` arrival at each
        partition pin in the trunk plan, and a latency range in the shift constraints.
-     - flat shift-mode timing across the hierarchy at SS and FF (hold +24.1 and +9.2 ps) and scan
-       shift simulation through every chain on the final netlists, both passing (run 17)
+     - flat shift-mode timing across the hierarchy at SS and FF (hold +20.3 and +9.2 ps) and scan
+       shift simulation through every chain on the final netlists, both passing (run 41)
      - passes
    * - R10
      - Pair channels of 14 um get no tap cells, because rows under 14 um beside a macro get none,

@@ -13,18 +13,19 @@ figures rest on.
 The views (GDS, LEF, Liberty at SS, TT and FF, netlists with the scan chain order, SPEF, standalone
 constraints of each mode and corner, and the trunk plan) come from the hand-off set (make handoff),
 which is built from the final layouts of both levels and described in the Alcova-DTRIG hand-off
-set. The measured figures below are from run 17, the clean build of commit a488c62, which is the
-build of record in the run table.
+set. The measured figures below are from run 41, the clean build of commit 7801fb6 (release 1.1),
+which is the build of record in the run table; run 38, the clean build of commit 9b72a94, gave the
+same layout.
 
 Outline and placement
 ---------------------
 
-.. table:: Outline (run 17)
+.. table:: Outline (run 41)
 
    ================================================  ==================
    item                                              size
    ================================================  ==================
-   block (die)                                       502.20 x 260.01 um
+   block (die)                                       502.20 x 252.45 um
    core inset from the die edge, every side          0.54 um
    partition ``dtrig_port``, each of 8               117.18 x 58.59 um
    SRAM ``fakeram_256x128``, each of 16              16.72 x 84 um
@@ -37,12 +38,12 @@ Ports 0 to 3 stand in the north row in orientation R0, and ports 4 to 7 in the s
 that the PPI edge of each partition faces the nearest die edge. Port N + 4 stands under port N. The
 margin between a partition and the die edge holds the port buffers and the ``lnk_clkN`` mux.
 
-.. table:: Partition placement, lower left corner of the placed outline (run 17)
+.. table:: Partition placement, lower left corner of the placed outline (run 41)
 
    ==========================  =============================  ======  ===========
    instances                   x (um)                         y (um)  orientation
    ==========================  =============================  ======  ===========
-   ``u_port0`` to ``u_port3``  16.22, 135.55, 254.88, 374.26  196.02  R0
+   ``u_port0`` to ``u_port3``  16.22, 135.55, 254.88, 374.26  188.46  R0
    ``u_port4`` to ``u_port7``  16.22, 135.55, 254.88, 374.26  5.40    MX
    ==========================  =============================  ======  ===========
 
@@ -55,7 +56,7 @@ Pins
 ----
 
 Signal pins are on M3 along the north and south edges, where M3 carries no supply strap, and on M4
-along the east and west edges. The positions are those of run 17.
+along the east and west edges. The positions are those of run 41.
 
 .. list-table::
    :header-rows: 1
@@ -74,12 +75,12 @@ along the east and west edges. The positions are those of run 17.
      - at the same x as port N - 4
    * - east
      - ``tbase[47:0]``, ``trig_valid``, ``trig_port[2:0]``, ``trig_time[47:0]``
-     - y 73.3 to 100.5 um
+     - y 71.2 to 100.6 um
    * - west
      - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,
        ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``, ``scan_clk``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - y 90.2 to 169.9 um, ``core_clk`` at y 130.0 um
+     - y 86.3 to 128.3 um, ``core_clk`` at y 126.3 um
 
 Port budgets
 ~~~~~~~~~~~~
@@ -113,14 +114,14 @@ A chip register on one of the pins counted from the mean arrival has the stated 
 clock arrives as late after the edge at the block's clock pin as the port registers inside the
 block. Any difference comes out of the outside share.
 
-.. table:: Mean clock arrival at the port registers (run 17, sign-off), ps
+.. table:: Mean clock arrival at the port registers (run 41, sign-off), ps
 
    ===========================================  =====  =====  =====  ==========================
    clock and pins                               SS     TT     FF     port register spread at SS
    ===========================================  =====  =====  =====  ==========================
-   ``core_clk``: ``tbase``, ``trig_*``, chains  431.2  325.2  265.4  11.6 (limit 44.4)
-   ``ring_clk``: ``ring_in*``, ``ring_out*``    328.8  248.2  202.2  5.8 (limit 250)
-   ``scan_clk`` in shift: data and scan ports   443.3  332.3  269.4  104.1 (limit 500)
+   ``core_clk``: ``tbase``, ``trig_*``, chains  438.9  331.9  271.7  9.1 (limit 44.4)
+   ``ring_clk``: ``ring_in*``, ``ring_out*``    321.0  242.7  199.1  7.2 (limit 250)
+   ``scan_clk`` in shift: data and scan ports   448.1  337.2  274.6  115.7 (limit 500)
    ===========================================  =====  =====  =====  ==========================
 
 Clocks and modes
@@ -166,20 +167,22 @@ The top stitches its flops and the partitions' chains into eight chains from ``s
 N, and then the four chains of port N. The flops are SDFH cells with only a QN output, so the data
 inverts at each flop. The chain order of each level is in its chain report in the hand-off set.
 
-.. table:: Chains (run 17, the top's chain report and the flow log)
+.. table:: Chains (run 41, the top's chain report and the flow log)
 
    ================  =========  ================  ============  ===================  ============
    chain             top flops  partition chains  flops in all  lockup latches, top  ``scan_out``
                                                                                      inverted
    ================  =========  ================  ============  ===================  ============
-   0, 1, 2, 4, 5, 6  1,341      4, of port N      7,568         7                    no
+   0, 2, 4, 6        1,341      4, of port N      7,568         7                    no
+   1                 1,342      4, of port 1      7,569         7                    yes
    3                 1,341      4, of port 3      7,568         6                    no
+   5                 1,340      4, of port 5      7,567         7                    yes
    7                 1,340      4, of port 7      7,567         6                    yes
    ================  =========  ================  ============  ===================  ============
 
 A partition's four chains hold 1,557, 1,557, 1,557 and 1,556 flops, with four lockup latches
-inside the partition. A full load of a chain therefore takes 7,568 shift cycles, 75.7 us at
-100 MHz. In shift the tester takes a fifth of the 10 ns cycle on each side. Inputs may change from
+inside the partition. A full load of the longest chain therefore takes 7,569 shift cycles, 75.7 us
+at 100 MHz. In shift the tester takes a fifth of the 10 ns cycle on each side. Inputs may change from
 400 ps to 2 ns after the mean ``scan_clk`` arrival at the registers, and outputs have 2 ns
 outside.
 
@@ -222,27 +225,28 @@ full height on M9, 1.6 um wide, with one VDD and one VSS strap every 25 um acros
 them lie an M8 and M9 mesh, M7 straps that land on the partitions' M6 pins, and M5 straps over the
 SRAMs, whose supply pins are M4 straps. A partition has 11 straps per rail on M6, 0.288 um wide at
 a 5.4 um pitch, running east to west over its whole width above M1 and M2 rails and M5 straps.
-These are the straps of run 17.
+These are the straps of run 41.
 
 The grid expects flip-chip bumps at a 50 um pitch for each rail. Sign-off takes them as ideal
 sources on the M9 straps beneath, so any drop outside the block comes on top of the figures
 below. Static IR drop is held to 2% per rail at SS, split as 0.5% inside a partition and 1.5% at
 the top, because the drops of the two levels add.
 
-.. table:: Power and static IR drop on each level's workload at SS (run 17, sign-off)
+.. table:: Power and static IR drop on each level's workload at SS (run 41, sign-off)
 
    ================  =================  =========  ===============  ===============  =====
    level             power at its pins  at 0.63 V  drop on VDD      drop on VSS      limit
    ================  =================  =========  ===============  ===============  =====
    partition, each   8.34 mW            13.2 mA    0.19% (1.21 mV)  0.18% (1.12 mV)  0.5%
-   top, whole block  127.9 mW           203 mA     1.30% (8.21 mV)  1.20% (7.56 mV)  1.5%
+   top, whole block  127.1 mW           202 mA     1.34% (8.46 mV)  1.35% (8.53 mV)  1.5%
    ================  =================  =========  ===============  ===============  =====
 
 The top's figure counts the eight partitions at 8.34 mW each (66.8 mW) and the sixteen SRAMs at
 the assumed 3 mW each (48 mW), plus 7.2 mW that the SRAM's timing model gives on the workload and
-6.0 mW for the cells of the top. The worst point of each rail lies inside a partition (VDD in
-port 0, VSS in port 5). Added, the two levels come to 1.49% on VDD and 1.38% on VSS, against the 2%
-limit. The activity comes from bench runs without cell delays, so glitch power is left out.
+5.1 mW for the cells of the top. The SRAMs are therefore counted twice, at 48 mW and again at
+7.2 mW. The worst point of each rail lies inside a partition (VDD in port 0, VSS in port 1). Added,
+the two levels come to 1.53% on VDD and 1.53% on VSS, against the 2% limit. The activity comes
+from bench runs without cell delays, so glitch power is left out.
 
 Memories
 --------
@@ -267,26 +271,27 @@ Its plan gives the arrival at each gate and partition pin at SS and FF, and the 
 land within 15 ps of it (Alcova-DTRIG specification, Trunk plan). The plan is
 ``doc/trunk_plan.csv``, and it is part of the hand-off set.
 
-.. table:: Late clock arrivals with the 5% derate (run 17, own checks on both levels), ps
+.. table:: Late clock arrivals with the 5% derate (run 41, own checks on both levels), ps
 
    ==============================================  ==============  ==============  ==========
    point                                           SS              FF              limit
    ==============================================  ==============  ==============  ==========
-   compare gate clock pin                          202.2           126.1
-   other 16 gate clock pins                        245.3 to 255.7  154.4 to 164.4
-   gates and partition pins against the plan       within 1.9      within 1.1      15
-   partition ``core_clk`` pins                     279.9 to 284.9  176.7 to 181.1  spread 30
-   ``core_clk`` at the flops of both levels        451.9 to 479.8                  595 latest
-   skew over those flops                           27.8                            100
-   ``core_clk`` at the SRAM clock pins             458.2 to 477.6
-   ``lnk_clkN`` at the partition's flops, 8 ports  206.9 to 234.2                  350 latest
+   compare gate clock pin                          205.1           127.6
+   pair 4 gate clock pin, fed early                132.6           80.9
+   other 15 gate clock pins                        250.7 to 259.0  157.0 to 165.8
+   gates and partition pins against the plan       within 4.7      within 4.5      15
+   partition ``core_clk`` pins                     284.3 to 288.0  178.9 to 182.2  spread 30
+   ``core_clk`` at the flops of both levels        453.5 to 482.9                  595 latest
+   skew over those flops                           29.4                            100
+   ``core_clk`` at the SRAM clock pins             462.8 to 478.9
+   ``lnk_clkN`` at the partition's flops, 8 ports  206.4 to 213.0                  350 latest
    ``lnk_clkN`` skew inside one port               5.8                             80
    ==============================================  ==============  ==============  ==========
 
 33,189 of the 33,659 ``core_clk`` flops (98.60%) and all sixteen SRAMs are behind a regional gate.
-The enable of each gate, registered one cycle ahead beside it, keeps 417.2 to 520.3 ps of setup
-slack at SS and 125.6 to 177.8 ps of hold slack at FF. The sign-off's clock figures count only the
-registers of the top, one mode at a time, and read 443.3 ps of latency and 147.3 ps of skew. That
+The enable of each gate, registered one cycle ahead beside it, keeps 360.6 to 511.5 ps of setup
+slack at SS and 134.8 to 227.9 ps of hold slack at FF. The sign-off's clock figures count only the
+registers of the top, one mode at a time, and read 448.1 ps of latency and 161.0 ps of skew. That
 skew is the spread in shift, where the ring registers clock 100 to 150 ps ahead of the core
 registers (Alcova-DTRIG specification, Trunk plan).
 
@@ -297,22 +302,22 @@ The sign-off times each level on its extracted layout at SS, TT and FF in both m
 derates and the specification's uncertainty. The top's run takes each partition as its Liberty
 model, so the project's own check also times both levels flat, at SS and FF.
 
-.. table:: Worst slack (run 17), ps
+.. table:: Worst slack (run 41), ps
 
    ==================================  ========  ========  ========  =======  =======  =======
    level, mode, analysis               setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
    ==================================  ========  ========  ========  =======  =======  =======
    partition, func, sign-off           52.1      215.0     265.1     24.6     16.1     9.3
    partition, shift, sign-off          4,545.3   4,592.1   4,616.9   24.6     16.1     9.3
-   top, func, sign-off                 112.9     210.1     249.9     24.0     14.6     7.8
-   top, shift, sign-off                4,249.0   4,466.9   4,582.1   24.0     14.6     7.8
-   both levels flat, func, own check   47.8                228.6     24.1              9.2
-   both levels flat, shift, own check  4,250.2             4,585.0   24.1              9.2
+   top, func, sign-off                 107.8     215.6     254.0     19.9     12.8     9.5
+   top, shift, sign-off                4,229.8   4,453.6   4,574.5   19.9     12.8     9.5
+   both levels flat, func, own check   47.8                249.3     20.3              9.2
+   both levels flat, shift, own check  4,235.1             4,579.8   20.3              9.2
    ==================================  ========  ========  ========  =======  =======  =======
 
 No path has negative slack. The worst flat setup path is the same one in each of the eight
 partitions, inside the position stage. At the outputs the sign-off reads a worst setup slack of
-130.2 ps at SS (``trig_time[3]``) and a worst hold slack of 77.3 ps at FF (``trig_time[18]``).
+177.6 ps at SS (``trig_time[36]``) and a worst hold slack of 48.1 ps at FF (``trig_time[22]``).
 Paths that touch an SRAM are estimates, as explained under Memories.
 
 Timing model of the block
@@ -323,18 +328,18 @@ models, one corner a session, from constraints without an input driver. ``make h
 times it against the flat layout (both netlists and the flow's parasitics) on sample ports of every
 interface, with each port at 0 from its clock. The model's output arcs carry no derate, so the chip
 must derate the model by 5% late and early, as the block's own constraints do. With that derate it
-agrees with the layout within 0.9 ps.
+agrees with the layout within 0.8 ps.
 
-.. table:: Model against layout, largest difference on the sampled ports (run 17), ps
+.. table:: Model against layout, largest difference on the sampled ports (run 44 on run 41's build), ps
 
    ========================  ===========  ========================  ===========  ========================
    interface, check          SS as built  SS with the 5% derate     FF as built  FF with the 5% derate
    ========================  ===========  ========================  ===========  ========================
-   PPI setup and hold        0.7          0.7                       0.6          0.6
+   PPI setup and hold        0.8          0.8                       0.6          0.6
    ``tbase`` setup and hold  0.0          0.0                       0.0          0.0
-   ``trig_*`` output delay   32.1         0.5                       18.9         0.5
+   ``trig_*`` output delay   30.1         0.7                       18.0         0.5
    ``ring_in*`` setup, hold  0.0          0.0                       0.0          0.0
-   ``ring_out*`` delay       51.0         0.9                       26.7         0.7
+   ``ring_out*`` delay       35.4         0.5                       18.6         0.5
    ========================  ===========  ========================  ===========  ========================
 
 No sampled path starts or ends at an SRAM, so none of these rests on the SRAM's typical model. The
@@ -345,7 +350,7 @@ and corner with no warning or error, and gave the sign-off's port slacks within 
 What was run and what was not
 -----------------------------
 
-.. list-table:: Run on the layout of run 17
+.. list-table:: Run on the layout of run 41
    :header-rows: 1
    :widths: 60 40
 
@@ -364,7 +369,7 @@ What was run and what was not
      - pass, and each check fails on its bad input
    * - scan shift simulation of the top's final netlist, all eight chains at once, with the
        functional clocks running and the PPI, timebase and ring inputs toggling
-     - pass, no wrong cycle in 30,593 (chain 7: 30,594) per chain
+     - pass, no wrong cycle in 30,597 to 30,599 per chain
    * - scan shift simulation of the partition's final netlist, its four chains with its three clock
        pins 50 to 350 ps behind ``scan_clk`` in two orders
      - pass, no wrong cycle in 6,549 (chain 3: 6,550) per chain
