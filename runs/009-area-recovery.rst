@@ -418,6 +418,7 @@ The release bars and the hand-off set ran on run 41's build in its clone, one si
            make handoff-check, top runs after run 43         6 of 6 PASS, largest difference 0.0 ps
            make handoff-selftest                             rc 0: missing, wrong and unknown port each failed
            make handoff-model                                rc 0 (table below)
+           make trunk-plan into a scratch folder             rc 0, equal to doc/trunk_plan.csv line for line
 
 The hand-off check of each level ran only after that level's release run, because it reads the
 sign-off's port slacks from the sign-off's output folder. ``make handoff`` and the model ran beside
@@ -437,6 +438,18 @@ that machine was shut down, and gave no verdict, so the release rests on runs 42
 
 The model's output arcs carry no derate, so a chip that derates them by 5% late and early, as the
 block's own constraints do, times them within 0.8 ps of the layout (release 1.0: 0.9 ps).
+
+Landing checks
+--------------
+
+Release 1.0's landing checks ran their twelve steps one after another in 1,411 s. They now run in
+two lanes side by side: the flow steps through placement, equivalence, early sign-off and the
+floorplan and reset checks in one lane with every tool pinned to 8 threads, and the sign-off's lock,
+design, bench, coverage and partition mutant checks in the other on 7. The top's mutants then run
+alone on all 15 cores. No step was dropped. ``.ci/run`` with an empty HOME on a fresh clone of
+commit 7801fb6 (2026-12-26, 15:10:31 to 15:24:20 UTC, with no other run on the machine but a
+two-minute trunk plan session of 8 threads) passed 12 of 12 steps in 829 s; the top's mutants took
+621 s of it. An earlier run of the same checks beside a release run took 1,239 s.
 
 What was not run
 ----------------
