@@ -476,6 +476,10 @@ Registers of the top (node 8)
      - ``STATUS``
      - RO, W1C
      - 0 ring_overrun (sticky, cleared by writing 1 or by a ring reset)
+   * - 0x01C
+     - ``TRIG_HOLDOFF``
+     - RW
+     - 31:0 holdoff after each trigger, in ``core_clk`` cycles (release 1.2)
    * - 0x100 + 0x20 N
      - ``TOL``
      - RW
@@ -504,7 +508,7 @@ Registers of the top (node 8)
      - ``RESULT``
      - RO
      - 0 triggered; 1 mismatch; 2 short (video, fewer pixels than W x H); 3 window error flag;
-       4 FIFO overrun flag; 5 bank overrun; 31:16 windows compared, wrapping
+       4 FIFO overrun flag; 5 bank overrun; 6 held off (release 1.2); 31:16 windows compared, wrapping
    * - 0x200
      - ``BANK_CTRL``
      - RW
@@ -533,6 +537,72 @@ A ring write to ``BANK_CTRL`` with bit 31 set starts one access of a bank word. 
 still reads 1 is ignored, all fields included. ``BANK_DATA*`` are held from the start of a bank write
 until its end, so a host write to them in that time is answered only after the access. A host write
 to them during a bank read lands at once and is then overwritten by the word read.
+
+Trigger holdoff
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``TRIG_HOLDOFF``. After a trigger the block sends no further trigger for
+``TRIG_HOLDOFF`` cycles, which matches an acquisition controller that is busy with the capture that
+the trigger started. Release 1.1 has no such register: there address 0x01C reads 0 and ignores
+writes, and bit 6 of ``RESULT`` reads 0. With ``TRIG_HOLDOFF`` at 0 every outcome of release 1.2 is
+that of release 1.1.
+
+The top keeps one holdoff count. In the cycle after ``trig_valid`` is high (cycle T) the count holds
+``TRIG_HOLDOFF``, and it then falls by one each ``core_clk`` cycle until it reaches 0. The count runs
+whatever the clock gates do. A window decision that would trigger while the count is not zero is held
+off:
+
+* ``trig_valid`` stays low, and ``TRIG_COUNT`` does not count it;
+* the port's ``RESULT`` bit 0 stays clear and bit 6 is set;
+* bits 1 to 5, ``MISMATCH``, ``FIRST_READ``, ``LAST_READ`` and the count of windows compared are
+  recorded as for any other decision.
+
+A decision that would not trigger (its port not in ``TRIG_EN``, or no reason) leaves bit 6 clear,
+held off or not. Bit 6 is written at every decision of the port, like bit 0, so it shows whether the
+port's last decided window was held off.
+
+Seen at the ports, a window whose trigger would assert ``trig_valid`` in cycle T + m is held off when
+m <= ``TRIG_HOLDOFF`` + 2, and triggers when m >= ``TRIG_HOLDOFF`` + 3. The decision comes two cycles
+before its ``trig_valid``, and the next decision follows a trigger's decision by 10 cycles at the
+earliest, so m is never below 10. The values 1 to 7 therefore hold nothing off, and 8 is the smallest
+value that does: with 8, a window that would trigger at T + 10 is held off and one at T + 11 triggers.
+A held-off decision does not load the count, so a holdoff is never extended by the windows that it
+holds off.
+
+The holdoff belongs to the block, not to a port, because ``trig_valid`` is one output. The first
+decision that would trigger after the count has reached 0 wins. The round robin of the compare engine
+does not change with the holdoff. As an example, take eight ports that fail in lock step every frame
+(a genlocked target) with ``TRIG_HOLDOFF`` at 100,000, longer than the eight decisions of a frame and
+shorter than a frame. The engine decides ports 0 to 7 in turn, port 0 triggers, and ports 1 to 7 are
+held off with bit 6 set. The next frame repeats this, so ``trig_port`` is always 0 and only
+``RESULT`` shows that the other ports failed too.
+
+.. list-table:: Requests that meet on the holdoff
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ring write to ``TRIG_HOLDOFF`` while the count runs
+     - the count is 0 from the cycle after the write takes effect, so the next decision that would
+       trigger does, and the new value applies from the next trigger; writing 0 gives release 1.1's
+       outcomes at once
+   * - ring write to ``TRIG_HOLDOFF`` that takes effect in the cycle in which ``trig_valid`` is high
+     - the write wins: the register takes the new value, the count is 0 after that cycle, and that
+       trigger holds nothing off
+   * - decision in the last held cycle and in the first free one
+     - a trigger that would come at T + ``TRIG_HOLDOFF`` + 2 is held off, one at T + ``TRIG_HOLDOFF`` + 3
+       is sent
+   * - ``ARM`` of a port while the count runs
+     - bit 6 clears with the rest of ``RESULT``; the count goes on, and a decision in the arm's cycle is
+       written after the clear
+   * - ``core_rst_n`` while the count runs
+     - the count and ``TRIG_HOLDOFF`` are cleared
+   * - ``ring_rst_n`` while the count runs
+     - neither changes, as for ``TRIG_EN``; the count runs through the ring reset
+   * - ring read of ``TRIG_HOLDOFF``
+     - returns the value written, all 32 bits (0xFFFFFFFF reads back as written)
+
+The count is 32 bits wide, so the longest holdoff is 4,294,967,295 cycles, about 3.8 s at 1.125 GHz.
 
 Bank pair and compare
 ---------------------
