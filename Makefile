@@ -27,6 +27,23 @@ synth-top: $(BUILD)/dtrig_top/synth/netlist.v
 early-top: $(BUILD)/dtrig_top/early.pass
 check-floorplan: $(BUILD)/dtrig_port/floorplan_check.pass
 
+# Release 1.2: the patched RTL, reference model and bench of the holdoff ECO, as copies under build/
+ECO_SOURCES := $(BUILD)/eco
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/sources.md5
+
+$(ECO_SOURCES)/inputs.md5: $(ECO_PATCHES) $(TOP_RTL) model/dtrig_top_model.sv tb/dtrig_top_tb.sv tb/dsi_pkg.sv FORCE
+	mkdir -p $(@D)
+	@$(stamp)
+$(ECO_SOURCES)/sources.md5: $(ECO_SOURCES)/inputs.md5
+	rm -rf $(@D)/rtl $(@D)/model $(@D)/tb
+	cp -r rtl model tb $(@D)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	find $(@D)/rtl $(@D)/model $(@D)/tb -name '*.orig' -delete
+	cd $(@D) && md5sum $$(find rtl model tb -type f | sort) > sources.md5.new
+	cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
+
 ci: synth-port place-port equivalence-port early-port check-floorplan synth-top early-top
 
 # what every landing runs (the README's test command)

@@ -1,0 +1,87 @@
+# Top, release 1.1 and the holdoff ECO alike: modes, macros, scan, port budgets and crossings
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dtrig_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dtrig_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+# The port partition, hardened once; its views come from its own routed layout, one corner a session
+[[macro]]
+name = "dtrig_port"
+lef = "build/dtrig_port/views/dtrig_port.lef"
+gds = "build/dtrig_port/dtrig_port.gds"
+lib = { SS = "build/dtrig_port/views/dtrig_port_SS.lib", TT = "build/dtrig_port/views/dtrig_port_TT.lib", FF = "build/dtrig_port/views/dtrig_port_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the chains are stitched after placement, through the partitions' chains; the RTL ties the partitions' scan inputs low, and with scan_en at 0 no partition register takes them"
+
+# Shift: the tester's budget on every data and scan port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.400, 2.000]
+output_ns = [0.0, 2.000]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another or into a partition's chain; transparent while the leaving register's clock is low"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port*.lnk_active", "u_port*.ring_pending", "u_ring_master.align_req", "u_ring_master.req_toggle", "u_ring_master.u_core.ack_toggle", "u_ring_master.u_core.align_ack", "u_ring_master.u_core.core_up"]
+reason = "wake requests from the partitions' link and ring sides, and the ring master's request, acknowledge, realign and ready flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.request"]
+to = ["u_ring_master.u_core.*"]
+reason = "the request fields are held on the ring side until the request toggle has crossed and been acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.u_core.ack_rdata"]
+to = ["u_ring_master.response"]
+reason = "the response data is held on the core side until the acknowledge toggle has crossed"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_port*.scan_in"]
+reason = "scan links into the partitions' chains; in functional mode the partitions' scan_en is 0, so no register takes them, and in shift every register runs on scan_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "raw core reset into the top's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1"]
+modes = ["func"]
+reason = "raw ring reset into the top's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "lnk_rst_n*"]
+to = ["u_port*.core_rst_n", "u_port*.ring_rst_n", "u_port*.lnk_rst_n"]
+reason = "raw resets into the partitions, each of which synchronizes them in its own domains; the partition's own sign-off checks those synchronizers"
