@@ -6,11 +6,16 @@ BUILD := build
 
 all: ci
 
+# Release 1.2 patches the RTL, the reference model and the bench of release 1.1 into copies
+ECO_SOURCES := $(BUILD)/eco
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/scan.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/eco.mk
 include model/murphi/model.mk
 
 synth-port: $(BUILD)/dtrig_port/synth/netlist.v
@@ -28,8 +33,6 @@ early-top: $(BUILD)/dtrig_top/early.pass
 check-floorplan: $(BUILD)/dtrig_port/floorplan_check.pass
 
 # Release 1.2: the patched RTL, reference model and bench of the holdoff ECO, as copies under build/
-ECO_SOURCES := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/sources.md5
 
