@@ -13,10 +13,10 @@
      localparam logic [15:0] STATUS  = 16'h1C;
  
 +    // Holdoff cases
-+    localparam logic [31:0] LONG_HOLDOFF = 32'd1_000_000;
-+    localparam logic [31:0] LOCK_STEP_HOLDOFF = 32'd20_000;
-+    localparam logic [31:0] SWEEP_OLD = 32'd50_000;
-+    localparam logic [31:0] SWEEP_NEW = 32'd40_000;
++    localparam int LONG_HOLDOFF = 1_000_000;
++    localparam int LOCK_STEP_HOLDOFF = 20_000;
++    localparam int SWEEP_OLD = 50_000;
++    localparam int SWEEP_NEW = 40_000;
 +    localparam int EDGE_COLUMNS = 272;
 +    localparam int EDGE_END = 255;
 +
@@ -58,13 +58,13 @@
      bit     lost_counted = 0;
      bit     result_count_ok = 0;
  
-+    // What the last settle saw: ports in the order decided, and each port's last trigger (-1 for none)
++    // what the last settle saw, -1 for no trigger
 +    int     settle_order[$];
 +    longint settle_seen[8];
 +    longint settle_last_read[8];
 +    logic [31:0] settle_result[8];
 +
-+    // Cycles from a window's last read to its trig_valid, learnt from the first trigger of a run
++    // last read to trig_valid, from the run's first trigger
 +    longint trigger_delay = -1;
 +
      // Test procedures are class methods, which the simulator builds once rather than at every call.
@@ -119,7 +119,7 @@
              waited = 0;
              waiting = 1;
              while (waiting && waited < 3000 + extra_cycles) begin
-@@ -860,13 +902,61 @@
+@@ -860,13 +902,60 @@
              repeat (30) @(posedge core_clk);
  
              for (int p = 0; p < 8; p++) begin
@@ -142,8 +142,7 @@
 +            end
 +            settle_order.sort() with (figures[item].last_read);
 +
-+            // decisions in the engine's order; a held-off window would have triggered its delay
-+            // after its last read
++            // decisions in the engine's order
 +            foreach (settle_order[k]) begin
 +                int p;
 +                longint due;
@@ -184,7 +183,7 @@
                  check_equal($sformatf("MISMATCH of port %0d", p), f.mismatch, last[p].mismatch);
                  check_equal($sformatf("RESULT of port %0d", p), f.result, model.result_word(p, last[p]));
                  if (f.last_read < f.first_read
-@@ -885,17 +975,15 @@
+@@ -885,17 +974,15 @@
                      end
                  end
                  if (lost_counted) begin
@@ -207,7 +206,7 @@
                      latency = t.seen - 1 - f.last_read;
                      if (latency > max_trigger_latency) begin
                          max_trigger_latency = int'(latency);
-@@ -1188,6 +1276,288 @@
+@@ -1188,6 +1275,270 @@
              end
              reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
              reg_expect(TOP_NODE, TOP_STATUS, 0, "STATUS");
@@ -215,9 +214,8 @@
 +            reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
 +        endtask
 +
-+        // Holdoff on two video ports with one line each. A (port 3) compares a_words words ending at
-+        // column EDGE_END, and B (port 4) b_words words ending eight columns later, so that B's window
-+        // end waits while A's is compared and B's decision follows A's with nothing between.
++        // Two one-line video windows: A (port 3) ends at column EDGE_END and B (port 4) eight columns
++        // later, so B's window end waits through A's compare and B is decided right after A.
 +        task automatic edge_windows(int a_words, int b_words);
 +            reg_write(3, WIN_X0, EDGE_END + 1 - 4 * a_words);
 +            reg_write(3, WIN_W, 4 * a_words);
@@ -230,7 +228,7 @@
 +            build_video(4, video(EDGE_COLUMNS, 1, 0, 14, b_fails));
 +        endfunction
 +
-+        // One frame on A and B, after TRIG_HOLDOFF is written if write is set, which clears the count
++        // one frame on A and B
 +        task automatic edge_round(bit write, logic [31:0] holdoff, bit b_fails = 1);
 +            if (write) begin
 +                reg_write(TOP_NODE, TRIG_HOLDOFF, holdoff);
@@ -240,7 +238,7 @@
 +            settle(8'h18);
 +        endtask
 +
-+        // Triggers and RESULT bits 0 and 6 of A and B in the last round
++        // A and B in the last round
 +        task automatic expect_edges(string what, bit a_sent, bit a_held, bit b_sent, bit b_held);
 +            check_equal($sformatf("trigger of A, %s", what), settle_seen[3] >= 0, a_sent);
 +            check_equal($sformatf("RESULT bit 0 of A, %s", what), settle_result[3][0], a_sent);
@@ -251,8 +249,8 @@
 +        endtask
 +
 +        task automatic holdoff_edges();
-+            int spacing;
-+            int wide_spacing;
++            int b_words[3] = '{1, 2, 12};
++            int spacing[3];
 +            for (int p = 3; p < 5; p++) begin
 +                drivers[p].random_alignment = 0;
 +                drivers[p].skew = '{0, 0, 0, 0};
@@ -269,43 +267,31 @@
 +            send_plans(8'h18);
 +            wait_capture_done(8'h18);
 +
-+            // B's trigger at the least spacing after A's, then the holdoffs around it
-+            edge_windows(32, 1);
-+            edge_round(1, 0);
-+            expect_edges("TRIG_HOLDOFF 0", 1, 0, 1, 0);
-+            check_equal("ports decided", settle_order.size(), 2);
-+            check_equal("port decided first", settle_order[0], 3);
-+            spacing = int'(settle_seen[4] - settle_seen[3]);
-+            $display("B's trigger %0d cycles after A's with one word", spacing);
-+            if (spacing < 10) begin
-+                fail($sformatf("two triggers %0d cycles apart", spacing));
++            // last held and first free cycles
++            foreach (b_words[i]) begin
++                edge_windows(32, b_words[i]);
++                edge_round(1, 0);
++                expect_edges("TRIG_HOLDOFF 0", 1, 0, 1, 0);
++                check_equal("port decided first", settle_order[0], 3);
++                spacing[i] = int'(settle_seen[4] - settle_seen[3]);
++                $display("B's trigger %0d cycles after A's with %0d words", spacing[i], b_words[i]);
++                if (spacing[i] < 10) begin
++                    fail($sformatf("two triggers %0d cycles apart", spacing[i]));
++                end
++                edge_round(1, spacing[i] - 2);
++                expect_edges($sformatf("TRIG_HOLDOFF %0d, the last held cycle", spacing[i] - 2), 1, 0, 0, 1);
++                edge_round(1, spacing[i] - 3);
++                expect_edges($sformatf("TRIG_HOLDOFF %0d, the first free cycle", spacing[i] - 3), 1, 0, 1, 0);
++                if (spacing[i] - 2 != 8 && spacing[i] - 3 != 8) begin
++                    edge_round(1, 8);
++                    expect_edges("TRIG_HOLDOFF 8", 1, 0, spacing[i] > 10, spacing[i] <= 10);
++                end
 +            end
++            edge_windows(32, 1);
 +            edge_round(1, 1);
 +            expect_edges("TRIG_HOLDOFF 1", 1, 0, 1, 0);
-+            edge_round(1, 7);
-+            expect_edges("TRIG_HOLDOFF 7", 1, 0, 1, 0);
-+            edge_round(1, 8);
-+            expect_edges("TRIG_HOLDOFF 8", 1, 0, spacing > 10, spacing <= 10);
-+            if (spacing != 10) begin
-+                edge_round(1, spacing - 2);
-+                expect_edges("the last held cycle", 1, 0, 0, 1);
-+                edge_round(1, spacing - 3);
-+                expect_edges("the first free cycle", 1, 0, 1, 0);
-+            end
 +
-+            // the same edges twelve words later
-+            edge_windows(32, 12);
-+            edge_round(1, 0);
-+            expect_edges("TRIG_HOLDOFF 0", 1, 0, 1, 0);
-+            wide_spacing = int'(settle_seen[4] - settle_seen[3]);
-+            $display("B's trigger %0d cycles after A's with twelve words", wide_spacing);
-+            edge_round(1, wide_spacing - 2);
-+            expect_edges("the last held cycle", 1, 0, 0, 1);
-+            edge_round(1, wide_spacing - 3);
-+            expect_edges("the first free cycle", 1, 0, 1, 0);
-+
-+            // a long holdoff cut short by writes of 0 and of a short value
-+            edge_windows(32, 1);
++            // long holdoff cut short
 +            edge_round(1, LONG_HOLDOFF);
 +            expect_edges("a long holdoff", 1, 0, 0, 1);
 +            edge_round(1, 0);
@@ -315,14 +301,14 @@
 +            edge_round(1, 20);
 +            expect_edges("TRIG_HOLDOFF written 20 in a long holdoff", 1, 0, 0, 1);
 +
-+            // an arm clears bit 6 and leaves the count running
++            // arm inside the count
 +            edge_round(1, LONG_HOLDOFF);
 +            arm_ports(8'h10);
 +            check_figures_clear(8'h10);
 +            edge_round(0, 0);
 +            expect_edges("the round after B's arm", 0, 1, 0, 1);
 +
-+            // decisions that would not trigger leave bit 6 clear inside the holdoff
++            // no trigger, no bit 6
 +            edge_windows(32, 12);
 +            edge_round(0, 0, 0);
 +            expect_edges("B inside tolerance", 0, 1, 0, 0);
@@ -332,17 +318,15 @@
 +            check_equal("RESULT bit 1 of B out of TRIG_EN", settle_result[4][1], 1);
 +            reg_write(TOP_NODE, TRIG_EN, 32'h18);
 +
-+            edge_windows(32, 1);
-+            write_sweep(spacing);
++            write_sweep(spacing[0]);
 +            reg_write(TOP_NODE, TRIG_HOLDOFF, 0);
 +            for (int p = 3; p < 5; p++) begin
 +                drivers[p].random_alignment = 1;
 +            end
 +        endtask
 +
-+        // One step of the write sweep. The frames of A and B leave at a point where every clock
-+        // has the same phase, and TRIG_HOLDOFF is written with SWEEP_NEW from launch ring cycles
-+        // later. Times come back relative to that point, A's trigger and B's (-1 for none).
++        // Frames of A and B sent from a point where every clock has the same phase, with TRIG_HOLDOFF
++        // written launch ring cycles later; times relative to that point, -1 for no trigger
 +        task automatic sweep_step(int launch, output longint start, output longint trigger,
 +                                  output longint following, output longint request, output longint answer);
 +            logic [31:0] ignored;
@@ -381,9 +365,9 @@
 +            following = (taken.size() > 0) ? taken[0].seen - start : -1;
 +        endtask
 +
-+        // The model takes the write before A's decision, between A's and B's, or after B's,
-+        // and the figures of A and B are checked against it.
-+        task automatic sweep_decide(int place, longint start, longint trigger, int spacing);
++        // model with the write before A (place 0), between A and B (1) or after B (2)
++        task automatic sweep_decide(int place, longint start, longint trigger, longint following,
++                                    int spacing);
 +            decision_t decided[2];
 +            logic [31:0] result;
 +            if (place == 0) begin
@@ -397,6 +381,7 @@
 +            if (place == 2) begin
 +                model.write_register(TRIG_HOLDOFF, SWEEP_NEW);
 +            end
++            check_equal("trigger of B in a sweep step", following >= 0, decided[1].trigger);
 +            for (int i = 0; i < 2; i++) begin
 +                reg_read(TOP_NODE, port_figure(3 + i, 24), result);
 +                check_equal($sformatf("RESULT of port %0d in a sweep step", 3 + i), result,
@@ -404,13 +389,9 @@
 +            end
 +        endtask
 +
-+        // A ring write of TRIG_HOLDOFF across A's trigger, B following at spacing cycles. Its
-+        // cycle W cannot be seen, so it is found where it clears the count: with A's trigger at T
-+        // and B's decision at T + spacing - 2, B triggers for T <= W <= T + spacing - 3 (W = T by
-+        // the write winning) and is held off on either side, by the old count after it and by the
-+        // new one before. The write's launch is fixed and A's compare grows by a word a step,
-+        // moving T one cycle later, so the first step that B triggers fixes W, and the steps
-+        // after it must follow the interface cycle by cycle.
++        // A ring write of TRIG_HOLDOFF across A's trigger. Its cycle cannot be seen, so the launch is
++        // held and A's trigger moves a cycle a step: the first step in which B triggers puts the write
++        // just before B's decision, and from there the model places it cycle by cycle.
 +        task automatic write_sweep(int spacing);
 +            localparam int CENTRE_WORDS = 40;
 +            longint start;
@@ -426,21 +407,21 @@
 +            int held_after;
 +            bit found;
 +
-+            // a write well ahead of A's trigger places the launch
++            // placing the launch
 +            edge_windows(CENTRE_WORDS, 1);
 +            sweep_step(0, start, trigger, following, request, answer);
 +            if (answer >= trigger) begin
 +                fail("sweep write at launch 0 is answered after A's trigger");
 +            end
-+            sweep_decide(0, start, trigger, spacing);
++            sweep_decide(0, start, trigger, following, spacing);
 +            launch = int'((trigger + spacing + 4 - 33 - request) / 5.6) + 1;
 +
-+            // launches a ring cycle earlier each step until B triggers
++            // coarse: a ring cycle earlier a step
 +            found = 0;
 +            for (int step = 0; step < 16 && launch >= 0 && !found; step++) begin
 +                sweep_step(launch, start, trigger, following, request, answer);
 +                found = following >= 0;
-+                sweep_decide(found ? 1 : 2, start, trigger, spacing);
++                sweep_decide(found ? 1 : 2, start, trigger, following, spacing);
 +                if (!found) begin
 +                    launch--;
 +                end
@@ -450,7 +431,7 @@
 +                return;
 +            end
 +
-+            // A's compare a word longer each step, the launch fixed
++            // fine: A a word longer a step
 +            found = 0;
 +            sent_steps = 0;
 +            held_after = 0;
@@ -486,7 +467,7 @@
 +                end else if (found) begin
 +                    held_after++;
 +                end
-+                sweep_decide(place, start, trigger, spacing);
++                sweep_decide(place, start, trigger, following, spacing);
 +            end
 +            $display("sweep: B triggered in %0d steps", sent_steps);
 +            if (!found || held_after == 0) begin
@@ -496,7 +477,7 @@
          endtask
  
          // Ring protocol: node numbers, missing nodes and registers, malformed packets, overrun
-@@ -1205,6 +1575,7 @@
+@@ -1205,6 +1556,7 @@
          task automatic test_ring();
              logic [31:0] data;
              ring_status_t status;
@@ -504,7 +485,7 @@
              power_up();
  
              // every node keeps its own registers
-@@ -1243,7 +1614,12 @@
+@@ -1243,7 +1595,12 @@
                  reg_expect(TOP_NODE, port_figure(p, 20), 0, "MISMATCH");
                  reg_write(TOP_NODE, port_figure(p, 0), 0);
              end
@@ -518,7 +499,7 @@
              reg_expect(TOP_NODE, 16'h300, 0, "missing top register");
              reg_write(TOP_NODE, 16'h300, 32'h77);
              reg_expect(TOP_NODE, 16'h300, 0, "missing top register after a write");
-@@ -1369,9 +1745,79 @@
+@@ -1369,9 +1726,112 @@
                  expect_order(-1, 8);
                  settle(8'hFF);
              end
@@ -535,70 +516,103 @@
 +            return count;
 +        endfunction
 +
-+        // Eight ports failing in lock step, with a holdoff longer than their eight decisions and
-+        // shorter than a frame: one trigger a frame, from the port decided first
++        // failing frame on every port
++        task automatic lock_step_frame(longint start_at);
++            for (int p = 0; p < 8; p++) begin
++                build_video(p, video(40, 36, 0, 31, 1));
++            end
++            if (start_at >= 0) begin
++                if (tbase > start_at) begin
++                    fail("lock-step frame cannot start in time");
++                end
++                while (tbase < start_at) begin
++                    @(posedge core_clk);
++                end
++            end
++            send_plans(8'hFF);
++            settle(8'hFF);
++            check_equal("ports decided in a lock-step frame", settle_order.size(), 8);
++            for (int i = 1; i < settle_order.size(); i++) begin
++                check_equal($sformatf("port decided %0d after port %0d", i, settle_order[0]), settle_order[i],
++                            (settle_order[0] + i) % 8);
++            end
++        endtask
++
++        // Eight ports failing in lock step
 +        task automatic lock_step();
-+            longint first_trigger;
++            longint last_trigger;
 +            longint held_span;
++            longint lead;
 +            longint start_at;
++            int sent;
 +            reg_write(TOP_NODE, TRIG_HOLDOFF, LOCK_STEP_HOLDOFF);
++            start_at = -1;
 +            for (int frame = 0; frame < 2; frame++) begin
 +                int unsigned count_before;
 +                int first;
 +                count_before = model.trigger_count;
-+                for (int p = 0; p < 8; p++) begin
-+                    build_video(p, video(40, 36, 0, 31, 1));
-+                end
-+
-+                // The second frame's first decision is due just after the first trigger's holdoff,
-+                // and before the end of a holdoff that the held decisions would have loaded.
-+                if (frame == 1) begin
-+                    if (tbase > start_at) begin
-+                        fail("second lock-step frame cannot start in time");
-+                    end
-+                    while (tbase < start_at) begin
-+                        @(posedge core_clk);
-+                    end
-+                end
-+                send_plans(8'hFF);
-+                settle(8'hFF);
-+
++                lock_step_frame(start_at);
 +                first = settle_order[0];
-+                check_equal("ports decided in a lock-step frame", settle_order.size(), 8);
-+                for (int i = 0; i < 8; i++) begin
++                foreach (settle_order[i]) begin
 +                    int p;
-+                    p = (first + i) % 8;
-+                    check_equal($sformatf("port decided %0d after port %0d", i, first), settle_order[i], p);
++                    p = settle_order[i];
 +                    check_equal($sformatf("trigger of lock-step port %0d", p), settle_seen[p] >= 0, i == 0);
-+                    check_equal($sformatf("RESULT bit 0 of lock-step port %0d", p), settle_result[p][0], i == 0);
-+                    check_equal($sformatf("RESULT bit 6 of lock-step port %0d", p), settle_result[p][6], i != 0);
++                    check_equal($sformatf("RESULT bit 0 of lock-step port %0d", p), settle_result[p][0],
++                                i == 0);
++                    check_equal($sformatf("RESULT bit 6 of lock-step port %0d", p), settle_result[p][6],
++                                i != 0);
 +                end
 +                reg_expect(TOP_NODE, TRIG_COUNT, count_before + 1, "TRIG_COUNT after a lock-step frame");
-+                if (frame == 0) begin
-+                    first_trigger = settle_seen[first];
-+                    held_span = settle_last_read[settle_order[7]] - settle_last_read[first];
-+                    start_at = first_trigger + LOCK_STEP_HOLDOFF + 3 + held_span / 2
-+                               - (first_trigger - frame_start[first]);
-+                end else if (settle_seen[first] - first_trigger > LOCK_STEP_HOLDOFF + 2 + held_span) begin
++
++                // The second frame is due just after the first trigger's holdoff, before the end of
++                // one that the held decisions would have loaded; the third across the second's end.
++                if (frame == 1 && settle_seen[first] - last_trigger > LOCK_STEP_HOLDOFF + 2 + held_span) begin
 +                    fail($sformatf("second lock-step trigger %0d cycles after the first, too late to tell",
-+                                   settle_seen[first] - first_trigger));
++                                   settle_seen[first] - last_trigger));
++                end
++                last_trigger = settle_seen[first];
++                held_span = settle_last_read[settle_order[7]] - settle_last_read[first];
++                lead = last_trigger - frame_start[first];
++                start_at = last_trigger + LOCK_STEP_HOLDOFF + 2 - lead
++                           + (frame == 0 ? held_span / 2 + 1 : -held_span / 2);
++            end
++
++            // frame across the count's end
++            lock_step_frame(start_at);
++            sent = -1;
++            foreach (settle_order[i]) begin
++                if (settle_seen[settle_order[i]] >= 0) begin
++                    sent = i;
++                    break;
++                end
++            end
++            check_equal("triggers of a lock-step frame across the end of the count", settle_triggers(), 1);
++            if (sent < 1) begin
++                fail("lock-step frame did not meet the end of the count");
++            end else begin
++                $display("lock-step frame across the end of the count: %0d held, then port %0d, %0d cycles on",
++                         sent, settle_order[sent], settle_seen[settle_order[sent]] - last_trigger);
++                foreach (settle_order[i]) begin
++                    int p;
++                    p = settle_order[i];
++                    check_equal($sformatf("RESULT bit 0 of lock-step port %0d", p), settle_result[p][0],
++                                i == sent);
++                    check_equal($sformatf("RESULT bit 6 of lock-step port %0d", p), settle_result[p][6],
++                                i != sent);
 +                end
 +            end
 +
-+            // a write of 0 while the count runs: the next frame triggers on every port
++            // write of 0 inside the count
 +            reg_write(TOP_NODE, TRIG_HOLDOFF, 0);
-+            for (int p = 0; p < 8; p++) begin
-+                build_video(p, video(40, 36, 0, 31, 1));
-+            end
-+            send_plans(8'hFF);
-+            settle(8'hFF);
-+            check_equal("triggers of a lock-step frame after TRIG_HOLDOFF is written 0", settle_triggers(), 8);
++            lock_step_frame(-1);
++            check_equal("triggers of a lock-step frame after TRIG_HOLDOFF is written 0",
++                        settle_triggers(), 8);
 +        endtask
 +
          // Requests that meet on one bank
          task automatic arm_raw(logic [7:0] ports, output longint requested, output longint answered);
              logic [31:0] ignored;
-@@ -2034,6 +2480,7 @@
+@@ -2034,6 +2494,7 @@
              reg_expect(TOP_NODE, TRIG_EN, 0, "TRIG_EN after core reset");
              reg_expect(TOP_NODE, TRIG_ERR_EN, 0, "TRIG_ERR_EN after core reset");
              reg_expect(TOP_NODE, TRIG_COUNT, 0, "TRIG_COUNT after core reset");
@@ -606,11 +620,11 @@
              reg_expect(TOP_NODE, TOP_STATUS, 0, "STATUS after core reset");
              for (int p = 0; p < 8; p++) begin
                  reg_read_settled(p, CTRL, data);
-@@ -2106,6 +2553,17 @@
+@@ -2106,6 +2567,17 @@
              standard_setup();
              standard_round(8'hFF);
  
-+            // core reset while the holdoff count runs: count and register are cleared
++            // core reset inside the holdoff
 +            reg_write(TOP_NODE, TRIG_HOLDOFF, LONG_HOLDOFF);
 +            standard_round(8'hFF);
 +            check_equal("triggers of a round under a long holdoff", settle_triggers(), 1);
@@ -624,12 +638,12 @@
              // minimum-length core resets across a ring access to a port
              for (int k = 0; k < 24; k += 2) begin
                  int node;
-@@ -2220,6 +2678,21 @@
+@@ -2220,6 +2692,21 @@
                  reg_write(p, WIN_Y0, 1);
              end
              standard_round(8'hFF);
 +
-+            // ring reset while the holdoff count runs: count and register go on
++            // ring reset inside the holdoff
 +            reg_write(TOP_NODE, TRIG_HOLDOFF, LONG_HOLDOFF);
 +            standard_round(8'hFF);
 +            check_equal("triggers of a round under a long holdoff", settle_triggers(), 1);
@@ -646,7 +660,7 @@
          endtask
  
          // Link reset of one port in mid-burst; the first burst after it may be taken or dropped whole
-@@ -2496,6 +2969,11 @@
+@@ -2496,6 +2983,11 @@
  
      initial begin
          void'($value$plusargs("test=%s", test_name));
