@@ -9,9 +9,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(FLOW_ECO_PATCH)
 
+# Names from the synthesized netlist keep their brackets escaped, as the layout holds them
+proc layout_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_name {name} {
     set dot [string last . $name]
-    return "[string range $name 0 $dot]eco[string range $name [expr {$dot + 1}] end]"
+    return [layout_name "[string range $name 0 $dot]eco[string range $name [expr {$dot + 1}] end]"]
 }
 
 proc net_for {reference} {
@@ -31,7 +36,7 @@ proc net_for {reference} {
             set iterm [$inst findITerm [dict get $reference pin]]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "[$inst getName]_[dict get $reference pin]"]
+                set net [odb::dbNet_create $block "[$inst getName]_[string tolower [dict get $reference pin]]"]
                 $iterm connect $net
             }
             set key "[dict get $reference instance]/[dict get $reference pin]"
@@ -111,7 +116,7 @@ foreach register [dict get $patch registers] {
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [dict get $register master] -> size vt]} {
         error "eco: [dict get $register name] maps to [dict get $register master], which has no scan twin"
     }
-    set name [dict get $register name]
+    set name [layout_name [dict get $register name]]
     if {[$block findInst $name] ne "NULL"} {
         error "eco: $name is already in the layout"
     }

@@ -22,10 +22,12 @@ foreach name [split [read $start_file] \n] {
     if {$name ne ""} { dict set start_cells $name 1 }
 }
 close $start_file
+# Start cells are also locked in place, because repair legalizes what it inserts as it goes.
 set touched 0
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]]} {
         $inst setDoNotTouch 1
+        $inst setPlacementStatus LOCKED
         incr touched
     }
 }
@@ -65,17 +67,29 @@ global_route -start_incremental
 source $::env(FLOW_REPAIR_HOOK)
 if {$mode eq "func"} {
     repair_design
+    # Test input trees, repaired once more with their case values lifted, as in the flow
+    if {[info exists test_inputs]} {
+        dict for {port value} $test_inputs {
+            unset_case_analysis [get_ports $port]
+        }
+        repair_design
+        dict for {port value} $test_inputs {
+            set_case_analysis $value [get_ports $port]
+        }
+    }
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 0 -skip_buffer_removal
 } else {
     repair_timing -hold -hold_margin 0 -skip_buffer_removal
 }
-# Repair sizes and places only the new cells; the start cells stay locked.
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setPlacementStatus LOCKED }
-}
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setPlacementStatus PLACED }
+    if {[dict exists $start_cells [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 0
+    }
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
 }
 global_route -end_incremental
 check_placement -verbose

@@ -68,11 +68,11 @@ set length {}
 set branch_of {}
 set chain_in [open $::env(FLOW_CHAINS_IN)]
 set header [gets $chain_in]
+# Lines are split on blanks and not read as Tcl lists, so that escaped names stay as the layout has them.
 while {[gets $chain_in line] >= 0} {
-    if {[llength $line] != 5} {
+    if {![regexp {^(\d+)\s+(\d+)\s+(\S+)\s+([01])\s+(\S+)$} $line -> chain index clock inverted element]} {
         error "eco: unreadable line in the chain report: $line"
     }
-    lassign $line chain index clock inverted element
     dict lappend chains $chain [list $clock $element]
     if {[regexp {^u_port\d+/\d+/(\d+)$} $element -> count]} {
         dict incr length $chain $count
@@ -108,10 +108,11 @@ foreach register [dict get $patch registers] {
 set added [lsort -command {apply {{a b} {string compare [dict get $a name] [dict get $b name]}}} $added]
 
 foreach register $added {
-    set name [dict get $register name]
-    set inst [$block findInst $name]
+    set inst [$block findInst [dict get $register name]]
+    set name [$inst getName]
     set here [dict get $place $name]
-    set branch [dict get $branch_of [lindex [dict get $register clock_peers] 0]]
+    set peer [[$block findInst [lindex [dict get $register clock_peers] 0]] getName]
+    set branch [dict get $branch_of $peer]
 
     # chain and place in it
     set shortest [tcl::mathfunc::min {*}[dict values $length]]
