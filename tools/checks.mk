@@ -177,3 +177,9 @@ reports-selftest:
 	    REPAIR_CLASS_LIST=$(abspath $(SELFTEST))/repair_classes_unknown.list,no class .pair -> no such unit.)
 	@head -n 60000 $(CHECK_PORT_DEF) > $(SELFTEST)/port_cut.def
 	@$(call expect_failure,placed_cells,report-placed-cells CHECK_PORT_DEF=$(SELFTEST)/port_cut.def,the file ends before END DESIGN)
+
+# The same checks on the holdoff ECO's top, in a folder of their own
+.PHONY: checks-eco
+checks-eco:
+	$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_eco CHECK_TOP_NETLIST=$(BUILD)/dtrig_top_eco/final.v \
+	    CHECK_TOP_SPEF=$(BUILD)/dtrig_top_eco/final.spef

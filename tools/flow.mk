@@ -240,3 +240,13 @@ reset-x:
 	cd $(BUILD)/reset_x && poppy sim --threads $(THREADS) --build-threads $(THREADS) -f files.f --top reset_x_tb > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
 	grep -q "RESET X PASS" $(BUILD)/reset_x/sim.log || { tail -20 $(BUILD)/reset_x/sim.log; exit 1; }
 	tail -1 $(BUILD)/reset_x/sim.log
+
+# The same check on the holdoff ECO's patched RTL
+RESET_X_ECO_SOURCES = $(addprefix $(ECO_SOURCES)/,$(RESET_X_SOURCES:tests/cases/reset_x_tb.sv=)) tests/cases/reset_x_tb.sv
+.PHONY: reset-x-eco
+reset-x-eco: $(ECO_SOURCES)/sources.md5
+	mkdir -p $(BUILD)/reset_x_eco
+	printf '%s\n' $(abspath $(filter-out $(ECO_SOURCES)/,$(RESET_X_ECO_SOURCES))) > $(BUILD)/reset_x_eco/files.f
+	cd $(BUILD)/reset_x_eco && poppy sim --threads $(THREADS) --build-threads $(THREADS) -f files.f --top reset_x_tb > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
+	grep -q "RESET X PASS" $(BUILD)/reset_x_eco/sim.log || { tail -20 $(BUILD)/reset_x_eco/sim.log; exit 1; }
+	tail -1 $(BUILD)/reset_x_eco/sim.log
