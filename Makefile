@@ -53,19 +53,24 @@ ci: synth-port place-port equivalence-port early-port check-floorplan synth-top 
 test:
 	scripts/landing_checks.sh
 
-# Every level from the netlist to GDS, the sign-off command at each level, then the project's own
-# checks and the scan shift simulations. Every step runs; the target fails if any of them failed.
-# The top's shift simulation runs beside the sign-off on its own two threads.
+# Every level from the netlist to GDS, release 1.2's ECO on the routed top included, the sign-off
+# command at each level and on the ECO'd top, then the project's own checks on both tops and the scan
+# shift simulations. Every step runs; the target fails if any of them failed. The tops' shift
+# simulations run beside the sign-off on their own two threads.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-port routed-views-port gds-top
+	$(MAKE) gds-port routed-views-port gds-top eco-top
 	status=0; mkdir -p $(SCAN_SHIFT); \
-	$(MAKE) scan-shift-top > $(SCAN_SHIFT)/top.log 2>&1 & shift=$$!; \
+	{ $(MAKE) scan-shift-top > $(SCAN_SHIFT)/top.log 2>&1; echo $$? > $(SCAN_SHIFT)/top.status; \
+	  $(MAKE) scan-shift-eco > $(SCAN_SHIFT)/eco.log 2>&1; echo $$? > $(SCAN_SHIFT)/eco.status; } & shift=$$!; \
 	$(SIGNOFF) run signoff/dtrig_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/dtrig_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$shift || status=1; cat $(SCAN_SHIFT)/top.log; \
-	$(MAKE) -k checks checks-selftest reports reports-selftest scan-shift-port scan-shift-selftest || status=1; \
+	$(SIGNOFF) run signoff/dtrig_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$shift; cat $(SCAN_SHIFT)/top.log $(SCAN_SHIFT)/eco.log; \
+	test "$$(cat $(SCAN_SHIFT)/top.status)" = 0 && test "$$(cat $(SCAN_SHIFT)/eco.status)" = 0 || status=1; \
+	$(MAKE) -k checks checks-eco checks-selftest reports reports-selftest scan-shift-port scan-shift-selftest \
+	    reset-x-eco || status=1; \
 	exit $$status
