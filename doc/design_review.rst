@@ -208,6 +208,75 @@ Second review
      - top bench run r5 (ring accesses before ``PORT_EN`` is set, one port without a link clock)
      - passes
 
+Review of release 1.2
+---------------------
+
+The plan for the trigger holdoff was reviewed in the same way before its RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - E1
+     - All eight ports fail in lock step every frame (a fixture or a genlocked target) with a holdoff
+       of 100,000 cycles. The round robin decides them about 265 cycles apart, the first triggers
+       and the other seven are held off, and the next frame repeats it, so ``trig_port`` never
+       changes.
+     - high
+     - The holdoff is one for the block, because ``trig_valid`` is one output and the acquisition
+       controller is busy after a trigger. The first decision after the count reaches zero wins, the
+       others are recorded in ``RESULT`` bit 6, and the interface gives the lock-step example.
+     - top bench (patched copy), run markers: eight ports failing together over three frames with a
+       holdoff of 20,000 cycles, one trigger a frame from the first port decided, bit 6 on the
+       other seven, and a frame across the end of the count
+     - passes
+   * - E2
+     - ``TRIG_HOLDOFF`` = 0xFFFFFFFF, a trigger, then the host writes 0. The running count still holds
+       off every failing window for up to 3.8 s, so "0 gives release 1.1's outcomes" is false, and
+       only a core reset ends it.
+     - medium
+     - A ring write to ``TRIG_HOLDOFF`` clears a running count, the new value applies from the next
+       trigger, and the write wins over a trigger in the same cycle.
+     - run compare: a holdoff of 1,000,000 cut short by writes of 0 and of 20, and the write swept
+       across the trigger's cycle with the ring clock locked to the core clock
+     - passes
+   * - E3
+     - ``TRIG_HOLDOFF`` = 7 and a one-word window decided 8 cycles after ``trig_valid``, when the count
+       has just reached zero. The rule "count not zero" triggers it, while a flag registered from the
+       count would hold it off.
+     - medium
+     - The flag is registered from the count's next value, so it equals "count not zero" in every
+       cycle. The interface gives 8 as the smallest value that holds anything off.
+     - run compare: the last held and the first free decision at spacings of 10, 11 and 21 cycles,
+       and values 1 and 7 holding nothing off
+     - passes
+   * - E4
+     - Widening ``result_flags`` from 6 to 7 bits a port renumbers 42 of its flops in the netlist of
+       release 1.1, so "register names match" fails, and the cone copy either reads wrong flags or
+       grows to every flag and the read mux.
+     - medium
+     - ``RESULT`` bit 6 is a register of its own (``held_off[7:0]``), and ``result_flags`` keep their
+       width and names.
+     - the ECO's sign-off (frozen, equiv, rtl) and its patch report: 77 changed registers, 73 added,
+       none removed or renamed
+     - passes
+   * - E5
+     - Placed in the compare engine, ``TRIG_HOLDOFF`` is cut to 30 bits by the engine's register path
+       (0xFFFFFFFF reads back 0x3FFFFFFF). Placed beside ``TRIG_EN`` with the count in the engine, the
+       count's 32-bit load crosses 475 um of die.
+     - low
+     - ``TRIG_HOLDOFF`` and the count sit in the ring master's node 8 logic in the west, on the
+       ungated branch, and only the trigger and the registered flag cross the die.
+     - run ring: all-ones and two patterns read back; the gated share and the new paths of the
+       ECO'd top (checks on the ECO'd top)
+     - passes
+
 Model checking
 --------------
 
