@@ -19,6 +19,12 @@ HANDOFF_TOLERANCE ?= 1.0
 
 PORT_HANDOFF := $(HANDOFF)/dtrig_port
 TOP_HANDOFF := $(HANDOFF)/dtrig_top
+# Release 1.2 hands off the ECO'd top; HANDOFF_TOP_BUILD=build/dtrig_top HANDOFF_TOP_SIGNOFF=dtrig_top
+# makes release 1.1's set.
+HANDOFF_TOP_BUILD ?= $(BUILD)/dtrig_top_eco
+HANDOFF_TOP_SIGNOFF ?= dtrig_top_eco
+level_build = $(if $(filter dtrig_top,$(1)),$(HANDOFF_TOP_BUILD),$(BUILD)/$(1))
+level_signoff = $(if $(filter dtrig_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(1))
 PORT_VIEWS ?= $(BUILD)/dtrig_port/views
 
 .PHONY: handoff handoff-check handoff-selftest handoff-model
@@ -32,11 +38,11 @@ handoff: $(HANDOFF_FILES)
 
 # Files as the flow made them
 define handoff_copies
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/$(1).gds
+$(HANDOFF)/$(1)/$(1).gds: $(call level_build,$(1))/$(1).gds
 	mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).v: $(call level_build,$(1))/final.v
 	mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1)_scan_chains.rpt: $(BUILD)/$(1)/reports/scan_chains.rpt
+$(HANDOFF)/$(1)/$(1)_scan_chains.rpt: $(call level_build,$(1))/reports/scan_chains.rpt
 	mkdir -p $$(@D) && cp $$< $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
@@ -69,7 +75,7 @@ $(PORT_HANDOFF)/dtrig_port.spef: $(BUILD)/dtrig_port/final.def flow/common/hando
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_INPUT_DEF=$(abspath $<) FLOW_OUTPUT_SPEF=$(abspath $@) \
 	    $(HANDOFF_TIMER) flow/common/handoff_spef.tcl > $(HANDOFF_WORK)/logs/spef.dtrig_port.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/logs/spef.dtrig_port.log; exit 1; }
-$(TOP_HANDOFF)/dtrig_top.spef: $(BUILD)/dtrig_top/final.def $(PORT_HANDOFF)/dtrig_port.lef flow/common/handoff_spef.tcl
+$(TOP_HANDOFF)/dtrig_top.spef: $(HANDOFF_TOP_BUILD)/final.def $(PORT_HANDOFF)/dtrig_port.lef flow/common/handoff_spef.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_INPUT_DEF=$(abspath $<) FLOW_PORT_LEF=$(abspath $(PORT_HANDOFF)/dtrig_port.lef) \
 	    FLOW_OUTPUT_SPEF=$(abspath $@) $(HANDOFF_TIMER) flow/common/handoff_spef.tcl > $(HANDOFF_WORK)/logs/spef.dtrig_top.log 2>&1 \
@@ -77,11 +83,11 @@ $(TOP_HANDOFF)/dtrig_top.spef: $(BUILD)/dtrig_top/final.def $(PORT_HANDOFF)/dtri
 
 # The top's views, made as the partition's are: the router's model from the final database and the
 # flow's own parasitics, one corner a session
-TOP_VIEW_INPUTS := $(BUILD)/dtrig_top/final.odb $(BUILD)/dtrig_top/final.spef constraints/dtrig_top.func.sdc \
+TOP_VIEW_INPUTS := $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP_BUILD)/final.spef constraints/dtrig_top.func.sdc \
     flow/common/handoff_views.tcl
 top_view_session = mkdir -p $(TOP_HANDOFF) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/views; \
     PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_TOP=dtrig_top FLOW_CORNER=$(1) \
-    FLOW_INPUT_DB=$(abspath $(BUILD)/dtrig_top/final.odb) FLOW_SPEF=$(abspath $(BUILD)/dtrig_top/final.spef) \
+    FLOW_INPUT_DB=$(abspath $(HANDOFF_TOP_BUILD)/final.odb) FLOW_SPEF=$(abspath $(HANDOFF_TOP_BUILD)/final.spef) \
     FLOW_SDC=$(CURDIR)/constraints/dtrig_top.func.sdc FLOW_PORT_LIB=$(abspath $(PORT_HANDOFF)/dtrig_port_$(1).lib) \
     FLOW_VIEWS=$(abspath $(TOP_HANDOFF)) FLOW_WORK=$(abspath $(HANDOFF_WORK)/views) \
     $(HANDOFF_ROUTER) flow/common/handoff_views.tcl > $(HANDOFF_WORK)/logs/views.dtrig_top.$(1).log 2>&1 \
@@ -134,7 +140,7 @@ handoff_check_run = $(call handoff_check_session,$(word 1,$(1)),$(word 2,$(1)),$
 handoff_check_session = rm -f $(HANDOFF_CHECK)/handoff_sdc.$(1).$(2).$(3).rpt; mkdir -p $(HANDOFF_CHECK)/logs; \
     $(call handoff_session,$(1),$(3)) FLOW_MODE=$(2) FLOW_TOLERANCE=$(HANDOFF_TOLERANCE) \
     FLOW_REPORTS=$(abspath $(HANDOFF_CHECK)) FLOW_SDC=$(abspath $(HANDOFF_SDC_ROOT)/$(1)/$(1).$(2).$(3).sdc) \
-    FLOW_SIGNOFF=$(abspath $(SIGNOFF_RUNS)/$(1)/timing/$(2)/$(3)/sta.tsv) \
+    FLOW_SIGNOFF=$(abspath $(SIGNOFF_RUNS)/$(call level_signoff,$(1))/timing/$(2)/$(3)/sta.tsv) \
     $(HANDOFF_TIMER) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECK)/logs/handoff_sdc.$(1).$(2).$(3).log 2>&1; \
     test -f $(HANDOFF_CHECK)/handoff_sdc.$(1).$(2).$(3).rpt \
     || { tail -20 $(HANDOFF_CHECK)/logs/handoff_sdc.$(1).$(2).$(3).log; exit 1; }
@@ -167,14 +173,14 @@ HANDOFF_MODEL_CORNERS := SS FF
 handoff_model_session = mkdir -p $(HANDOFF_CHECK)/logs; \
     PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_LEVEL=top FLOW_CORNER=$(1) FLOW_SIDE=$(2) \
     FLOW_REPORTS=$(abspath $(HANDOFF_CHECK)) FLOW_SDC=$(abspath $(TOP_HANDOFF)/dtrig_top.func.$(1).sdc) \
-    FLOW_TOP_NETLIST=$(abspath $(BUILD)/dtrig_top/final.v) FLOW_PORT_NETLIST=$(abspath $(BUILD)/dtrig_port/final.v) \
-    FLOW_TOP_SPEF=$(abspath $(BUILD)/dtrig_top/final.spef) FLOW_PORT_SPEF=$(abspath $(BUILD)/dtrig_port/final.spef) \
+    FLOW_TOP_NETLIST=$(abspath $(HANDOFF_TOP_BUILD)/final.v) FLOW_PORT_NETLIST=$(abspath $(BUILD)/dtrig_port/final.v) \
+    FLOW_TOP_SPEF=$(abspath $(HANDOFF_TOP_BUILD)/final.spef) FLOW_PORT_SPEF=$(abspath $(BUILD)/dtrig_port/final.spef) \
     FLOW_PORT_SDC=$(CURDIR)/constraints/dtrig_port.func.sdc FLOW_MODEL_LIB=$(abspath $(TOP_HANDOFF)/dtrig_top_$(1).lib) \
     $(HANDOFF_ROUTER) scripts/model_vs_layout.tcl > $(HANDOFF_CHECK)/logs/model_vs_layout.$(2).$(1).log 2>&1 \
     || { tail -20 $(HANDOFF_CHECK)/logs/model_vs_layout.$(2).$(1).log; exit 1; }
 
 handoff-model: $(HANDOFF_MODEL_CORNERS:%=$(TOP_HANDOFF)/dtrig_top_%.lib) $(HANDOFF_MODEL_CORNERS:%=$(TOP_HANDOFF)/dtrig_top.func.%.sdc) \
-        $(BUILD)/dtrig_top/final.v $(BUILD)/dtrig_port/final.v $(BUILD)/dtrig_top/final.spef $(BUILD)/dtrig_port/final.spef \
+        $(HANDOFF_TOP_BUILD)/final.v $(BUILD)/dtrig_port/final.v $(HANDOFF_TOP_BUILD)/final.spef $(BUILD)/dtrig_port/final.spef \
         scripts/model_vs_layout.tcl scripts/read_flat.tcl
 	@$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_model_session,$(corner),flat) && \
 	    $(call handoff_model_session,$(corner),model) && echo "model against layout at $(corner)" && \
