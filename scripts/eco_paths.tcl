@@ -24,7 +24,7 @@ set report [open $reports/$check.rpt w]
 puts $report [format "%-28s %10s  %s" class "slack ps" path]
 foreach {label from to} $classes {
     set starts [get_cells -quiet $from]
-    set ends [get_cells -quiet $to]
+    set ends [get_pins -quiet -of_objects [get_cells -quiet $to] -filter "direction == input && name == D"]
     if {[llength $starts] == 0 || [llength $ends] == 0} {
         puts $report [format "%-28s %10s  %s" $label - "not in this design"]
         continue

@@ -56,6 +56,15 @@ for {set pass 0} {$pass < 6} {incr pass} {
         }
     }
 }
+# An isolation buffer sits at the driver of the net that it isolates, so that the net of release 1.1
+# gains one pin and almost no wire.
+foreach inst $new_cells {
+    if {![string match eco_isolation_* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] isPlaced]} {
+        dict set place [$inst getName] [centre_of [$driver getInst]]
+    }
+}
 foreach inst $new_cells {
     if {![dict exists $place [$inst getName]]} {
         error "eco: [$inst getName] shares no net with a placed cell"
