@@ -47,6 +47,12 @@ $(ECO_SOURCES)/sources.md5: $(ECO_SOURCES)/inputs.md5
 	cd $(@D) && md5sum $$(find rtl model tb -type f | sort) > sources.md5.new
 	cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
+# Picture of the ECO'd top with the cells that the ECO added in red, for the run records
+.PHONY: picture-eco
+picture-eco:
+	python3 scripts/eco_picture.py $(BUILD)/dtrig_top_eco/final.def $(BUILD)/dtrig_top_eco/reports/start_cells.txt \
+	    runs/dtrig_top_eco.png --lef $(BUILD)/dtrig_port/views/dtrig_port.lef --width 1000
+
 ci: synth-port place-port equivalence-port early-port check-floorplan synth-top early-top
 
 # what every landing runs (the README's test command)

@@ -271,8 +271,9 @@ The plan for the trigger holdoff was reviewed in the same way before its RTL pat
        (0xFFFFFFFF reads back 0x3FFFFFFF). Placed beside ``TRIG_EN`` with the count in the engine, the
        count's 32-bit load crosses 475 um of die.
      - low
-     - ``TRIG_HOLDOFF`` and the count sit in the ring master's node 8 logic in the west, on the
-       ungated branch, and only the trigger and the registered flag cross the die.
+     - ``TRIG_HOLDOFF`` and the count sit in the ring master's node 8 logic, on the ungated branch,
+       and only the trigger and the registered flag leave it. Release 1.1 places that logic beside
+       the compare engine, not in the west strip, so only the trigger crosses far (about 265 um).
      - run ring: all-ones and two patterns read back; the gated share and the new paths of the
        ECO'd top (checks on the ECO'd top)
      - passes

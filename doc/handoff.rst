@@ -4,7 +4,9 @@ Alcova-DTRIG hand-off set
 The hand-off set carries both levels of Alcova-DTRIG to the chip team: the top ``dtrig_top`` and
 the port partition ``dtrig_port`` that it places eight times. ``make handoff`` builds it from the
 final layout databases of both levels into the build folder's ``handoff`` folder, and none of it is
-committed. What the chip team must provide at the pins is given in the Alcova-DTRIG integration
+committed. For release 1.2 the top is the one that the holdoff ECO made from release 1.1's routed
+top. ``make handoff HANDOFF_TOP_BUILD=build/dtrig_top HANDOFF_TOP_SIGNOFF=dtrig_top`` builds release
+1.1's set from the same build. What the chip team must provide at the pins is given in the Alcova-DTRIG integration
 notes.
 
 Files
