@@ -17,3 +17,8 @@ max = 1920
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# about 5% of the top's 60,814 loaded nets
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
