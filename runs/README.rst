@@ -503,5 +503,160 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - model within 0.8 ps of the flat layout once derated
      - 009-area-recovery
+   * - 45
+     - top, holdoff ECO on run 41's routed top, first to GDS
+     - 4d0dbef
+     - routed, GDS; 960 cells added, 443 removed
+     - +71.7 (flow's report; 1.1 +93.9)
+     - 0
+     - +9.6 (flow, FF)
+     - 0
+     - router 0
+     - as run 41
+     - 010-holdoff-eco
+   * - 46
+     - top, ECO with isolation buffers on nets with three new loads or more
+     - 4d0dbef
+     - routed, GDS; 1,003 added, repair 281
+     - +77.5 (flow)
+     - 0
+     - +9.6 (flow, FF)
+     - 0
+     - router 0
+     - as run 41
+     - 010-holdoff-eco
+   * - 47
+     - top, ECO with the unchanged nets of 1.1 dont_touch in repair
+     - 4d0dbef
+     - routed, GDS; repair 76
+     - +79.4 (flow)
+     - 0
+     - +9.6 (flow, FF)
+     - 0
+     - router 0
+     - as run 41
+     - 010-holdoff-eco
+   * - 48
+     - top, ECO with an isolation buffer on every net of 1.1 that the patch reads; its first sign-off
+     - 4d0dbef
+     - routed, GDS; 1,367 added; sign-off failed frozen (13 cells moved a site), parasitics and power (227 nets named apart), electrical (28 scan enable pins at 0.3726 ns)
+     - +92.0 (flow)
+     - 0
+     - +9.6 (flow, FF)
+     - 0
+     - router 0
+     - as run 41
+     - 010-holdoff-eco
+   * - 49
+     - top, ECO with names escaped, start cells locked through repair, test input trees repaired
+     - a598524
+     - routed, GDS; sign-off passed every check that ran up to the DRC, which was stopped to free the machine
+     - +91.8 (flow); worst start-path loss 53.8 ps
+     - 0
+     - +9.6 (flow, FF)
+     - 0
+     - router 0
+     - as run 41
+     - 010-holdoff-eco
+   * - 50
+     - top, ECO with isolation buffers where their nets' removed loads were
+     - scratch
+     - routed, GDS; rejected
+     - +90.2 (flow); worst start-path loss 99.9 ps
+     - 0
+     - +9.6 (flow, FF)
+     - 0
+     - router 0
+     - as run 41
+     - 010-holdoff-eco
+   * - 51
+     - top, ECO with isolation buffers at their drivers
+     - fd65f93
+     - routed, GDS; kept
+     - +89.6 (flow); worst start-path loss 48.0 ps
+     - 0
+     - +9.2 (flow, FF)
+     - 0
+     - router 0
+     - as run 41
+     - 010-holdoff-eco
+   * - 52
+     - top, ECO with at most two added flops a clock leaf
+     - scratch
+     - routed, GDS; rejected
+     - +92.5 (flow); worst start-path loss 52.5 ps
+     - 0
+     - +9.1 (flow, FF)
+     - 0
+     - router 0
+     - as run 41
+     - 010-holdoff-eco
+   * - 53
+     - both levels and the ECO, clean build of record of release 1.2: make signoff with the run record on a fresh clone
+     - fd65f93
+     - routed, GDS, SIGNOFF PASS at the partition (27), release 1.1's top (29, final DEF as run 41) and the ECO'd top (30)
+     - +103.4 ECO'd top, +107.8 release 1.1 top, +52.1 partition (sign-off)
+     - 0
+     - +9.0 ECO'd top, +9.5, +9.3 (sign-off, FF)
+     - 0
+     - DRC and LVS pass; own checks on both tops, scan shift and the four-state reset check pass
+     - ECO: 1,424 cells added, 443 removed, 0 moved, 2,788 nets rerouted; 57,090 cells
+     - 010-holdoff-eco
+   * - 54
+     - partition, release bars on run 53's build
+     - fd65f93
+     - SIGNOFF PASS with --release (28 passed, record 16 of 16)
+     - +52.1 (sign-off)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - as run 53
+     - as run 53
+     - 010-holdoff-eco
+   * - 55
+     - ECO'd top, release bars on run 53's build, with the goal on rerouted nets
+     - 625c178
+     - SIGNOFF PASS with --release (31 passed, goals 7 of 7, record 19 of 19)
+     - +103.4 (sign-off)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0
+     - as run 53
+     - as run 53
+     - 010-holdoff-eco
+   * - 56
+     - partition and ECO'd top, hand-off set of run 53's build: make handoff handoff-check handoff-selftest handoff-model
+     - 625c178
+     - hand-off set of the partition and the ECO'd top written; standalone constraints within 0.0 ps of the sign-off's port slacks in 12 of 12 runs; self-test failed on its 3 bad inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - model within 0.8 ps of the flat layout once derated
+     - 010-holdoff-eco
+   * - 57
+     - landing checks: .ci/run with an empty HOME on a fresh clone, beside run 53
+     - 841dd34
+     - 16 of 16 steps passed in 1,640 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 010-holdoff-eco
+   * - 58
+     - landing checks on a fresh clone of the documents' commit, beside run 56
+     - 9a88d2b
+     - 16 of 16 steps passed in 1,186 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 010-holdoff-eco
 
-The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it.
+The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
+runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it.

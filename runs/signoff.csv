@@ -29,3 +29,20 @@ dtrig_top,setup_slack_ns,0.107772
 dtrig_top,synth_cells,43299
 dtrig_top,timed_endpoints,37781
 dtrig_top,wire_length_um,1.06211e+06
+dtrig_top_eco,bench_compare_cycles,256
+dtrig_top_eco,bench_lost_pixels,0
+dtrig_top_eco,bench_trigger_latency_cycles,7
+dtrig_top_eco,cell_area_um2,8871.59
+dtrig_top_eco,core_area_um2,125967
+dtrig_top_eco,die_area_um2,126780
+dtrig_top_eco,eco_cells_changed,1867
+dtrig_top_eco,excepted_endpoints,890
+dtrig_top_eco,exceptions,18
+dtrig_top_eco,hold_slack_ns,0.008995
+dtrig_top_eco,max_delays_ns,2.8889
+dtrig_top_eco,period_ns,0.8889
+dtrig_top_eco,power_mw,127.232
+dtrig_top_eco,setup_slack_ns,0.1034
+dtrig_top_eco,synth_cells,44571
+dtrig_top_eco,timed_endpoints,38000
+dtrig_top_eco,wire_length_um,1.07834e+06
