@@ -13,9 +13,11 @@ figures rest on.
 The views (GDS, LEF, Liberty at SS, TT and FF, netlists with the scan chain order, SPEF, standalone
 constraints of each mode and corner, and the trunk plan) come from the hand-off set (make handoff),
 which is built from the final layouts of both levels and described in the Alcova-DTRIG hand-off
-set. The measured figures below are from run 41, the clean build of commit 7801fb6 (release 1.1),
-which is the build of record in the run table; run 38, the clean build of commit 9b72a94, gave the
-same layout.
+set. The measured figures below are from run 41, the clean build of commit 7801fb6 (release 1.1);
+run 38, the clean build of commit 9b72a94, gave the same layout. Release 1.2 (run 53) changes the
+top by a functional ECO that keeps its ports, pins, pin order, outline, placement and clock tree,
+so every requirement at the pins below holds for it unchanged. Its timing and power figures are in
+the run table and run record 010.
 
 Outline and placement
 ---------------------
