@@ -26,6 +26,7 @@ module compare_engine (
     // configuration
     input  logic [7:0]        trig_enable,
     input  logic [7:0]        trig_error_enable,
+    input  logic              holdoff_active,
 
     // register access from the ring master
     input  logic              reg_req,
@@ -51,6 +52,7 @@ module compare_engine (
     logic [7:0][47:0] last_read;
     logic [7:0][10:0] mismatch_count;
     logic [7:0][5:0]  result_flags;
+    logic [7:0]       held_off;
     logic [7:0][15:0] windows_compared;
     logic [31:0]      trigger_count;
 
@@ -284,6 +286,11 @@ module compare_engine (
     end
 
     // trigger register and compare figures
+    // A decision that would trigger while the holdoff count runs is recorded as held off.
+    logic trigger_taken;
+
+    assign trigger_taken = decision_valid && decision_trigger && !holdoff_active;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             trig_fire        <= 1'b0;
@@ -293,11 +300,12 @@ module compare_engine (
             last_read        <= '0;
             mismatch_count   <= '0;
             result_flags     <= '0;
+            held_off         <= '0;
             windows_compared <= '0;
         end else begin
-            trig_fire      <= decision_valid && decision_trigger;
-            trig_fire_port <= (decision_valid && decision_trigger) ? port : 3'd0;
-            if (decision_valid && decision_trigger) begin
+            trig_fire      <= trigger_taken;
+            trig_fire_port <= trigger_taken ? port : 3'd0;
+            if (trigger_taken) begin
                 trigger_count <= trigger_count + 32'd1;
             end
 
@@ -308,6 +316,7 @@ module compare_engine (
                     last_read[n]        <= '0;
                     mismatch_count[n]   <= '0;
                     result_flags[n]     <= '0;
+                    held_off[n]         <= 1'b0;
                     windows_compared[n] <= '0;
                 end
             end
@@ -315,7 +324,8 @@ module compare_engine (
                 first_read[port]       <= window_first_read;
                 last_read[port]        <= window_last_read;
                 mismatch_count[port]   <= decision_count;
-                result_flags[port]     <= {decision_flags, decision_trigger};
+                result_flags[port]     <= {decision_flags, decision_trigger && !holdoff_active};
+                held_off[port]         <= decision_trigger && holdoff_active;
                 windows_compared[port] <= (clear[port] ? 16'd0 : windows_compared[port]) + 16'd1;
             end
         end
@@ -343,7 +353,7 @@ module compare_engine (
                 3'd3: reg_value = last_read[reg_port][31:0];
                 3'd4: reg_value = {16'd0, last_read[reg_port][47:32]};
                 3'd5: reg_value = {21'd0, mismatch_count[reg_port]};
-                3'd6: reg_value = {windows_compared[reg_port], 10'd0, result_flags[reg_port]};
+                3'd6: reg_value = {windows_compared[reg_port], 9'd0, held_off[reg_port], result_flags[reg_port]};
                 default: reg_value = 32'd0;
             endcase
         end

@@ -951,6 +951,7 @@ module dtrig_top (
     // compare engine
     logic [7:0]  trig_enable;
     logic [7:0]  trig_error_enable;
+    logic        holdoff_active;
     logic [7:0]  compare_pair_wake;
     logic        compare_wake;
     logic        compare_req;
@@ -983,6 +984,7 @@ module dtrig_top (
         .rd_overrun        (rd_overrun),
         .trig_enable       (trig_enable),
         .trig_error_enable (trig_error_enable),
+        .holdoff_active    (holdoff_active),
         .reg_req           (compare_req),
         .reg_write         (compare_write),
         .reg_word          (compare_word),
@@ -1029,6 +1031,8 @@ module dtrig_top (
         .port_enable       (port_enable),
         .trig_enable       (trig_enable),
         .trig_error_enable (trig_error_enable),
+        .trig_valid        (trig_valid),
+        .holdoff_active    (holdoff_active),
         .compare_wake      (compare_wake),
         .compare_req       (compare_req),
         .compare_write     (compare_write),

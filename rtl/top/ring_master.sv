@@ -26,6 +26,10 @@ module ring_master (
     output logic [7:0]         trig_enable,
     output logic [7:0]         trig_error_enable,
 
+    // trigger holdoff
+    input  logic               trig_valid,
+    output logic               holdoff_active,
+
     // compare engine registers
     output logic               compare_wake,
     output logic               compare_req,
@@ -316,6 +320,8 @@ module ring_master (
         .port_enable       (port_enable),
         .trig_enable       (trig_enable),
         .trig_error_enable (trig_error_enable),
+        .trig_valid        (trig_valid),
+        .holdoff_active    (holdoff_active),
         .compare_wake      (compare_wake),
         .compare_req       (compare_req),
         .compare_write     (compare_write),

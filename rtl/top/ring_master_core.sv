@@ -22,6 +22,10 @@ module ring_master_core (
     output logic [7:0]         trig_enable,
     output logic [7:0]         trig_error_enable,
 
+    // trigger holdoff
+    input  logic               trig_valid,
+    output logic               holdoff_active,
+
     // compare engine registers
     output logic               compare_wake,
     output logic               compare_req,
@@ -109,6 +113,7 @@ module ring_master_core (
     logic [2:0]       bank_port;
     logic             bank_go;
     logic [31:0]      local_value;
+    logic [31:0]      trig_holdoff;
 
     assign bank_wdata = bank_data;
 
@@ -121,6 +126,7 @@ module ring_master_core (
                 8'h02:   local_value = {24'd0, trig_enable};
                 8'h03:   local_value = {24'd0, trig_error_enable};
                 8'h04:   local_value = {24'd0, sweep_busy};
+                8'h07:   local_value = trig_holdoff;
                 8'h80:   local_value = {bank_go, 18'd0, bank_write, bank_select, bank_port, bank_addr};
                 8'h84:   local_value = bank_data[0];
                 8'h85:   local_value = bank_data[1];
@@ -229,13 +235,48 @@ module ring_master_core (
             port_enable       <= '0;
             trig_enable       <= '0;
             trig_error_enable <= '0;
+            trig_holdoff      <= '0;
         end else if (local_write && legal) begin
             case (word)
                 8'h01:   port_enable       <= req_wdata[7:0];
                 8'h02:   trig_enable       <= req_wdata[7:0];
                 8'h03:   trig_error_enable <= req_wdata[7:0];
+                8'h07:   trig_holdoff      <= req_wdata;
                 default: ;
             endcase
+        end
+    end
+
+    // trigger holdoff
+    // The count runs on the ungated clock, because the compare engine's gate closes once its
+    // output register has fired. The flag is registered from the count's next value, so it
+    // reads exactly "count not zero" in every cycle. A write to TRIG_HOLDOFF clears a running
+    // count and wins over a trigger in the same cycle.
+    logic        holdoff_write;
+    logic [31:0] holdoff_count;
+    logic [31:0] holdoff_next;
+
+    assign holdoff_write = local_write && legal && (word == 8'h07);
+
+    always_comb begin
+        if (holdoff_write) begin
+            holdoff_next = 32'd0;
+        end else if (trig_valid) begin
+            holdoff_next = trig_holdoff;
+        end else if (holdoff_count != 32'd0) begin
+            holdoff_next = holdoff_count - 32'd1;
+        end else begin
+            holdoff_next = 32'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            holdoff_count  <= '0;
+            holdoff_active <= 1'b0;
+        end else begin
+            holdoff_count  <= holdoff_next;
+            holdoff_active <= (holdoff_next != 32'd0);
         end
     end
 
