@@ -13,6 +13,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+source $::env(FLOW_DIR)/common/spares.tcl
 check_placement -verbose
 
 global_connect

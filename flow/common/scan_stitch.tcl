@@ -9,6 +9,20 @@ set lockup_master [$db findMaster $scan_lockup_cell]
 set input_buffer_master [$db findMaster $scan_input_buffer]
 set units_per_um [$block getDbUnitsPerMicron]
 
+# Spare flops
+# A spare's scan input is tied until a fix puts it into a chain, so it is known by that connection
+# and not by its name, which a used spare keeps.
+proc tied_scan_input {inst} {
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Clock port behind a clock pin, through any buffers the tree has
 proc clock_port_of {iterm} {
     set net [$iterm getNet]
@@ -38,6 +52,7 @@ proc centre_of {inst} {
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[tied_scan_input $inst]} continue
     set port [clock_port_of [$inst findITerm CLK]]
     if {$port ni $scan_clock_ports} {
         error "scan: [$inst getName] is clocked from '$port', which is no scan clock port"

@@ -37,6 +37,29 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_input_buffer BUFx2_ASAP7_75t_R
 set scan_band_um 1.08
 
+# Spare cells
+# A group: two scan flops, two each of NAND2, NOR2 and INV, one each of AOI22, OAI22, XOR2 and BUFx2,
+# and the ties, all RVT. AOI22 with an inverter makes the MUX2 that the kit lacks.
+set spare_group {
+    sdfh0 SDFHx1_ASAP7_75t_R sdfh1 SDFHx1_ASAP7_75t_R
+    nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R
+    nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R
+    inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+    tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R
+}
+set spare_reach_um 30
+# About ten groups over the link side, the packet engine and the combiner
+set spare_regions {
+    link {g_lane* u_deskew.* u_fifo_write.* u_lnk_reset.*} {}
+    packet {u_fifo_read.* u_framer.* u_decode.* u_position.* u_unpack.* u_clip.* u_regs.*} {}
+    combiner {u_combiner.* u_write_out.*} {}
+}
+set spare_cells_per_group 2200
+set spare_region_cells {}
+set spare_ungated_regions {}
+
 # Clock trees
 # Clock wires are estimated on M5, whose resistance is far below the platform's clock figure.
 # The small buffers put the routed core tree at about 175 ps, the partition's share of the trunk

@@ -42,6 +42,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -skip_buffering
 detailed_placement
 optimize_mirroring
+source $::env(FLOW_DIR)/common/spares.tcl
 check_placement -verbose
 
 global_connect

@@ -9,6 +9,20 @@ set db [ord::get_db]
 set lockup_master [$db findMaster $scan_lockup_cell]
 set buffer_master [$db findMaster $scan_input_buffer]
 
+# Spare flops
+# A spare's scan input is tied until a fix puts it into a chain, so it is known by that connection
+# and not by its name, which a used spare keeps.
+proc tied_scan_input {inst} {
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -32,6 +46,7 @@ set flops {}
 set branch_of {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[tied_scan_input $inst]} continue
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} {
         error "scan: [$inst getName] has no clock"

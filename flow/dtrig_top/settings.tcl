@@ -61,6 +61,46 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_input_buffer BUFx2_ASAP7_75t_R
 set scan_band_um 1.08
 
+# Spare cells
+# A group: two scan flops, two each of NAND2, NOR2 and INV, one each of AOI22, OAI22, XOR2 and BUFx2,
+# and the ties, all RVT. AOI22 with an inverter makes the MUX2 that the kit lacks.
+set spare_group {
+    sdfh0 SDFHx1_ASAP7_75t_R sdfh1 SDFHx1_ASAP7_75t_R
+    nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R
+    nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R
+    inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R
+    aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R
+    xor2 XOR2x1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+    tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R
+}
+set spare_reach_um 30
+# A group per 1,000 placed cells of each region. The ring master's core side is a region of its own,
+# on the ungated branch, because its registers run while the compare engine's gate is closed. Each
+# bank pair puts one group into its own channel. The strips take the top's own cells and the repair
+# buffers, by side.
+set spare_regions {
+    core {u_ring_master.u_core.*} {}
+    compare {u_compare.*} {}
+    pair0 {u_pair0.*} channel
+    pair1 {u_pair1.*} channel
+    pair2 {u_pair2.*} channel
+    pair3 {u_pair3.*} channel
+    pair4 {u_pair4.*} channel
+    pair5 {u_pair5.*} channel
+    pair6 {u_pair6.*} channel
+    pair7 {u_pair7.*} channel
+    west {u_clock_ctrl.* u_ring_master.* u_ring_reset.* u_core_reset.*} {}
+    east {u_trig_out.* now*} {}
+    north {*} north
+    south {*} south
+}
+set spare_cells_per_group 1000
+# The node 8 registers are the likeliest to change, and a fix there must stay within a few tens of
+# um of the core side, so that region takes a group per 400 cells. With one group, the first
+# STATUS fix ran out of NOR2 near it and missed setup by 105 ps on spares 50 to 90 um away.
+set spare_region_cells {core 400}
+set spare_ungated_regions {core}
+
 # Clock trees below the trunk
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
