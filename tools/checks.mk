@@ -178,13 +178,13 @@ reports-selftest:
 	@head -n 60000 $(CHECK_PORT_DEF) > $(SELFTEST)/port_cut.def
 	@$(call expect_failure,placed_cells,report-placed-cells CHECK_PORT_DEF=$(SELFTEST)/port_cut.def,the file ends before END DESIGN)
 
-# The same checks on the holdoff ECO's top, in a folder of their own
+# The same checks on the changed top, in a folder of their own
 .PHONY: checks-eco
 checks-eco:
 	$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_eco CHECK_TOP_NETLIST=$(BUILD)/dtrig_top_eco/final.v \
 	    CHECK_TOP_SPEF=$(BUILD)/dtrig_top_eco/final.spef
 
-# The ECO's new paths, and the endpoints of release 1.1 whose slack it lowered: setup at SS, hold at FF
+# The change's new paths, and the endpoints of the base whose slack it lowered: setup at SS, hold at FF
 .PHONY: report-eco-paths eco-paths
 eco-paths:
 	@$(foreach corner,SS FF,$(call check_session,eco_paths.tcl,eco_paths.$(corner),$(call check_sdc,func) \
@@ -195,6 +195,6 @@ report-eco-paths:
 	@$(MAKE) --no-print-directory eco-paths CHECKS=$(BUILD)/checks_eco CHECK_TOP_NETLIST=$(BUILD)/dtrig_top_eco/final.v \
 	    CHECK_TOP_SPEF=$(BUILD)/dtrig_top_eco/final.spef
 	@for corner in SS FF; do python3 scripts/eco_start_paths.py $(CHECKS)/eco_paths.$$corner.endpoints.rpt \
-	    $(BUILD)/checks_eco/eco_paths.$$corner.endpoints.rpt $(BUILD)/dtrig_top_eco/patch.json --label $$corner \
+	    $(BUILD)/checks_eco/eco_paths.$$corner.endpoints.rpt $(BUILD)/dtrig_top_eco/spares.json --label $$corner \
 	    || exit 1; done | tee $(BUILD)/checks_eco/start_paths.rpt
 	@$(call check_verdict,$(BUILD)/checks_eco/eco_paths.SS.rpt $(BUILD)/checks_eco/eco_paths.FF.rpt)

@@ -1,5 +1,5 @@
-# Release 1.2: the holdoff ECO on release 1.1's routed top. Included by the Makefile after
-# tools/flow_top.mk, whose variables, stamp and router it uses.
+# Release 2.0's metal-only change (STATUS bit 1) on the base's routed top, with spare cells only.
+# Included by the Makefile after tools/flow_top.mk, whose variables, stamp and router it uses.
 
 ECO := $(BUILD)/dtrig_top_eco
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(TOP_RTL))
@@ -7,9 +7,9 @@ ECO_LAYOUT_ENV := $(TOP_LAYOUT_ENV) FLOW_REPORTS=reports
 
 .PHONY: synth-eco patch-eco eco-top
 synth-eco: $(ECO)/synth/netlist.v
-patch-eco: $(ECO)/patch.json
+patch-eco: $(ECO)/spares.tcl
 
-# Synthesis of the patched top, with the script and constraints of release 1.1
+# Synthesis of the patched top, with the base's script and constraints
 $(ECO)/synth/inputs.md5: $(ECO_SOURCES)/sources.md5 constraints/dtrig_top.func.sdc tools/synth.tcl tools/units.awk FORCE
 	mkdir -p $(@D)
 	@$(stamp)
@@ -19,79 +19,66 @@ $(ECO)/synth/netlist.v: $(ECO)/synth/inputs.md5
 	    || { tail -25 $(@D)/synth.log; exit 1; }
 	awk -f tools/units.awk $@ > $(@D)/cells_by_unit.rpt
 
-# Register cones of both RTLs as single-bit cells, and the patch: the changed registers' cones
+# Changed and added registers: their cones in both RTLs, read by Yosys into single-bit cells
 ECO_RTL_MODELS := tb/kit_cells.sv model/fakeram_256x128.sv
 $(ECO)/rtl.md5: $(TOP_RTL) $(ECO_SOURCES)/sources.md5 $(ECO_RTL_MODELS) scripts/eco_rtl_cells.tcl FORCE
 	mkdir -p $(@D)
 	@$(stamp)
-$(ECO)/rtl_frozen.json $(ECO)/rtl_patched.json &: $(ECO)/rtl.md5
-	printf '%s\n' $(abspath $(ECO_RTL_MODELS) $(TOP_RTL)) > $(@D)/rtl_frozen.f
+$(ECO)/rtl_base.json $(ECO)/rtl_patched.json &: $(ECO)/rtl.md5
+	printf '%s\n' $(abspath $(ECO_RTL_MODELS) $(TOP_RTL)) > $(@D)/rtl_base.f
 	printf '%s\n' $(abspath $(ECO_RTL_MODELS) $(ECO_RTL)) > $(@D)/rtl_patched.f
-	ECO_ARGS="$(@D)/rtl_frozen.f dtrig_top $(@D)/rtl_frozen.json" yosys -q -l $(@D)/rtl_frozen.log -c scripts/eco_rtl_cells.tcl
+	ECO_ARGS="$(@D)/rtl_base.f dtrig_top $(@D)/rtl_base.json" yosys -q -l $(@D)/rtl_base.log -c scripts/eco_rtl_cells.tcl
 	ECO_ARGS="$(@D)/rtl_patched.f dtrig_top $(@D)/rtl_patched.json" yosys -q -l $(@D)/rtl_patched.log -c scripts/eco_rtl_cells.tcl
 
-$(ECO)/patch.md5: $(TOP)/synth/netlist.v $(ECO)/synth/netlist.v $(ECO)/rtl_frozen.json $(ECO)/rtl_patched.json \
+$(ECO)/patch.md5: $(TOP)/synth/netlist.v $(ECO)/synth/netlist.v $(ECO)/rtl_base.json $(ECO)/rtl_patched.json \
         $(PORT_VIEWS)/dtrig_port.lef scripts/eco_cones.py scripts/netlist.py FORCE
 	@$(stamp)
-$(ECO)/patch.json $(ECO)/patch.tcl &: $(ECO)/patch.md5
-	python3 scripts/eco_cones.py $(TOP)/synth/netlist.v $(ECO)/synth/netlist.v --old-rtl $(ECO)/rtl_frozen.json \
-	    --new-rtl $(ECO)/rtl_patched.json --lef $(PORT_VIEWS)/dtrig_port.lef --patch $(ECO)/patch.json \
-	    --tcl $(ECO)/patch.tcl > $(@D)/patch.rpt 2>&1 \
+$(ECO)/patch.json: $(ECO)/patch.md5
+	python3 scripts/eco_cones.py $(TOP)/synth/netlist.v $(ECO)/synth/netlist.v --old-rtl $(ECO)/rtl_base.json \
+	    --new-rtl $(ECO)/rtl_patched.json --lef $(PORT_VIEWS)/dtrig_port.lef --patch $@ > $(@D)/patch.rpt 2>&1 \
 	    || { cat $(@D)/patch.rpt; exit 1; }
 	cat $(@D)/patch.rpt
 
-# Step 1: the patch into 1.1's routed database, the replaced cones swept
-$(ECO)/edit.md5: $(TOP)/final.odb $(ECO)/patch.tcl flow/dtrig_top/eco_edit.tcl $(TOP_LAYOUT_COMMON) FORCE
+# The spare patch: the changed registers' functions from nets of the routed base and spare gates
+ECO_LIBERTY := $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz)) \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+$(ECO)/spares.md5: $(TOP)/final.v $(TOP)/reports/spares.rpt $(ECO)/synth/netlist.v $(ECO)/patch.json $(PORT_VIEWS)/dtrig_port.lef \
+        scripts/eco_spares.py scripts/eco_cones.py scripts/netlist.py FORCE
+	@$(stamp)
+$(ECO)/spares.json $(ECO)/spares.tcl &: $(ECO)/spares.md5
+	python3 scripts/eco_spares.py $(TOP)/final.v $(ECO)/synth/netlist.v --patch $(ECO)/patch.json \
+	    --lef $(PORT_VIEWS)/dtrig_port.lef $(addprefix --liberty ,$(ECO_LIBERTY)) --unit u_ring_master. \
+	    --spares $(TOP)/reports/spares.rpt --near core --reach 40 \
+	    --out $(ECO)/spares.json --tcl $(ECO)/spares.tcl > $(@D)/spares.rpt 2>&1 || { cat $(@D)/spares.rpt; exit 1; }
+	grep -v 'unchanged function' $(@D)/spares.rpt
+
+# Step 1: spares take the patch in the base's routed database
+$(ECO)/edit.md5: $(TOP)/final.odb $(ECO)/spares.tcl flow/dtrig_top/eco_edit.tcl $(TOP_LAYOUT_COMMON) FORCE
 	mkdir -p $(@D)/logs $(@D)/reports
 	@$(stamp)
 $(ECO)/edit.odb: $(ECO)/edit.md5
-	$(call router,$(ECO_LAYOUT_ENV) FLOW_INPUT_DB=$(abspath $(TOP)/final.odb) FLOW_ECO_PATCH=$(abspath $(ECO)/patch.tcl) \
+	$(call router,$(ECO_LAYOUT_ENV) FLOW_INPUT_DB=$(abspath $(TOP)/final.odb) FLOW_SPARE_PATCH=$(abspath $(ECO)/spares.tcl) \
 	    FLOW_OUTPUT_DB=edit.odb,flow/dtrig_top/eco_edit.tcl,eco_edit)
 	grep '^eco:' $(@D)/logs/eco_edit.log
 
-# Step 2: scan and clock pins of the added flops
+# Step 2: the used spare flops into the scan chains
 $(ECO)/stitch.md5: $(ECO)/edit.odb $(TOP)/reports/scan_chains.rpt flow/dtrig_top/eco_stitch.tcl $(TOP_LAYOUT_COMMON) FORCE
 	@$(stamp)
 $(ECO)/stitch.odb $(ECO)/reports/scan_chains.rpt &: $(ECO)/stitch.md5
-	$(call router,$(ECO_LAYOUT_ENV) FLOW_INPUT_DB=edit.odb FLOW_ECO_PATCH=$(abspath $(ECO)/patch.tcl) \
-	    FLOW_CHAINS_IN=$(abspath $(TOP)/reports/scan_chains.rpt) FLOW_OUTPUT_DB=stitch.odb,flow/dtrig_top/eco_stitch.tcl,eco_stitch)
-	grep '^eco: chain' $(@D)/logs/eco_stitch.log
+	$(call router,$(ECO_LAYOUT_ENV) FLOW_INPUT_DB=edit.odb FLOW_CHAINS_IN=$(abspath $(TOP)/reports/scan_chains.rpt) \
+	    FLOW_OUTPUT_DB=stitch.odb,flow/dtrig_top/eco_stitch.tcl,eco_stitch)
+	grep '^eco:' $(@D)/logs/eco_stitch.log
 
-# Step 3: placement of the new cells with the start cells locked
-$(ECO)/place.md5: $(ECO)/stitch.odb flow/dtrig_top/eco_place.tcl $(TOP_LAYOUT_COMMON) FORCE
-	@$(stamp)
-$(ECO)/place.odb: $(ECO)/place.md5
-	$(call router,$(ECO_LAYOUT_ENV) FLOW_INPUT_DB=stitch.odb FLOW_OUTPUT_DB=place.odb,flow/dtrig_top/eco_place.tcl,eco_place)
-	grep '^eco:' $(@D)/logs/eco_place.log
-
-# Step 4 and 5: repair in functional mode, then hold in shift on the scan links
-$(ECO)/repair.md5: $(ECO)/place.odb flow/dtrig_top/eco_repair.tcl tools/hooks/repair.tcl flow/common/timing_reports.tcl $(TOP_LAYOUT_COMMON) FORCE
-	@$(stamp)
-$(ECO)/repair.odb: $(ECO)/repair.md5
-	$(call router,$(ECO_LAYOUT_ENV) FLOW_ECO_MODE=func FLOW_INPUT_DB=place.odb FLOW_ECO_PATCH=$(abspath $(ECO)/patch.tcl) \
-	    FLOW_START_CELLS=reports/start_cells.txt FLOW_START_NETS=reports/start_nets.txt FLOW_OUTPUT_DB=repair.odb,flow/dtrig_top/eco_repair.tcl,eco_repair)
-	grep '^eco:' $(@D)/logs/eco_repair.log
-	cat $(@D)/reports/eco_func_before_repair_timing.rpt $(@D)/reports/eco_func_timing.rpt
-
-$(ECO)/scan_hold.md5: $(ECO)/repair.odb flow/dtrig_top/eco_repair.tcl constraints/dtrig_top.shift.sdc $(TOP_LAYOUT_COMMON) FORCE
-	@$(stamp)
-$(ECO)/scan_hold.odb: $(ECO)/scan_hold.md5
-	$(call router,$(ECO_LAYOUT_ENV) FLOW_SDC=$(CURDIR)/constraints/dtrig_top.shift.sdc FLOW_ECO_MODE=shift \
-	    FLOW_INPUT_DB=repair.odb FLOW_ECO_PATCH=$(abspath $(ECO)/patch.tcl) FLOW_START_CELLS=reports/start_cells.txt FLOW_START_NETS=reports/start_nets.txt \
-	    FLOW_OUTPUT_DB=scan_hold.odb,flow/dtrig_top/eco_repair.tcl,eco_scan_hold)
-	grep '^eco:' $(@D)/logs/eco_scan_hold.log
-	cat $(@D)/reports/eco_shift_before_repair_timing.rpt $(@D)/reports/eco_shift_timing.rpt
-
-# Step 6: routing of the nets that changed
-$(ECO)/route.md5: $(ECO)/scan_hold.odb flow/dtrig_top/eco_route.tcl $(TOP_LAYOUT_COMMON) FORCE
+# Step 3: routing of the nets that changed
+$(ECO)/route.md5: $(ECO)/stitch.odb flow/dtrig_top/eco_route.tcl $(TOP_LAYOUT_COMMON) FORCE
 	@$(stamp)
 $(ECO)/route.odb: $(ECO)/route.md5
-	$(call router,$(ECO_LAYOUT_ENV) FLOW_INPUT_DB=scan_hold.odb FLOW_START_NETS=reports/start_nets.txt \
+	$(call router,$(ECO_LAYOUT_ENV) FLOW_INPUT_DB=stitch.odb FLOW_START_NETS=reports/start_nets.txt \
 	    FLOW_OUTPUT_DB=route.odb,flow/dtrig_top/eco_route.tcl,eco_route)
 	grep '^eco:' $(@D)/logs/eco_route.log
 	grep 'Number of violations' $(@D)/logs/eco_route.log | tail -1
 
-# Step 7: fill, final checks, extraction and the hand-off files, as for release 1.1
+# Step 4: final checks, extraction and the hand-off files, as for the base
 .PRECIOUS: $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v
 $(ECO)/final.md5: $(ECO)/route.odb flow/common/finish.tcl $(TOP_LAYOUT_COMMON) FORCE
 	@$(stamp)
@@ -101,7 +88,7 @@ $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/fin
 	grep '^finish:' $(@D)/logs/finish.log
 	cat $(@D)/reports/final_timing.rpt
 
-# GDS merge, as for release 1.1
+# GDS merge, as for the base
 $(ECO)/gds.md5: $(ECO)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_GDS_INPUTS) FORCE
 	@$(stamp)
 $(ECO)/dtrig_top.gds: $(ECO)/gds.md5
@@ -114,8 +101,3 @@ $(ECO)/dtrig_top.gds: $(ECO)/gds.md5
 	! grep '^\[ERROR\]' $(@D)/logs/gds.log
 
 eco-top: $(ECO)/dtrig_top.gds
-
-# The sign-off's [frozen] table, committed; this target writes it again from the edit step
-.PHONY: frozen-eco
-frozen-eco: $(ECO)/edit.odb
-	python3 scripts/eco_frozen.py $(ECO)/reports/eco_edit.rpt $(ECO)/patch.json signoff/dtrig_top_eco.frozen.toml

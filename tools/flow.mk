@@ -83,7 +83,7 @@ $(PORT)/place.md5: $(PORT)/scan.odb flow/common/place.tcl flow/dtrig_port/settin
 $(PORT)/place.odb: $(PORT)/place.md5
 	$(call router,$(PORT_ENV) FLOW_INPUT_DB=scan.odb FLOW_OUTPUT_DB=place.odb,flow/common/place.tcl,place)
 
-$(PORT)/repair.md5: $(PORT)/place.odb flow/common/repair.tcl flow/common/paths_by_unit.tcl flow/dtrig_port/settings.tcl \
+$(PORT)/repair.md5: $(PORT)/place.odb flow/common/repair.tcl flow/common/paths_by_unit.tcl flow/common/spares.tcl flow/dtrig_port/settings.tcl \
         constraints/dtrig_port.func.sdc $(FLOW_COMMON) FORCE
 	@$(stamp)
 $(PORT)/repair.odb $(PORT)/placed.def $(PORT)/placed.v &: $(PORT)/repair.md5

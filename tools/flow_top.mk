@@ -49,7 +49,7 @@ $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.md5
 	$(call router,$(TOP_ENV) FLOW_SDC=$(abspath $(TOP_SDC)) FLOW_INPUT_DB=scan.odb FLOW_OUTPUT_DB=place.odb \
 	    FLOW_OUTPUT_DEF=place.def,flow/dtrig_top/place.tcl,place)
 
-$(TOP)/repair.md5: $(TOP)/place.odb $(TOP_VIEWS) $(TOP_SDC) flow/dtrig_top/repair.tcl flow/common/constraints.tcl \
+$(TOP)/repair.md5: $(TOP)/place.odb $(TOP_VIEWS) $(TOP_SDC) flow/dtrig_top/repair.tcl flow/common/spares.tcl flow/common/constraints.tcl \
         flow/common/paths_by_unit.tcl $(TOP_SCRIPTS) FORCE
 	$(stamp)
 $(TOP)/repair.odb $(TOP)/placed.def $(TOP)/placed.v &: $(TOP)/repair.md5
