@@ -475,7 +475,8 @@ Registers of the top (node 8)
    * - 0x018
      - ``STATUS``
      - RO, W1C
-     - 0 ring_overrun (sticky, cleared by writing 1 or by a ring reset)
+     - 0 ring_overrun (sticky, cleared by writing 1 or by a ring reset); 1 triggered (release 2.0:
+       set by each trigger sent, cleared by writing 1 or by a core reset)
    * - 0x01C
      - ``TRIG_HOLDOFF``
      - RW
@@ -522,6 +523,37 @@ Addresses of node 8 above 0x3FF or off a 4-byte boundary read 0 and ignore write
 
 ``STATUS.ring_overrun`` is kept on the ring side. A ring reset clears it and a core reset does not,
 and an overrun in the same cycle as the clearing write leaves it set.
+
+``STATUS.triggered`` (release 2.0) is kept on the core side and lets software poll one bit instead
+of comparing two reads of ``TRIG_COUNT``. It is set in the cycle after ``trig_valid`` is high, for
+every trigger sent, and it stays set until a ring write to ``STATUS`` with bit 1 set takes effect on
+the core side. Bits 0 and 1 of such a write act independently, so writing 0x3 clears both and
+writing 0x1 or 0x2 clears one. The base of release 2.0 has no such bit, and there bit 1 reads 0.
+
+.. list-table:: Requests that meet on ``STATUS.triggered``
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - trigger sent (``trig_valid`` high)
+     - bit 1 reads 1 from the next cycle on, whether it was set or not
+   * - clearing write that takes effect in the cycle in which ``trig_valid`` is high
+     - the trigger wins: bit 1 stays set
+   * - clearing write at any other time
+     - bit 1 reads 0 from the next cycle, however long ago the last trigger was and whether the
+       compare engine is busy or idle
+   * - write to ``STATUS`` with bit 1 clear
+     - bit 1 does not change
+   * - decision held off by ``TRIG_HOLDOFF``
+     - bit 1 does not change, because no trigger is sent
+   * - ``ARM`` of any port
+     - bit 1 does not change
+   * - ``core_rst_n``
+     - bit 1 is cleared
+   * - ``ring_rst_n``
+     - bit 1 does not change, as for ``TRIG_EN``; bit 0 is cleared
+   * - ring read of ``STATUS``
+     - bit 0 from the ring side and bit 1 from the core side in one response; bits 31:2 read 0
 
 Writing ``ARM`` bit N clears port N's ``FIRST_READ``, ``LAST_READ``, ``MISMATCH`` and ``RESULT``, the
 count of windows compared included. A decision of port N in the same cycle is written after the clear,

@@ -1,4 +1,4 @@
-# The holdoff ECO's new paths, and every endpoint's worst slack for the comparison with release 1.1,
+# The change's new paths, and every endpoint's worst slack for the comparison with the base,
 # flat through both levels in the functional mode: setup at SS or hold at FF
 
 set check eco_paths.$::env(FLOW_CORNER)
@@ -15,10 +15,11 @@ report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1
     > $reports/$check.endpoints.rpt
 
 # The new paths, where the design has them
+# The used spare flop is the only spare with a path into its D pin, so the spare flops stand for it.
 set classes {
-    "trigger into the count" {u_trig_out.trig_valid*} {u_ring_master.u_core.holdoff_*}
-    "held-off flag to the engine" {u_ring_master.u_core.holdoff_active*} {u_compare.*}
-    "node 8 read data" {u_ring_master.*} {u_ring_master.u_core.ack_rdata*}
+    "trigger into the flag" {u_trig_out.trig_valid*} {spare_*_sdfh*}
+    "the clear" {u_ring_master.*} {spare_*_sdfh*}
+    "node 8 read of bit 1" {spare_*_sdfh*} {u_ring_master.u_core.ack_rdata*}
 }
 set report [open $reports/$check.rpt w]
 puts $report [format "%-28s %10s  %s" class "slack ps" path]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Endpoints of release 1.1 whose worst slack the holdoff ECO lowered, from two endpoint reports."""
+"""Endpoints of the base whose worst slack the change lowered, from two endpoint reports."""
 
 import argparse
 import json
@@ -25,9 +25,9 @@ def endpoints(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("before", help="endpoint report of release 1.1")
-    parser.add_argument("after", help="endpoint report of the ECO'd top")
-    parser.add_argument("patch", help="the ECO's patch.json, whose registers are not start paths")
+    parser.add_argument("before", help="endpoint report of the base")
+    parser.add_argument("after", help="endpoint report of the changed top")
+    parser.add_argument("patch", help="the change's spares.json, whose registers are not start paths")
     parser.add_argument("--label", default="")
     parser.add_argument("--show", type=float, default=3.0, help="list endpoints that lose more than this, ps")
     parser.add_argument("--rows", type=int, default=15)
@@ -35,7 +35,7 @@ def main():
 
     with open(args.patch) as source:
         patch = json.load(source)
-    eco = {re.sub(r"[\[\]\\\\]", "", register["name"]) for register in patch["registers"]}
+    eco = {re.sub(r"[\[\]\\\\]", "", register["instance"]) for register in patch["registers"] if "instance" in register}
     before = endpoints(args.before)
     after = endpoints(args.after)
     losses = []
@@ -45,11 +45,11 @@ def main():
         register = re.sub(r"[\[\]\\]", "", name.rsplit("/", 1)[0])
         if register in eco:
             continue
-        # The ECO restitched the chains, so scan inputs are left out.
+        # The change restitched a chain, so scan inputs are left out.
         if name.endswith("/SI"):
             continue
         losses.append((slack - after[name], name, slack, after[name]))
-    print("%s: %d start endpoints compared (scan inputs and the ECO's registers left out), worst before %.1f ps, "
+    print("%s: %d start endpoints compared (scan inputs and the change's registers left out), worst before %.1f ps, "
           "after %.1f ps" % (args.label, len(losses), min(item[2] for item in losses), min(item[3] for item in losses)))
     shown = sorted((item for item in losses if item[0] > args.show), key=lambda item: item[3])
     print("%s: %d lose more than %.1f ps, the most %.1f ps; those nearest their limit now:" % (

@@ -1,4 +1,4 @@
-# Holdoff ECO, step 6: the nets whose pins changed lose their wires, and the router routes them again
+# Metal-only change, step 3: the nets whose pins changed lose their wires, and the router routes them again
 
 source $::env(FLOW_DIR)/common/read_corners.tcl
 source $::env(FLOW_DIR)/$::env(FLOW_TOP)/settings.tcl
@@ -9,7 +9,7 @@ set reports $::env(FLOW_REPORTS)
 
 set block [ord::get_db_block]
 
-# Nets of release 1.1 with their pins
+# Nets of the base with their pins
 set start_nets {}
 set snapshot [open $::env(FLOW_START_NETS)]
 while {[gets $snapshot line] >= 0} {
@@ -46,7 +46,7 @@ foreach net [$block getNets] {
 set rerouted [open $reports/eco_rerouted_nets.txt w]
 puts $rerouted [join [lsort $destroyed] \n]
 close $rerouted
-puts "eco: [llength $destroyed] nets of release 1.1 lose their wires, $new_nets new nets"
+puts "eco: [llength $destroyed] nets of the base lose their wires, $new_nets new nets"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
