@@ -132,9 +132,9 @@ WORST_RUNS := func.SS shift.SS func.FF shift.FF
 CHECK_TOP_DEF ?= $(BUILD)/dtrig_top/final.def
 CHECK_PORT_DEF ?= $(BUILD)/dtrig_port/final.def
 
-.PHONY: reports reports-selftest report-worst-paths report-placed-cells $(WORST_RUNS:%=worst-paths-%)
+.PHONY: reports reports-selftest report-worst-paths report-placed-cells report-spares $(WORST_RUNS:%=worst-paths-%)
 
-reports: report-worst-paths report-placed-cells report-repair-classes
+reports: report-worst-paths report-placed-cells report-spares report-repair-classes
 
 $(WORST_RUNS:%=worst-paths-%): worst-paths-%:
 	@$(call check_session,worst_paths.tcl,worst_paths.$*,FLOW_MODE=$(basename $*) \
@@ -148,6 +148,13 @@ report-placed-cells:
 	@python3 scripts/placed_cells.py --top $(CHECK_TOP_DEF) --port $(CHECK_PORT_DEF) \
 	    --top-synthesis $(BUILD)/dtrig_top/synth/netlist.v --port-synthesis $(BUILD)/dtrig_port/synth/netlist.v \
 	    --report $(CHECKS)/placed_cells.rpt
+
+# Spare groups by region, each spare flop's clock and use, the nearest spare of each kind to the
+# top's register groups, and the utilization with and without spares at both levels
+report-spares:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/spare_report.py --top $(CHECK_TOP_DEF) --port $(CHECK_PORT_DEF) \
+	    --lef $(BUILD)/dtrig_port/views/dtrig_port.lef --report $(CHECKS)/spares.rpt
 
 # Repair cells of the top by the net that they serve, then each large class again without its
 # buffers, one session a class

@@ -241,7 +241,7 @@ reset-x:
 	grep -q "RESET X PASS" $(BUILD)/reset_x/sim.log || { tail -20 $(BUILD)/reset_x/sim.log; exit 1; }
 	tail -1 $(BUILD)/reset_x/sim.log
 
-# The same check on the holdoff ECO's patched RTL
+# The same check on the metal-only change's patched RTL
 RESET_X_ECO_SOURCES = $(addprefix $(ECO_SOURCES)/,$(RESET_X_SOURCES:tests/cases/reset_x_tb.sv=)) tests/cases/reset_x_tb.sv
 .PHONY: reset-x-eco
 reset-x-eco: $(ECO_SOURCES)/sources.md5

@@ -149,7 +149,8 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/fin
 TOP_LEFS := $(PORT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath $(PORT_VIEWS)/dtrig_port.lef)
 TOP_GDS_INPUTS := $(PORT_CELL_GDS) $(abspath $(BUILD)/dtrig_port/dtrig_port.gds)
 
-$(TOP)/gds.md5: $(TOP)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_GDS_INPUTS) FORCE
+# The partition's GDS by its make name too, so that a newer partition layout is streamed again first
+$(TOP)/gds.md5: $(TOP)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_GDS_INPUTS) $(BUILD)/dtrig_port/dtrig_port.gds FORCE
 	@$(stamp)
 $(TOP)/dtrig_top.gds: $(TOP)/gds.md5
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

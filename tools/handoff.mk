@@ -19,8 +19,8 @@ HANDOFF_TOLERANCE ?= 1.0
 
 PORT_HANDOFF := $(HANDOFF)/dtrig_port
 TOP_HANDOFF := $(HANDOFF)/dtrig_top
-# Release 1.2 hands off the ECO'd top; HANDOFF_TOP_BUILD=build/dtrig_top HANDOFF_TOP_SIGNOFF=dtrig_top
-# makes release 1.1's set.
+# Release 2.0 hands off the changed top; HANDOFF_TOP_BUILD=build/dtrig_top HANDOFF_TOP_SIGNOFF=dtrig_top
+# makes the base's set.
 HANDOFF_TOP_BUILD ?= $(BUILD)/dtrig_top_eco
 HANDOFF_TOP_SIGNOFF ?= dtrig_top_eco
 level_build = $(if $(filter dtrig_top,$(1)),$(HANDOFF_TOP_BUILD),$(BUILD)/$(1))

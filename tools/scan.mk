@@ -81,7 +81,7 @@ scan-shift-selftest: $(SCAN_SHIFT)/cells.v
 	    || { echo "scan shift selftest: FAIL, the bench did not report the cut chain"; exit 1; }
 	@echo "scan shift selftest: PASS, the bench failed on the cut chain"
 
-# The holdoff ECO's top, with its own chain report
+# The changed top, with its own chain report
 scan-shift-eco: $(SCAN_SHIFT)/cells.v
 	$(call scan_shift,eco,top_scan_shift_tb,$(BUILD)/dtrig_top_eco/final.v $(SCAN_PORT_NETLIST) model/fakeram_256x128.sv,$(BUILD)/dtrig_top_eco/reports/scan_chains.rpt,8)
 	$(call scan_shift_verdict,eco)
