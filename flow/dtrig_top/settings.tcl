@@ -134,7 +134,9 @@ set max_fanout 24
 
 # Repair after the tree
 set port_buffer BUFx2_ASAP7_75t_R
-set setup_margin 20
+# Repair after the tree works every path below 80 ps. At 20 ps the base of release 2.0 ended with its
+# pair sweep paths at +40 ps, against +94 ps in release 1.1, for the same logic placed a little apart.
+set setup_margin 80
 set hold_margin 10
 
 # Routing
