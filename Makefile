@@ -6,7 +6,7 @@ BUILD := build
 
 all: ci
 
-# Release 1.2 patches the RTL, the reference model and the bench of release 1.1 into copies
+# Release 2.0's metal-only change patches the RTL, the reference model and the bench into copies
 ECO_SOURCES := $(BUILD)/eco
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 
@@ -32,7 +32,7 @@ synth-top: $(BUILD)/dtrig_top/synth/netlist.v
 early-top: $(BUILD)/dtrig_top/early.pass
 check-floorplan: $(BUILD)/dtrig_port/floorplan_check.pass
 
-# Release 1.2: the patched RTL, reference model and bench of the holdoff ECO, as copies under build/
+# The patched RTL, reference model and bench of the metal-only change, as copies under build/
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/sources.md5
 
@@ -47,11 +47,11 @@ $(ECO_SOURCES)/sources.md5: $(ECO_SOURCES)/inputs.md5
 	cd $(@D) && md5sum $$(find rtl model tb -type f | sort) > sources.md5.new
 	cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 
-# Picture of the ECO'd top with the cells that the ECO added in red, for the run records
-.PHONY: picture-eco
-picture-eco:
-	python3 scripts/eco_picture.py $(BUILD)/dtrig_top_eco/final.def $(BUILD)/dtrig_top_eco/reports/start_cells.txt \
-	    runs/dtrig_top_eco.png --lef $(BUILD)/dtrig_port/views/dtrig_port.lef --width 1000
+# Picture of the changed top with the spare groups in yellow and the spares it used in red
+.PHONY: picture-spares
+picture-spares:
+	python3 scripts/spare_picture.py $(BUILD)/dtrig_top_eco/final.def $(BUILD)/dtrig_top_eco/reports/eco_spares.rpt \
+	    runs/dtrig_top_spares.png --lef $(BUILD)/dtrig_port/views/dtrig_port.lef --width 1000
 
 ci: synth-port place-port equivalence-port early-port check-floorplan synth-top early-top
 
@@ -59,8 +59,8 @@ ci: synth-port place-port equivalence-port early-port check-floorplan synth-top 
 test:
 	scripts/landing_checks.sh
 
-# Every level from the netlist to GDS, release 1.2's ECO on the routed top included, the sign-off
-# command at each level and on the ECO'd top, then the project's own checks on both tops and the scan
+# Every level from the netlist to GDS, the metal-only change on the routed base included, the sign-off
+# command at each level and on the changed top, then the project's own checks on both tops and the scan
 # shift simulations. Every step runs; the target fails if any of them failed. The tops' shift
 # simulations run beside the sign-off on their own two threads.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.

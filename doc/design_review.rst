@@ -278,6 +278,66 @@ The plan for the trigger holdoff was reviewed in the same way before its RTL pat
        ECO'd top (checks on the ECO'd top)
      - passes
 
+Review of release 2.0
+---------------------
+
+The plan for the second base (the holdoff in the RTL, spare cells at both levels) and its first
+metal-only change (``STATUS`` bit 1) was reviewed in the same way before the spare scripts and the
+change's patches were written. E1 to E5 above still hold, since the holdoff's function is release
+1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - Spare flops clocked behind their region's gate, with the ring master's core side in the
+       compare engine's region. The nearest spare flop to the ``STATUS`` logic then runs on the
+       engine's gated clock, which stops a few cycles after a trigger, so a clearing write about 110
+       cycles later wakes nothing and bit 1 stays set. Equivalence fails too (the resynthesized flag
+       is on the ungated branch), and the frozen clock tree forbids moving the clock pin.
+     - high
+     - A spare flop takes the clock of the registers it sits among and never a partition gate's
+       output. The ring master's core side is a region of its own, with a group on the ungated
+       branch within 30 um of its registers.
+     - bench (patched copy), run r1: a clearing write 8,000 cycles after the last trigger with the
+       gates closed; the change's sign-off (equiv, gatesim, frozen); the spare report (clock of
+       every spare flop)
+     - STATE_S1
+   * - S2
+     - A used spare keeps its ``spare_`` name. A chain report and a scan shift bench that leave
+       spares out by name make the stitched chain one flop short (7,577 for 7,578) with the wrong
+       parity, and the crossing entry for ring request data (``to`` under
+       ``u_ring_master.u_core``) does not match the spare, so the crossing check fails.
+     - medium
+     - Spare flops are left out only while their scan input is tied, found by connection. The
+       change writes its chain report from its stitched netlist, lists the used spare in the
+       crossing entry with its reason, and stitches it after a chain flop of its own clock leaf.
+     - scan shift simulation of the changed top; the change's sign-off (crossings)
+     - STATE_S2
+   * - S3
+     - Spare gates are dont_touch, and the database refuses to disconnect a pin of a dont_touch
+       instance, so the change's script stops at its first edit.
+     - low
+     - The script releases each spare it uses (and the group's tie net), rewires it and sets
+       dont_touch again.
+     - the change's edit step in ``make signoff``
+     - STATE_S3
+   * - S4
+     - The share figures were understated: 57 groups of 14 cells are 1.4% of the top's cells, not
+       0.5%, and two flops per 1,000 cells are 1 to 2% of a region's clock sinks (the east strip has
+       about 100 flops for one group's two).
+     - low
+     - Figures corrected in the plan.
+     - placed-cell report by kind; spare report; clock tree and trunk plan checks
+     - STATE_S4
+
 Model checking
 --------------
 

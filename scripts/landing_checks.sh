@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Checks that every landing must pass: the benches, coverage and mutants through sign-off at both levels
-# and on the holdoff ECO's top, the flow through placement with its equivalence and floorplan checks,
+# and on the changed top, the flow through placement with its equivalence and floorplan checks,
 # and the early sign-off of each level. Every step runs; the script fails if any step failed.
 set -u
 cd "$(dirname "$0")/.."
@@ -32,10 +32,10 @@ step() {
 # CI has 15 cores. The flow lane takes 8, since every tool of the flow is pinned to 8, and the
 # sign-off lane the other 7. Each lane then runs one top's mutants on its own threads.
 
-# the holdoff ECO's patched copies, which its checks read
+# the metal-only change's patched copies, which its checks read
 step eco-sources make eco-sources
 
-# flow through placement, equivalence, early sign-off and floorplan checks, then the ECO'd top's mutants
+# flow through placement, equivalence, early sign-off and floorplan checks, then the changed top's mutants
 # The make steps share one lane because every make run rewrites the md5 stamps on its way, and two
 # runs at once could tear a stamp and start a rebuild.
 (

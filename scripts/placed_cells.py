@@ -47,6 +47,7 @@ NAMED = [
     ("clock tree: tree buffers", r"^(clkbuf_\w+|clkload\d+)$", r"^(BUF|INV|CKINV)"),
     ("clock tree: clock muxes", r"^u_mux_\w+\.", None),
     ("clock tree: regional gates", r"^u_gate_\w+\.", None),
+    ("spare cells", r"^spare_[a-z]+\d*_\d+_[a-z0-9]+$", None),
     ("scan: lockup latches", r"^scan_lockup_\d+_\d+$", r"^DLL"),
     ("scan: chain head buffers", r"^scan_in_buffer_\d+$", r"^BUF"),
     ("port buffers", r"^(input|output)\d+$", r"^BUF"),

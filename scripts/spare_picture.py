@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of the ECO'd top from its DEF: blocks and SRAMs in grey, cells of release 1.1 dim, and
-every cell that the ECO added in red, so that the change stands out."""
+"""Picture of the changed top from its DEF: blocks and SRAMs in grey, the base's cells dim, spare
+cells in yellow and the spares that the change used in red, so that the groups and the fix show."""
 
 import argparse
 import re
@@ -27,15 +27,16 @@ def write_png(path, width, height, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("start_cells", help="the edit step's list of start cells")
+    parser.add_argument("used", help="the edit step's report of used spares")
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=1000)
     args = parser.parse_args()
 
     macros = netlist.read_lef(netlist.kit_lefs() + args.lef)
-    with open(args.start_cells) as source:
-        start = {line.strip() for line in source if line.strip()}
+    with open(args.used) as source:
+        next(source)
+        used = {line.split()[0] for line in source if line.strip()}
     units = 1000
     die = None
     cells = []
@@ -72,8 +73,8 @@ def main():
         for row in range(top, bottom + 1):
             image[row][3 * left:3 * (right + 1)] = bytes(colour) * (right - left + 1)
 
-    start_names = {name.replace("\\", "") for name in start}
-    added = []
+    spares = []
+    marked = []
     kept = 0
     for name, master, x, y, orient in cells:
         macro = macros.get(master)
@@ -86,19 +87,25 @@ def main():
             fill(x, y, x + width, y + depth, (90, 90, 100))
         elif master.startswith(("FILLER", "TAPCELL")):
             continue
-        elif name in start_names:
+        elif name in used:
+            marked.append((x, y, width, depth))
+        elif name.startswith("spare_"):
+            spares.append((x, y, width, depth))
+        else:
             fill(x, y, x + width, y + depth, (40, 80, 120))
             kept += 1
-        else:
-            added.append((x, y, width, depth))
-    # Added cells are drawn last and at least three pixels wide, so that each one shows.
-    for x, y, width, depth in added:
-        centre_x, centre_y = x + width / 2, y + depth / 2
-        half = max(width, depth, 1.5 / scale) / 2
-        fill(centre_x - half, centre_y - half, centre_x + half, centre_y + half, (255, 60, 40))
+    if len(marked) != len(used):
+        print("picture: %d of the %d used spares are in %s" % (len(marked), len(used), args.def_file))
+        return 1
+    # Spares are drawn last and at least three pixels wide, the used ones over the rest, so each shows.
+    for boxes, colour in ((spares, (240, 210, 40)), (marked, (255, 60, 40))):
+        for x, y, width, depth in boxes:
+            centre_x, centre_y = x + width / 2, y + depth / 2
+            half = max(width, depth, 1.5 / scale) / 2
+            fill(centre_x - half, centre_y - half, centre_x + half, centre_y + half, colour)
     write_png(args.png, args.width, height, image)
-    print("picture: %d cells of release 1.1 and %d added by the ECO (red), fill and taps left out, %s"
-          % (kept, len(added), args.png))
+    print("picture: %d cells of the base, %d unused spares (yellow), %d used (red), fill and taps left out, %s"
+          % (kept, len(spares), len(marked), args.png))
     return 0
 
 

@@ -1,4 +1,4 @@
-# Top, release 1.1 and the holdoff ECO alike: modes, macros, scan, port budgets and crossings
+# Top, the base and the changed top alike: modes, macros, scan, port budgets and crossings
 
 [[mode]]
 name = "func"

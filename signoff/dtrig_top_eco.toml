@@ -16,7 +16,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_master.request"]
-to = ["spare_south_2_sdfh1"]
+to = ["spare_core_2_sdfh1"]
 reason = "the spare flop that holds STATUS bit 1 sits among the ring master's core-side registers and takes the request fields as they do, held on the ring side until the request toggle has crossed and been acknowledged"
 
 # The change's own targets: spares only, and a bounded set of rerouted nets
