@@ -173,7 +173,7 @@ report-repair-classes:
 	done < $(REPAIR_CLASS_LIST)
 	@cat $(CHECKS)/repair_classes.rpt $(CHECKS)/repair_classes.without.rpt
 
-# A design with no clock gives no path; a DEF cut short has no end.
+# A design with no clock gives no path; a DEF cut short has no end; a group short of a cell is not a group.
 reports-selftest:
 	@mkdir -p $(SELFTEST)
 	@: > $(SELFTEST)/no_clocks.sdc
@@ -184,6 +184,13 @@ reports-selftest:
 	    REPAIR_CLASS_LIST=$(abspath $(SELFTEST))/repair_classes_unknown.list,no class .pair -> no such unit.)
 	@head -n 60000 $(CHECK_PORT_DEF) > $(SELFTEST)/port_cut.def
 	@$(call expect_failure,placed_cells,report-placed-cells CHECK_PORT_DEF=$(SELFTEST)/port_cut.def,the file ends before END DESIGN)
+	@sed 's/spare_link_0_buf\b/moved_link_0_buf/' $(CHECK_PORT_DEF) > $(SELFTEST)/port_spare_short.def
+	@$(call expect_failure,spare_report,report-spares CHECK_PORT_DEF=$(SELFTEST)/port_spare_short.def,group link 0 has 13 cells)
+
+# The spare report of the changed top, with the spare flop it used
+.PHONY: report-spares-eco
+report-spares-eco:
+	@$(MAKE) --no-print-directory report-spares CHECKS=$(BUILD)/checks_eco CHECK_TOP_DEF=$(BUILD)/dtrig_top_eco/final.def
 
 # The same checks on the changed top, in a folder of their own
 .PHONY: checks-eco
