@@ -77,6 +77,6 @@ signoff:
 	$(SIGNOFF) run signoff/dtrig_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$shift; cat $(SCAN_SHIFT)/top.log $(SCAN_SHIFT)/eco.log; \
 	test "$$(cat $(SCAN_SHIFT)/top.status)" = 0 && test "$$(cat $(SCAN_SHIFT)/eco.status)" = 0 || status=1; \
-	$(MAKE) -k checks checks-eco checks-selftest reports reports-selftest report-eco-paths scan-shift-port scan-shift-selftest \
+	$(MAKE) -k checks checks-eco checks-selftest reports reports-selftest report-spares-eco report-eco-paths scan-shift-port scan-shift-selftest \
 	    reset-x-eco || status=1; \
 	exit $$status

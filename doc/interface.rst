@@ -480,7 +480,7 @@ Registers of the top (node 8)
    * - 0x01C
      - ``TRIG_HOLDOFF``
      - RW
-     - 31:0 holdoff after each trigger, in ``core_clk`` cycles (release 1.2)
+     - 31:0 holdoff after each trigger, in ``core_clk`` cycles (releases 1.2 and 2.0)
    * - 0x100 + 0x20 N
      - ``TOL``
      - RW
@@ -509,7 +509,7 @@ Registers of the top (node 8)
      - ``RESULT``
      - RO
      - 0 triggered; 1 mismatch; 2 short (video, fewer pixels than W x H); 3 window error flag;
-       4 FIFO overrun flag; 5 bank overrun; 6 held off (release 1.2); 31:16 windows compared, wrapping
+       4 FIFO overrun flag; 5 bank overrun; 6 held off (releases 1.2 and 2.0); 31:16 windows compared, wrapping
    * - 0x200
      - ``BANK_CTRL``
      - RW
@@ -573,11 +573,11 @@ to them during a bank read lands at once and is then overwritten by the word rea
 Trigger holdoff
 ~~~~~~~~~~~~~~~
 
-Release 1.2 adds ``TRIG_HOLDOFF``. After a trigger the block sends no further trigger for
+Releases 1.2 and 2.0 have ``TRIG_HOLDOFF``. After a trigger the block sends no further trigger for
 ``TRIG_HOLDOFF`` cycles, which matches an acquisition controller that is busy with the capture that
 the trigger started. Release 1.1 has no such register: there address 0x01C reads 0 and ignores
-writes, and bit 6 of ``RESULT`` reads 0. With ``TRIG_HOLDOFF`` at 0 every outcome of release 1.2 is
-that of release 1.1.
+writes, and bit 6 of ``RESULT`` reads 0. With ``TRIG_HOLDOFF`` at 0 every outcome is that of release
+1.1.
 
 The top keeps one holdoff count. In the cycle after ``trig_valid`` is high (cycle T) the count holds
 ``TRIG_HOLDOFF``, and it then falls by one each ``core_clk`` cycle until it reaches 0. The count runs
