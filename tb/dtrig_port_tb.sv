@@ -787,6 +787,20 @@ module dtrig_port_tb;
             send_burst(burst);
             checkpoint("odd word counts");
 
+            // RGB888 packets of five pixels with long rx_valid gaps. Each packet has an odd length,
+            // so the framer often finds one byte queued and takes it alone, at any byte of a pixel.
+            set_window(0, 0, 45, 3);
+            frame = new();
+            frame.width = 45;
+            frame.height = 3;
+            frame.seed = 26;
+            frame.packets_per_line = 9;
+            frame.blank_bytes = 7;
+            driver.gap_percent = 40;
+            send_frame(frame);
+            driver.gap_percent = 10;
+            checkpoint("short RGB888 packets with long gaps");
+
             // one-pixel windows at the first and the last pixel of a frame
             frame = new();
             frame.width = 9;
@@ -849,12 +863,18 @@ module dtrig_port_tb;
             send_frame(frame);
             checkpoint("empty and oversized windows");
 
-            // capture
+            // capture, with CTRL and STATUS read while the window is open
             set_window(2, 1, 8, 2);
             write_reg(REG_CTRL, 32'h2);
             check_reg(REG_STATUS);
             frame.seed = 20;
-            send_frame(frame);
+            bursts = {};
+            frame.build(bursts);
+            send_bursts(slice_bursts(bursts, 0, 3));
+            wait_quiet();
+            check_reg(REG_CTRL);
+            check_reg(REG_STATUS);
+            send_bursts(slice_bursts(bursts, 3, bursts.size() - 3));
             checkpoint("capture window");
             check_reg(REG_CTRL);
             check_reg(REG_STATUS);
@@ -888,7 +908,7 @@ module dtrig_port_tb;
             bytes = {short_packet(0, 8'h02), short_packet(0, 8'h22, 8'h21, 8'h01), short_packet(0, 8'h37, 8'h10, 8'h00)};
             bytes = {bytes, long_packet(0, 8'h29, {short_packet(0, DT_VSS), short_packet(0, DT_HSS)})};
             bytes = {bytes, long_packet(0, 8'h1E, pack888(row(99, 0, 0, 3)))};
-            bytes = {bytes, short_packet(vc_other, DT_VSS), short_packet(vc_other, DT_HSS)};
+            bytes = {bytes, short_packet(vc_other, DT_VSS), short_packet(vc_other, DT_HSS), eotp(vc_other)};
             bytes = {bytes, pixel_packet(vc_other, row(98, 0, 0, 4), 0), short_packet(vc_other, DT_VSE)};
             return bytes;
         endfunction
@@ -974,6 +994,17 @@ module dtrig_port_tb;
             send_burst(dcs_format(model.vc, 0, 1));
             check_reg(REG_CTRL);
             update(37, 8, 19, 6, 11, 2, 1);
+
+            // 0x3A long writes behind null packets of odd length, so that the framer takes the
+            // command byte alone and the parameter in the next cycle. Parameters 0x66 and 0x0E
+            // differ in bit 3 from the low CRC byte that follows them.
+            for (int length = 1; length < 8; length += 2) begin
+                byte unsigned parameter_byte;
+                parameter_byte = (length % 4 == 1) ? 8'h0E : 8'h66;
+                send_burst({filler(model.vc, DT_NULL, length),
+                            long_packet(model.vc, DT_DCS_LONG, {DCS_PIXEL_FORMAT, parameter_byte})});
+                check_reg(REG_CTRL);
+            end
             write_reg(REG_CTRL, 32'h11);
             update(38, 9, 18, 4, 9);
             checkpoint("pixel formats");
@@ -1865,6 +1896,16 @@ module dtrig_port_tb;
             end
             check_reg(REG_CTRL);
             check_reg(REG_WIN_X0);
+
+            // A register's address with one more bit set is a missing register. A write there, of
+            // the register's value inverted, must change nothing.
+            for (int address = REG_CTRL; address <= REG_STATUS; address += 4) begin
+                for (int b = 5; b < 16; b++) begin
+                    write_reg(address | (1 << b), ~model.reg_read(address));
+                    check_reg(address | (1 << b));
+                end
+                check_reg(address);
+            end
             write_reg(REG_CTRL, 0);
 
             // accesses during a frame

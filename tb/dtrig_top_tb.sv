@@ -1557,6 +1557,9 @@ module dtrig_top_tb;
             logic [31:0] data;
             ring_status_t status;
             logic [31:0] holdoff_patterns[4] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0};
+            logic [31:0] window_patterns[2] = '{32'hFFFF_FFFF, 32'h0};
+            logic [15:0] top_registers[8] = '{ID, PORT_EN, TRIG_EN, TRIG_ERR_EN, ARM, TRIG_COUNT, TOP_STATUS,
+                                             TRIG_HOLDOFF};
             power_up();
 
             // every node keeps its own registers
@@ -1657,6 +1660,41 @@ module dtrig_top_tb;
             end
             reg_write(TOP_NODE, BANK_CTRL, 32'h0000_0105);
             reg_expect(TOP_NODE, BANK_CTRL, 32'h0000_0105, "BANK_CTRL without go");
+
+            // A read request with every data bit set changes nothing. A read of ARM starts no clear
+            // sweep, so a shadow word written before it is still there.
+            bank_write(5, 0, 33, {4{32'h4123_4567}});
+            foreach (top_registers[i]) begin
+                logic [31:0] value;
+                reg_read(TOP_NODE, top_registers[i], value);
+                ring_access(1'b1, TOP_NODE, top_registers[i], 32'hFFFF_FFFF, data, status);
+                check_equal($sformatf("status of a read of 0x%0h with data", top_registers[i]), status, RING_OK);
+                check_equal($sformatf("read of 0x%0h with data", top_registers[i]), data, value);
+                reg_expect(TOP_NODE, top_registers[i], value, "register after a read with data");
+            end
+            begin
+                logic [127:0] word;
+                bank_read(5, 0, 33, word);
+                check_equal("shadow word 33 of port 5 after reads with data, low half", word[63:0],
+                            {2{32'h4123_4567}});
+                check_equal("shadow word 33 of port 5 after reads with data, high half", word[127:64],
+                            {2{32'h4123_4567}});
+            end
+
+            // every bit of the window registers of every port, set and then clear
+            foreach (window_patterns[i]) begin
+                for (int p = 0; p < 8; p++) begin
+                    for (int r = 0; r < 4; r++) begin
+                        reg_write(p, 16'(WIN_X0 + 4 * r), window_patterns[i]);
+                    end
+                end
+                for (int p = 0; p < 8; p++) begin
+                    reg_expect(p, WIN_X0, window_patterns[i] & 32'hFFFF, "WIN_X0");
+                    reg_expect(p, WIN_Y0, window_patterns[i] & 32'hFFFF, "WIN_Y0");
+                    reg_expect(p, WIN_W, window_patterns[i] & 32'h7FF, "WIN_W");
+                    reg_expect(p, WIN_H, window_patterns[i] & 32'h7FF, "WIN_H");
+                end
+            end
         endtask
 
         // Eight window ends at once: round-robin order, none lost, each node its own window
@@ -2198,6 +2236,8 @@ module dtrig_top_tb;
         // Every port: partial words, credit stalls, page wrap, corrected headers and a foreign EoTp
         task automatic partial_words();
             video_t v;
+            logic [7:0] format_parameters[2] = '{8'h0E, 8'h66};
+            logic [15:0] format_tails[2] = '{16'h0000, 16'h0108};
             for (int p = 0; p < 8; p++) begin
                 configure_port(p, 1, 0, 0, 0, 4, 256);
                 clear_errors(p);
@@ -2261,6 +2301,55 @@ module dtrig_top_tb;
             send_plans(8'hFF);
             settle(8'hFF);
 
+            // 0x3A in DCS long writes with two more payload bytes, behind a null packet of odd
+            // length. Only the parameter byte sets the format. The last byte and the low CRC byte
+            // differ from it in bit 3.
+            for (int i = 0; i < 2; i++) begin
+                for (int p = 0; p < 8; p++) begin
+                    build_filler(p, 1);
+                    add(p, long_packet(0, DT_DCS_LONG, {DCS_PIXEL_FORMAT, format_parameters[i],
+                                                       format_tails[i][15:8], format_tails[i][7:0]}));
+                    model.ports[p].format_command(format_parameters[i]);
+                    close_burst(p);
+                end
+                send_plans(8'hFF);
+                for (int p = 0; p < 8; p++) begin
+                    reg_expect(p, CTRL, model.ports[p].read_control(), "CTRL after a long 0x3A");
+                end
+            end
+
+            // Thirty-two lines of the window again, two pixels a packet. The packets have an odd
+            // length and the links have long rx_valid gaps, so the framer often takes a single
+            // payload byte, at any byte of a pixel. The first line is 201 (octal 311), so that each
+            // three-bit slice of the row multiplier has a non-zero operand.
+            for (int p = 0; p < 8; p++) begin
+                build_rectangle(p, 0, 3, 201, 232);
+                build_memory_write(p, 0, 2, 90 + p);
+                for (int i = 1; i < 64; i++) begin
+                    build_memory_write(p, 1, 2, 90 + p);
+                end
+                close_burst(p);
+                drivers[p].gap_percent = 60;
+            end
+            send_plans(8'hFF);
+            settle(8'hFF);
+            for (int p = 0; p < 8; p++) begin
+                drivers[p].gap_percent = 0;
+            end
+
+            // Slots 2 and 3 of a word, then slot 0 from a one-pixel rectangle that ends the window.
+            // The word waits in the combiner with three slots written.
+            arm_ports(8'hFF);
+            for (int p = 0; p < 8; p++) begin
+                build_rectangle(p, 2, 3, 5, 6);
+                build_memory_write(p, 0, 2, 90 + p, 1);
+                build_rectangle(p, 0, 0, 5, 5);
+                build_memory_write(p, 0, 1, 90 + p, 1);
+                close_burst(p);
+            end
+            send_plans(8'hFF);
+            settle(8'hFF);
+
             // video with a corrected header and an EoTp of another channel inside the burst
             for (int p = 0; p < 8; p++) begin
                 configure_port(p, 0, 0, 0, 1, 16, 4);
@@ -2275,6 +2364,26 @@ module dtrig_top_tb;
             end
             send_plans(8'hFF);
             settle(8'hFF);
+
+            // Frames two columns narrower than the window, into a cleared shadow bank. Each line
+            // leaves its last word partial in the combiner while the next line's first word fills.
+            // The frames are RGB101010, and two words of each shadow bank are read back.
+            arm_ports(8'hFF);
+            for (int p = 0; p < 8; p++) begin
+                build_video(p, video(14, 6, 1, 97, 1));
+            end
+            send_plans(8'hFF);
+            settle(8'hFF);
+            for (int p = 0; p < 8; p++) begin
+                for (int a = 4; a < 8; a += 2) begin
+                    logic [127:0] word;
+                    bank_read(p, 0, a, word);
+                    check_equal($sformatf("shadow word %0d of port %0d, low half", a, p), word[63:0],
+                                model.bank[p][0][a][63:0]);
+                    check_equal($sformatf("shadow word %0d of port %0d, high half", a, p), word[127:64],
+                                model.bank[p][0][a][127:64]);
+                end
+            end
             for (int p = 0; p < 8; p++) begin
                 check_errors(p);
                 reg_expect(p, WINDOWS, model.ports[p].window_ends, "WINDOWS");
@@ -2338,6 +2447,7 @@ module dtrig_top_tb;
             settle(8'h01);
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
             held_by_port_enable();
+            overflow_while_stopped();
         endtask
 
         // With its PORT_EN bit clear a port's link does not wake its partition, so a frame that
@@ -2364,6 +2474,28 @@ module dtrig_top_tb;
             reg_write(TOP_NODE, PORT_EN, 32'hFF);
             settle(8'hFF);
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
+        endtask
+
+        // Bursts longer than the link FIFO while the partition is stopped. A null packet of 300
+        // random bytes is cut at the FIFO's depth, its header must still arrive intact, and each cut
+        // counts one overflow. Each round moves the FIFO's oldest entry on by one (64 words and
+        // the end marker), so the 64 rounds put the header in every entry.
+        task automatic overflow_while_stopped();
+            for (int round = 0; round < 64; round++) begin
+                reg_write(TOP_NODE, PORT_EN, 32'h00);
+                repeat (100) @(posedge core_clk);
+                for (int p = 0; p < 8; p++) begin
+                    add(p, filler(0, DT_NULL, 300, -1));
+                    close_burst(p);
+                    errors_expected[p][3]++;
+                end
+                send_plans(8'hFF);
+                reg_write(TOP_NODE, PORT_EN, 32'hFF);
+            end
+            repeat (300) @(posedge core_clk);
+            for (int p = 0; p < 8; p++) begin
+                check_errors(p);
+            end
         endtask
 
         // R5: a link without clock, and link resets with the clock stopped
