@@ -212,7 +212,7 @@
          endtask
  
          // Ring protocol: node numbers, missing nodes and registers, malformed packets, overrun
-@@ -2329,6 +2424,12 @@
+@@ -2438,6 +2533,12 @@
              send_plans(8'h04);
              settle(8'h04);
  
@@ -225,17 +225,17 @@
              // the same image again inside tolerance: no trigger, after a long idle
              repeat (2000) @(posedge core_clk);
              planted[0].delete();
-@@ -2337,7 +2438,9 @@
+@@ -2446,7 +2547,9 @@
              send_plans(8'h01);
              settle(8'h01);
              reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
 +            expect_status(0, 0, "STATUS after a compare without trigger");
              held_by_port_enable();
 +            expect_status(0, 1, "STATUS after the frames held by PORT_EN");
+             overflow_while_stopped();
          endtask
  
-         // With its PORT_EN bit clear a port's link does not wake its partition, so a frame that
-@@ -2531,6 +2634,8 @@
+@@ -2663,6 +2766,8 @@
              ring_status_t status;
              power_up();
              standard_setup();
@@ -244,7 +244,7 @@
  
              // core reset in mid-traffic, with accesses while it is held
              for (int p = 0; p < 8; p++) begin
-@@ -2641,6 +2746,25 @@
+@@ -2773,6 +2878,25 @@
                  check_equal("WIN_W after ring reset", data, 16);
              end
  
