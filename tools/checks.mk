@@ -209,6 +209,6 @@ report-eco-paths:
 	@$(MAKE) --no-print-directory eco-paths CHECKS=$(BUILD)/checks_eco CHECK_TOP_NETLIST=$(BUILD)/dtrig_top_eco/final.v \
 	    CHECK_TOP_SPEF=$(BUILD)/dtrig_top_eco/final.spef
 	@for corner in SS FF; do python3 scripts/eco_start_paths.py $(CHECKS)/eco_paths.$$corner.endpoints.rpt \
-	    $(BUILD)/checks_eco/eco_paths.$$corner.endpoints.rpt $(BUILD)/dtrig_top_eco/spares.json --label $$corner \
+	    $(BUILD)/checks_eco/eco_paths.$$corner.endpoints.rpt $(BUILD)/dtrig_top_eco/spares.json --label $$corner --rows 100000 \
 	    || exit 1; done | tee $(BUILD)/checks_eco/start_paths.rpt
 	@$(call check_verdict,$(BUILD)/checks_eco/eco_paths.SS.rpt $(BUILD)/checks_eco/eco_paths.FF.rpt)
