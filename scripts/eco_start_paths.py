@@ -30,7 +30,7 @@ def main():
     parser.add_argument("patch", help="the change's spares.json, whose registers are not start paths")
     parser.add_argument("--label", default="")
     parser.add_argument("--show", type=float, default=3.0, help="list endpoints that lose more than this, ps")
-    parser.add_argument("--rows", type=int, default=15)
+    parser.add_argument("--rows", type=int, default=15, help="how many of those to list, nearest their limit first")
     args = parser.parse_args()
 
     with open(args.patch) as source:
