@@ -28,6 +28,7 @@ KINDS = [
     "scan: chain head buffers",
     "scan: scan_en tree",
     "port buffers",
+    "spare cells",
     "partitions",
     "macros",
     "fillers",
@@ -54,7 +55,7 @@ NAMED = [
     ("hold buffers", r"^hold\d+$", r"^BUF"),
     ("setup repair: buffers", r"^(rebuffer|split|clone)\d+$", None),
     ("setup repair: rebuilt logic", r"^remap\d+$", None),
-    ("electrical repair: buffers", r"^(load_slew|max_length|wire|fanout)\d+$", r"^BUF"),
+    ("electrical repair: buffers", r"^(load_slew|max_length|max_cap|wire|fanout)\d+$", r"^BUF"),
     ("logic: registers", r"\$_[A-Z]+_[A-Z0-9]*_$", r"^(SDFH|DFF|DHL|DLL|ICG)"),
     ("logic: gates", r"^([\w\[\]]+\.)*_\d+_$", None),
 ]
@@ -314,7 +315,7 @@ def count(label, path, synthesis):
     placed = len(kinds) - totals["fillers"]
     lines.append("%s (%s): %d placed instances, fillers apart" % (label, path, placed))
     lines.append("%-38s %9s %7s  %s" % ("kind", "instances", "share", "most used masters"))
-    for kind in KINDS + ["unclassified"]:
+    for kind in KINDS + sorted(set(totals) - set(KINDS) - {"unclassified"}) + ["unclassified"]:
         if not totals[kind]:
             continue
         share = "" if kind == "fillers" else "%6.2f%%" % (100.0 * totals[kind] / placed)
