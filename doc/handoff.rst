@@ -4,10 +4,11 @@ Alcova-DTRIG hand-off set
 The hand-off set carries both levels of Alcova-DTRIG to the chip team: the top ``dtrig_top`` and
 the port partition ``dtrig_port`` that it places eight times. ``make handoff`` builds it from the
 final layout databases of both levels into the build folder's ``handoff`` folder, and none of it is
-committed. For release 1.2 the top is the one that the holdoff ECO made from release 1.1's routed
-top. ``make handoff HANDOFF_TOP_BUILD=build/dtrig_top HANDOFF_TOP_SIGNOFF=dtrig_top`` builds release
-1.1's set from the same build. What the chip team must provide at the pins is given in the Alcova-DTRIG integration
-notes.
+committed. For release 2.0 the top is the one that the metal-only ``STATUS`` change made from the
+base's routed top. ``make handoff HANDOFF_TOP_BUILD=build/dtrig_top HANDOFF_TOP_SIGNOFF=dtrig_top``
+builds the base's set from the same build. The two share every transistor layer, so their GDS differ
+in metal and vias only. What the chip team must provide at the pins is given in the Alcova-DTRIG
+integration notes.
 
 Files
 -----

@@ -657,6 +657,118 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - -
      - 010-holdoff-eco
+   * - 59
+     - top, release 2.0 base: spares at their regions' centres, legalized; and the same build without spares
+     - d610f40 + work tree
+     - routed
+     - +39.9 with spares, +64.2 without (flow, SS)
+     - 0
+     - +23.3 (flow, SS)
+     - 0
+     - 0 router violations
+     - 61,210 cells (flow count)
+     - 011-second-base
+   * - 60
+     - top, spares on free sites nearest their centres
+     - d610f40 + work tree
+     - routed
+     - +57.6 worst flop path (flow, SS); placement stage as without spares (+42.9)
+     - 0
+     - +25.3 (flow, SS)
+     - 0
+     - 0 router violations
+     - as run 59
+     - 011-second-base
+   * - 61
+     - first metal-only change (STATUS bit 1) on run 60's base, one spare group for the core side
+     - d610f40 + work tree
+     - routed, frozen not run
+     - -105.2 (flow, SS): the clear through spares 50 and 88 um away
+     - -105.2
+     - +25.3
+     - 0
+     - 0 router violations
+     - 12 spares used, no cell added
+     - 012-status-metal-change
+   * - 62
+     - base with four core-side groups, and the change on it
+     - d610f40 + work tree
+     - routed; the change's frozen check passed (0 added, removed, resized, moved; 88 nets rerouted)
+     - +40.3 base and change (flow, SS)
+     - 0
+     - +19.3 (flow, SS)
+     - 0
+     - 0 router violations
+     - 58 groups at the top, 10 in the partition
+     - 011-second-base, 012-status-metal-change
+   * - 63
+     - base with the top's repair margin at 80 ps: partition and top sign-off, the change's function, equivalence, crossings and gate-level groups, own checks on both tops, landing checks beside run 64
+     - 1a61e2c to a7a7634
+     - routed; sign-off: partition 26 passed (DRC and LVS on a GDS streamed before its last layout), top 28 passed (levels, record), the change's groups passed
+     - +89.0 top, +44.1 partition (sign-off)
+     - 0
+     - +5.9 top, +10.0 partition (sign-off, FF)
+     - 0
+     - DRC and LVS pass at the top
+     - 61,638 cells (flow count), SLVT 16.9%
+     - 011-second-base
+   * - 64
+     - both levels and the change, clean build of record of release 2.0: make signoff with the run record on a fresh clone
+     - a7a7634
+     - RUN64_STAGE
+     - RUN64_WNS
+     - 0
+     - RUN64_HOLD
+     - 0
+     - RUN64_DRC
+     - RUN64_AREA
+     - 011-second-base, 012-status-metal-change
+   * - 65
+     - partition, release bars on run 64's build
+     - RUN65_COMMIT
+     - RUN65_STAGE
+     - +44.1 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - as run 64
+     - as run 64
+     - 012-status-metal-change
+   * - 66
+     - changed top, release bars on run 64's build
+     - RUN66_COMMIT
+     - RUN66_STAGE
+     - RUN66_WNS
+     - 0
+     - RUN66_HOLD
+     - 0
+     - as run 64
+     - as run 64
+     - 012-status-metal-change
+   * - 67
+     - partition and changed top, hand-off set of run 64's build: make handoff handoff-check handoff-selftest handoff-model
+     - RUN67_COMMIT
+     - RUN67_STAGE
+     - -
+     - -
+     - -
+     - -
+     - -
+     - RUN67_AREA
+     - 012-status-metal-change
+   * - 68
+     - landing checks: .ci/run with an empty HOME on a fresh clone, beside run 64
+     - a7a7634
+     - 16 of 16 steps passed in 1,518 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 012-status-metal-change
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
-runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it.
+runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
+commit d610f40, which applies release 1.2's patches to ``rtl/``; runs 59 to 68 use it, and apply
+the STATUS change's patch in ``eco/`` to copies of it.
