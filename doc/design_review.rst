@@ -309,7 +309,7 @@ change's patches were written. E1 to E5 above still hold, since the holdoff's fu
      - bench (patched copy), run r1: a clearing write 8,000 cycles after the last trigger with the
        gates closed; the change's sign-off (equiv, gatesim, frozen); the spare report (clock of
        every spare flop)
-     - STATE_S1
+     - passes
    * - S2
      - A used spare keeps its ``spare_`` name. A chain report and a scan shift bench that leave
        spares out by name make the stitched chain one flop short (7,577 for 7,578) with the wrong
@@ -320,7 +320,7 @@ change's patches were written. E1 to E5 above still hold, since the holdoff's fu
        change writes its chain report from its stitched netlist, lists the used spare in the
        crossing entry with its reason, and stitches it after a chain flop of its own clock leaf.
      - scan shift simulation of the changed top; the change's sign-off (crossings)
-     - STATE_S2
+     - passes
    * - S3
      - Spare gates are dont_touch, and the database refuses to disconnect a pin of a dont_touch
        instance, so the change's script stops at its first edit.
@@ -328,7 +328,7 @@ change's patches were written. E1 to E5 above still hold, since the holdoff's fu
      - The script releases each spare it uses (and the group's tie net), rewires it and sets
        dont_touch again.
      - the change's edit step in ``make signoff``
-     - STATE_S3
+     - passes
    * - S4
      - The share figures were understated: 57 groups of 14 cells are 1.4% of the top's cells, not
        0.5%, and two flops per 1,000 cells are 1 to 2% of a region's clock sinks (the east strip has
@@ -336,7 +336,7 @@ change's patches were written. E1 to E5 above still hold, since the holdoff's fu
      - low
      - Figures corrected in the plan.
      - placed-cell report by kind; spare report; clock tree and trunk plan checks
-     - STATE_S4
+     - passes
 
 Model checking
 --------------

@@ -13,11 +13,11 @@ figures rest on.
 The views (GDS, LEF, Liberty at SS, TT and FF, netlists with the scan chain order, SPEF, standalone
 constraints of each mode and corner, and the trunk plan) come from the hand-off set (make handoff),
 which is built from the final layouts of both levels and described in the Alcova-DTRIG hand-off
-set. The measured figures below are from run 41, the clean build of commit 7801fb6 (release 1.1);
-run 38, the clean build of commit 9b72a94, gave the same layout. Release 1.2 (run 53) changes the
-top by a functional ECO that keeps its ports, pins, pin order, outline, placement and clock tree,
-so every requirement at the pins below holds for it unchanged. Its timing and power figures are in
-the run table and run record 010.
+set. The measured figures below are from run 64, the clean build of commit a7a7634 (release 2.0),
+unless a table names another run. Release 2.0 is the second base, with the trigger holdoff in the RTL
+and spare cells at both levels, and the metal-only ``STATUS`` change on its routed top. The change
+keeps every cell, the fill, the ports, pins and clock tree of the base, so every requirement at the
+pins below holds for the base and the changed top alike. Its own figures are in run record 012.
 
 Outline and placement
 ---------------------
@@ -116,14 +116,14 @@ A chip register on one of the pins counted from the mean arrival has the stated 
 clock arrives as late after the edge at the block's clock pin as the port registers inside the
 block. Any difference comes out of the outside share.
 
-.. table:: Mean clock arrival at the port registers (run 41, sign-off), ps
+.. table:: Mean clock arrival at the port registers (run 64, sign-off), ps
 
    ===========================================  =====  =====  =====  ==========================
    clock and pins                               SS     TT     FF     port register spread at SS
    ===========================================  =====  =====  =====  ==========================
-   ``core_clk``: ``tbase``, ``trig_*``, chains  438.9  331.9  271.7  9.1 (limit 44.4)
-   ``ring_clk``: ``ring_in*``, ``ring_out*``    321.0  242.7  199.1  7.2 (limit 250)
-   ``scan_clk`` in shift: data and scan ports   448.1  337.2  274.6  115.7 (limit 500)
+   ``core_clk``: ``tbase``, ``trig_*``, chains  437.3  330.9  271.6  9.2 (limit 44.4)
+   ``ring_clk``: ``ring_in*``, ``ring_out*``    320.5  239.3  194.3  13.9 (limit 250)
+   ``scan_clk`` in shift: data and scan ports   446.6  336.3  274.3  114.3 (limit 500)
    ===========================================  =====  =====  =====  ==========================
 
 Clocks and modes
@@ -169,27 +169,28 @@ The top stitches its flops and the partitions' chains into eight chains from ``s
 N, and then the four chains of port N. The flops are SDFH cells with only a QN output, so the data
 inverts at each flop. The chain order of each level is in its chain report in the hand-off set.
 
-.. table:: Chains (run 41, the top's chain report and the flow log)
+.. table:: Chains of the changed top (run 64, its chain report)
 
    ================  =========  ================  ============  ===================  ============
    chain             top flops  partition chains  flops in all  lockup latches, top  ``scan_out``
                                                                                      inverted
    ================  =========  ================  ============  ===================  ============
-   0, 2, 4, 6        1,341      4, of port N      7,568         7                    no
-   1                 1,342      4, of port 1      7,569         7                    yes
-   3                 1,341      4, of port 3      7,568         6                    no
-   5                 1,340      4, of port 5      7,567         7                    yes
-   7                 1,340      4, of port 7      7,567         6                    yes
+   0                 1,350      4, of port 0      7,577         7                    yes
+   1, 2, 3, 5, 7     1,350      4, of port N      7,577         5 or 6               yes
+   4                 1,351      4, of port 4      7,578         7                    no
+   6                 1,350      4, of port 6      7,577         5                    yes
    ================  =========  ================  ============  ===================  ============
 
-A partition's four chains hold 1,557, 1,557, 1,557 and 1,556 flops, with four lockup latches
-inside the partition. A full load of the longest chain therefore takes 7,569 shift cycles, 75.7 us
-at 100 MHz. In shift the tester takes a fifth of the 10 ns cycle on each side. Inputs may change from
+Chain 4 holds the spare flop that the ``STATUS`` change used, so it is one flop longer than in the
+base, where every chain holds 1,350 top flops and inverts. Unused spare flops are in no chain. A
+partition's four chains hold 1,557, 1,557, 1,557 and 1,556 flops, with four lockup latches inside
+the partition. A full load of the longest chain therefore takes 7,578 shift cycles, 75.8 us at 100
+MHz. In shift the tester takes a fifth of the 10 ns cycle on each side. Inputs may change from
 400 ps to 2 ns after the mean ``scan_clk`` arrival at the registers, and outputs have 2 ns
 outside.
 
 A lockup latch sits wherever a chain passes from one clock branch to another, because in shift
-``scan_clk`` reaches the ring, core and link trees by different routes. The top has 54 of them. A
+``scan_clk`` reaches the ring, core and link trees by different routes. The top has 49 of them. A
 latch opens on the clock of the register that leaves it. The latches between the chains of a
 partition are on the top's ungated branch, which arrives with the partition's flops (Alcova-DTRIG
 specification, Trunk plan).
@@ -227,25 +228,25 @@ full height on M9, 1.6 um wide, with one VDD and one VSS strap every 25 um acros
 them lie an M8 and M9 mesh, M7 straps that land on the partitions' M6 pins, and M5 straps over the
 SRAMs, whose supply pins are M4 straps. A partition has 11 straps per rail on M6, 0.288 um wide at
 a 5.4 um pitch, running east to west over its whole width above M1 and M2 rails and M5 straps.
-These are the straps of run 41.
+These are the straps of runs 41 and 64.
 
 The grid expects flip-chip bumps at a 50 um pitch for each rail. Sign-off takes them as ideal
 sources on the M9 straps beneath, so any drop outside the block comes on top of the figures
 below. Static IR drop is held to 2% per rail at SS, split as 0.5% inside a partition and 1.5% at
 the top, because the drops of the two levels add.
 
-.. table:: Power and static IR drop on each level's workload at SS (run 41, sign-off)
+.. table:: Power and static IR drop on each level's workload at SS (run 64, sign-off)
 
    ================  =================  =========  ===============  ===============  =====
    level             power at its pins  at 0.63 V  drop on VDD      drop on VSS      limit
    ================  =================  =========  ===============  ===============  =====
-   partition, each   8.34 mW            13.2 mA    0.19% (1.21 mV)  0.18% (1.12 mV)  0.5%
-   top, whole block  127.1 mW           202 mA     1.34% (8.46 mV)  1.35% (8.53 mV)  1.5%
+   partition, each   8.33 mW            13.2 mA    0.18% (1.13 mV)  0.18% (1.15 mV)  0.5%
+   top, whole block  127.2 mW           202 mA     1.34% (8.45 mV)  1.35% (8.52 mV)  1.5%
    ================  =================  =========  ===============  ===============  =====
 
-The top's figure counts the eight partitions at 8.34 mW each (66.8 mW) and the sixteen SRAMs at
+The top's figure counts the eight partitions at 8.33 mW each (66.7 mW) and the sixteen SRAMs at
 the assumed 3 mW each (48 mW), plus 7.2 mW that the SRAM's timing model gives on the workload and
-5.1 mW for the cells of the top. The SRAMs are therefore counted twice, at 48 mW and again at
+5.3 mW for the cells of the top. The SRAMs are therefore counted twice, at 48 mW and again at
 7.2 mW. The worst point of each rail lies inside a partition (VDD in port 0, VSS in port 1). Added,
 the two levels come to 1.53% on VDD and 1.53% on VSS, against the 2% limit. The activity comes
 from bench runs without cell delays, so glitch power is left out.
@@ -273,27 +274,28 @@ Its plan gives the arrival at each gate and partition pin at SS and FF, and the 
 land within 15 ps of it (Alcova-DTRIG specification, Trunk plan). The plan is
 ``doc/trunk_plan.csv``, and it is part of the hand-off set.
 
-.. table:: Late clock arrivals with the 5% derate (run 41, own checks on both levels), ps
+.. table:: Late clock arrivals with the 5% derate (run 64, own checks on both levels), ps
 
    ==============================================  ==============  ==============  ==========
    point                                           SS              FF              limit
    ==============================================  ==============  ==============  ==========
-   compare gate clock pin                          205.1           127.6
-   pair 4 gate clock pin, fed early                132.6           80.9
-   other 15 gate clock pins                        250.7 to 259.0  157.0 to 165.8
-   gates and partition pins against the plan       within 4.7      within 4.5      15
-   partition ``core_clk`` pins                     284.3 to 288.0  178.9 to 182.2  spread 30
-   ``core_clk`` at the flops of both levels        453.5 to 482.9                  595 latest
-   skew over those flops                           29.4                            100
-   ``core_clk`` at the SRAM clock pins             462.8 to 478.9
-   ``lnk_clkN`` at the partition's flops, 8 ports  206.4 to 213.0                  350 latest
-   ``lnk_clkN`` skew inside one port               5.8                             80
+   compare gate clock pin                          204.5           127.4
+   pair 0 gate clock pin, fed early                141.8           88.9
+   other 15 gate clock pins                        249.1 to 260.7  156.6 to 166.5
+   gates and partition pins against the plan       within 3.1      within 2.6      15
+   partition ``core_clk`` pins                     279.9 to 290.6  177.0 to 183.5  spread 30
+   ``core_clk`` at the flops of both levels        449.9 to 484.6                  595 latest
+   skew over those flops                           34.8                            100
+   ``core_clk`` at the SRAM clock pins             456.1 to 477.5
+   ``lnk_clkN`` at the partition's flops, 8 ports  228.3 to 236.3                  350 latest
+   ``lnk_clkN`` skew inside one port               7.2                             80
    ==============================================  ==============  ==============  ==========
 
-33,189 of the 33,659 ``core_clk`` flops (98.60%) and all sixteen SRAMs are behind a regional gate.
-The enable of each gate, registered one cycle ahead beside it, keeps 360.6 to 511.5 ps of setup
-slack at SS and 134.8 to 227.9 ps of hold slack at FF. The sign-off's clock figures count only the
-registers of the top, one mode at a time, and read 448.1 ps of latency and 161.0 ps of skew. That
+33,361 of the 33,910 ``core_clk`` flops (98.38%) and all sixteen SRAMs are behind a regional gate;
+the flops count the spare flops, which are clocked like the registers around them. The enable of
+each gate, registered one cycle ahead beside it, keeps 324.6 to 514.8 ps of setup slack at SS and
+143.1 to 235.0 ps of hold slack at FF. The sign-off's clock figures count only the
+registers of the top, one mode at a time, and read 446.6 ps of latency and 157.1 ps of skew. That
 skew is the spread in shift, where the ring registers clock 100 to 150 ps ahead of the core
 registers (Alcova-DTRIG specification, Trunk plan).
 
@@ -304,22 +306,24 @@ The sign-off times each level on its extracted layout at SS, TT and FF in both m
 derates and the specification's uncertainty. The top's run takes each partition as its Liberty
 model, so the project's own check also times both levels flat, at SS and FF.
 
-.. table:: Worst slack (run 41), ps
+.. table:: Worst slack (run 64, the base and the changed top alike), ps
 
    ==================================  ========  ========  ========  =======  =======  =======
    level, mode, analysis               setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
    ==================================  ========  ========  ========  =======  =======  =======
-   partition, func, sign-off           52.1      215.0     265.1     24.6     16.1     9.3
-   partition, shift, sign-off          4,545.3   4,592.1   4,616.9   24.6     16.1     9.3
-   top, func, sign-off                 107.8     215.6     254.0     19.9     12.8     9.5
-   top, shift, sign-off                4,229.8   4,453.6   4,574.5   19.9     12.8     9.5
-   both levels flat, func, own check   47.8                249.3     20.3              9.2
-   both levels flat, shift, own check  4,235.1             4,579.8   20.3              9.2
+   partition, func, sign-off           44.1      211.8     263.3     28.0     16.3     10.0
+   partition, shift, sign-off          4,521.3   4,574.6   4,603.3   28.0     16.3     10.0
+   top, func, sign-off                 89.0      178.5     214.3     24.8     13.7     5.9
+   top, shift, sign-off                4,226.5   4,446.3   4,563.7   24.8     13.7     5.9
+   both levels flat, func, own check   40.2                215.4     25.4              6.3
+   both levels flat, shift, own check  4,229.4             4,567.2   25.4              6.3
    ==================================  ========  ========  ========  =======  =======  =======
 
 No path has negative slack. The worst flat setup path is the same one in each of the eight
-partitions, inside the position stage. At the outputs the sign-off reads a worst setup slack of
-177.6 ps at SS (``trig_time[36]``) and a worst hold slack of 48.1 ps at FF (``trig_time[22]``).
+partitions, inside the framer. The top's worst sign-off setup path runs from a partition's scan
+output into a lockup latch in functional mode, where the latch borrows. At the outputs the sign-off
+reads a worst setup slack of 160.5 ps at SS (``trig_valid``) and a worst hold slack of 60.1 ps at
+FF (``trig_time[36]``).
 Paths that touch an SRAM are estimates, as explained under Memories.
 
 Timing model of the block
@@ -352,7 +356,7 @@ and corner with no warning or error, and gave the sign-off's port slacks within 
 What was run and what was not
 -----------------------------
 
-.. list-table:: Run on the layout of run 41
+.. list-table:: Run on the layouts of run 64
    :header-rows: 1
    :widths: 60 40
 
@@ -360,21 +364,24 @@ What was run and what was not
      - result
    * - sign-off of the partition, all checks, both modes at SS, TT and FF
      - SIGNOFF PASS, 27 checks passed, 7 not applicable
-   * - sign-off of the top, all checks, both modes at SS, TT and FF
+   * - sign-off of the base top, all checks, both modes at SS, TT and FF
      - SIGNOFF PASS, 29 checks passed, 5 not applicable
-   * - within both sign-off runs: the benches on the RTL and on the synthesized and final
+   * - sign-off of the changed top, all checks, both modes at SS, TT and FF, with its frozen table
+       against the base and its goals
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable; goals 9 of 9
+   * - within the sign-off runs: the benches on the RTL and on the synthesized and final
        netlists, coverage, mutants, equivalence of the final netlist with the synthesized one and
        with the RTL, crossings, DRC, LVS, power and static IR drop
      - pass
-   * - own checks: flat timing, clock tree, trunk plan, gate enables, gated share, SLVT share,
-       worst paths and placed cells
+   * - own checks on both tops: flat timing, clock tree, trunk plan, gate enables, gated share,
+       SLVT share, worst paths, placed cells and spares
      - pass, and each check fails on its bad input
-   * - scan shift simulation of the top's final netlist, all eight chains at once, with the
-       functional clocks running and the PPI, timebase and ring inputs toggling
-     - pass, no wrong cycle in 30,597 to 30,599 per chain
+   * - scan shift simulation of the base's and the changed top's final netlists, all eight chains at
+       once, with the functional clocks running and the PPI, timebase and ring inputs toggling
+     - pass, no wrong cycle
    * - scan shift simulation of the partition's final netlist, its four chains with its three clock
        pins 50 to 350 ps behind ``scan_clk`` in two orders
-     - pass, no wrong cycle in 6,549 (chain 3: 6,550) per chain
+     - pass, no wrong cycle
 
 The following was not run, or was run only in part:
 

@@ -77,11 +77,11 @@ Closure against releases 1.1 and 1.2
    * - top setup at SS, hold at FF
      - +107.8 ps, +9.5 ps
      - +103.4 ps, +9.0 ps
-     - TOP_SETUP, TOP_HOLD
+     - +89.0 ps, +5.9 ps
    * - partition setup at SS, hold at FF
      - +52.1 ps, +9.3 ps
      - as 1.1
-     - PORT_SETUP, PORT_HOLD
+     - +44.1 ps, +10.0 ps
    * - flat across both levels, setup at SS, hold at FF (own check)
      - +47.8 ps, +9.2 ps
      - +47.8 ps, +9.2 ps
@@ -89,7 +89,7 @@ Closure against releases 1.1 and 1.2
    * - top cells (sign-off count), cell area
      - 56,109, 8,771.6 um2
      - 57,090, 8,871.6 um2
-     - TOP_CELLS, 9,033.5 um2
+     - 61,614, 9,033.5 um2
    * - partition cell area, utilization
      - 65.8% of the core
      - as 1.1
@@ -101,7 +101,7 @@ Closure against releases 1.1 and 1.2
    * - power and leakage at SS on the workload (top with partitions)
      - 127.1 mW, 3.29 mW
      - 127.2 mW, 3.30 mW
-     - TOP_POWER
+     - 127.2 mW, 3.42 mW
    * - gated share, SLVT share of the top (own checks)
      - 98.60%, 13.92%
      - 98.41%, 13.88%
@@ -120,7 +120,7 @@ Closure against releases 1.1 and 1.2
      - 72,874: 10,800 registers, 33,006 gates, 812 spares, 2,984 setup and 9,509 electrical repair
        buffers, 982 rebuilt, 1,419 hold buffers
 
-The top's setup at SS is TOP_SETUP against 1.1's +107.8 ps. The worst paths in the sign-off are
+The top's setup at SS is +89.0 ps against 1.1's +107.8 ps. The worst paths in the sign-off are
 the partitions' scan outputs into the top's lockup latches in functional mode (``u_port1`` to
 ``scan_lockup_1_12``), where the latch borrows, and then a pair's read data into the read chain
 (+101.7 ps, ``u_pair3.rd_valid`` to ``u_read_chain.joined[71]``). The flat worst across both levels

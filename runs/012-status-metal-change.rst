@@ -63,8 +63,8 @@ common settings. Its ``[frozen]`` table keeps ports, pins, pin order, outline, p
 layers and clock tree against the base's final DEF, and its goals hold cells added, removed, resized
 and moved to 0 and rerouted nets to 300. The used spare flop is listed in the crossing entry of the
 ring request fields with its reason. ``frozen`` passed with 0 cells added, removed, resized and
-moved, and 88 nets rerouted, the 14 nets of the base whose pins changed among them, with the
-neighbours that the router ripped up on its way.
+moved, and 63 nets rerouted, the 14 nets of the base whose pins changed among them, with the
+neighbours that the router ripped up on its way (88 on the base of run 62).
 
 The first try
 -------------
@@ -131,4 +131,28 @@ change cannot add the buffers that would isolate them.
 Build of record
 ---------------
 
-RUN64_BLOCK
+Run 64 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit a7a7634 with an empty
+``build/``, 03:30:28 to 05:14:59 UTC (6,271 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS dtrig_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dtrig_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dtrig_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  frozen       7 of 7 items passed, 377 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SCAN SHIFT PASS: 8 chains of the top, lengths 7577 7577 7577 7577 7578 7577 7577 7577
+
+The changed top's figures: cells added, removed, resized and moved 0, nets rerouted 63, setup at SS
++89.0 ps and hold at FF +5.9 ps (the base's), power 127.2 mW, routed wire 1,157,204 um (the base:
+1,156,927 um). Its equivalence with the resynthesized patched top, its comparison with the patched
+RTL, the benches on its netlist from random starts (gatesim, 24 of 24), the crossing entry with the
+used spare flop, DRC and LVS passed. The patched bench's mutants caught 26 of 30 and 16 of 20, and
+its coverage is 99.18% of lines and 97.85% of branches. The own checks on the changed top passed as
+on the base (flat timing, clock tree, trunk plan, gate enables, gated share, SLVT share), and the
+scan shift simulation of its stitched netlist passed through every chain with no wrong cycle
+(1,798 s). The make target ended with exit status 2 only because the placed-cell report stopped on
+a repair buffer named ``max_cap132780``; the report was mended in commit aad50d1 and passed on this
+build.
+
+RUN65_BLOCK

@@ -715,13 +715,13 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
    * - 64
      - both levels and the change, clean build of record of release 2.0: make signoff with the run record on a fresh clone
      - a7a7634
-     - RUN64_STAGE
-     - RUN64_WNS
+     - routed, GDS, SIGNOFF PASS at the partition (27), the base top (29) and the changed top (30, goals 9 of 9); exit status 2 for the placed-cell report alone (mended in aad50d1, then passed)
+     - +89.0 base and changed top, +44.1 partition (sign-off)
      - 0
-     - RUN64_HOLD
+     - +5.9 tops, +10.0 partition (sign-off, FF)
      - 0
-     - RUN64_DRC
-     - RUN64_AREA
+     - DRC and LVS pass; own checks on both tops, scan shift and the four-state reset check pass
+     - 61,614 cells, 9,033.5 um2; change: 0 cells added or moved, 63 nets rerouted
      - 011-second-base, 012-status-metal-change
    * - 65
      - partition, release bars on run 64's build
