@@ -725,8 +725,8 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - 011-second-base, 012-status-metal-change
    * - 65
      - partition, release bars on run 64's build
-     - RUN65_COMMIT
-     - RUN65_STAGE
+     - 0cb4a16
+     - SIGNOFF PASS with --release (28 passed, record 16 of 16)
      - +44.1 (sign-off)
      - 0
      - +10.0 (sign-off, FF)
