@@ -334,18 +334,18 @@ models, one corner a session, from constraints without an input driver. ``make h
 times it against the flat layout (both netlists and the flow's parasitics) on sample ports of every
 interface, with each port at 0 from its clock. The model's output arcs carry no derate, so the chip
 must derate the model by 5% late and early, as the block's own constraints do. With that derate it
-agrees with the layout within 0.8 ps.
+agrees with the layout within 1.0 ps.
 
-.. table:: Model against layout, largest difference on the sampled ports (run 44 on run 41's build), ps
+.. table:: Model against layout, largest difference on the sampled ports (run 67 on run 64's build, the changed top), ps
 
    ========================  ===========  ========================  ===========  ========================
    interface, check          SS as built  SS with the 5% derate     FF as built  FF with the 5% derate
    ========================  ===========  ========================  ===========  ========================
-   PPI setup and hold        0.8          0.8                       0.6          0.6
+   PPI setup and hold        1.0          1.0                       0.9          0.9
    ``tbase`` setup and hold  0.0          0.0                       0.0          0.0
-   ``trig_*`` output delay   30.1         0.7                       18.0         0.5
+   ``trig_*`` output delay   32.1         0.4                       19.1         0.5
    ``ring_in*`` setup, hold  0.0          0.0                       0.0          0.0
-   ``ring_out*`` delay       35.4         0.5                       18.6         0.5
+   ``ring_out*`` delay       43.8         0.9                       22.3         0.5
    ========================  ===========  ========================  ===========  ========================
 
 No sampled path starts or ends at an SRAM, so none of these rests on the SRAM's typical model. The

@@ -155,4 +155,18 @@ scan shift simulation of its stitched netlist passed through every chain with no
 a repair buffer named ``max_cap132780``; the report was mended in commit aad50d1 and passed on this
 build.
 
-RUN65_BLOCK
+Run 65 is ``signoff run signoff/dtrig_port.toml --release`` on run 64's build (05:16:46 to 05:25:41
+UTC): SIGNOFF PASS, 28 checks passed, the run record 16 of 16. Run 66 is ``signoff run
+signoff/dtrig_top_eco.toml --release`` on the same build (05:27:29 to 06:07:26 UTC): SIGNOFF PASS,
+31 checks passed, goals 9 of 9, the run record 18 of 18. Run 67 is ``make handoff handoff-check
+handoff-selftest handoff-model`` on the same build with the changed top, on 4 threads beside runs 65
+and 66 (05:17:21 to 06:20:36 UTC, exit status 0): the standalone constraints of 12 of 12 level, mode
+and corner runs give the sign-off's port slacks within 0.0 ps, the self-test fails on the missing,
+the wrong and the unknown port, and the changed top's model is within 1.0 ps of its flat layout once
+derated (at SS ``trig_valid`` 32.1 ps before derating and 0.4 ps after, ``ring_out`` 43.8 and 0.9
+ps). The changed top's final DEF is unchanged by it (MD5 21dfce31).
+
+The landing checks passed 16 of 16 steps in 1,518 s on a fresh clone of commit a7a7634 beside run 64
+(run 68), and in 1,229 s on a fresh clone of commit 50d1c60 with the machine idle but for the
+hand-off check's one thread in its first eight minutes (run 69), 29 s over the 20-minute aim. The
+two tops' mutant runs are the longest steps (1,039 s and 866 s in run 69).

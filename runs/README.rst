@@ -736,25 +736,25 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - 012-status-metal-change
    * - 66
      - changed top, release bars on run 64's build
-     - RUN66_COMMIT
-     - RUN66_STAGE
-     - RUN66_WNS
+     - f8b06fd
+     - SIGNOFF PASS with --release (31 passed, goals 9 of 9, record 18 of 18)
+     - +89.0 (sign-off)
      - 0
-     - RUN66_HOLD
+     - +5.9 (sign-off, FF)
      - 0
      - as run 64
      - as run 64
      - 012-status-metal-change
    * - 67
      - partition and changed top, hand-off set of run 64's build: make handoff handoff-check handoff-selftest handoff-model
-     - RUN67_COMMIT
-     - RUN67_STAGE
+     - f8b06fd
+     - hand-off set of the partition and the changed top written; standalone constraints within 0.0 ps of the sign-off's port slacks in 12 of 12 runs; self-test failed on its 3 bad inputs
      - -
      - -
      - -
      - -
      - -
-     - RUN67_AREA
+     - model within 1.0 ps of the flat layout once derated
      - 012-status-metal-change
    * - 68
      - landing checks: .ci/run with an empty HOME on a fresh clone, beside run 64
@@ -767,8 +767,19 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - -
      - 012-status-metal-change
+   * - 69
+     - landing checks on a fresh clone, the machine idle but for the hand-off check's one thread
+     - 50d1c60
+     - 16 of 16 steps passed in 1,229 s (top mutants 1,039 s, the changed top's 866 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 012-status-metal-change
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
-commit d610f40, which applies release 1.2's patches to ``rtl/``; runs 59 to 68 use it, and apply
+commit d610f40, which applies release 1.2's patches to ``rtl/``; runs 59 to 69 use it, and apply
 the STATUS change's patch in ``eco/`` to copies of it.
