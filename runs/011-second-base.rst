@@ -19,7 +19,7 @@ and the clock tree. From run 64's spare report (``make report-spares``):
      utilization of the core (6490.6 um2): 65.33% without spares, 65.60% with them
      combiner 2, link 5, packet 3 groups
    dtrig_top: 58 groups, 812 spare cells, 104.0 um2
-     compare 7, core 4, east 1, north 6, pair0 to pair7 4 each, south 7, west 2 groups
+     compare 7, core 4, east 1, north 6, pair0 to pair7 4 each, south 6, west 2 groups
      farthest nearest spare from a register group's centre: AOI22 55.1 um, BUF 54.7 um,
      INV 55.3 um, NAND2 55.6 um, NOR2 55.1 um, OAI22 56.4 um, SDFH 55.9 um, XOR2 57.0 um
 
