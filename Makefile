@@ -6,16 +6,17 @@ BUILD := build
 
 all: ci
 
-# Release 2.0's metal-only change patches the RTL, the reference model and the bench into copies
-ECO_SOURCES := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+# The layout is built for the 1,250 MHz grade, the tighter of the two; both grades sign it off. The
+# constraints take the periods (ps) from here, and each sign-off configuration gives its own.
+CORE_PERIOD_PS ?= 800.0
+LINK_PERIOD_PS ?= 1600.0
+export CORE_PERIOD_PS LINK_PERIOD_PS
 
 include tools/flow.mk
 include tools/flow_top.mk
 include tools/scan.mk
 include tools/checks.mk
 include tools/handoff.mk
-include tools/eco.mk
 include model/murphi/model.mk
 
 synth-port: $(BUILD)/dtrig_port/synth/netlist.v
@@ -32,25 +33,10 @@ synth-top: $(BUILD)/dtrig_top/synth/netlist.v
 early-top: $(BUILD)/dtrig_top/early.pass
 check-floorplan: $(BUILD)/dtrig_port/floorplan_check.pass
 
-# The patched RTL, reference model and bench of the metal-only change, as copies under build/
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/sources.md5
-
-$(ECO_SOURCES)/inputs.md5: $(ECO_PATCHES) $(TOP_RTL) model/dtrig_top_model.sv tb/dtrig_top_tb.sv tb/dsi_pkg.sv FORCE
-	mkdir -p $(@D)
-	@$(stamp)
-$(ECO_SOURCES)/sources.md5: $(ECO_SOURCES)/inputs.md5
-	rm -rf $(@D)/rtl $(@D)/model $(@D)/tb
-	cp -r rtl model tb $(@D)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
-	find $(@D)/rtl $(@D)/model $(@D)/tb -name '*.orig' -delete
-	cd $(@D) && md5sum $$(find rtl model tb -type f | sort) > sources.md5.new
-	cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
-
-# Picture of the changed top with the spare groups in yellow and the spares it used in red
+# Picture of the top with the spare groups in yellow
 .PHONY: picture-spares
 picture-spares:
-	python3 scripts/spare_picture.py $(BUILD)/dtrig_top_eco/final.def $(BUILD)/dtrig_top_eco/reports/eco_spares.rpt \
+	python3 scripts/spare_picture.py $(BUILD)/dtrig_top/final.def - \
 	    runs/dtrig_top_spares.png --lef $(BUILD)/dtrig_port/views/dtrig_port.lef --width 1000
 
 ci: synth-port place-port equivalence-port early-port check-floorplan synth-top early-top
@@ -59,24 +45,23 @@ ci: synth-port place-port equivalence-port early-port check-floorplan synth-top 
 test:
 	scripts/landing_checks.sh
 
-# Every level from the netlist to GDS, the metal-only change on the routed base included, the sign-off
-# command at each level and on the changed top, then the project's own checks on both tops and the scan
-# shift simulations. Every step runs; the target fails if any of them failed. The tops' shift
-# simulations run beside the sign-off on their own two threads.
+# Both levels from the netlist to GDS, then the sign-off command on the four configurations, each
+# grade's partition just before its top (the top's levels and power read that run), then the project's
+# own checks at both grades and the scan shift simulations. Every step runs; the target fails if any
+# of them failed. The top's shift simulation runs beside the sign-off on its own two threads.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_FLAGS ?=
+SIGNOFF_ORDER := dtrig_port dtrig_top dtrig_port_1250 dtrig_top_1250
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-port routed-views-port gds-top eco-top
+	$(MAKE) gds-port routed-views-port gds-top
 	status=0; mkdir -p $(SCAN_SHIFT); \
-	{ $(MAKE) scan-shift-top > $(SCAN_SHIFT)/top.log 2>&1; echo $$? > $(SCAN_SHIFT)/top.status; \
-	  $(MAKE) scan-shift-eco > $(SCAN_SHIFT)/eco.log 2>&1; echo $$? > $(SCAN_SHIFT)/eco.status; } & shift=$$!; \
-	$(SIGNOFF) run signoff/dtrig_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/dtrig_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/dtrig_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$shift; cat $(SCAN_SHIFT)/top.log $(SCAN_SHIFT)/eco.log; \
-	test "$$(cat $(SCAN_SHIFT)/top.status)" = 0 && test "$$(cat $(SCAN_SHIFT)/eco.status)" = 0 || status=1; \
-	$(MAKE) -k checks checks-eco checks-selftest reports reports-selftest report-spares-eco report-eco-paths scan-shift-port scan-shift-selftest \
-	    reset-x-eco || status=1; \
+	{ $(MAKE) scan-shift-top > $(SCAN_SHIFT)/top.log 2>&1; echo $$? > $(SCAN_SHIFT)/top.status; } & shift=$$!; \
+	for config in $(SIGNOFF_ORDER); do \
+	    $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	wait $$shift; cat $(SCAN_SHIFT)/top.log; test "$$(cat $(SCAN_SHIFT)/top.status)" = 0 || status=1; \
+	$(MAKE) -k checks checks-selftest reports reports-selftest report-spares scan-shift-port scan-shift-selftest \
+	    reset-x || status=1; \
 	exit $$status

@@ -2,8 +2,14 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period 888.9
-set link_period 1777.8
+# Periods of the grade, in ps: each sign-off configuration gives them as its mode's variables, and the
+# flow takes those of the grade that it builds from the environment (make's CORE_PERIOD_PS and
+# LINK_PERIOD_PS). There is no default, so a run that names no grade stops here.
+foreach name {CORE_PERIOD_PS LINK_PERIOD_PS} {
+    if {![info exists ::env($name)]} { error "$name is not set: the grade's periods come from the configuration or make" }
+}
+set core_period $::env(CORE_PERIOD_PS)
+set link_period $::env(LINK_PERIOD_PS)
 set ring_period 5000.0
 
 # Clocks

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Checks that every landing must pass: the benches, coverage and mutants through sign-off at both levels
-# and on the changed top, the flow through placement with its equivalence and floorplan checks,
-# and the early sign-off of each level. Every step runs; the script fails if any step failed.
+# Checks that every landing must pass: the benches, coverage and mutants through sign-off at both levels,
+# the lock at both grades, the flow through placement with its equivalence and floorplan checks, and
+# the early sign-off of each level at both grades. Every step runs; the script fails if any step failed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,10 +32,7 @@ step() {
 # CI has 15 cores. The flow lane takes 8, since every tool of the flow is pinned to 8, and the
 # sign-off lane the other 7. Each lane then runs one top's mutants on its own threads.
 
-# the metal-only change's patched copies, which its checks read
-step eco-sources make eco-sources
-
-# flow through placement, equivalence, early sign-off and floorplan checks, then the changed top's mutants
+# flow through placement, equivalence, early sign-off and floorplan checks, then the top's mutants
 # The make steps share one lane because every make run rewrites the md5 stamps on its way, and two
 # runs at once could tear a stamp and start a rebuild.
 (
@@ -48,19 +45,17 @@ step eco-sources make eco-sources
     step top-placement make place-top
     step top-floorplan make check-floorplan-top
     step reset-four-state make reset-x
-    step reset-four-state-eco make reset-x-eco
-    step eco-mutants signoff run signoff/dtrig_top_eco.toml --only mutants --out "$build/signoff/dtrig_top_eco_mutants" -j 8
+    step top-mutants signoff run signoff/dtrig_top.toml --only mutants --out "$build/signoff/dtrig_top_mutants" -j 8
 ) &
 
-# benches, coverage and the partition's mutants through the sign-off command, then the top's mutants
+# benches, coverage and the partition's mutants through the sign-off command, then the grade's lock
 (
     step port-function signoff run signoff/dtrig_port.toml --only "${PORT_CHECKS:-lock,design,bench,coverage,mutants}" \
         --out "$build/signoff/dtrig_port" -j 7
     step top-function signoff run signoff/dtrig_top.toml --only "${TOP_CHECKS:-lock,design,bench,coverage}" \
         --out "$build/signoff/dtrig_top" -j 7
-    step eco-function signoff run signoff/dtrig_top_eco.toml --only "${ECO_CHECKS:-lock,design,bench,coverage}" \
-        --out "$build/signoff/dtrig_top_eco" -j 7
-    step top-mutants signoff run signoff/dtrig_top.toml --only mutants --out "$build/signoff/dtrig_top_mutants" -j 7
+    step port-1250-lock signoff run signoff/dtrig_port_1250.toml --only lock --out "$build/signoff/dtrig_port_1250" -j 7
+    step top-1250-lock signoff run signoff/dtrig_top_1250.toml --only lock --out "$build/signoff/dtrig_top_1250" -j 7
 ) &
 wait
 
@@ -68,9 +63,8 @@ wait
 passed=0
 failed=0
 failures=""
-for name in eco-sources port-function top-function eco-function top-mutants eco-mutants port-flow port-equivalence \
-        port-early port-floorplan top-synthesis top-early top-placement top-floorplan reset-four-state \
-        reset-four-state-eco; do
+for name in port-function top-function port-1250-lock top-1250-lock top-mutants port-flow port-equivalence \
+        port-early port-floorplan top-synthesis top-early top-placement top-floorplan reset-four-state; do
     if head -n 1 "$build/$name.result" 2>/dev/null | grep -q '^PASS  '; then
         passed=$((passed + 1))
     else

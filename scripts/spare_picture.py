@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of the changed top from its DEF: blocks and SRAMs in grey, the base's cells dim, spare
-cells in yellow and the spares that the change used in red, so that the groups and the fix show."""
+"""Picture of a top from its DEF: blocks and SRAMs in grey, the other cells dim, spare cells in
+yellow and, where a report of used spares is given, those in red, so that the groups and a fix show."""
 
 import argparse
 import re
@@ -27,16 +27,18 @@ def write_png(path, width, height, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("used", help="the edit step's report of used spares")
+    parser.add_argument("used", help="a report of used spares, one name a line first, or - for none")
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=1000)
     args = parser.parse_args()
 
     macros = netlist.read_lef(netlist.kit_lefs() + args.lef)
-    with open(args.used) as source:
-        next(source)
-        used = {line.split()[0] for line in source if line.strip()}
+    used = set()
+    if args.used != "-":
+        with open(args.used) as source:
+            next(source)
+            used = {line.split()[0] for line in source if line.strip()}
     units = 1000
     die = None
     cells = []

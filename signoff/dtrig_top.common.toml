@@ -1,23 +1,17 @@
-# Top, the base and the changed top alike: modes, macros, scan, port budgets and crossings
+# Top, both grades: the layout's files, the SRAM, scan, port budgets and crossings. Each grade's
+# configuration (dtrig_top.toml, dtrig_top_1250.toml) includes this with its own limits, gives the
+# constraints its periods and names its own grade's partition run.
+design = "designs/dtrig_top.json"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/dtrig_top.func.sdc"]
+[files]
+synth = "build/dtrig_top/synth/netlist.v"
+def = "build/dtrig_top/final.def"
+gds = "build/dtrig_top/dtrig_top.gds"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/dtrig_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
-
-# The port partition, hardened once; its views come from its own routed layout, one corner a session
-[[macro]]
-name = "dtrig_port"
-lef = "build/dtrig_port/views/dtrig_port.lef"
-gds = "build/dtrig_port/dtrig_port.gds"
-lib = { SS = "build/dtrig_port/views/dtrig_port_SS.lib", TT = "build/dtrig_port/views/dtrig_port_TT.lib", FF = "build/dtrig_port/views/dtrig_port_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "u_port*/scan_in*" = 0 }
