@@ -24,9 +24,18 @@ TRUNK_CORNERS = SS $(if $(shell awk -F, 'NR > 1 && $$4 != ""' $(CHECK_PLAN) 2>/d
     trunk-plan trunk-calibration \
     check-gated-share check-slvt-share $(FLAT_RUNS:%=flat-timing-%)
 
-checks: check-flat-timing check-clock-tree check-trunk-plan check-gate-enable check-gated-share check-slvt-share
+checks: check-flat-timing check-clock-tree check-trunk-plan check-gate-enable check-gated-share check-slvt-share checks-1125
 
-CHECK_ENV = FLOW_LEVEL=$(CHECK_LEVEL) FLOW_THREADS=$(THREADS) FLOW_REPORTS=$(abspath $(CHECKS)) \
+# The checks where the period enters, again at the 1,125 MHz grade, in a folder of their own
+.PHONY: checks-1125
+checks-1125:
+	$(MAKE) --no-print-directory -k check-flat-timing check-gate-enable CHECKS=$(CHECKS)_1125 \
+	    CHECK_GRADE_ENV="CORE_PERIOD_PS=888.9 LINK_PERIOD_PS=1777.8"
+
+# The grade whose periods the constraints take: the built grade (make's CORE_PERIOD_PS and LINK_PERIOD_PS)
+# unless CHECK_GRADE_ENV names the other one for the checks where the period enters
+CHECK_GRADE_ENV ?=
+CHECK_ENV = $(CHECK_GRADE_ENV) FLOW_LEVEL=$(CHECK_LEVEL) FLOW_THREADS=$(THREADS) FLOW_REPORTS=$(abspath $(CHECKS)) \
     FLOW_TOP_NETLIST=$(abspath $(CHECK_TOP_NETLIST)) FLOW_TOP_SPEF=$(abspath $(CHECK_TOP_SPEF)) \
     FLOW_PORT_NETLIST=$(abspath $(CHECK_PORT_NETLIST)) FLOW_PORT_SPEF=$(abspath $(CHECK_PORT_SPEF))
 
@@ -186,29 +195,3 @@ reports-selftest:
 	@$(call expect_failure,placed_cells,report-placed-cells CHECK_PORT_DEF=$(SELFTEST)/port_cut.def,the file ends before END DESIGN)
 	@sed 's/spare_link_0_buf\b/moved_link_0_buf/' $(CHECK_PORT_DEF) > $(SELFTEST)/port_spare_short.def
 	@$(call expect_failure,spare_report,report-spares CHECK_PORT_DEF=$(SELFTEST)/port_spare_short.def,group link 0 has 13 cells)
-
-# The spare report of the changed top, with the spare flop it used
-.PHONY: report-spares-eco
-report-spares-eco:
-	@$(MAKE) --no-print-directory report-spares CHECKS=$(BUILD)/checks_eco CHECK_TOP_DEF=$(BUILD)/dtrig_top_eco/final.def
-
-# The same checks on the changed top, in a folder of their own
-.PHONY: checks-eco
-checks-eco:
-	$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_eco CHECK_TOP_NETLIST=$(BUILD)/dtrig_top_eco/final.v \
-	    CHECK_TOP_SPEF=$(BUILD)/dtrig_top_eco/final.spef
-
-# The change's new paths, and the endpoints of the base whose slack it lowered: setup at SS, hold at FF
-.PHONY: report-eco-paths eco-paths
-eco-paths:
-	@$(foreach corner,SS FF,$(call check_session,eco_paths.tcl,eco_paths.$(corner),$(call check_sdc,func) \
-	    FLOW_CORNER=$(corner)) &&) true
-
-report-eco-paths:
-	@$(MAKE) --no-print-directory eco-paths
-	@$(MAKE) --no-print-directory eco-paths CHECKS=$(BUILD)/checks_eco CHECK_TOP_NETLIST=$(BUILD)/dtrig_top_eco/final.v \
-	    CHECK_TOP_SPEF=$(BUILD)/dtrig_top_eco/final.spef
-	@for corner in SS FF; do python3 scripts/eco_start_paths.py $(CHECKS)/eco_paths.$$corner.endpoints.rpt \
-	    $(BUILD)/checks_eco/eco_paths.$$corner.endpoints.rpt $(BUILD)/dtrig_top_eco/spares.json --label $$corner --rows 100000 \
-	    || exit 1; done | tee $(BUILD)/checks_eco/start_paths.rpt
-	@$(call check_verdict,$(BUILD)/checks_eco/eco_paths.SS.rpt $(BUILD)/checks_eco/eco_paths.FF.rpt)

@@ -25,7 +25,12 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 PORT_RTL := $(call design_files,dtrig_port)
 TOP_RTL := $(call design_files,dtrig_top)
 
-FLOW_COMMON := flow/common/read.tcl flow/common/checks.tcl flow/common/constraints.tcl
+# The grade's periods reach the constraints through the environment, so a stage runs again when they change
+GRADE := $(BUILD)/grade.txt
+$(shell mkdir -p $(BUILD); echo "core_clk $(CORE_PERIOD_PS) ps, lnk_clk $(LINK_PERIOD_PS) ps" > $(GRADE).new; \
+    cmp -s $(GRADE).new $(GRADE) || mv $(GRADE).new $(GRADE); rm -f $(GRADE).new)
+
+FLOW_COMMON := flow/common/read.tcl flow/common/checks.tcl flow/common/constraints.tcl $(GRADE)
 
 stamp = md5sum $(filter-out FORCE,$^) > $@.new; cmp -s $@.new $@ || mv $@.new $@; rm -f $@.new
 router = cd $(@D) && $(1) $(ROUTER) $(CURDIR)/$(2) > logs/$(3).log 2>&1 || { tail -25 logs/$(3).log; exit 1; }
@@ -36,7 +41,7 @@ FORCE:
 
 # Synthesis: TOP, RTL list, SDC, black box
 define synthesis
-$(BUILD)/$(1)/synth/inputs.md5: $(2) designs/$(1).json constraints/$(1).func.sdc tools/synth.tcl tools/units.awk FORCE
+$(BUILD)/$(1)/synth/inputs.md5: $(2) designs/$(1).json constraints/$(1).func.sdc tools/synth.tcl tools/units.awk $(GRADE) FORCE
 	mkdir -p $$(@D)
 	@$$(stamp)
 
@@ -92,7 +97,7 @@ $(PORT)/repair.odb $(PORT)/placed.def $(PORT)/placed.v &: $(PORT)/repair.md5
 	cat $(@D)/reports/wns.rpt
 
 # Scan chains by location, then clock trees and repair at both corners
-LAYOUT_COMMON := flow/common/read_corners.tcl flow/common/checks.tcl flow/common/constraints.tcl flow/common/timing_reports.tcl
+LAYOUT_COMMON := flow/common/read_corners.tcl flow/common/checks.tcl flow/common/constraints.tcl flow/common/timing_reports.tcl $(GRADE)
 
 $(PORT)/stitch.md5: $(PORT)/repair.odb flow/common/scan_stitch.tcl flow/dtrig_port/settings.tcl constraints/dtrig_port.func.sdc \
         $(FLOW_COMMON) FORCE
@@ -213,15 +218,19 @@ $(PORT)/equivalence/placed.pass: $(PORT)/placed.v $(PORT)/synth/netlist.v
 	$(call equivalence_job,$(@D)/placed_tied.v,placed)
 	touch $@
 
-# Early sign-off: constraints and taps on the placed port, constraints on the top's netlist
-$(PORT)/early.pass: $(PORT)/placed.def signoff/dtrig_port.toml designs/dtrig_port.json constraints/dtrig_port.func.sdc constraints/dtrig_port.shift.sdc
-	$(SIGNOFF) run signoff/dtrig_port.toml --early $(PORT)/placed.def -j $(THREADS) > $(PORT)/early.log 2>&1 || { tail -40 $(PORT)/early.log; exit 1; }
-	tail -40 $(PORT)/early.log
+# Early sign-off at both grades: constraints and taps on the placed port, constraints on the top's netlist
+early_run = $(SIGNOFF) run signoff/$(1).toml --early $(2) --out $(BUILD)/signoff/$(1)_early -j $(THREADS) > $(3)/early_$(1).log 2>&1 \
+    || { tail -40 $(3)/early_$(1).log; exit 1; }; tail -40 $(3)/early_$(1).log
+$(PORT)/early.pass: $(PORT)/placed.def signoff/dtrig_port.toml signoff/dtrig_port_1250.toml signoff/dtrig_port.common.toml \
+        designs/dtrig_port.json constraints/dtrig_port.func.sdc constraints/dtrig_port.shift.sdc
+	$(call early_run,dtrig_port,$(PORT)/placed.def,$(@D))
+	$(call early_run,dtrig_port_1250,$(PORT)/placed.def,$(@D))
 	touch $@
 
-$(BUILD)/dtrig_top/early.pass: $(BUILD)/dtrig_top/synth/netlist.v signoff/dtrig_top.toml designs/dtrig_top.json constraints/dtrig_top.func.sdc constraints/dtrig_top.shift.sdc
-	$(SIGNOFF) run signoff/dtrig_top.toml --early $(BUILD)/dtrig_top/synth/netlist.v -j $(THREADS) > $(@D)/early.log 2>&1 || { tail -40 $(@D)/early.log; exit 1; }
-	tail -40 $(@D)/early.log
+$(BUILD)/dtrig_top/early.pass: $(BUILD)/dtrig_top/synth/netlist.v signoff/dtrig_top.toml signoff/dtrig_top_1250.toml \
+        signoff/dtrig_top.common.toml designs/dtrig_top.json constraints/dtrig_top.func.sdc constraints/dtrig_top.shift.sdc
+	$(call early_run,dtrig_top,$(BUILD)/dtrig_top/synth/netlist.v,$(@D))
+	$(call early_run,dtrig_top_1250,$(BUILD)/dtrig_top/synth/netlist.v,$(@D))
 	touch $@
 
 # Floorplan held to the plan
@@ -241,12 +250,3 @@ reset-x:
 	grep -q "RESET X PASS" $(BUILD)/reset_x/sim.log || { tail -20 $(BUILD)/reset_x/sim.log; exit 1; }
 	tail -1 $(BUILD)/reset_x/sim.log
 
-# The same check on the metal-only change's patched RTL
-RESET_X_ECO_SOURCES = $(addprefix $(ECO_SOURCES)/,$(RESET_X_SOURCES:tests/cases/reset_x_tb.sv=)) tests/cases/reset_x_tb.sv
-.PHONY: reset-x-eco
-reset-x-eco: $(ECO_SOURCES)/sources.md5
-	mkdir -p $(BUILD)/reset_x_eco
-	printf '%s\n' $(abspath $(filter-out $(ECO_SOURCES)/,$(RESET_X_ECO_SOURCES))) > $(BUILD)/reset_x_eco/files.f
-	cd $(BUILD)/reset_x_eco && poppy sim --threads $(THREADS) --build-threads $(THREADS) -f files.f --top reset_x_tb > sim.log 2>&1 || { tail -20 sim.log; exit 1; }
-	grep -q "RESET X PASS" $(BUILD)/reset_x_eco/sim.log || { tail -20 $(BUILD)/reset_x_eco/sim.log; exit 1; }
-	tail -1 $(BUILD)/reset_x_eco/sim.log

@@ -12,7 +12,7 @@ SCAN_PORT_CHAINS := $(BUILD)/dtrig_port/reports/scan_chains.rpt
 SCAN_TOP_NETLIST := $(BUILD)/dtrig_top/final.v
 SCAN_TOP_CHAINS := $(BUILD)/dtrig_top/reports/scan_chains.rpt
 
-.PHONY: scan-shift-port scan-shift-top scan-shift-selftest scan-shift-eco
+.PHONY: scan-shift-port scan-shift-top scan-shift-selftest
 
 # Kit cell models
 # The kit has Verilog for its RVT cells only. The LVT and SLVT names are made from them at run time,
@@ -80,8 +80,3 @@ scan-shift-selftest: $(SCAN_SHIFT)/cells.v
 	    && grep -q '^chain 0 pass 0: length [0-9]*, the report gives' $(SCAN_SELFTEST)/sim.log \
 	    || { echo "scan shift selftest: FAIL, the bench did not report the cut chain"; exit 1; }
 	@echo "scan shift selftest: PASS, the bench failed on the cut chain"
-
-# The changed top, with its own chain report
-scan-shift-eco: $(SCAN_SHIFT)/cells.v
-	$(call scan_shift,eco,top_scan_shift_tb,$(BUILD)/dtrig_top_eco/final.v $(SCAN_PORT_NETLIST) model/fakeram_256x128.sv,$(BUILD)/dtrig_top_eco/reports/scan_chains.rpt,8)
-	$(call scan_shift_verdict,eco)
