@@ -6,7 +6,7 @@ TOP := $(BUILD)/dtrig_top
 TOP_NETLIST ?= $(TOP)/synth/netlist.v
 TOP_SDC ?= constraints/dtrig_top.func.sdc
 
-TOP_SCRIPTS := flow/dtrig_top/read.tcl flow/dtrig_top/settings.tcl flow/common/checks.tcl
+TOP_SCRIPTS := flow/dtrig_top/read.tcl flow/dtrig_top/settings.tcl flow/common/checks.tcl $(GRADE)
 # The partition's views come from its routed layout, one corner a session (tools/flow.mk).
 PORT_VIEWS := $(BUILD)/dtrig_port/views
 TOP_VIEWS := $(PORT_VIEWS)/dtrig_port.lef $(PORT_VIEWS)/dtrig_port_SS.lib
@@ -65,15 +65,14 @@ $(TOP)/floorplan_check.pass: $(TOP)/placed.def $(TOP_VIEWS) scripts/check_floorp
 
 # Early sign-off on the placed top: constraints in every mode and corner, and taps
 $(TOP)/early_placed.pass: $(TOP)/placed.def $(TOP_ALL_VIEWS) \
-        signoff/dtrig_top.toml designs/dtrig_top.json $(TOP_SDC) constraints/dtrig_top.shift.sdc
-	$(SIGNOFF) run signoff/dtrig_top.toml --early $(TOP)/placed.def -j $(THREADS) > $(TOP)/early_placed.log 2>&1 || { tail -40 $(TOP)/early_placed.log; exit 1; }
-	tail -40 $(TOP)/early_placed.log
+        signoff/dtrig_top_1250.toml signoff/dtrig_top.common.toml designs/dtrig_top.json $(TOP_SDC) constraints/dtrig_top.shift.sdc
+	$(call early_run,dtrig_top_1250,$(TOP)/placed.def,$(@D))
 	touch $@
 
 # Layout stages after placement read both corners, with the partition's view at each
 TOP_LAYOUT_ENV := FLOW_TOP=dtrig_top FLOW_PORT_VIEWS=$(abspath $(PORT_VIEWS)) FLOW_SDC=$(abspath $(TOP_SDC))
 TOP_LAYOUT_COMMON := $(TOP_ALL_VIEWS) $(TOP_SDC) flow/dtrig_top/settings.tcl flow/common/read_corners.tcl \
-    flow/common/checks.tcl flow/common/constraints.tcl flow/common/timing_reports.tcl
+    flow/common/checks.tcl flow/common/constraints.tcl flow/common/timing_reports.tcl $(GRADE)
 
 .PHONY: trunk-top
 trunk-top: $(TOP)/trunk.odb
