@@ -2,7 +2,9 @@
 // order, starts the chosen pair's read stream and compares four pixel slots per cycle
 // against the port's tolerance. The last word of a window gives the decision, which
 // updates the port's compare figures (kept here with the tolerances) and may raise a trigger.
-module compare_engine (
+module compare_engine #(
+    parameter int READ_DEPTH
+) (
     input  logic              clk,
     input  logic              rst_n,
     input  logic [47:0]       now,
@@ -152,14 +154,15 @@ module compare_engine (
         end
     end
 
-    // A read is dated by the edge at which the SRAMs took its address, two edges before the
-    // mux register, so it takes the timebase of the cycle after that register less 2.
+    // A read is dated by the edge at which the SRAMs took its address, READ_DEPTH edges
+    // before the mux register, so it takes the timebase of the cycle after that register
+    // less READ_DEPTH.
     logic [47:0] read_time;
     logic [47:0] window_first_read;
     logic [47:0] window_last_read;
     logic        stream_valid;
 
-    assign read_time    = now - 48'd2;
+    assign read_time    = now - 48'(READ_DEPTH);
     assign stream_valid = rd_valid && (phase == PHASE_READ);
 
     always_ff @(posedge clk) begin

@@ -924,6 +924,11 @@ module dtrig_top (
     );
 
     // read chain to the mux register at the engine
+    // Edges from the SRAMs taking an address to the mux register, one for the pair's read
+    // register and one for the mux register. The engine dates its reads by it, so it must
+    // change with any stage added to or taken from that path.
+    localparam int READ_DEPTH = 2;
+
     logic         rd_valid;
     logic         rd_last;
     logic [7:0]   rd_addr;
@@ -966,7 +971,9 @@ module dtrig_top (
     logic [2:0]  trig_fire_port;
     logic [47:0] trig_fire_time;
 
-    compare_engine u_compare (
+    compare_engine #(
+        .READ_DEPTH (READ_DEPTH)
+    ) u_compare (
         .clk               (compare_clk),
         .rst_n             (core_rst_sync_n),
         .now               (now),
@@ -998,6 +1005,26 @@ module dtrig_top (
         .trig_valid        (trig_valid),
         .idle              (compare_idle)
     );
+
+    // LAST_READ against the timebase
+    // When the engine takes a window's last word from the mux register, the streaming
+    // pair's SRAMs must have taken the window's last address READ_DEPTH + 1 edges earlier,
+    // and the date taken must be the value that the timebase register loaded on that edge.
+    // The check counts edges of the ungated core clock, as the timebase does.
+    property last_read_dated(logic [2:0] pair, logic sram_took_last);
+        @(posedge core_root) disable iff (!core_rst_sync_n)
+        u_compare.stream_valid && rd_last && u_compare.port == pair
+        |-> $past(sram_took_last, READ_DEPTH + 1) && u_compare.read_time == $past(now, READ_DEPTH);
+    endproperty
+
+    last_read_pair0: assert property (last_read_dated(3'd0, u_pair0.compare_go && u_pair0.bank_addr == u_pair0.run_last));
+    last_read_pair1: assert property (last_read_dated(3'd1, u_pair1.compare_go && u_pair1.bank_addr == u_pair1.run_last));
+    last_read_pair2: assert property (last_read_dated(3'd2, u_pair2.compare_go && u_pair2.bank_addr == u_pair2.run_last));
+    last_read_pair3: assert property (last_read_dated(3'd3, u_pair3.compare_go && u_pair3.bank_addr == u_pair3.run_last));
+    last_read_pair4: assert property (last_read_dated(3'd4, u_pair4.compare_go && u_pair4.bank_addr == u_pair4.run_last));
+    last_read_pair5: assert property (last_read_dated(3'd5, u_pair5.compare_go && u_pair5.bank_addr == u_pair5.run_last));
+    last_read_pair6: assert property (last_read_dated(3'd6, u_pair6.compare_go && u_pair6.bank_addr == u_pair6.run_last));
+    last_read_pair7: assert property (last_read_dated(3'd7, u_pair7.compare_go && u_pair7.bank_addr == u_pair7.run_last));
 
     // trigger output register at the east edge
     trigger_output u_trig_out (
