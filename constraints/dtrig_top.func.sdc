@@ -91,6 +91,12 @@ if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
     set_output_delay {*}$core_side 0 [get_ports scan_out*]
     set_false_path -to [get_ports scan_out*]
     set_max_delay 2000 -to [get_pins u_port*/scan_in*]
+    # The same links leave each partition's chain at its scan_out into a lockup latch that opens on
+    # the falling edge, so at 800 ps they were half-cycle paths of about 400 ps through the
+    # partition's tree and were the top's worst. They carry nothing here for the same reason, so they
+    # get the same 2 ns. The final netlist's equivalence to the RTL with scan_en held at 0 shows that
+    # no register or output depends on these latches.
+    set_max_delay 2000 -through [get_pins u_port*/scan_out*]
 }
 
 # Wake requests from the partitions

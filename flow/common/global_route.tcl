@@ -31,6 +31,7 @@ if {[info exists test_inputs]} {
     }
 }
 # Setup repair takes out no buffers, so that the port buffers stay.
+guard_hold
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal
 detailed_placement
 global_route -end_incremental

@@ -214,6 +214,7 @@ report_worst_slack -max -digits 1 > $reports/cts_before_repair.rpt
 report_worst_slack -min -digits 1 >> $reports/cts_before_repair.rpt
 
 # Setup repair takes out no buffers, so that the port and chain head buffers stay.
+guard_hold
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal
 detailed_placement
 optimize_mirroring

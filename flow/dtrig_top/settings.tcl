@@ -136,8 +136,16 @@ set max_fanout 24
 set port_buffer BUFx2_ASAP7_75t_R
 # Repair after the tree works every path below 80 ps. At 20 ps the base of release 2.0 ended with its
 # pair sweep paths at +40 ps, against +94 ps in release 1.1, for the same logic placed a little apart.
+# At 800 ps, 60 ps ended the flow at +63.2 ps and 80 ps at +77.1 ps, for 30 more cells and 0.08
+# points more SLVT, so 80 ps stays.
 set setup_margin 80
 set hold_margin 10
+# Repair gives the timebase input register (now) 30 ps of hold uncertainty, 20 ps over the clock's. Flat timing through the
+# partitions' own trees puts the core clock's mean arrival, which the tbase budget counts from,
+# 15 ps earlier than the top's view of the partitions does, and these paths lose about 5 ps from the
+# tree to the routed layout. With 10 ps they ended at -3.4 ps flat, and a hold margin of 20 ps for
+# every path cost 2,600 more hold buffers.
+set hold_guard {now* 30}
 
 # Routing
 set routing_adjustment 0.25
