@@ -68,7 +68,7 @@ Top ports (``dtrig_top``)
    * - ``core_clk``, ``core_rst_n``
      - in
      -
-     - core clock (1.125 GHz) and reset
+     - core clock (1.125 GHz or 1.25 GHz, by grade) and reset
    * - ``ring_clk``, ``ring_rst_n``
      - in
      -
@@ -475,12 +475,12 @@ Registers of the top (node 8)
    * - 0x018
      - ``STATUS``
      - RO, W1C
-     - 0 ring_overrun (sticky, cleared by writing 1 or by a ring reset); 1 triggered (release 2.0:
-       set by each trigger sent, cleared by writing 1 or by a core reset)
+     - 0 ring_overrun (sticky, cleared by writing 1 or by a ring reset); 1 triggered (set by each
+       trigger sent, cleared by writing 1 or by a core reset)
    * - 0x01C
      - ``TRIG_HOLDOFF``
      - RW
-     - 31:0 holdoff after each trigger, in ``core_clk`` cycles (releases 1.2 and 2.0)
+     - 31:0 holdoff after each trigger, in ``core_clk`` cycles (release 1.2 and later)
    * - 0x100 + 0x20 N
      - ``TOL``
      - RW
@@ -509,7 +509,8 @@ Registers of the top (node 8)
      - ``RESULT``
      - RO
      - 0 triggered; 1 mismatch; 2 short (video, fewer pixels than W x H); 3 window error flag;
-       4 FIFO overrun flag; 5 bank overrun; 6 held off (releases 1.2 and 2.0); 31:16 windows compared, wrapping
+       4 FIFO overrun flag; 5 bank overrun; 6 held off (release 1.2 and later); 31:16 windows
+       compared, wrapping
    * - 0x200
      - ``BANK_CTRL``
      - RW
@@ -524,11 +525,12 @@ Addresses of node 8 above 0x3FF or off a 4-byte boundary read 0 and ignore write
 ``STATUS.ring_overrun`` is kept on the ring side. A ring reset clears it and a core reset does not,
 and an overrun in the same cycle as the clearing write leaves it set.
 
-``STATUS.triggered`` (release 2.0) is kept on the core side and lets software poll one bit instead
-of comparing two reads of ``TRIG_COUNT``. It is set in the cycle after ``trig_valid`` is high, for
-every trigger sent, and it stays set until a ring write to ``STATUS`` with bit 1 set takes effect on
-the core side. Bits 0 and 1 of such a write act independently, so writing 0x3 clears both and
-writing 0x1 or 0x2 clears one. The base of release 2.0 has no such bit, and there bit 1 reads 0.
+``STATUS.triggered`` is kept on the core side and lets software poll one bit instead of comparing
+two reads of ``TRIG_COUNT``. It is set in the cycle after ``trig_valid`` is high, for every trigger
+sent, and it stays set until a ring write to ``STATUS`` with bit 1 set takes effect on the core side.
+Bits 0 and 1 of such a write act independently, so writing 0x3 clears both and writing 0x1 or 0x2
+clears one. Release 3.0 has the bit in its RTL. Release 2.0 has it only on its changed top, and its
+base and the releases before it read 0 in bit 1.
 
 .. list-table:: Requests that meet on ``STATUS.triggered``
    :header-rows: 1
@@ -573,9 +575,9 @@ to them during a bank read lands at once and is then overwritten by the word rea
 Trigger holdoff
 ~~~~~~~~~~~~~~~
 
-Releases 1.2 and 2.0 have ``TRIG_HOLDOFF``. After a trigger the block sends no further trigger for
-``TRIG_HOLDOFF`` cycles, which matches an acquisition controller that is busy with the capture that
-the trigger started. Release 1.1 has no such register: there address 0x01C reads 0 and ignores
+Releases 1.2, 2.0 and 3.0 have ``TRIG_HOLDOFF``. After a trigger the block sends no further trigger
+for ``TRIG_HOLDOFF`` cycles, which matches an acquisition controller that is busy with the capture
+that the trigger started. Release 1.1 has no such register: there address 0x01C reads 0 and ignores
 writes, and bit 6 of ``RESULT`` reads 0. With ``TRIG_HOLDOFF`` at 0 every outcome is that of release
 1.1.
 
@@ -595,9 +597,11 @@ port's last decided window was held off.
 
 Seen at the ports, a window whose trigger would assert ``trig_valid`` in cycle T + m is held off when
 m <= ``TRIG_HOLDOFF`` + 2, and triggers when m >= ``TRIG_HOLDOFF`` + 3. The decision comes two cycles
-before its ``trig_valid``, and the next decision follows a trigger's decision by 10 cycles at the
-earliest, so m is never below 10. The values 1 to 7 therefore hold nothing off, and 8 is the smallest
-value that does: with 8, a window that would trigger at T + 10 is held off and one at T + 11 triggers.
+before its ``trig_valid``. As built in release 3.0, at both grades, the next decision follows a
+trigger's decision by 10 cycles at the earliest, so m is never below 10. The values 1 to 7 therefore
+hold nothing off, and 8 is the smallest value that does: with 8, a window that would trigger at
+T + 10 is held off and one at T + 11 triggers. These figures are counted in cycles and are the same
+as in releases 1.2 and 2.0, because release 3.0 adds no stage to the compare pipeline.
 A held-off decision does not load the count, so a holdoff is never extended by the windows that it
 holds off.
 
@@ -634,7 +638,8 @@ held off with bit 6 set. The next frame repeats this, so ``trig_port`` is always
    * - ring read of ``TRIG_HOLDOFF``
      - returns the value written, all 32 bits (0xFFFFFFFF reads back as written)
 
-The count is 32 bits wide, so the longest holdoff is 4,294,967,295 cycles, about 3.8 s at 1.125 GHz.
+The count is 32 bits wide, so the longest holdoff is 4,294,967,295 cycles, about 3.8 s at 1.125 GHz
+and 3.4 s at 1.25 GHz.
 
 Bank pair and compare
 ---------------------
@@ -699,15 +704,16 @@ seven others. A window end that
 reaches a pair whose previous one is still pending (not yet taken by the engine) replaces it. The
 replaced window is not compared, and the new one is marked with a bank overrun.
 
-The engine reads the words 0 to ceil(W x H / 4) - 1 of the shadow and reference banks, one address per
-cycle when no higher request meets it. A pixel slot is compared when both its flags are set and its
-index is below W x H. A compared pixel mismatches when any channel differs by more than that channel's
-``TOL`` field. A window's decision is a trigger when ``TRIG_EN`` has its port and any of: a mismatch;
-a short video window (fewer pixels written than W x H); or, with ``TRIG_ERR_EN``, an error, FIFO
-overrun or bank overrun flag. The trigger follows the last read by at most 10 cycles (7 as built), and
-``trig_time`` is the timestamp at which the window end reached its pair's pending slot. The engine
-decides one window at a time, so two triggers never meet in one cycle. A window that both mismatches
-and carries a flag gives one trigger, and ``RESULT`` records every reason.
+The engine reads the words 0 to ceil(W x H / 4) - 1 of the shadow and reference banks, one address
+per cycle when no higher request meets it. A pixel slot is compared when both its flags are set and
+its index is below W x H. A compared pixel mismatches when any channel differs by more than that
+channel's ``TOL`` field. A window's decision is a trigger when ``TRIG_EN`` has its port and any of:
+a mismatch; a short video window (fewer pixels written than W x H); or, with ``TRIG_ERR_EN``, an
+error, FIFO overrun or bank overrun flag. The trigger follows the last read by at most 10 cycles (7
+as built in release 3.0, at both grades), and ``trig_time`` is the timestamp at which the window end
+reached its pair's pending slot. The engine decides one window at a time, so two triggers never meet
+in one cycle. A window that both mismatches and carries a flag gives one trigger, and ``RESULT``
+records every reason.
 
 Resets
 ------
