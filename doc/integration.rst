@@ -5,19 +5,29 @@ Alcova-DTRIG goes into the chip as one hard block, ``dtrig_top``. It holds eight
 hardened port partition ``dtrig_port``, sixteen ``fakeram_256x128`` SRAMs in eight bank pairs, and
 the logic of the top: bank arbiters, compare engine, trigger and timestamp logic, register ring
 master, clock controller and the ``core_clk`` trunk with its seventeen regional gates. It is built
-in ASAP7 and signed off at 1.125 GHz at SS, 0.63 V and 100 C. The function and the registers are
-given in the Alcova-DTRIG interface, and the sizes and budgets are derived in the Alcova-DTRIG
-specification. These notes give what the chip must provide at the pins of the block and what its
-figures rest on.
+in ASAP7 in two speed grades on one layout, 1,125 MHz and 1,250 MHz, and each grade is signed off at
+SS, 0.63 V and 100 C. The function and the registers are given in the Alcova-DTRIG interface, and
+the sizes and budgets are derived in the Alcova-DTRIG specification. These notes give what the chip
+must provide at the pins of the block and what its figures rest on.
 
 The views (GDS, LEF, Liberty at SS, TT and FF, netlists with the scan chain order, SPEF, standalone
 constraints of each mode and corner, and the trunk plan) come from the hand-off set (make handoff),
 which is built from the final layouts of both levels and described in the Alcova-DTRIG hand-off
-set. The measured figures below are from run 64, the clean build of commit a7a7634 (release 2.0),
-unless a table names another run. Release 2.0 is the second base, with the trigger holdoff in the RTL
-and spare cells at both levels, and the metal-only ``STATUS`` change on its routed top. The change
-keeps every cell, the fill, the ports, pins and clock tree of the base, so every requirement at the
-pins below holds for the base and the changed top alike. Its own figures are in run record 012.
+set.
+
+Release 3.0 is built once, with the 1,250 MHz grade's constraints, and each grade signs the same
+layout off with its own configuration and record: ``dtrig_port`` and ``dtrig_top`` at 1,125 MHz,
+``dtrig_port_1250`` and ``dtrig_top_1250`` at 1,250 MHz. Only the ``core_clk`` and ``lnk_clkN``
+periods differ between the grades. The outlines, pins, port budgets in ps and function stay as in
+release 2.0, with ``STATUS`` bit 1 now in the RTL, so every requirement at the pins below holds at
+both grades unless it names a period.
+
+Measured figures are quoted from run 64, the clean build of commit a7a7634 (release 2.0), unless a
+table names another run, and are labelled as release 2.0's. Release 2.0 had only the 1,125 MHz
+grade, so every such figure belongs to it. Release 2.0 is the second base with the metal-only
+``STATUS`` change on its routed top, which kept every cell, the fill, the ports, pins and clock tree
+of the base (run record 012). The figures of release 3.0 at each grade are under Release 3.0 figures
+below.
 
 Outline and placement
 ---------------------
@@ -92,9 +102,10 @@ specification, Port timing). An input budget gives the latest (max) and earliest
 which the chip may change the input, and an output budget the time left outside the block for the
 wire and the receiving register. Each port is registered at its first or last flop inside the
 block. The PPI counts from ``lnk_clkN`` at the pins, because the link is source synchronous. The
-other budgets count from the mean clock arrival at the block's port registers.
+other budgets count from the mean clock arrival at the block's port registers. The budgets are the
+same in ps at both grades, so at 1,250 MHz the block keeps less of each period for itself.
 
-.. table:: Functional mode, ps
+.. table:: Functional mode, both grades, ps
 
    ==============  =====================================  ============  ========  ============
    interface       pins                                   clock         min, max  counted from
@@ -116,7 +127,7 @@ A chip register on one of the pins counted from the mean arrival has the stated 
 clock arrives as late after the edge at the block's clock pin as the port registers inside the
 block. Any difference comes out of the outside share.
 
-.. table:: Mean clock arrival at the port registers (run 64, sign-off), ps
+.. table:: Mean clock arrival at the port registers (release 2.0 at 1,125 MHz, run 64, sign-off), ps
 
    ===========================================  =====  =====  =====  ==========================
    clock and pins                               SS     TT     FF     port register spread at SS
@@ -131,15 +142,15 @@ Clocks and modes
 
 .. table::
 
-   ============================  ====================  ===========  ==========================
-   clock                         period                setup, hold  use
-                                                       uncertainty
-   ============================  ====================  ===========  ==========================
-   ``core_clk``                  888.9 ps (1.125 GHz)  25, 10 ps    core of both levels, gated
-   ``lnk_clk0`` to ``lnk_clk7``  1,777.8 ps at least   50, 10 ps    link side of port N
-   ``ring_clk``                  5 ns (200 MHz)        150, 10 ps   register ring, never gated
-   ``scan_clk``                  10 ns (100 MHz)       50, 10 ps    scan shift only
-   ============================  ====================  ===========  ==========================
+   ============================  ====================  ====================  ===========  ==========================
+   clock                         period, 1,125 MHz     period, 1,250 MHz     setup, hold  use
+                                                                             uncertainty
+   ============================  ====================  ====================  ===========  ==========================
+   ``core_clk``                  888.9 ps (1.125 GHz)  800.0 ps (1.25 GHz)   25, 10 ps    core of both levels, gated
+   ``lnk_clk0`` to ``lnk_clk7``  1,777.8 ps at least   1,600.0 ps at least   50, 10 ps    link side of port N
+   ``ring_clk``                  5 ns (200 MHz)        5 ns (200 MHz)        150, 10 ps   register ring, never gated
+   ``scan_clk``                  10 ns (100 MHz)       10 ns (100 MHz)       50, 10 ps    scan shift only
+   ============================  ====================  ====================  ===========  ==========================
 
 The functional clocks are asynchronous to one another, and every crossing between them lies inside
 the block (link FIFO, toggle handshakes with held data, two-flop synchronizers), so the chip need
@@ -169,7 +180,7 @@ The top stitches its flops and the partitions' chains into eight chains from ``s
 N, and then the four chains of port N. The flops are SDFH cells with only a QN output, so the data
 inverts at each flop. The chain order of each level is in its chain report in the hand-off set.
 
-.. table:: Chains of the changed top (run 64, its chain report)
+.. table:: Chains of release 2.0's changed top (run 64, its chain report)
 
    ================  =========  ================  ============  ===================  ============
    chain             top flops  partition chains  flops in all  lockup latches, top  ``scan_out``
@@ -181,19 +192,20 @@ inverts at each flop. The chain order of each level is in its chain report in th
    6                 1,350      4, of port 6      7,577         5                    yes
    ================  =========  ================  ============  ===================  ============
 
-Chain 4 holds the spare flop that the ``STATUS`` change used, so it is one flop longer than in the
-base, where every chain holds 1,350 top flops and inverts. Unused spare flops are in no chain. A
-partition's four chains hold 1,557, 1,557, 1,557 and 1,556 flops, with four lockup latches inside
-the partition. A full load of the longest chain therefore takes 7,578 shift cycles, 75.8 us at 100
-MHz. In shift the tester takes a fifth of the 10 ns cycle on each side. Inputs may change from
-400 ps to 2 ns after the mean ``scan_clk`` arrival at the registers, and outputs have 2 ns
-outside.
+In release 2.0, chain 4 holds the spare flop that the ``STATUS`` change used, so it is one flop
+longer than in the base, where every chain holds 1,350 top flops and inverts. In release 3.0 the
+flag is an ordinary flop of the top, stitched like the others, and that build's chains are in its
+chain report. Unused spare flops are in no chain. A partition's four chains hold 1,557, 1,557, 1,557
+and 1,556 flops, with four lockup latches inside the partition. A full load of release 2.0's longest
+chain therefore takes 7,578 shift cycles, 75.8 us at 100 MHz. In shift the tester takes a fifth of
+the 10 ns cycle on each side. Inputs may change from 400 ps to 2 ns after the mean ``scan_clk``
+arrival at the registers, and outputs have 2 ns outside.
 
 A lockup latch sits wherever a chain passes from one clock branch to another, because in shift
-``scan_clk`` reaches the ring, core and link trees by different routes. The top has 49 of them. A
-latch opens on the clock of the register that leaves it. The latches between the chains of a
-partition are on the top's ungated branch, which arrives with the partition's flops (Alcova-DTRIG
-specification, Trunk plan).
+``scan_clk`` reaches the ring, core and link trees by different routes. The top of release 2.0 has
+49 of them. A latch opens on the clock of the register that leaves it. The latches between the
+chains of a partition are on the top's ungated branch, which arrives with the partition's flops
+(Alcova-DTRIG specification, Trunk plan).
 
 Resets
 ------
@@ -202,7 +214,8 @@ The resets are active low and raw at the pins. Each level synchronizes them with
 of its domains (the link reset only in the partition, since the top has no link register), and the
 registers reset synchronously behind them. A reset may be asserted at any time, and must be held
 for its minimum length (Alcova-DTRIG interface, Resets). At the pin each reset is asynchronous, and
-its wire to the first synchronizer stage is only bounded to one core period (888.9 ps).
+its wire to the first synchronizer stage is only bounded to one core period (888.9 ps or 800 ps,
+by grade).
 
 .. table::
 
@@ -228,14 +241,15 @@ full height on M9, 1.6 um wide, with one VDD and one VSS strap every 25 um acros
 them lie an M8 and M9 mesh, M7 straps that land on the partitions' M6 pins, and M5 straps over the
 SRAMs, whose supply pins are M4 straps. A partition has 11 straps per rail on M6, 0.288 um wide at
 a 5.4 um pitch, running east to west over its whole width above M1 and M2 rails and M5 straps.
-These are the straps of runs 41 and 64.
+These are the straps of runs 41 and 64. Release 3.0 adds top straps over the partition rows for
+the 1,250 MHz grade, which both grades share (Alcova-DTRIG specification, Power).
 
 The grid expects flip-chip bumps at a 50 um pitch for each rail. Sign-off takes them as ideal
 sources on the M9 straps beneath, so any drop outside the block comes on top of the figures
 below. Static IR drop is held to 2% per rail at SS, split as 0.5% inside a partition and 1.5% at
 the top, because the drops of the two levels add.
 
-.. table:: Power and static IR drop on each level's workload at SS (run 64, sign-off)
+.. table:: Power and static IR drop on each level's workload at SS (release 2.0 at 1,125 MHz, run 64, sign-off)
 
    ================  =================  =========  ===============  ===============  =====
    level             power at its pins  at 0.63 V  drop on VDD      drop on VSS      limit
@@ -250,6 +264,16 @@ the assumed 3 mW each (48 mW), plus 7.2 mW that the SRAM's timing model gives on
 7.2 mW. The worst point of each rail lies inside a partition (VDD in port 0, VSS in port 1). Added,
 the two levels come to 1.53% on VDD and 1.53% on VSS, against the 2% limit. The activity comes
 from bench runs without cell delays, so glitch power is left out.
+
+In release 3.0 each grade's configuration names its workload, and the 1,250 MHz configurations run
+it with ``+period_ns=0.8``. The partition bench scales ``lnk_clk`` with the core clock, so each
+partition counts at its own run's full link rate. The top bench keeps its links at 1777.8 ps, which
+the power check accepts as slower, so the top's own power at the 1,250 MHz grade is taken with its
+links at 90% of the grade's full rate. Both grades sign off the same partition GDS, so each top's
+configuration names its own grade's partition run, and ``make signoff`` runs ``dtrig_port``,
+``dtrig_top``, ``dtrig_port_1250`` and ``dtrig_top_1250`` in that order. Each top's levels check and
+partition power therefore come from the partition run of its own grade. Scaled by the clock ratio,
+a partition draws about 9.26 mW at 1,250 MHz.
 
 Memories
 --------
@@ -274,7 +298,7 @@ Its plan gives the arrival at each gate and partition pin at SS and FF, and the 
 land within 15 ps of it (Alcova-DTRIG specification, Trunk plan). The plan is
 ``doc/trunk_plan.csv``, and it is part of the hand-off set.
 
-.. table:: Late clock arrivals with the 5% derate (run 64, own checks on both levels), ps
+.. table:: Late clock arrivals with the 5% derate (release 2.0 at 1,125 MHz, run 64, own checks), ps
 
    ==============================================  ==============  ==============  ==========
    point                                           SS              FF              limit
@@ -293,11 +317,12 @@ land within 15 ps of it (Alcova-DTRIG specification, Trunk plan). The plan is
 
 33,361 of the 33,910 ``core_clk`` flops (98.38%) and all sixteen SRAMs are behind a regional gate;
 the flops count the spare flops, which are clocked like the registers around them. The enable of
-each gate, registered one cycle ahead beside it, keeps 324.6 to 514.8 ps of setup slack at SS and
-143.1 to 235.0 ps of hold slack at FF. The sign-off's clock figures count only the
-registers of the top, one mode at a time, and read 446.6 ps of latency and 157.1 ps of skew. That
-skew is the spread in shift, where the ring registers clock 100 to 150 ps ahead of the core
-registers (Alcova-DTRIG specification, Trunk plan).
+each gate, registered one cycle ahead beside it, keeps 324.6 to 514.8 ps of setup slack at SS at
+1,125 MHz and 143.1 to 235.0 ps of hold slack at FF. The trunk keeps its arrivals in ps, so at
+1,250 MHz these setup slacks are 89 ps smaller (Alcova-DTRIG specification, Enable path). The
+sign-off's clock figures count only the registers of the top, one mode at a time, and read 446.6 ps
+of latency and 157.1 ps of skew. That skew is the spread in shift, where the ring registers clock
+100 to 150 ps ahead of the core registers (Alcova-DTRIG specification, Trunk plan).
 
 Timing results
 --------------
@@ -306,7 +331,7 @@ The sign-off times each level on its extracted layout at SS, TT and FF in both m
 derates and the specification's uncertainty. The top's run takes each partition as its Liberty
 model, so the project's own check also times both levels flat, at SS and FF.
 
-.. table:: Worst slack (run 64, the base and the changed top alike), ps
+.. table:: Worst slack (release 2.0 at 1,125 MHz, run 64, the base and the changed top alike), ps
 
    ==================================  ========  ========  ========  =======  =======  =======
    level, mode, analysis               setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
@@ -323,8 +348,11 @@ No path has negative slack. The worst flat setup path is the same one in each of
 partitions, inside the framer. The top's worst sign-off setup path runs from a partition's scan
 output into a lockup latch in functional mode, where the latch borrows. At the outputs the sign-off
 reads a worst setup slack of 160.5 ps at SS (``trig_valid``) and a worst hold slack of 60.1 ps at
-FF (``trig_time[36]``).
-Paths that touch an SRAM are estimates, as explained under Memories.
+FF (``trig_time[36]``). Paths that touch an SRAM are estimates, as explained under Memories.
+
+The links from the partitions' scan outputs carry nothing in functional mode, so release 3.0
+bounds them to 2 ns there, like the links into the partitions' scan inputs (Alcova-DTRIG
+specification, Scan).
 
 Timing model of the block
 -------------------------
@@ -336,7 +364,7 @@ interface, with each port at 0 from its clock. The model's output arcs carry no 
 must derate the model by 5% late and early, as the block's own constraints do. With that derate it
 agrees with the layout within 1.0 ps.
 
-.. table:: Model against layout, largest difference on the sampled ports (run 67 on run 64's build, the changed top), ps
+.. table:: Model against layout, largest difference on the sampled ports (release 2.0 at 1,125 MHz, run 67 on run 64's changed top), ps
 
    ========================  ===========  ========================  ===========  ========================
    interface, check          SS as built  SS with the 5% derate     FF as built  FF with the 5% derate
@@ -353,10 +381,47 @@ standalone constraints of the hand-off set were read on the handed-off views of 
 and corner with no warning or error, and gave the sign-off's port slacks within 0.0 ps
 (``make handoff-check``).
 
+Release 3.0 figures
+-------------------
+
+Release 3.0's one layout is signed off at each grade with that grade's periods, port budgets and
+workload. The tables hold the figures of its build of record by grade, with setup, power and IR
+drop at SS and hold at FF.
+
+.. list-table:: 1,125 MHz grade (``dtrig_port``, ``dtrig_top``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - limits
+     - measured
+   * - partition: setup, hold, power, static IR drop (sign-off)
+     - 0 ps, 0 ps, none, 0.5%
+     - FIGURE-PENDING
+   * - top: setup, hold, power, static IR drop (sign-off); setup and hold flat across both levels
+       (own check)
+     - 0 ps, 0 ps, none, 1.5%; 0 ps, 0 ps
+     - FIGURE-PENDING
+
+.. list-table:: 1,250 MHz grade (``dtrig_port_1250``, ``dtrig_top_1250``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - limits
+     - measured
+   * - partition: setup, hold, power, static IR drop (sign-off)
+     - 0 ps, 0 ps, none, 0.5%
+     - FIGURE-PENDING
+   * - top: setup, hold, power with its links at 90% of the full rate, static IR drop (sign-off);
+       setup and hold flat across both levels (own check)
+     - 0 ps, 0 ps, none, 1.5%; 0 ps, 0 ps
+     - FIGURE-PENDING
+
 What was run and what was not
 -----------------------------
 
-.. list-table:: Run on the layouts of run 64
+.. list-table:: Run on the layouts of run 64 (release 2.0)
    :header-rows: 1
    :widths: 60 40
 
@@ -403,5 +468,10 @@ The following was not run, or was run only in part:
 * a crossing search in shift mode, and at the top a search inside the partitions, which the
   partition's run checks. Gray coding and the stability of crossing data are left to the benches.
 * equivalence in scan. The proofs hold ``scan_en`` at 0 and do not compare ``scan_out``.
+* the benches at the 1,250 MHz grade's periods. Both grades' configurations name the same designs,
+  so the sign-off's bench, gate-level and mutant runs use the 1,125 MHz periods, and only the power
+  workload runs at 800 ps. The benches are cycle-level and the grade keeps the link-to-core ratio,
+  so only the ring's ratio is not simulated at the grade (6.25 core cycles a ring cycle against
+  5.6). The ring crossing is a toggle handshake whose function does not rest on that ratio.
 * a check of the partition's Liberty against its layout. The top's sign-off times the partitions
   by it, and only the project's flat check, at SS and FF, times both levels without it.
