@@ -338,6 +338,80 @@ change's patches were written. E1 to E5 above still hold, since the holdoff's fu
      - placed-cell report by kind; spare report; clock tree and trunk plan checks
      - passes
 
+Review of release 3.0
+---------------------
+
+The plan for release 3.0 (the 1,250 MHz grade signed off on the same layout as the 1,125 MHz
+grade, and ``STATUS`` bit 1 in the RTL) was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - G1
+     - Both grades sign off the same partition GDS under the same design name, and a top took its
+       levels check and its partition power from the newest passing run on that GDS. Run in the
+       order ``dtrig_port_1250``, ``dtrig_port``, ``dtrig_top_1250``, the faster grade's top read
+       the 1,125 MHz partition's PASS and counted each partition at 8.33 mW instead of about
+       9.26 mW. In the other order the 1,125 MHz top took on the faster grade's OPEN.
+     - high
+     - The partition entry of each top's configuration names its own grade's partition report, and
+       ``make signoff`` runs each grade's partition just before its top.
+     - ``make signoff``, with each top's levels and power items naming its own grade's partition
+       run; power figures at both grades in run record 013
+     - planned
+   * - G2
+     - The grade's configurations name the same designs, so the workload also ran at 888.9 ps, while
+       the power check needs the main clock within 1% of the SDC's period (808 ps at most). Power
+       failed at both levels of the grade and the IR analysis could not run. Design files with the
+       grade's periods would instead fail the locked top bench, whose links stay at 1777.8 ps.
+     - medium
+     - Each grade configuration runs its workload with ``+period_ns=0.8``. The partition bench scales
+       its link clock with it, and the top's own power is taken with its links at 90% of the
+       grade's full rate, which the check accepts.
+     - power and IR drop of ``dtrig_port_1250`` and ``dtrig_top_1250``, with the workload passing on
+       the final netlists at those clocks
+     - planned
+   * - G3
+     - The top's drop was scaled by the whole block's power (+6%), but the worst point of each rail
+       lies inside a partition, whose current grows by the whole clock ratio. Release 2.0's
+       8.52 mV becomes 8.52 x 9.26 / 8.33 = 9.47 mV, over the top's 9.45 mV share.
+     - medium
+     - More top straps over the partition rows, sized at the grade's partition power for about
+       1.40% at most, and leaving the tracks that the top's north-south M7 routing uses there.
+     - IR drop of ``dtrig_top_1250``; the top's routing overflow after the grid change
+     - planned
+   * - G4
+     - The engine dated each read as two edges after the SRAMs took its address. A register added
+       to the read chain, the natural fix for the top's worst class at 800 ps, made ``LAST_READ``
+       one edge late, so the bench's trigger latency read one cycle short and could pass at a true
+       11. A stage ahead of the decision moves the closest decision spacing from 10 to 11 cycles,
+       which makes the interface's smallest holdoff that holds anything off (8) false, while the
+       locked holdoff test still passed.
+     - medium
+     - ``READ_DEPTH`` sets the dating once at the top, an assertion on every pair holds
+       ``LAST_READ`` to the timebase at the edge where the SRAMs took the last address, and any
+       stage ahead of the decision restates the smallest holdoff from the built design.
+     - the assertion in every top bench run, which fails on both scratch faults (an added stage,
+       ``READ_DEPTH`` = 3); the specification's compare pipeline table and the interface's holdoff
+       section, restated for release 3.0 with no stage added
+     - passes
+   * - G5
+     - The lock now holds the grade's limits and release 2.0's benches and models with ``STATUS``
+       bit 1, so ``make signoff`` at release 2.0's commit or any 1.x commit fails its lock check,
+       while the README says that earlier releases are rebuilt from their commits.
+     - low
+     - The README says that an earlier release's lock check compares it with today's locked files
+       and fails there, and that its build of record is the run named for it.
+     - the README of release 3.0
+     - planned
+
 Model checking
 --------------
 
