@@ -396,11 +396,11 @@ drop at SS and hold at FF.
      - limits
      - measured
    * - partition: setup, hold, power, static IR drop (sign-off)
-     - 0 ps, 0 ps, none, 0.5%
+     - setup and hold 0 ps, IR drop 0.5%, power none set
      - FIGURE-PENDING
-   * - top: setup, hold, power, static IR drop (sign-off); setup and hold flat across both levels
-       (own check)
-     - 0 ps, 0 ps, none, 1.5%; 0 ps, 0 ps
+   * - top: setup, hold, power, static IR drop (sign-off), and setup and hold flat across both
+       levels (own check)
+     - setup and hold 0 ps in both checks, IR drop 1.5%, power none set
      - FIGURE-PENDING
 
 .. list-table:: 1,250 MHz grade (``dtrig_port_1250``, ``dtrig_top_1250``)
@@ -411,11 +411,11 @@ drop at SS and hold at FF.
      - limits
      - measured
    * - partition: setup, hold, power, static IR drop (sign-off)
-     - 0 ps, 0 ps, none, 0.5%
+     - setup and hold 0 ps, IR drop 0.5%, power none set
      - FIGURE-PENDING
-   * - top: setup, hold, power with its links at 90% of the full rate, static IR drop (sign-off);
-       setup and hold flat across both levels (own check)
-     - 0 ps, 0 ps, none, 1.5%; 0 ps, 0 ps
+   * - top: setup, hold, power with its links at 90% of the full rate, static IR drop (sign-off),
+       and setup and hold flat across both levels (own check)
+     - setup and hold 0 ps in both checks, IR drop 1.5%, power none set
      - FIGURE-PENDING
 
 What was run and what was not
