@@ -42,8 +42,9 @@ set_input_delay -clock lnk_clk -max 800 [get_ports ppi_rx_*]
 set_input_delay -clock lnk_clk -min 100 [get_ports ppi_rx_*]
 
 # Write channel and credit to the bank pair
-# The arbiter lies across a 10 um strip and the pair's channel, so the top keeps 450 ps of each
-# core cycle for about 150 um of buffered wire and its own register, and the partition 414 ps.
+# The arbiter lies across the strip and the pair's channel, so the top keeps 450 ps of each core
+# cycle for about 150 um of buffered wire and its own register at either grade. The partition has
+# what the period leaves: 414 ps at 888.9 ps and 325 ps at 800 ps.
 set core_side [at_mean_arrival core_clk]
 set_output_delay {*}$core_side -max 450 [get_ports wr_* -filter "direction == output"]
 set_output_delay {*}$core_side -min 0 [get_ports wr_* -filter "direction == output"]
