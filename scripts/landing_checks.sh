@@ -29,10 +29,14 @@ step() {
     cat "$build/$name.result"
 }
 
-# CI has 15 cores. The flow lane takes 8, since every tool of the flow is pinned to 8, and the
-# sign-off lane the other 7. Each lane then runs one top's mutants on its own threads.
+# CI has 15 cores. The top's mutants are the longest step, so they start at once on 12 threads. The
+# flow lane takes 8 (every tool of the flow is pinned to 8) and the sign-off lane 4; both end within
+# about six minutes, after which the mutants have the machine.
+(
+    step top-mutants signoff run signoff/dtrig_top.toml --only mutants --out "$build/signoff/dtrig_top_mutants" -j 12
+) &
 
-# flow through placement, equivalence, early sign-off and floorplan checks, then the top's mutants
+# flow through placement, equivalence, early sign-off at both grades and floorplan checks
 # The make steps share one lane because every make run rewrites the md5 stamps on its way, and two
 # runs at once could tear a stamp and start a rebuild.
 (
@@ -45,17 +49,16 @@ step() {
     step top-placement make place-top
     step top-floorplan make check-floorplan-top
     step reset-four-state make reset-x
-    step top-mutants signoff run signoff/dtrig_top.toml --only mutants --out "$build/signoff/dtrig_top_mutants" -j 8
 ) &
 
 # benches, coverage and the partition's mutants through the sign-off command, then the grade's lock
 (
     step port-function signoff run signoff/dtrig_port.toml --only "${PORT_CHECKS:-lock,design,bench,coverage,mutants}" \
-        --out "$build/signoff/dtrig_port" -j 7
+        --out "$build/signoff/dtrig_port" -j 4
     step top-function signoff run signoff/dtrig_top.toml --only "${TOP_CHECKS:-lock,design,bench,coverage}" \
-        --out "$build/signoff/dtrig_top" -j 7
-    step port-1250-lock signoff run signoff/dtrig_port_1250.toml --only lock --out "$build/signoff/dtrig_port_1250" -j 7
-    step top-1250-lock signoff run signoff/dtrig_top_1250.toml --only lock --out "$build/signoff/dtrig_top_1250" -j 7
+        --out "$build/signoff/dtrig_top" -j 4
+    step port-1250-lock signoff run signoff/dtrig_port_1250.toml --only lock --out "$build/signoff/dtrig_port_1250" -j 4
+    step top-1250-lock signoff run signoff/dtrig_top_1250.toml --only lock --out "$build/signoff/dtrig_top_1250" -j 4
 ) &
 wait
 
