@@ -104,12 +104,9 @@ set_false_path -hold -from [get_clocks lnk_clk] -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lnk_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lnk_clk]
 
-# Link to ring hops
-# No functional path joins the link and ring clocks. The scan chains pass from the link tree to the
-# ring tree through a lockup latch, and in this mode no flop takes its scan input, so the hop is
-# bounded like the crossings above. Hold does not apply across.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks lnk_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks lnk_clk] -to [get_clocks ring_clk]
+# Link to ring
+# No path joins the link and ring clocks: no functional one, and the scan stitch keeps the two trees'
+# flops in separate chains, so no lockup latch joins them either.
 
 # Ring to core crossings
 # Request and acknowledge toggles with held data, bounded to one core period so that the data has

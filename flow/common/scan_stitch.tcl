@@ -176,6 +176,18 @@ foreach column $columns {
     lappend chains [settle_chain_end $order $flops]
 }
 
+# No functional path joins lnk_clk and ring_clk, and the constraints time none, so no chain may
+# pass from one of their trees to the other.
+foreach order $chains {
+    set ports {}
+    foreach name $order {
+        dict set ports [lindex [dict get $flops $name] 1] 1
+    }
+    if {[dict exists $ports lnk_clk] && [dict exists $ports ring_clk]} {
+        error "scan: a chain holds both lnk_clk and ring_clk flops"
+    }
+}
+
 # Stitching
 # SDFH has only QN, so every flop inverts the chain; the report gives each element's parity.
 proc net_named {block name} {
