@@ -39,8 +39,35 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+set mesh_pitch 25.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 4.0
+
+# M8 between the mesh pairs over the partition rows
+# At the 1,250 MHz grade a partition draws 14.7 mA, which climbs from its M6 pins up the M7 straps
+# (0.74 ohm/um) to the nearest M8 strap. With M8 every 25 um the top dropped 1.50%. A second pair
+# midway halves the M7 runs and the current of each M8 strap, and the top then drops 1.05%. M8
+# carries no signals, so the M7 tracks over the partitions stay free.
+set dbu [$block getDbUnitsPerMicron]
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set row_offset [expr {4.0 + $mesh_pitch / 2}]
+set port_rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dtrig_port"} continue
+    set box [$inst getBBox]
+    lappend port_rows [list [expr {[$box yMin] / double($dbu) - $core_y}] [expr {[$box yMax] / double($dbu) - $core_y}]]
+}
+foreach row [lsort -unique $port_rows] {
+    lassign $row bottom top
+    # A pair reaches 0.8 um below its first centre line and 4.0 um above it.
+    set first [expr {int(ceil(($bottom + 0.8 - $row_offset) / $mesh_pitch))}]
+    set last [expr {int(floor(($top - 4.0 - $row_offset) / $mesh_pitch))}]
+    if {$last < $first} continue
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch \
+        -offset [expr {$row_offset + $first * $mesh_pitch}] -number_of_straps [expr {$last - $first + 1}]
+    puts [format "grid: partition row at %.2f to %.2f um, %d more M8 pairs from %.2f um" [expr {$bottom + $core_y}] \
+        [expr {$top + $core_y}] [expr {$last - $first + 1}] [expr {$core_y + $row_offset + $first * $mesh_pitch}]]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # V6 cuts at the default pitch stand 34 nm apart, and the deck wants 45 nm.
