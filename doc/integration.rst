@@ -241,8 +241,10 @@ full height on M9, 1.6 um wide, with one VDD and one VSS strap every 25 um acros
 them lie an M8 and M9 mesh, M7 straps that land on the partitions' M6 pins, and M5 straps over the
 SRAMs, whose supply pins are M4 straps. A partition has 11 straps per rail on M6, 0.288 um wide at
 a 5.4 um pitch, running east to west over its whole width above M1 and M2 rails and M5 straps.
-These are the straps of runs 41 and 64. Release 3.0 adds top straps over the partition rows for
-the 1,250 MHz grade, which both grades share (Alcova-DTRIG specification, Power).
+These are the straps of runs 41 and 64. Release 3.0 adds a second M8 pair midway between the mesh
+pairs over each partition row (three over the north row, two over the south), for the 1,250 MHz
+grade's partition current, and both grades share them (Alcova-DTRIG specification, Power). M8 carries
+no signal, so the M7 tracks over the partitions are as before.
 
 The grid expects flip-chip bumps at a 50 um pitch for each rail. Sign-off takes them as ideal
 sources on the M9 straps beneath, so any drop outside the block comes on top of the figures
