@@ -1,6 +1,6 @@
-# Tool invocations of the hand-off set of both levels, included by the Makefile after tools/flow.mk
-# and tools/checks.mk, whose BUILD, PLATFORM_DIR, ROUTER and expect_failure it uses. It reads the
-# final databases and writes only below $(HANDOFF).
+# Tool invocations of the hand-off set of both levels at both grades, included by the Makefile after
+# tools/flow.mk and tools/checks.mk, whose BUILD, PLATFORM_DIR, ROUTER and expect_failure it uses. It
+# reads the final databases and writes only below $(HANDOFF).
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -19,18 +19,30 @@ HANDOFF_TOLERANCE ?= 1.0
 
 PORT_HANDOFF := $(HANDOFF)/dtrig_port
 TOP_HANDOFF := $(HANDOFF)/dtrig_top
-# Release 2.0 hands off the changed top; HANDOFF_TOP_BUILD=build/dtrig_top HANDOFF_TOP_SIGNOFF=dtrig_top
-# makes the base's set.
-HANDOFF_TOP_BUILD ?= $(BUILD)/dtrig_top_eco
-HANDOFF_TOP_SIGNOFF ?= dtrig_top_eco
+HANDOFF_TOP_BUILD ?= $(BUILD)/dtrig_top
 level_build = $(if $(filter dtrig_top,$(1)),$(HANDOFF_TOP_BUILD),$(BUILD)/$(1))
-level_signoff = $(if $(filter dtrig_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(1))
 PORT_VIEWS ?= $(BUILD)/dtrig_port/views
+
+# Grades. The views are one set, as the layout is one, and the standalone constraints come once for
+# each sign-off configuration, under its name: dtrig_port and dtrig_top at 1,125 MHz, dtrig_port_1250
+# and dtrig_top_1250 at 1,250 MHz.
+HANDOFF_SETS := $(foreach level,$(HANDOFF_LEVELS),$(level) $(level)_1250)
+set_level = $(patsubst %_1250,%,$(1))
+
+# Each set's periods are the functional mode's variables of its own configuration. A session gets
+# them as environment, in place of make's exported ones. Naming another grade's periods on make's
+# command line would rewrite $(GRADE), after which the layout's stages would run again.
+handoff_periods = $(shell python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+    periods = next(mode["vars"] for mode in modes if mode["name"] == "func"); \
+    print(" ".join("%s=%s" % (name, periods[name]) for name in ("CORE_PERIOD_PS", "LINK_PERIOD_PS")))' signoff/$(1).toml)
+$(foreach set,$(HANDOFF_SETS),$(eval HANDOFF_PERIODS_$(set) := $(call handoff_periods,$(set))))
+# A set whose configuration gives no periods leaves them unset, so its functional constraints stop.
+set_environment = env -u CORE_PERIOD_PS -u LINK_PERIOD_PS $(HANDOFF_PERIODS_$(1))
 
 .PHONY: handoff handoff-check handoff-selftest handoff-model
 
-handoff_level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef _scan_chains.rpt \
-    $(HANDOFF_CORNERS:%=_%.lib) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=.$(mode).%.sdc)))
+handoff_level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef _scan_chains.rpt $(HANDOFF_CORNERS:%=_%.lib)) \
+    $(foreach set,$(1) $(1)_1250,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/$(set).$(mode).%.sdc)))
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level))) \
     $(HANDOFF)/trunk_plan.csv $(HANDOFF)/trunk_plan.rst $(HANDOFF)/README.rst
 
@@ -119,39 +131,48 @@ handoff_session = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow FLOW_THRE
 handoff_session_inputs = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(HANDOFF_SEQ) flow/common/handoff_read.tcl \
     $(if $(filter dtrig_top,$(1)),$(PORT_HANDOFF)/dtrig_port_$(2).lib $(PORT_HANDOFF)/dtrig_port.lef)
 
-# Standalone constraints: level, mode, corner
+# Standalone constraints: set, level, mode, corner
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(call handoff_session_inputs,$(1),$(3)) \
+$(HANDOFF)/$(2)/$(1).$(3).$(4).sdc: constraints/$(2).$(3).sdc signoff/$(1).toml $(call handoff_session_inputs,$(2),$(4)) \
         flow/common/handoff_sdc.tcl flow/common/constraints.tcl
 	mkdir -p $(HANDOFF_WORK)/logs
-	$(call handoff_session,$(1),$(3)) FLOW_MODE=$(2) FLOW_SDC=$(CURDIR)/constraints/$(1).$(2).sdc \
+	$(call set_environment,$(1)) $(call handoff_session,$(2),$(4)) FLOW_MODE=$(3) FLOW_SDC=$(CURDIR)/constraints/$(2).$(3).sdc \
 	    FLOW_OUTPUT_SDC=$$(abspath $$@) $(HANDOFF_TIMER) flow/common/handoff_sdc.tcl \
-	    > $(HANDOFF_WORK)/logs/sdc.$(1).$(2).$(3).log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/sdc.$(1).$(2).$(3).log; exit 1; }
+	    > $(HANDOFF_WORK)/logs/sdc.$(1).$(3).$(4).log 2>&1 || { tail -20 $(HANDOFF_WORK)/logs/sdc.$(1).$(3).$(4).log; exit 1; }
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+$(foreach set,$(HANDOFF_SETS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_sdc,$(set),$(call set_level,$(set)),$(mode),$(corner))))))
 
-# Each standalone SDC read afresh on the hand-off views, its port slacks against the sign-off's
-HANDOFF_CHECK_RUNS ?= $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(level).$(mode).%)))
+# Each standalone SDC read afresh on the hand-off views, its port slacks against the sign-off run of
+# its own configuration. The sessions run without any grade's periods, since a standalone file must
+# need none.
+HANDOFF_CHECK_RUNS ?= $(foreach set,$(HANDOFF_SETS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(set).$(mode).%)))
 HANDOFF_SDC_ROOT ?= $(HANDOFF)
 SIGNOFF_RUNS ?= $(BUILD)/signoff
 
-handoff_check_run = $(call handoff_check_session,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)))
+handoff_check_run = $(call handoff_check_session,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(call set_level,$(word 1,$(1))))
 handoff_check_session = rm -f $(HANDOFF_CHECK)/handoff_sdc.$(1).$(2).$(3).rpt; mkdir -p $(HANDOFF_CHECK)/logs; \
-    $(call handoff_session,$(1),$(3)) FLOW_MODE=$(2) FLOW_TOLERANCE=$(HANDOFF_TOLERANCE) \
-    FLOW_REPORTS=$(abspath $(HANDOFF_CHECK)) FLOW_SDC=$(abspath $(HANDOFF_SDC_ROOT)/$(1)/$(1).$(2).$(3).sdc) \
-    FLOW_SIGNOFF=$(abspath $(SIGNOFF_RUNS)/$(call level_signoff,$(1))/timing/$(2)/$(3)/sta.tsv) \
+    env -u CORE_PERIOD_PS -u LINK_PERIOD_PS $(call handoff_session,$(4),$(3)) FLOW_MODE=$(2) FLOW_TOLERANCE=$(HANDOFF_TOLERANCE) \
+    FLOW_REPORTS=$(abspath $(HANDOFF_CHECK)) FLOW_SDC=$(abspath $(HANDOFF_SDC_ROOT)/$(4)/$(1).$(2).$(3).sdc) \
+    FLOW_SIGNOFF=$(abspath $(SIGNOFF_RUNS)/$(1)/timing/$(2)/$(3)/sta.tsv) \
     $(HANDOFF_TIMER) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECK)/logs/handoff_sdc.$(1).$(2).$(3).log 2>&1; \
     test -f $(HANDOFF_CHECK)/handoff_sdc.$(1).$(2).$(3).rpt \
     || { tail -20 $(HANDOFF_CHECK)/logs/handoff_sdc.$(1).$(2).$(3).log; exit 1; }
 
+# Runs passed and largest difference of each set
+handoff_check_reports = $(foreach run,$(filter $(1).%,$(HANDOFF_CHECK_RUNS)),$(HANDOFF_CHECK)/handoff_sdc.$(run).rpt)
+handoff_check_summary = echo "$(1): $$(cat $(2) | grep -c ': PASS$$') of $(words $(2)) runs passed, largest difference \
+    $$(awk '/^largest difference/ && $$3 > worst { worst = $$3 } END { printf "%.1f", worst }' $(2)) ps";
+
 handoff-check: $(HANDOFF_FILES) scripts/check_handoff_sdc.tcl
 	@$(foreach run,$(HANDOFF_CHECK_RUNS),$(call handoff_check_run,$(subst ., ,$(run))) &&) true
 	@status=0; for run in $(HANDOFF_CHECK_RUNS); do report=$(HANDOFF_CHECK)/handoff_sdc.$$run.rpt; \
-	    cat $$report; echo; tail -1 $$report | grep -q ': PASS$$' || status=1; done; exit $$status
+	    cat $$report; echo; tail -1 $$report | grep -q ': PASS$$' || status=1; done; \
+	$(foreach set,$(filter $(foreach run,$(HANDOFF_CHECK_RUNS),$(firstword $(subst ., ,$(run)))),$(HANDOFF_SETS)), \
+	    $(call handoff_check_summary,$(set),$(call handoff_check_reports,$(set)))) exit $$status
 
 # The check fed a standalone SDC with one port's setup budget gone, with its number 20 ps off, and
-# with a port that does not exist
+# with a port that does not exist, at 1,125 MHz
 HANDOFF_SELFTEST_SDC := $(PORT_HANDOFF)/dtrig_port.func.SS.sdc
 handoff_selftest_copy = mkdir -p $(HANDOFF_WORK)/selftest/$(1)/dtrig_port && \
     $(2) $(HANDOFF_SELFTEST_SDC) > $(HANDOFF_WORK)/selftest/$(1)/dtrig_port/dtrig_port.func.SS.sdc
@@ -168,20 +189,24 @@ handoff-selftest: $(HANDOFF_FILES)
 	@$(call expect_failure,handoff_sdc_unknown,$(call handoff_selftest_words,unknown),fault: constraints: .*wr_valid_late)
 
 # The top's Liberty model against its flat layout at SS and FF, on the flow's own parasitics as the
-# model is; a table for the record, with no bar
+# model is; a table for the record, with no bar. It runs at one grade. Each figure counts from the
+# clock's edge with the port at 0, so the period drops out and the other grade gives the same table.
 HANDOFF_MODEL_CORNERS := SS FF
+HANDOFF_MODEL_SET ?= dtrig_top_1250
 handoff_model_session = mkdir -p $(HANDOFF_CHECK)/logs; \
-    PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_LEVEL=top FLOW_CORNER=$(1) FLOW_SIDE=$(2) \
-    FLOW_REPORTS=$(abspath $(HANDOFF_CHECK)) FLOW_SDC=$(abspath $(TOP_HANDOFF)/dtrig_top.func.$(1).sdc) \
+    $(call set_environment,$(HANDOFF_MODEL_SET)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) \
+    FLOW_LEVEL=top FLOW_CORNER=$(1) FLOW_SIDE=$(2) \
+    FLOW_REPORTS=$(abspath $(HANDOFF_CHECK)) FLOW_SDC=$(abspath $(TOP_HANDOFF)/$(HANDOFF_MODEL_SET).func.$(1).sdc) \
     FLOW_TOP_NETLIST=$(abspath $(HANDOFF_TOP_BUILD)/final.v) FLOW_PORT_NETLIST=$(abspath $(BUILD)/dtrig_port/final.v) \
     FLOW_TOP_SPEF=$(abspath $(HANDOFF_TOP_BUILD)/final.spef) FLOW_PORT_SPEF=$(abspath $(BUILD)/dtrig_port/final.spef) \
     FLOW_PORT_SDC=$(CURDIR)/constraints/dtrig_port.func.sdc FLOW_MODEL_LIB=$(abspath $(TOP_HANDOFF)/dtrig_top_$(1).lib) \
     $(HANDOFF_ROUTER) scripts/model_vs_layout.tcl > $(HANDOFF_CHECK)/logs/model_vs_layout.$(2).$(1).log 2>&1 \
     || { tail -20 $(HANDOFF_CHECK)/logs/model_vs_layout.$(2).$(1).log; exit 1; }
 
-handoff-model: $(HANDOFF_MODEL_CORNERS:%=$(TOP_HANDOFF)/dtrig_top_%.lib) $(HANDOFF_MODEL_CORNERS:%=$(TOP_HANDOFF)/dtrig_top.func.%.sdc) \
+handoff-model: $(HANDOFF_MODEL_CORNERS:%=$(TOP_HANDOFF)/dtrig_top_%.lib) \
+        $(HANDOFF_MODEL_CORNERS:%=$(TOP_HANDOFF)/$(HANDOFF_MODEL_SET).func.%.sdc) \
         $(HANDOFF_TOP_BUILD)/final.v $(BUILD)/dtrig_port/final.v $(HANDOFF_TOP_BUILD)/final.spef $(BUILD)/dtrig_port/final.spef \
         scripts/model_vs_layout.tcl scripts/read_flat.tcl
 	@$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(call handoff_model_session,$(corner),flat) && \
-	    $(call handoff_model_session,$(corner),model) && echo "model against layout at $(corner)" && \
+	    $(call handoff_model_session,$(corner),model) && echo "model against layout at $(corner), $(HANDOFF_MODEL_SET)" && \
 	    cat $(HANDOFF_CHECK)/model_vs_layout.$(corner).rpt &&) true
