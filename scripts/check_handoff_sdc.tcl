@@ -8,10 +8,11 @@ file mkdir $reports
 
 # Hand-off netlist and parasitics on the kit's Liberty, and at the top the partition's own
 source $::env(FLOW_DIR)/common/handoff_read.tcl
-set check handoff_sdc.$top.$mode.$corner
 
 # Standalone constraints: every message of the read is a fault
 set sdc [input_file FLOW_SDC]
+# The check takes the file's name, which tells the grade.
+set check handoff_sdc.[file rootname [file tail $sdc]]
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} message]
 set log [sta::redirect_string_end]

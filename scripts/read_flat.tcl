@@ -172,6 +172,13 @@ if {$level eq "top"} {
     foreach line [split [read_text $port_sdc] \n] {
         if {[regexp {^\s*set\s+(\w+)\s+(-?[\d.]+)\s*$} $line -> name value]} {
             lappend values "set $name $value"
+        } elseif {[regexp {^\s*set\s+(\w+)\s+\$::env\((\w+)\)\s*$} $line -> name variable]} {
+            # The grade's periods come from the environment, as in the partition's own read.
+            if {[info exists ::env($variable)]} {
+                lappend values "set $name $::env($variable)"
+            } else {
+                lappend faults "constraints: [file tail $port_sdc] needs $variable, which is not set"
+            }
         } elseif {[regexp {^\s*create_clock\s.*-name\s+(\S+)\s.*\[get_ports ([^\]]+)\]\s*$} $line -> name pattern]} {
             dict set sources $name $pattern
         } elseif {[regexp {^\s*set_(max_delay|min_delay|false_path|multicycle_path)\s} $line]} {

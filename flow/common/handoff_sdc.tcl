@@ -90,8 +90,11 @@ foreach line $lines {
 
 # Header
 set mode_names {func "functional mode" shift "scan shift"}
+set core_period $::env(CORE_PERIOD_PS)
+set grade [regsub {(\d)(\d{3})$} [expr {round(1e6 / $core_period)}] {\1,\2}]
 set header {}
 lappend header "# $top, [dict get $mode_names $mode], at $corner (times in ps, loads in fF)"
+lappend header "# The $grade MHz grade: core_clk $core_period ps, lnk_clk $::env(LINK_PERIOD_PS) ps"
 lappend header "# Written from the final netlist and its parasitics with the project's constraints. The port"
 lappend header "# budgets there count from the clock arrival at the register nearest the clock's mean arrival."
 lappend header "# Here they are plain numbers that hold these arrivals at $corner (early and late, ps):"
