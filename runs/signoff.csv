@@ -13,6 +13,20 @@ dtrig_port,setup_slack_ns,0.157649
 dtrig_port,synth_cells,24744
 dtrig_port,timed_endpoints,18993
 dtrig_port,wire_length_um,115397
+dtrig_port_1250,bench_lost_pixels,0
+dtrig_port_1250,cell_area_um2,4267.81
+dtrig_port_1250,core_area_um2,6490.58
+dtrig_port_1250,die_area_um2,6865.58
+dtrig_port_1250,excepted_endpoints,278
+dtrig_port_1250,exceptions,17
+dtrig_port_1250,hold_slack_ns,0.010057
+dtrig_port_1250,max_delays_ns,2.8
+dtrig_port_1250,period_ns,0.8
+dtrig_port_1250,power_mw,9.24658
+dtrig_port_1250,setup_slack_ns,0.068749
+dtrig_port_1250,synth_cells,24744
+dtrig_port_1250,timed_endpoints,18993
+dtrig_port_1250,wire_length_um,115397
 dtrig_top,bench_compare_cycles,256
 dtrig_top,bench_lost_pixels,0
 dtrig_top,bench_trigger_latency_cycles,7
