@@ -194,8 +194,8 @@ inverts at each flop. The chain order of each level is in its chain report in th
 
 In release 2.0, chain 4 holds the spare flop that the ``STATUS`` change used, so it is one flop
 longer than in the base, where every chain holds 1,350 top flops and inverts. In release 3.0 the
-flag is an ordinary flop of the top, stitched like the others, and that build's chains are in its
-chain report. Unused spare flops are in no chain. A partition's four chains hold 1,557, 1,557, 1,557
+flag is an ordinary flop of the top, stitched like the others: chain 0 holds 7,578 flops and the
+other seven 7,577 (run 80, its scan shift simulation). Unused spare flops are in no chain. A partition's four chains hold 1,557, 1,557, 1,557
 and 1,556 flops, with four lockup latches inside the partition. A full load of release 2.0's longest
 chain therefore takes 7,578 shift cycles, 75.8 us at 100 MHz. In shift the tester takes a fifth of
 the 10 ns cycle on each side. Inputs may change from 400 ps to 2 ns after the mean ``scan_clk``
@@ -399,11 +399,11 @@ drop at SS and hold at FF.
      - measured
    * - partition: setup, hold, power, static IR drop (sign-off)
      - setup and hold 0 ps, IR drop 0.5%, power none set
-     - FIGURE-PENDING
+     - setup +157.6 ps, hold +10.1 ps, power 8.35 mW, IR drop 0.20% (run 80)
    * - top: setup, hold, power, static IR drop (sign-off), and setup and hold flat across both
        levels (own check)
      - setup and hold 0 ps in both checks, IR drop 1.5%, power none set
-     - FIGURE-PENDING
+     - setup +156.8 ps, hold +7.0 ps, power 128.2 mW, IR drop 0.95% (run 80); flat +152.5 ps, +5.7 ps
 
 .. list-table:: 1,250 MHz grade (``dtrig_port_1250``, ``dtrig_top_1250``)
    :header-rows: 1
@@ -414,7 +414,7 @@ drop at SS and hold at FF.
      - measured
    * - partition: setup, hold, power, static IR drop (sign-off)
      - setup and hold 0 ps, IR drop 0.5%, power none set
-     - FIGURE-PENDING
+     - setup +68.7 ps, hold +10.1 ps, power 9.25 mW, IR drop 0.22% (run 80)
    * - top: setup, hold, power with its links at 90% of the full rate, static IR drop (sign-off),
        and setup and hold flat across both levels (own check)
      - setup and hold 0 ps in both checks, IR drop 1.5%, power none set

@@ -130,4 +130,100 @@ What failed
   runs therefore took the partition's 9.2466 mW as a stated macro power in a scratch configuration;
   run 80's tops read their partition runs.
 
-RECORD-PENDING
+Build of record and release
+---------------------------
+
+Run 80 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit e49ece5 with an empty
+``build/``, started 11:18:06 UTC and ended 13:00:12 UTC (the make target's exit status 2). It built
+both levels from the RTL to GDS, with final DEFs equal to the working build's, and signed off in the
+order of review item G1:
+
+.. code-block:: text
+
+   SIGNOFF PASS dtrig_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dtrig_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dtrig_port_1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   ERROR power        0 of 1 items passed, 1508 s       (dtrig_top_1250)
+   ERROR ir           0 of 1 items passed, 1508 s
+
+``dtrig_top_1250`` failed because the partition's release run at the grade (run 82) had been
+started beside it in the same build, and a run empties its folder first: the top's power found no
+partition run to read. This is the behaviour that review item G1 relies on, since the top read no
+other grade's run in its place. The top's run was stopped; the own checks, reports, scan shift and
+four-state reset check of run 80 then ran and passed:
+
+.. code-block:: text
+
+   flat_timing.func.SS/FF, shift.SS/FF: PASS (800 ps and 888.9 ps)
+   clock_tree, trunk_plan.SS/FF, gate_enable.SS/FF (both grades), gated_share, slvt_share: PASS
+   worst_paths, placed_cells, spare_report: PASS; each self-test failed on its bad input
+   SCAN SHIFT PASS: 8 chains of the top, lengths 7578 7577 7577 7577 7577 7577 7577 7577
+   SCAN SHIFT PASS: 4 chains of the partition, lengths 1557 1557 1557 1556, 2 clock orders
+   RESET X PASS
+
+@@RUNS81_86@@
+
+.. list-table:: Release 2.0 against release 3.0 (sign-off unless said; one layout for both grades)
+   :header-rows: 1
+
+   * - figure
+     - 2.0, 1,125 MHz (run 64)
+     - 3.0, 1,125 MHz (run 80)
+     - 3.0, 1,250 MHz (runs 80, 84)
+   * - partition setup SS, hold FF
+     - +44.1, +10.0 ps
+     - +157.6, +10.1 ps
+     - +68.7, +10.1 ps
+   * - top setup SS, hold FF
+     - +89.0, +5.9 ps
+     - +156.8, +7.0 ps
+     - @@T1250_SLACK@@
+   * - flat setup SS, hold FF (own check)
+     - +40.2, +6.3 ps
+     - +152.5, +5.7 ps
+     - +63.6, +5.7 ps
+   * - top cells: registers, gates, setup repair and rebuilt, electrical, hold, spares
+     - 10,800, 33,006, 2,984 and 982, 9,510, 1,419, 812
+     - 10,801, 32,560, 2,086 and 1,682, 9,062, 2,979, 826
+     - the same layout
+   * - top cell area, utilization, routed wire
+     - 9,033.5 um2, 68.9%, 1,156,927 um
+     - 9,345.3 um2, 69.1%, 1,092,759 um
+     - the same layout
+   * - partition cells, utilization with spares
+     - 27,148 placed, 65.60%
+     - 27,355 placed, 65.75%
+     - the same layout
+   * - power (top with partitions; partition), leakage of the top
+     - 127.2 mW; 8.33 mW; 3.42 mW
+     - 128.2 mW; 8.35 mW; 4.17 mW
+     - @@POWER_ROW@@
+   * - static IR drop, partition and top
+     - 0.18%, 1.35%
+     - 0.20%, 0.95%
+     - @@IR1250@@
+   * - gated share; SLVT partition and top (by count)
+     - 98.38%; 2.77%, 16.88%
+     - 98.37%; 3.06%, 23.43%
+     - the same layout
+   * - core_clk flops, skew; trunk against plan; partition pin spread
+     - 449.9 to 484.6 ps, 34.8 ps; 3.1 ps; 10.7 ps
+     - 458.2 to 506.4 ps, 48.1 ps; 5.7 ps; 12.3 ps
+     - the same layout
+   * - gate enables, least setup (SS) and hold (FF)
+     - +324.6, +143.1 ps
+     - +363.3, +134.6 ps
+     - +274.4, +134.6 ps
+   * - RTL changes, cycle counts
+     - holdoff; 256 compare cycles, 7 to trigger
+     - ``STATUS`` bit 1 folded, ``READ_DEPTH`` and its assertion; 256, 7
+     - the same
+
+What was not checked
+--------------------
+
+The benches, gate-level simulations and mutants use the designs' 1,125 MHz periods at both grades;
+only the power workload runs at 800 ps, with the top's links at 90% of the grade's rate, and the ring's
+clock ratio at the grade is not simulated. The sign-off's drc samples windows of the die (266 of 1,326 at
+the top in run 80), so the via stacks that the new M8 pairs add in the west and east strips may lie
+outside every sampled window. The hold guard on the timebase register lives in repair only.

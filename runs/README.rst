@@ -778,8 +778,120 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - -
      - 012-status-metal-change
+   * - 70
+     - partition at 800 ps, working build: the flow with the grade's constraints, then sign-off's slack, clocks and electrical of dtrig_port_1250
+     - 5f7bccc
+     - routed; slack, clocks and electrical pass
+     - +63.6 flow, +68.7 sign-off
+     - 0
+     - +10.3 flow, +10.1 sign-off (FF)
+     - 0
+     - 0
+     - 27,355 cells, 4,267.8 um2; placed classes all at +35.6 or more
+     - 013-speed-grade
+   * - 71
+     - top at 800 ps, first build, then sign-off's slack of dtrig_top_1250 and the flat check
+     - df5d2d1
+     - routed; sign-off slack passes, flat hold fails
+     - +37.4 flow, +44.0 sign-off (u_port7/scan_out[2] into scan_lockup_7_48), +38.7 flat
+     - 0
+     - +5.0 flow, +3.8 sign-off, -3.4 flat (tbase into now)
+     - 0
+     - 0
+     - placed classes all at +40.1 or more
+     - 013-speed-grade
+   * - 72
+     - top: the scan-out links bounded to 2 ns, hold margin 20 ps for every path
+     - ebc2b8d (uncommitted settings)
+     - routed
+     - +100.7 flow, +63.6 flat
+     - 0
+     - +9.2 flow, +0.3 flat
+     - 0
+     - 0
+     - 4,018 hold buffers (release 2.0: 1,419)
+     - 013-speed-grade
+   * - 73
+     - top as run 72 with a repair margin of 60 ps (scratch)
+     - ebc2b8d (uncommitted settings)
+     - routed
+     - +49.9 flow
+     - 0
+     - +10.3 flow
+     - 0
+     - 0
+     - 1,870 setup repair buffers against 3,915
+     - 013-speed-grade
+   * - 74
+     - top: hold margin 10 ps, 30 ps of hold uncertainty at the 48 timebase registers in repair, margin 80 ps; sign-off slack of dtrig_top_1250 and the flat check
+     - ebc2b8d
+     - routed; sign-off slack and flat pass
+     - +77.1 flow, +83.3 sign-off, +63.6 flat
+     - 0
+     - +7.9 flow, +7.2 sign-off, +2.9 flat
+     - 0
+     - 0
+     - 1,968 hold buffers; 72,173 placed instances
+     - 013-speed-grade
+   * - 75
+     - top as run 74 with a repair margin of 60 ps (scratch)
+     - ebc2b8d (uncommitted settings)
+     - routed
+     - +63.2 flow
+     - 0
+     - +9.4 flow
+     - 0
+     - 0
+     - 72,143 placed instances, SLVT 17.32% against 17.40%
+     - 013-speed-grade
+   * - 76
+     - partition, whole sign-off of dtrig_port_1250 on the working build
+     - c52c09d
+     - SIGNOFF FAIL: exceptions (the link-to-ring hop matched no path) and record (no row yet); 26 passed
+     - +68.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - power 9.25 mW, IR 0.22%
+     - 013-speed-grade
+   * - 77
+     - exceptions, sdc and constrained of both levels at 1,250 MHz after the hop exception left, clocks at the top
+     - 399b937
+     - all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - exceptions 17 (partition), 19 (top)
+     - 013-speed-grade
+   * - 78
+     - top grid: a second M8 pair over each partition row; power and IR of the top at 1,250 MHz with each partition at 9.25 mW; grid, routing and drc
+     - 0c644bc
+     - routed; grid, routing, drc pass
+     - +70.1 flow
+     - 0
+     - +6.7 flow
+     - M7 12 (was 16), total 2,611 (2,337)
+     - 0
+     - IR 1.50% -> 1.05% at 1,250 MHz; power 135.1 mW
+     - 013-speed-grade
+   * - 79
+     - landing checks: .ci/run with an empty HOME on a fresh clone, the machine loaded (load average 17 of 15 cores)
+     - e970b27
+     - 14 of 14 steps passed in 809 s (top mutants 809 s, started first)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top mutants 26 of 30, 16 of 20; partition 29 of 30, 20 of 20
+     - 013-speed-grade
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
 commit d610f40, which applies release 1.2's patches to ``rtl/``; runs 59 to 69 use it, and apply
-the STATUS change's patch in ``eco/`` to copies of it.
+the STATUS change's patch in ``eco/`` to copies of it. Release 3.0 lifts the freeze: runs 70 to 79
+use the RTL with that patch folded in (commit f995d76) and, from run 72 on, the read dating
+parameter and its assertion (commit 0e81f0d), which leave the netlist unchanged.
