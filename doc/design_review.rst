@@ -365,7 +365,7 @@ grade, and ``STATUS`` bit 1 in the RTL) was reviewed in the same way.
        ``make signoff`` runs each grade's partition just before its top.
      - ``make signoff``, with each top's levels and power items naming its own grade's partition
        run; power figures at both grades in run record 013
-     - planned
+     - passes
    * - G2
      - The grade's configurations name the same designs, so the workload also ran at 888.9 ps, while
        the power check needs the main clock within 1% of the SDC's period (808 ps at most). Power
@@ -377,7 +377,7 @@ grade, and ``STATUS`` bit 1 in the RTL) was reviewed in the same way.
        grade's full rate, which the check accepts.
      - power and IR drop of ``dtrig_port_1250`` and ``dtrig_top_1250``, with the workload passing on
        the final netlists at those clocks
-     - planned
+     - passes
    * - G3
      - The top's drop was scaled by the whole block's power (+6%), but the worst point of each rail
        lies inside a partition, whose current grows by the whole clock ratio. Release 2.0's
@@ -386,7 +386,7 @@ grade, and ``STATUS`` bit 1 in the RTL) was reviewed in the same way.
      - More top straps over the partition rows, sized at the grade's partition power for about
        1.40% at most, and leaving the tracks that the top's north-south M7 routing uses there.
      - IR drop of ``dtrig_top_1250``; the top's routing overflow after the grid change
-     - planned
+     - passes
    * - G4
      - The engine dated each read as two edges after the SRAMs took its address. A register added
        to the read chain, the natural fix for the top's worst class at 800 ps, made ``LAST_READ``
@@ -410,7 +410,7 @@ grade, and ``STATUS`` bit 1 in the RTL) was reviewed in the same way.
      - The README says that an earlier release's lock check compares it with today's locked files
        and fails there, and that its build of record is the run named for it.
      - the README of release 3.0
-     - planned
+     - passes
 
 Model checking
 --------------

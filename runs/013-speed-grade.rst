@@ -161,7 +161,13 @@ four-state reset check of run 80 then ran and passed:
    SCAN SHIFT PASS: 4 chains of the partition, lengths 1557 1557 1557 1556, 2 clock orders
    RESET X PASS
 
-@@RUNS81_86@@
+Run 84 signed ``dtrig_top_1250`` off again on run 80's build, with ``--record``, once run 82 had
+written its partition's passing run: SIGNOFF PASS, 29 passed, 13:28:50 to 14:30:53 UTC. The release bars then ran on that build, one
+configuration after another except where said: ``dtrig_port`` (run 81: SIGNOFF PASS, 28 passed, the
+run record 16 of 16), ``dtrig_port_1250`` (run 82: 28, 16 of 16), ``dtrig_top`` (run 83: 30, 18 of 18)
+and ``dtrig_top_1250`` (run 85, started beside the end of run 84, with its own output folder so that
+run 84's timing stayed for the hand-off check: @@R85@@). The hand-off set (run 86) was made from the
+same build: @@R86@@
 
 .. list-table:: Release 2.0 against release 3.0 (sign-off unless said; one layout for both grades)
    :header-rows: 1
@@ -177,7 +183,7 @@ four-state reset check of run 80 then ran and passed:
    * - top setup SS, hold FF
      - +89.0, +5.9 ps
      - +156.8, +7.0 ps
-     - @@T1250_SLACK@@
+     - +67.9 ps, +7.0 ps
    * - flat setup SS, hold FF (own check)
      - +40.2, +6.3 ps
      - +152.5, +5.7 ps
@@ -197,11 +203,11 @@ four-state reset check of run 80 then ran and passed:
    * - power (top with partitions; partition), leakage of the top
      - 127.2 mW; 8.33 mW; 3.42 mW
      - 128.2 mW; 8.35 mW; 4.17 mW
-     - @@POWER_ROW@@
+     - 135.8 mW; 9.25 mW; 4.17 mW
    * - static IR drop, partition and top
      - 0.18%, 1.35%
      - 0.20%, 0.95%
-     - @@IR1250@@
+     - 0.22%, 1.05%
    * - gated share; SLVT partition and top (by count)
      - 98.38%; 2.77%, 16.88%
      - 98.37%; 3.06%, 23.43%

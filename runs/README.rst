@@ -888,6 +888,50 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - top mutants 26 of 30, 16 of 20; partition 29 of 30, 20 of 20
      - 013-speed-grade
+   * - 80
+     - both levels, clean build of record of release 3.0: make signoff with the run record on a fresh clone, 11:18:06 to 13:00:12 UTC
+     - e49ece5
+     - routed, GDS; SIGNOFF PASS at dtrig_port (27), dtrig_top (29), dtrig_port_1250 (27); dtrig_top_1250 stopped with power and ir in error (its partition's run folder emptied by run 82); own checks, scan shift and the four-state reset check pass
+     - +157.6 partition, +156.8 top at 1,125 MHz; +68.7 partition at 1,250 MHz (sign-off)
+     - 0
+     - +10.1 partition, +7.0 top (FF)
+     - 0
+     - DRC and LVS pass
+     - top 62,010 cells, 9,345.3 um2, wire 1,092,759 um; partition 27,355 cells
+     - 013-speed-grade
+   * - 81
+     - partition, release bars at 1,125 MHz on run 80's build: signoff run signoff/dtrig_port.toml --release
+     - 01161a7
+     - SIGNOFF PASS, 28 passed, the run record 16 of 16
+     - +157.6
+     - 0
+     - +10.1
+     - -
+     - -
+     - power 8.35 mW, IR 0.20%
+     - 013-speed-grade
+   * - 82
+     - partition, release bars at 1,250 MHz on run 80's build: signoff run signoff/dtrig_port_1250.toml --release
+     - 16f8b68
+     - SIGNOFF PASS, 28 passed, the run record 16 of 16
+     - +68.7
+     - 0
+     - +10.1
+     - -
+     - -
+     - power 9.25 mW, IR 0.22%
+     - 013-speed-grade
+   * - 83
+     - top, release bars at 1,125 MHz on run 80's build: signoff run signoff/dtrig_top.toml --release
+     - 147aa39
+     - SIGNOFF PASS, 30 passed, the run record 18 of 18
+     - +156.8
+     - 0
+     - +7.0
+     - 0
+     - DRC and LVS pass
+     - power 128.2 mW, IR 0.95%
+     - 013-speed-grade
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
