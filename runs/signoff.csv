@@ -43,3 +43,19 @@ dtrig_top,setup_slack_ns,0.156813
 dtrig_top,synth_cells,44627
 dtrig_top,timed_endpoints,37993
 dtrig_top,wire_length_um,1.09276e+06
+dtrig_top_1250,bench_compare_cycles,256
+dtrig_top_1250,bench_lost_pixels,0
+dtrig_top_1250,bench_trigger_latency_cycles,7
+dtrig_top_1250,cell_area_um2,9345.31
+dtrig_top_1250,core_area_um2,125967
+dtrig_top_1250,die_area_um2,126780
+dtrig_top_1250,excepted_endpoints,924
+dtrig_top_1250,exceptions,19
+dtrig_top_1250,hold_slack_ns,0.006969
+dtrig_top_1250,max_delays_ns,2.8
+dtrig_top_1250,period_ns,0.8
+dtrig_top_1250,power_mw,135.79
+dtrig_top_1250,setup_slack_ns,0.067913
+dtrig_top_1250,synth_cells,44627
+dtrig_top_1250,timed_endpoints,37993
+dtrig_top_1250,wire_length_um,1.09276e+06
