@@ -932,10 +932,22 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - DRC and LVS pass
      - power 128.2 mW, IR 0.95%
      - 013-speed-grade
+   * - 84
+     - top at 1,250 MHz signed off again on run 80's build, with the run record: signoff run signoff/dtrig_top_1250.toml --record
+     - 147aa39
+     - SIGNOFF PASS, 29 passed
+     - +67.9
+     - 0
+     - +7.0
+     - 0
+     - DRC and LVS pass
+     - power 135.8 mW (links at 90%), IR 1.05%
+     - 013-speed-grade
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
 commit d610f40, which applies release 1.2's patches to ``rtl/``; runs 59 to 69 use it, and apply
 the STATUS change's patch in ``eco/`` to copies of it. Release 3.0 lifts the freeze: runs 70 to 79
 use the RTL with that patch folded in (commit f995d76) and, from run 72 on, the read dating
-parameter and its assertion (commit 0e81f0d), which leave the netlist unchanged.
+parameter and its assertion (commit 0e81f0d), which leave the netlist unchanged; runs 80 to 86
+are on commit e49ece5's build inputs.
