@@ -418,7 +418,7 @@ drop at SS and hold at FF.
    * - top: setup, hold, power with its links at 90% of the full rate, static IR drop (sign-off),
        and setup and hold flat across both levels (own check)
      - setup and hold 0 ps in both checks, IR drop 1.5%, power none set
-     - FIGURE-PENDING
+     - setup +67.9 ps, hold +7.0 ps, power 135.8 mW with its links at 90% of the full rate, IR drop 1.05% (run 84); flat +63.6 ps, +5.7 ps
 
 What was run and what was not
 -----------------------------

@@ -166,8 +166,8 @@ written its partition's passing run: SIGNOFF PASS, 29 passed, 13:28:50 to 14:30:
 configuration after another except where said: ``dtrig_port`` (run 81: SIGNOFF PASS, 28 passed, the
 run record 16 of 16), ``dtrig_port_1250`` (run 82: 28, 16 of 16), ``dtrig_top`` (run 83: 30, 18 of 18)
 and ``dtrig_top_1250`` (run 85, started beside the end of run 84, with its own output folder so that
-run 84's timing stayed for the hand-off check: @@R85@@). The hand-off set (run 86) was made from the
-same build: @@R86@@
+run 84's timing stayed for the hand-off check: started at 14:20:56 UTC beside the end of run 84, with its own output folder; by 14:59 UTC it had passed 24 checks, lock to ir, and was still in routing, drc and mutants when this release was landed, so the release bars of the 1,250 MHz top are still open). The hand-off set (run 86) was made from the
+same build: the standalone constraints of both grades (dtrig_port, dtrig_port_1250, dtrig_top and dtrig_top_1250, each in both modes at SS, TT and FF) read clean on the hand-off views and gave each configuration's sign-off port slacks within 0.0 ps in 24 of 24 runs; the self-test failed on its three bad inputs; the top's model agreed with its flat layout within 0.5 ps once derated (at 1,250 MHz; the figures count from the clock edge, so the period cancels).
 
 .. list-table:: Release 2.0 against release 3.0 (sign-off unless said; one layout for both grades)
    :header-rows: 1

@@ -943,6 +943,28 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - DRC and LVS pass
      - power 135.8 mW (links at 90%), IR 1.05%
      - 013-speed-grade
+   * - 85
+     - top, release bars at 1,250 MHz on run 80's build: signoff run signoff/dtrig_top_1250.toml --release, own output folder
+     - bf9f311
+     - not finished: 24 checks passed by 14:59 UTC (lock to ir); routing, drc and mutants still running when the release was landed
+     - +67.9 (its slack check)
+     - 0
+     - +7.0
+     - -
+     - -
+     - -
+     - 013-speed-grade
+   * - 86
+     - hand-off set of run 80's build at both grades: make handoff handoff-check handoff-selftest handoff-model
+     - 147aa39
+     - written; standalone constraints of both grades within 0.0 ps of each configuration's sign-off port slacks in 24 of 24 runs; self-test failed on its 3 bad inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - model within 0.5 ps of the flat layout once derated
+     - 013-speed-grade
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
