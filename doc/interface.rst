@@ -190,8 +190,9 @@ up to its end.
 Packet bytes are dealt to the lanes in turn (byte i to lane i mod 4). The lanes may find their sync
 bytes up to three byte clocks apart, and the deskew stage lines them up. It holds 16 bytes per lane,
 so the skew between lanes plus the difference in their ``rx_valid`` gaps must stay within 16 bytes.
-A burst carries whole packets, and up to three bytes of the last 32-bit word may be padding, which the framer drops at burst end. The
-four lanes are always used.
+A burst carries whole packets. Its lanes may carry byte counts that differ by one, and the last 32-bit
+word may also end in up to three bytes of padding, which the framer drops at burst end. The four lanes
+are always used.
 
 Packets follow the DSI rules: a 4-byte header (data identifier with the virtual channel in bits 7:6
 and the data type in 5:0, two data bytes or the word count, least significant byte first, and the ECC
@@ -234,6 +235,9 @@ final inversion.
      -
      - dropped, but a long payload of the port's own channel has its CRC checked
 
+The bits of a last pixel that the payload does not complete are dropped, in a pixel packet and in a
+0x2C or 0x3C alike, so a pixel never spans two packets.
+
 A data type is long when its bit 3 is set and bits 2:0 are not 0 (low nibble 0x9 to 0xF), and every
 other type is short. Packets whose virtual channel differs from ``CTRL.vc`` are skipped, and so are
 null and blanking packets, without a CRC check.
@@ -248,6 +252,9 @@ no CRC error, and the pixels it has written stay.
 When the link FIFO is full, the link side drops the rest of the burst and, as soon as there is room,
 writes an end marker into the FIFO. The core side counts one FIFO overflow in ``ERRORS`` for the
 marker and marks the window that is open when the marker is read.
+A burst that begins before that marker is written, for example while the FIFO is still full, is
+dropped whole. One overflow is counted for the two bursts, or two when the marker is written before
+the second burst ends.
 
 Pixel position and window
 -------------------------
@@ -267,7 +274,8 @@ selects RGB888.
 
 A pixel is inside the window when ``x0 <= x < x0 + W`` and ``y0 <= y < y0 + H``. Its window index is
 ``(y - y0) * W + (x - x0)``, its bank word ``index / 4`` and its slot ``index mod 4``. A window with
-W x H of 0 or over 1,024 takes no pixels and sends no window end.
+W x H of 0 or over 1,024 takes no pixels and sends no window end. The window registers are valid
+when W x H is 1 to 1,024.
 
 The window registers (``WIN_*``), ``CTRL.mode`` and ``CTRL.capture`` take effect at the next VSS or
 0x2C, whichever comes first, whatever mode is in force. A port switched to command mode by the ring
@@ -284,8 +292,18 @@ the position.
      - outcome
    * - 0x2C while video mode is in force and ``CTRL.mode`` is 0
      - the open video window ends short, and no window opens until the next VSS
+   * - 0x2C that switches from video to command mode (``CTRL.mode`` is 1)
+     - the open video window ends short, and a command window opens at that 0x2C when the window
+       registers are valid
+   * - 0x2C that switches from command to video mode (``CTRL.mode`` is 0)
+     - a partly written command window is dropped as at a VSS that switches from command to video
+       mode, and no window opens until the next VSS
    * - VSS while command mode is in force and ``CTRL.mode`` is 1
-     - the window registers are reloaded, and the command-mode position is lost until the next 0x2C
+     - the window registers are reloaded, the command-mode position is lost until the next 0x2C, and
+       a window is open from that VSS when the reloaded registers are valid
+   * - VSS that switches from video to command mode
+     - the open video window ends as at any VSS, and a command window is open from that VSS when the
+       window registers are valid
    * - VSS that switches from command to video mode
      - a partly written command window is dropped without a window end, and the pixels it has
        already received are sent to the bank first, ahead of any pixel of the next window
@@ -334,9 +352,11 @@ Write channel
 Each pixel in the window becomes a write of its bank word with its slot's bit set in ``wr_mask``.
 The combiner holds ``WC_ENTRIES`` words, each with its address and mask. A pixel for a word already
 held joins it. A word whose four slots are written is sent at once as a full word. When a pixel needs a
-new entry and none is free, the oldest entry is sent (eviction). Entries are sent oldest first. The
-channel sends a word only with a credit. The partition starts with 4 credits after reset (the depth
-of the bank pair's queue), spends one per word and regains one per ``wr_credit`` pulse.
+new entry and none is free, the oldest entry is sent (eviction). Entries are sent oldest first.
+Words of different bank addresses may leave in any order, and the words of one address leave in the
+order of its pixels. The channel sends a word only with a credit. The partition starts with 4 credits
+after reset (the depth of the bank pair's queue), spends one per word and regains one per
+``wr_credit`` pulse.
 
 ``wr_kind`` is 0 in compare mode and 1 for a capture window. Each slot written carries the pixel's 30
 bits, and the slots of a partial word that are not written are 0. The top sets the written flag (bit 30
@@ -435,7 +455,9 @@ Registers of a port (nodes 0 to 7)
 
 ``CTRL.capture`` set by the ring turns the next window into a capture: its pixels are sent as reference
 writes and no window end follows. The bit clears itself at that window's end, and a ring write to
-``CTRL`` in the same cycle wins. ``cmd_format`` loaded by a decoded 0x3A is seen in ``CTRL`` at once;
+``CTRL`` in the same cycle wins. The bit is taken at every VSS and 0x2C, also inside a partly written
+command window, and a window sends its window end only if it is not a capture when it ends.
+``cmd_format`` loaded by a decoded 0x3A is seen in ``CTRL`` at once;
 a ring write and a decoded 0x3A in the same cycle leave the decoded value.
 
 Registers of the top (node 8)
@@ -644,12 +666,13 @@ and 3.4 s at 1.25 GHz.
 Bank pair and compare
 ---------------------
 
-Each bank word holds four 32-bit slots: colour in bits 29:0, written flag in bit 30, bit 31 at 0. A
-full word from the port is written as is, with the flag set in every slot. A partial word is a
-read-modify-write: the word is read, the masked slots are replaced and flagged, and the word is written
-back two cycles after the read. The pair takes one full word per cycle or one partial word per two
-cycles. Two partial words to one word back to back keep that rate, because the second takes the
-merged word of the first on its way to the bank.
+Each bank word holds four 32-bit slots: colour in bits 29:0, written flag in bit 30, and bit 31,
+which the compare does not read. Port writes keep bit 31 at 0 in the slots they write, and a ring
+write stores every bit as written, bit 31 included. A full word from the port is written as is, with
+the flag set in every slot. A partial word is a read-modify-write: the word is read, the masked slots
+are replaced and flagged, and the word is written back two cycles after the read. The pair takes one
+full word per cycle or one partial word per two cycles. Two partial words to one word back to back
+keep that rate, because the second takes the merged word of the first on its way to the bank.
 
 The pair makes one bank access per cycle. Priorities, highest first: port writes and RMWs; ring
 accesses; the clear sweep; compare reads. A window end that becomes pending takes the pair's access
