@@ -901,6 +901,7 @@ module dtrig_port_tb;
             noise_frame(2, 24);
             checkpoint("virtual channel 2");
             check_counters();
+            test_lane_lead();
         endtask
 
         function bytes_t noise(int vc_other);
@@ -1922,6 +1923,123 @@ module dtrig_port_tb;
                 end
             join
             checkpoint("frame with ring accesses");
+            check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // lane lead
+
+        // One burst at bit offset 0 with each lane driven on its own. Lane L raises rx_active start[L]
+        // cycles after the first lane and sends zeros[L] bytes of HS-zero before its sync byte, and
+        // hold_lane keeps rx_valid low for hold_cycles cycles after its hold_after-th packet byte, or
+        // with cut set ends its burst there.
+        task send_lanes(bytes_t burst, int start[4], int zeros[4], int hold_lane = 0, int hold_after = 0,
+                        int hold_cycles = 0, bit cut = 0);
+            int slots[4][$];
+            int last;
+            delivery_watch = 0;
+            delivery_settled = 0;
+            model.burst(burst);
+            while (burst.size() % 4 != 0) begin
+                burst.push_back(8'h00);
+            end
+
+            // a byte per slot, -1 for a slot with rx_valid low
+            last = 0;
+            for (int lane = 0; lane < 4; lane++) begin
+                slots[lane] = {};
+                repeat (zeros[lane]) begin
+                    slots[lane].push_back(0);
+                end
+                slots[lane].push_back(8'hB8);
+                for (int i = lane; i < burst.size(); i += 4) begin
+                    if (lane == hold_lane && i / 4 == hold_after) begin
+                        if (cut) begin
+                            break;
+                        end
+                        repeat (hold_cycles) begin
+                            slots[lane].push_back(-1);
+                        end
+                    end
+                    slots[lane].push_back(burst[i]);
+                end
+                if (start[lane] + slots[lane].size() > last) begin
+                    last = start[lane] + slots[lane].size();
+                end
+            end
+
+            driver.busy = 1;
+            for (int cycle = 0; cycle < last; cycle++) begin
+                @(negedge lnk_clk);
+                for (int lane = 0; lane < 4; lane++) begin
+                    int index;
+                    bit valid;
+                    index = cycle - start[lane];
+                    valid = index >= 0 && index < slots[lane].size() && slots[lane][index] >= 0;
+                    driver.vif.rx_active[lane] = index >= 0 && index < slots[lane].size();
+                    driver.vif.rx_valid[lane] = valid;
+                    driver.vif.rx_data[8 * lane +: 8] = valid ? 8'(slots[lane][index]) : 8'h00;
+                end
+            end
+            @(negedge lnk_clk);
+            driver.vif.rx_active = '0;
+            driver.vif.rx_valid = '0;
+            driver.vif.rx_data = '0;
+            driver.busy = 0;
+            delivery_watch = delivery_check;
+            driver.idle(12);
+        endtask
+
+        task expect_link_idle(string where);
+            for (int i = 0; i < 2000 && lnk_active !== 1'b0; i++) begin
+                @(posedge core_clk_free);
+            end
+            if (lnk_active !== 1'b0) begin
+                fail($sformatf("%s: lnk_active still high 2,000 core cycles after the burst", where));
+            end
+        endtask
+
+        // Each lane in turn falls behind the other three by up to 16 bytes after its 8th packet byte, and a
+        // clean burst follows. Each burst carries one line of 64 pixels into a 64 x 16 window.
+        task test_lane_lead();
+            int leads[$] = '{1, 8, 14, 15, 16};
+            int start[4] = '{0, 0, 0, 0};
+            int zeros[4] = '{1, 1, 1, 1};
+            bytes_t burst;
+            write_reg(REG_CTRL, 0);
+            set_window(0, 0, 64, 16);
+            foreach (leads[i]) begin
+                for (int clean = 0; clean < 2; clean++) begin
+                    string where;
+                    int seed;
+                    seed = 400 + 2 * i + clean;
+                    where = $sformatf("lane %0d behind by %0d bytes", i % 4, leads[i]);
+                    if (clean) begin
+                        where = {where, ", clean burst after it"};
+                    end
+                    burst = {short_packet(0, DT_VSS), short_packet(0, DT_HSS), pixel_packet(0, row(seed, 0, 0, 64), 0),
+                             short_packet(0, DT_VSE)};
+                    send_lanes(burst, start, zeros, i % 4, 8, clean ? 0 : leads[i]);
+                    expect_link_idle(where);
+                    checkpoint(where);
+                end
+            end
+
+            // Lane 3 ends its burst after the VSE, 12 bytes short of the others, and a clean burst
+            // follows. Only a blanking packet is cut, and the bytes left over must not reach the next
+            // burst.
+            for (int clean = 0; clean < 2; clean++) begin
+                string where;
+                where = "burst cut short on lane 3";
+                if (clean) begin
+                    where = {"clean burst after a ", where};
+                end
+                burst = {short_packet(0, DT_VSS), short_packet(0, DT_HSS), pixel_packet(0, row(410 + clean, 0, 0, 62), 0),
+                         short_packet(0, DT_VSE), filler(0, DT_BLANK, 42)};
+                send_lanes(burst, start, zeros, 3, 51, 0, !clean);
+                expect_link_idle(where);
+                checkpoint(where);
+            end
             check_counters();
         endtask
 
