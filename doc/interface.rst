@@ -183,9 +183,9 @@ stream as the concatenation ``{byte[n+1], byte[n]}``, the lane is aligned at off
 (HS-zero). After it, aligned bytes follow at the same offset until ``rx_active`` falls. With an offset
 other than 0 the last payload byte is completed by bits of one further raw byte. Bits that do not
 complete a byte at burst end are dropped. ``rx_valid`` low means no byte in that cycle, and may happen
-at any time inside a burst. A lane hunts for the sync byte only after it has seen ``rx_active`` low,
-so a burst that is already running when the link side leaves reset or its FIFO is cleared is ignored
-up to its end.
+at any time inside a burst. The lanes hunt for the sync byte only after all four have shown
+``rx_active`` low in the same cycle, so a burst that is already running on any lane when the link side
+leaves reset or its FIFO is cleared is ignored on every lane up to its end.
 
 Packet bytes are dealt to the lanes in turn (byte i to lane i mod 4). The lanes may find their sync
 bytes up to three byte clocks apart, and the deskew stage lines them up. It holds 16 bytes per lane,

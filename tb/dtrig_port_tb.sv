@@ -1696,6 +1696,7 @@ module dtrig_port_tb;
             end
             probe_frame(118, "after the ring reset with the core clock stopped");
             check_counters();
+            test_lane_arming();
         endtask
 
         //--------------------------------------------------------------------------------------------
@@ -1927,7 +1928,7 @@ module dtrig_port_tb;
         endtask
 
         //--------------------------------------------------------------------------------------------
-        // lane lead
+        // lane lead and lane arming
 
         // One burst at bit offset 0 with each lane driven on its own. Lane L raises rx_active start[L]
         // cycles after the first lane and sends zeros[L] bytes of HS-zero before its sync byte, and
@@ -2039,6 +2040,65 @@ module dtrig_port_tb;
                 send_lanes(burst, start, zeros, 3, 51, 0, !clean);
                 expect_link_idle(where);
                 checkpoint(where);
+            end
+            check_counters();
+        endtask
+
+        // A burst of an HSE and a blanking packet whose lanes rise on either side of the end of a FIFO
+        // clear must be taken or ignored on every lane, and the next frame must arrive whole. The clear
+        // follows a link reset (which = 0) or a core reset (which = 1). Lanes 1 and 3 rise first + 1
+        // link cycles after its release and lanes 0 and 2 apart cycles later, with as many fewer bytes
+        // of HS-zero, so that every lane finds its sync byte in the same byte clock.
+        task staggered_burst(int which, int first, int apart, int seed);
+            int start[4];
+            int zeros[4];
+            video_frame frame;
+            string where;
+            where = $sformatf("lanes %0d cycles apart, %0d cycles after a %s reset", apart, first, which ? "core" : "link");
+            start = '{apart, 0, apart, 0};
+            zeros = '{1, apart + 1, 1, apart + 1};
+            if (which == 0) begin
+                pulse_lnk_reset(8);
+            end else begin
+                @(negedge lnk_clk);
+                core_rst_n = 0;
+                repeat (16) @(negedge core_clk_free);
+                @(negedge lnk_clk);
+                core_rst_n = 1;
+                after_core_reset();
+            end
+            repeat (first) @(negedge lnk_clk);
+            send_lanes({short_packet(0, DT_HSE), filler(0, DT_BLANK, 6)}, start, zeros);
+            expect_link_idle(where);
+            if (which == 1) begin
+                wait_realigned();
+                set_window(0, 0, 16, 8);
+            end
+            frame = new();
+            frame.width = 16;
+            frame.height = 1;
+            frame.seed = seed;
+            frame.one_burst = 1;
+            frame.blank_bytes = 0;
+            frame.hse = 0;
+            frame.with_eotp = 0;
+            send_frame(frame);
+            checkpoint(where);
+            check_reg(REG_ERRORS);
+        endtask
+
+        task test_lane_arming();
+            int leads[$] = '{8, 10, 12};
+            write_reg(REG_CTRL, 0);
+            set_window(0, 0, 16, 8);
+            foreach (leads[i]) begin
+                staggered_burst(0, 0, leads[i], 420 + i);
+            end
+            for (int first = 0; first < 16; first++) begin
+                staggered_burst(0, first, 1, 430 + first);
+            end
+            for (int first = 0; first < 24; first++) begin
+                staggered_burst(1, first, 1, 450 + first);
             end
             check_counters();
         endtask

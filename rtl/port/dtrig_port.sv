@@ -101,6 +101,7 @@ module dtrig_port #(
             .raw_byte   (rx_data[8*l +: 8]),
             .raw_valid  (rx_valid[l]),
             .raw_active (rx_active[l]),
+            .link_idle  (rx_active == 4'd0),
             .out_byte   (lane_byte[8*l +: 8]),
             .out_valid  (lane_valid[l]),
             .burst_end  (lane_end[l]),

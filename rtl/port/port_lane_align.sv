@@ -1,8 +1,8 @@
-// Bit aligner of one lane. After the lane has been idle it hunts for the HS sync
-// byte 0xB8 at any of the eight bit offsets and then hands on one aligned byte per
-// raw byte until rx_active falls. We keep the previous raw byte, so offset K is a
-// shift of K on {current, previous}; offset 0 is matched on the current byte alone
-// and kept as a shift of 8, which needs no further raw byte.
+// Bit aligner of one lane. Once all four lanes have been idle together it hunts for
+// the HS sync byte 0xB8 at any of the eight bit offsets and then hands on one aligned
+// byte per raw byte until rx_active falls. We keep the previous raw byte, so offset K
+// is a shift of K on {current, previous}; offset 0 is matched on the current byte
+// alone and kept as a shift of 8, which needs no further raw byte.
 module port_lane_align (
     input  logic       clk,
     input  logic       rst_n,
@@ -10,6 +10,7 @@ module port_lane_align (
     input  logic [7:0] raw_byte,
     input  logic       raw_valid,
     input  logic       raw_active,
+    input  logic       link_idle,
     output logic [7:0] out_byte,
     output logic       out_valid,
     output logic       burst_end,
@@ -52,12 +53,17 @@ module port_lane_align (
             out_valid <= 1'b0;
             burst_end <= 1'b0;
             if (!raw_active) begin
-                armed    <= 1'b1;
                 in_burst <= 1'b0;
                 locked   <= 1'b0;
                 previous <= 8'd0;
                 if (in_burst) begin
                     burst_end <= 1'b1;
+                end
+
+                // Every lane arms in the same cycle after a reset or FIFO clear, so a burst
+                // that is running on any lane then is ignored on all four.
+                if (link_idle) begin
+                    armed <= 1'b1;
                 end
             end else if (armed) begin
                 in_burst <= 1'b1;
