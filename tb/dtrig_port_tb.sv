@@ -901,6 +901,7 @@ module dtrig_port_tb;
             noise_frame(2, 24);
             checkpoint("virtual channel 2");
             check_counters();
+            test_lane_lead();
         endtask
 
         function bytes_t noise(int vc_other);
@@ -1695,6 +1696,7 @@ module dtrig_port_tb;
             end
             probe_frame(118, "after the ring reset with the core clock stopped");
             check_counters();
+            test_lane_arming();
         endtask
 
         //--------------------------------------------------------------------------------------------
@@ -1922,6 +1924,182 @@ module dtrig_port_tb;
                 end
             join
             checkpoint("frame with ring accesses");
+            check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // lane lead and lane arming
+
+        // One burst at bit offset 0 with each lane driven on its own. Lane L raises rx_active start[L]
+        // cycles after the first lane and sends zeros[L] bytes of HS-zero before its sync byte, and
+        // hold_lane keeps rx_valid low for hold_cycles cycles after its hold_after-th packet byte, or
+        // with cut set ends its burst there.
+        task send_lanes(bytes_t burst, int start[4], int zeros[4], int hold_lane = 0, int hold_after = 0,
+                        int hold_cycles = 0, bit cut = 0);
+            int slots[4][$];
+            int last;
+            delivery_watch = 0;
+            delivery_settled = 0;
+            model.burst(burst);
+            while (burst.size() % 4 != 0) begin
+                burst.push_back(8'h00);
+            end
+
+            // a byte per slot, -1 for a slot with rx_valid low
+            last = 0;
+            for (int lane = 0; lane < 4; lane++) begin
+                slots[lane] = {};
+                repeat (zeros[lane]) begin
+                    slots[lane].push_back(0);
+                end
+                slots[lane].push_back(8'hB8);
+                for (int i = lane; i < burst.size(); i += 4) begin
+                    if (lane == hold_lane && i / 4 == hold_after) begin
+                        if (cut) begin
+                            break;
+                        end
+                        repeat (hold_cycles) begin
+                            slots[lane].push_back(-1);
+                        end
+                    end
+                    slots[lane].push_back(burst[i]);
+                end
+                if (start[lane] + slots[lane].size() > last) begin
+                    last = start[lane] + slots[lane].size();
+                end
+            end
+
+            driver.busy = 1;
+            for (int cycle = 0; cycle < last; cycle++) begin
+                @(negedge lnk_clk);
+                for (int lane = 0; lane < 4; lane++) begin
+                    int index;
+                    bit valid;
+                    index = cycle - start[lane];
+                    valid = index >= 0 && index < slots[lane].size() && slots[lane][index] >= 0;
+                    driver.vif.rx_active[lane] = index >= 0 && index < slots[lane].size();
+                    driver.vif.rx_valid[lane] = valid;
+                    driver.vif.rx_data[8 * lane +: 8] = valid ? 8'(slots[lane][index]) : 8'h00;
+                end
+            end
+            @(negedge lnk_clk);
+            driver.vif.rx_active = '0;
+            driver.vif.rx_valid = '0;
+            driver.vif.rx_data = '0;
+            driver.busy = 0;
+            delivery_watch = delivery_check;
+            driver.idle(12);
+        endtask
+
+        task expect_link_idle(string where);
+            for (int i = 0; i < 2000 && lnk_active !== 1'b0; i++) begin
+                @(posedge core_clk_free);
+            end
+            if (lnk_active !== 1'b0) begin
+                fail($sformatf("%s: lnk_active still high 2,000 core cycles after the burst", where));
+            end
+        endtask
+
+        // Each lane in turn falls behind the other three by up to 16 bytes after its 8th packet byte, and a
+        // clean burst follows. Each burst carries one line of 64 pixels into a 64 x 16 window.
+        task test_lane_lead();
+            int leads[$] = '{1, 8, 14, 15, 16};
+            int start[4] = '{0, 0, 0, 0};
+            int zeros[4] = '{1, 1, 1, 1};
+            bytes_t burst;
+            write_reg(REG_CTRL, 0);
+            set_window(0, 0, 64, 16);
+            foreach (leads[i]) begin
+                for (int clean = 0; clean < 2; clean++) begin
+                    string where;
+                    int seed;
+                    seed = 400 + 2 * i + clean;
+                    where = $sformatf("lane %0d behind by %0d bytes", i % 4, leads[i]);
+                    if (clean) begin
+                        where = {where, ", clean burst after it"};
+                    end
+                    burst = {short_packet(0, DT_VSS), short_packet(0, DT_HSS), pixel_packet(0, row(seed, 0, 0, 64), 0),
+                             short_packet(0, DT_VSE)};
+                    send_lanes(burst, start, zeros, i % 4, 8, clean ? 0 : leads[i]);
+                    expect_link_idle(where);
+                    checkpoint(where);
+                end
+            end
+
+            // Lane 3 ends its burst after the VSE, 12 bytes short of the others, and a clean burst
+            // follows. Only a blanking packet is cut, and the bytes left over must not reach the next
+            // burst.
+            for (int clean = 0; clean < 2; clean++) begin
+                string where;
+                where = "burst cut short on lane 3";
+                if (clean) begin
+                    where = {"clean burst after a ", where};
+                end
+                burst = {short_packet(0, DT_VSS), short_packet(0, DT_HSS), pixel_packet(0, row(410 + clean, 0, 0, 62), 0),
+                         short_packet(0, DT_VSE), filler(0, DT_BLANK, 42)};
+                send_lanes(burst, start, zeros, 3, 51, 0, !clean);
+                expect_link_idle(where);
+                checkpoint(where);
+            end
+            check_counters();
+        endtask
+
+        // A burst of an HSE and a blanking packet whose lanes rise on either side of the end of a FIFO
+        // clear must be taken or ignored on every lane, and the next frame must arrive whole. The clear
+        // follows a link reset (which = 0) or a core reset (which = 1). Lanes 1 and 3 rise first + 1
+        // link cycles after its release and lanes 0 and 2 apart cycles later, with as many fewer bytes
+        // of HS-zero, so that every lane finds its sync byte in the same byte clock.
+        task staggered_burst(int which, int first, int apart, int seed);
+            int start[4];
+            int zeros[4];
+            video_frame frame;
+            string where;
+            where = $sformatf("lanes %0d cycles apart, %0d cycles after a %s reset", apart, first, which ? "core" : "link");
+            start = '{apart, 0, apart, 0};
+            zeros = '{1, apart + 1, 1, apart + 1};
+            if (which == 0) begin
+                pulse_lnk_reset(8);
+            end else begin
+                @(negedge lnk_clk);
+                core_rst_n = 0;
+                repeat (16) @(negedge core_clk_free);
+                @(negedge lnk_clk);
+                core_rst_n = 1;
+                after_core_reset();
+            end
+            repeat (first) @(negedge lnk_clk);
+            send_lanes({short_packet(0, DT_HSE), filler(0, DT_BLANK, 6)}, start, zeros);
+            expect_link_idle(where);
+            if (which == 1) begin
+                wait_realigned();
+                set_window(0, 0, 16, 8);
+            end
+            frame = new();
+            frame.width = 16;
+            frame.height = 1;
+            frame.seed = seed;
+            frame.one_burst = 1;
+            frame.blank_bytes = 0;
+            frame.hse = 0;
+            frame.with_eotp = 0;
+            send_frame(frame);
+            checkpoint(where);
+            check_reg(REG_ERRORS);
+        endtask
+
+        task test_lane_arming();
+            int leads[$] = '{8, 10, 12};
+            write_reg(REG_CTRL, 0);
+            set_window(0, 0, 16, 8);
+            foreach (leads[i]) begin
+                staggered_burst(0, 0, leads[i], 420 + i);
+            end
+            for (int first = 0; first < 16; first++) begin
+                staggered_burst(0, first, 1, 430 + first);
+            end
+            for (int first = 0; first < 24; first++) begin
+                staggered_burst(1, first, 1, 450 + first);
+            end
             check_counters();
         endtask
 
