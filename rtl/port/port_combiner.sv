@@ -2,7 +2,9 @@
 // entry of its bank word, or takes a new entry, evicting the oldest when all are in
 // use; a word whose four slots are written leaves at once. A window end flushes the
 // entries oldest first, one per cycle, and then sends the window-end word. At most
-// one word leaves per cycle, and only while the output queue has room.
+// one word leaves per cycle, and only while the output queue has room. The pipeline
+// is held only while old entries remain to be flushed: an item taken in the cycle of
+// the window-end word finds the table empty, so it can only append.
 module port_combiner #(
     parameter int ENTRIES = 4
 ) (
@@ -56,9 +58,18 @@ module port_combiner #(
     logic [3:0]   merged_mask;
     logic         flush_entry;
     logic         flush_done;
+    logic         single_full;
+    logic         empty_next;
 
-    assign ready_next = !((accept && item_end) || (flushing && !flush_done));
     assign accept = advance && item_valid;
+
+    // held only while entries of the ended window remain
+    assign single_full = (entry_addr[0] == item_addr)
+                         && ((entry_mask[0] | (4'd1 << item_slot)) == 4'hF);
+    assign empty_next  = (used == '0 && !(accept && item_pixel))
+                         || (used == COUNT_BITS'(1)
+                             && ((accept && item_pixel && single_full) || flush_entry));
+    assign ready_next  = !((accept && item_end) || (flushing && !flush_done)) || empty_next;
 
     // match and merge
     always_comb begin
@@ -104,6 +115,7 @@ module port_combiner #(
             send_valid = end_send;
             send_kind  = 2'd2;
             send_data  = {95'd0, end_word};
+            append     = accept && item_pixel;
         end else if (accept && item_pixel) begin
             if (hit) begin
                 if (merged_mask == 4'hF) begin

@@ -1,7 +1,8 @@
 // Write channel output. Words wait in a two-entry queue; a word is committed when a
 // credit is free, which raises wr_wake, and leaves on the channel the next cycle.
-// The queue only takes a word while it holds at most one, so the combiner can be
-// told from a register whether it may send.
+// A word leaves the queue in its wr_wake cycle, so the queue takes a word in every
+// cycle in which it holds at most one word after that, and with credits to hand it
+// takes one word per cycle.
 module port_write_out (
     input  logic         clk,
     input  logic         rst_n,
@@ -29,10 +30,13 @@ module port_write_out (
     logic         commit;
     logic [1:0]   used_after;
 
-    assign send_room  = (used <= 2'd1);
     assign commit     = (credits != 3'd0) && (used > {1'b0, wr_wake});
     assign used_after = used - {1'b0, wr_wake};
-    assign send_room_next = (used_after + {1'b0, send_valid}) <= 2'd1;
+    assign send_room  = (used_after <= 2'd1);
+
+    // room in the next cycle, less the word that the commit of this cycle takes out then
+    assign send_room_next = (used_after == 2'd0) || (used_after == 2'd1 && (!send_valid || commit))
+                            || (used_after == 2'd2 && commit);
 
     always_ff @(posedge clk) begin
         if (wr_wake) begin
