@@ -2,8 +2,11 @@
 // pixel moves x on by one; in command mode 0x2C starts the walk of the column and
 // page rectangle at (SC, SP). Instead of multiplying per pixel we keep the window
 // row of y and the window index of its first column, (y - y0) * W, and step it
-// with y. A VSS or 0x2C holds the pipeline for five cycles while the window
-// registers are sampled and W x H and the row index of SP are multiplied.
+// with y. W x H and the row index of SP are multiplied in four register stages
+// that run in every cycle on the window registers and the page start, so a VSS or
+// 0x2C finds them ready. A token waits only while the products are older than
+// their operands, which is for four cycles after a ring write to a window register
+// and for three after a 0x2B.
 module port_position (
     input  logic        clk,
     input  logic        rst_n,
@@ -57,25 +60,23 @@ module port_position (
     logic [10:0] width;
     logic [10:0] height;
 
-    // load sequence
-    logic [2:0]  step;
+    // window products
     logic [10:0] operand_w;
     logic [10:0] operand_h;
-    logic [10:0] operand_dy;
-    logic        load_mode;
-    logic        load_capture;
-    logic [15:0] load_x0;
-    logic [15:0] load_y0;
-    logic [10:0] load_w;
-    logic [10:0] load_h;
+    logic [15:0] operand_y0;
+    logic [16:0] operand_dy;
+    logic [1:0]  stale;
     logic [13:0] area_part [4];
     logic [13:0] base_part [4];
+    logic        part_row_in;
     logic [19:0] area_low;
     logic [15:0] area_high;
     logic [19:0] base_low;
     logic [19:0] base_high;
+    logic        sum_row_in;
     logic [21:0] area;
     logic [10:0] start_base_product;
+    logic        start_base_row_in;
 
     // column and page commands, and the rectangle in use
     logic [15:0] column_start;
@@ -100,7 +101,10 @@ module port_position (
 
     logic        token;
     logic        token_next;
-    logic [2:0]  step_next;
+    logic        page_write;
+    logic [15:0] page_next;
+    logic        changed;
+    logic        fresh_next;
     logic        consume;
     logic        next_mode;
     logic        next_capture;
@@ -112,94 +116,76 @@ module port_position (
     logic [15:0] row_offset;
     logic        next_row_in;
     logic [10:0] next_row_index;
-    logic [15:0] start_offset;
     logic        video_pixel;
     logic        command_pixel;
 
     assign token   = unpack_valid && (unpack_vss || unpack_write_start);
-    // the pipeline enable is registered, so readiness is given a cycle ahead
-    always_comb begin
-        step_next = step;
-        if (token) begin
-            if (step != 3'd5) begin
-                step_next = step + 3'd1;
-            end else if (advance) begin
-                step_next = 3'd0;
-            end
-        end
-        token_next = advance ? token_ahead : token;
-        ready_next = !token_next || (step_next == 3'd5);
-    end
-    assign consume = advance && token;
-    assign busy    = token;
 
-    // window that follows the token
-    assign next_mode    = load_mode;
-    assign next_capture = load_capture;
-    assign next_x0      = load_x0;
-    assign next_y0      = load_y0;
-    assign next_w       = load_w;
-    assign next_h       = load_h;
-    assign start_offset = page_start - next_y0;
+    // The products may be taken when no operand changed in the three cycles they took. SP enters
+    // as it will be after this edge, so that a 0x2C right behind its 0x2B waits only one cycle.
+    assign page_write = advance && unpack_valid && unpack_page;
+    assign page_next  = page_write ? unpack_params[31:16] : page_start;
+    assign changed    = (win_w != operand_w) || (win_h != operand_h) || (win_y0 != operand_y0);
+    assign fresh_next = !page_write && !changed && (stale == 2'd0);
+
+    // the pipeline enable is registered, so readiness is given a cycle ahead
+    assign token_next = advance ? token_ahead : token;
+    assign ready_next = !token_next || fresh_next;
+    assign consume    = advance && token;
+    assign busy       = token;
+
+    // window that follows the token, as the products saw it
+    assign next_mode    = unpack_load_mode;
+    assign next_capture = ctrl_capture;
+    assign next_x0      = win_x0;
+    assign next_y0      = operand_y0;
+    assign next_w       = operand_w;
+    assign next_h       = operand_h;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            step         <= 3'd0;
+            stale        <= 2'b11;
             operand_w    <= 11'd0;
             operand_h    <= 11'd0;
-            operand_dy   <= 11'd0;
-            load_mode    <= 1'b0;
-            load_capture <= 1'b0;
-            load_x0      <= 16'd0;
-            load_y0      <= 16'd0;
-            load_w       <= 11'd0;
-            load_h       <= 11'd0;
+            operand_y0   <= 16'd0;
+            operand_dy   <= 17'd0;
             for (int p = 0; p < 4; p++) begin
                 area_part[p] <= 14'd0;
                 base_part[p] <= 14'd0;
             end
+            part_row_in  <= 1'b0;
             area_low     <= 20'd0;
             area_high    <= 16'd0;
             base_low     <= 20'd0;
             base_high    <= 20'd0;
+            sum_row_in   <= 1'b0;
             area         <= 22'd0;
             start_base_product <= 11'd0;
+            start_base_row_in  <= 1'b0;
         end else begin
-            step <= step_next;
-            case (step)
-                3'd0: begin
-                    load_mode    <= unpack_load_mode;
-                    load_capture <= ctrl_capture;
-                    load_x0      <= win_x0;
-                    load_y0      <= win_y0;
-                    load_w       <= win_w;
-                    load_h       <= win_h;
-                end
-                3'd1: begin
-                    operand_w  <= next_w;
-                    operand_h  <= next_h;
-                    operand_dy <= start_offset[10:0];
-                end
-                // products in three-bit slices, then two rounds of sums
-                3'd2: begin
-                    for (int p = 0; p < 4; p++) begin
-                        area_part[p] <= {3'd0, operand_w} * {11'd0, 3'(operand_h >> (3 * p))};
-                        base_part[p] <= {3'd0, operand_w} * {11'd0, 3'(operand_dy >> (3 * p))};
-                    end
-                end
-                3'd3: begin
-                    area_low  <= {6'd0, area_part[0]} + {3'd0, area_part[1], 3'd0};
-                    area_high <= 16'({6'd0, area_part[2]} + {3'd0, area_part[3], 3'd0});
-                    base_low  <= {6'd0, base_part[0]} + {3'd0, base_part[1], 3'd0};
-                    base_high <= {6'd0, base_part[2]} + {3'd0, base_part[3], 3'd0};
-                end
-                3'd4: begin
-                    area               <= 22'(area_low) + {area_high, 6'd0};
-                    start_base_product <= 11'(base_low + (base_high << 6));
-                end
-                default: begin
-                end
-            endcase
+            stale <= {stale[0], page_write || changed};
+
+            operand_w  <= win_w;
+            operand_h  <= win_h;
+            operand_y0 <= win_y0;
+            operand_dy <= {1'b0, page_next} - {1'b0, win_y0};
+
+            // products in three-bit slices, then two rounds of sums
+            for (int p = 0; p < 4; p++) begin
+                area_part[p] <= {3'd0, operand_w} * {11'd0, 3'(operand_h >> (3 * p))};
+                base_part[p] <= {3'd0, operand_w} * {11'd0, 3'(operand_dy[10:0] >> (3 * p))};
+            end
+            part_row_in <= !operand_dy[16] && (operand_dy[15:0] < {5'd0, operand_h});
+
+            area_low   <= {6'd0, area_part[0]} + {3'd0, area_part[1], 3'd0};
+            area_high  <= 16'({6'd0, area_part[2]} + {3'd0, area_part[3], 3'd0});
+            base_low   <= {6'd0, base_part[0]} + {3'd0, base_part[1], 3'd0};
+            base_high  <= {6'd0, base_part[2]} + {3'd0, base_part[3], 3'd0};
+            sum_row_in <= part_row_in;
+
+            area               <= 22'(area_low) + {area_high, 6'd0};
+            start_base_product <= 11'(base_low + (base_high << 6));
+            start_base_row_in  <= sum_row_in;
         end
     end
 
@@ -265,12 +251,12 @@ module port_position (
                     at_column_end   <= (column_start == column_end);
                     walk_sp         <= page_start;
                     walk_ep         <= page_end;
-                    start_row_in    <= (page_start >= next_y0) && (start_offset < {5'd0, next_h});
+                    start_row_in    <= start_base_row_in;
                     start_row_index <= start_base_product;
                     placed          <= 1'b1;
                     x               <= column_start;
                     y               <= page_start;
-                    row_in          <= (page_start >= next_y0) && (start_offset < {5'd0, next_h});
+                    row_in          <= start_base_row_in;
                     row_index       <= start_base_product;
                 end
             end
