@@ -466,4 +466,19 @@ package dsi_pkg;
         endtask
     endclass
 
+    // Back-to-back DCS memory writes of count pixels each, from column 0 of row 0. Packet i takes
+    // the pixel values of seed + i, or with repeat_pixels every packet takes those of seed.
+    function automatic bytes_t memory_write_run(int vc, bit continue_write, int packets, int count, int seed,
+                                                bit repeat_pixels = 0, bit rgb101010 = 0);
+        bytes_t bytes;
+        for (int packet = 0; packet < packets; packet++) begin
+            pixels_t pixels;
+            for (int i = 0; i < count; i++) begin
+                pixels.push_back(test_pixel(repeat_pixels ? seed : seed + packet, i, 0));
+            end
+            bytes = {bytes, dcs_memory_write(vc, continue_write, pixels, rgb101010)};
+        end
+        return bytes;
+    endfunction
+
 endpackage

@@ -1398,6 +1398,7 @@ module dtrig_port_tb;
             end
             checkpoint("window ends during a credit stall");
             check_counters();
+            test_full_rate();
         endtask
 
         //--------------------------------------------------------------------------------------------
@@ -1922,6 +1923,60 @@ module dtrig_port_tb;
                 end
             join
             checkpoint("frame with ring accesses");
+            check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // full-rate window ends and loads
+
+        // One burst at the full link rate. Since the link and the core take 16 bits a cycle alike, a
+        // port that keeps up holds little more than the last packet once rx_active has fallen.
+        task send_full_rate(bytes_t burst, string where);
+            logic [31:0] value;
+            int drain;
+            delivery_watch = 0;
+            delivery_settled = 0;
+            model.burst(burst);
+            driver.send(burst);
+            drain = 0;
+            while ((core_idle !== 1'b1 || lnk_active !== 1'b0) && drain < 4000) begin
+                @(posedge core_clk_free);
+                drain++;
+            end
+            if (drain > 40) begin
+                fail($sformatf("%s: the port took %0d cycles after the burst to finish", where, drain));
+            end
+            driver.idle(12);
+            checkpoint(where);
+            read_reg(REG_ERRORS, value);
+            if (value[31:24] != 0) begin
+                fail($sformatf("%s: %0d FIFO overflows", where, value[31:24]));
+                write_reg(REG_ERRORS, 0);
+            end
+            check_reg(REG_WINDOWS);
+        endtask
+
+        task test_full_rate();
+            int packets[3] = '{410, 216, 75};
+            int pixels[3] = '{1, 4, 16};
+            driver.gap_percent = 0;
+            write_reg(REG_CTRL, 32'h01);
+
+            // a 4 x 1 window ended by every 0x3C, one full word and one window end each
+            set_window(0, 0, 4, 1);
+            update(200, 0, 3, 0, 0);
+            checkpoint("first 4 x 1 window");
+            send_full_rate(memory_write_run(model.vc, 1, 216, 4, 201), "216 window ends at the full rate");
+
+            // back-to-back 0x2C, each loading the window, then one pixel at (63, 15) ends it
+            set_window(0, 0, 64, 16);
+            for (int i = 0; i < 3; i++) begin
+                send_full_rate({dcs_column(model.vc, 0, 63), dcs_page(model.vc, 0, 15),
+                                memory_write_run(model.vc, 0, packets[i], pixels[i], 210 + i, 1)},
+                               $sformatf("%0d loads of %0d pixels at the full rate", packets[i], pixels[i]));
+                update(220 + i, 63, 63, 15, 15);
+                checkpoint($sformatf("window after %0d loads", packets[i]));
+            end
             check_counters();
         endtask
 

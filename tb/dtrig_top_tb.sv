@@ -1126,6 +1126,50 @@ module dtrig_top_tb;
             wait_capture_done(ports);
         endtask
 
+        // full-rate window ends and loads
+        // One burst at the full link rate on port 0 of 216 packets 0x3C, each filling the word of a
+        // 4 x 1 window and ending it. Every window end must leave the port, with no FIFO overflow.
+        // The engine decides at most one window per 10 cycles and the window ends come every 9.5,
+        // so some are replaced at the pair. The pixels equal the captured reference and error
+        // triggers are off, so no window may trigger.
+        task automatic full_rate_window_ends();
+            logic [31:0] result;
+            logic [31:0] previous;
+            configure_port(0, 1, 0, 0, 0, 4, 1);
+            clear_errors(0);
+            arm_ports(8'h01);
+            set_capture(0);
+            build_rectangle(0, 0, 3, 0, 0);
+            build_memory_write(0, 0, 4, 61);
+            close_burst(0);
+            send_plans(8'h01);
+            wait_capture_done(8'h01);
+            for (int i = 0; i < 216; i++) begin
+                build_memory_write(0, 1, 4, 61);
+            end
+            close_burst(0);
+            send_plans(8'h01);
+            check_equal("window ends of the full-rate burst in the model", model.pending[0].size(), 216);
+
+            // the engine has finished once RESULT stays the same
+            previous = '1;
+            reg_read(TOP_NODE, port_figure(0, 24), result);
+            while (result != previous) begin
+                previous = result;
+                repeat (200) @(posedge core_clk);
+                reg_read(TOP_NODE, port_figure(0, 24), result);
+            end
+            $display("port 0 full-rate burst: %0d of 216 window ends compared, the others replaced at the pair",
+                     result[31:16]);
+            if (result[31:16] == 0 || result[31:16] > 216 || result[RESULT_MISMATCH] || result[RESULT_TRIGGERED]) begin
+                fail($sformatf("RESULT of port 0 is 0x%0h after the full-rate burst", result));
+            end
+            model.pending[0].delete();
+            model.compared[0] = result[31:16];
+            check_errors(0);
+            reg_expect(0, WINDOWS, model.ports[0].window_ends, "WINDOWS");
+        endtask
+
         // Workload: every link at full rate, capture, then two rounds of compare
         function automatic void build_workload_frame(int port, int variant);
             if (port < 4) begin
@@ -2326,6 +2370,7 @@ module dtrig_top_tb;
             end
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
             partial_words();
+            full_rate_window_ends();
         endtask
 
         // Every port: partial words, credit stalls, page wrap, corrected headers and a foreign EoTp
