@@ -112,7 +112,7 @@ reason = "FIFO words are read only after the synchronized write pointer has pass
 scheme = "qualified"
 from = ["u_ring_node.request_addr", "u_ring_node.request_wdata", "u_ring_node.request_read"]
 to = ["u_ring_core.access_addr", "u_ring_core.access_wdata", "u_ring_core.access_write"]
-reason = "the request is held on the ring side until its toggle has crossed and been acknowledged"
+reason = "the request fields are loaded only with a change of the request toggle, on a realigned crossing with no request waiting, and no reset changes them, so they are held until the acknowledge has crossed back or a realignment has dropped the request"
 
 [[crossing]]
 scheme = "qualified"

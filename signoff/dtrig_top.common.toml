@@ -46,7 +46,7 @@ reason = "wake requests from the partitions' link and ring sides, and the ring m
 scheme = "qualified"
 from = ["u_ring_master.request"]
 to = ["u_ring_master.u_core.*"]
-reason = "the request fields are held on the ring side until the request toggle has crossed and been acknowledged"
+reason = "the request fields change a ring cycle before the request toggle and not again until its acknowledge has crossed; a ring reset leaves them and the toggle, and align_req, high from the reset on, keeps the core side from taking a request until the alignment has cleared the toggle"
 
 [[crossing]]
 scheme = "qualified"

@@ -115,12 +115,11 @@ module port_ring_node (
     end
 
     // crossing and realignment
+    // A reset leaves the request toggle and its fields alone. Cleared at the reset edge, the
+    // toggle could reach the core side ahead of ring_ok and be taken for a request of zeros.
+    // The realignment clears it instead, while the core side takes no request.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            request_toggle <= 1'b0;
-            request_read   <= 1'b0;
-            request_addr   <= 16'd0;
-            request_wdata  <= 32'd0;
             waiting        <= 1'b0;
             ack_seen       <= 1'b0;
             realign_ack    <= 1'b0;
@@ -130,7 +129,7 @@ module port_ring_node (
             answer_data    <= 32'd0;
             ring_pending   <= 1'b1;
         end else begin
-            // the toggles are cleared a cycle before the answer rises
+            // the toggles are cleared as the answer rises
             realign_ack <= realign_sync;
             if (realign_ack) begin
                 ring_ok <= 1'b1;
@@ -141,11 +140,11 @@ module port_ring_node (
             end
 
             if (packet_done) begin
-                request_read  <= packet[0][7];
-                request_addr  <= {packet[1], packet[2]};
-                request_wdata <= {packet[3], packet[4], packet[5], packet[6]};
-                answer_data   <= {packet[3], packet[4], packet[5], packet[6]};
+                answer_data <= {packet[3], packet[4], packet[5], packet[6]};
                 if (aligned) begin
+                    request_read   <= packet[0][7];
+                    request_addr   <= {packet[1], packet[2]};
+                    request_wdata  <= {packet[3], packet[4], packet[5], packet[6]};
                     request_toggle <= !request_toggle;
                     waiting        <= 1'b1;
                 end else begin

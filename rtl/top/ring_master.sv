@@ -183,12 +183,13 @@ module ring_master (
     assign core_data      = request[55] ? {ack_rdata[31:1], ack_rdata[0] | (status_read && overrun)}
                                         : request[31:0];
 
+    // A reset leaves the request toggle and the held request alone. Cleared at the reset edge,
+    // the toggle could reach the core side ahead of align_req and be taken for a request of
+    // zeros. It is cleared in the alignment instead, while the core side takes no request.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             align_state <= ALIGN_REQUEST;
             align_req   <= 1'b1;
-            req_toggle  <= 1'b0;
-            request     <= '0;
             outstanding <= 1'b0;
             wait_core   <= 1'b0;
             core_launch <= 1'b0;
@@ -209,6 +210,7 @@ module ring_master (
             end else begin
                 case (align_state)
                     ALIGN_REQUEST: begin
+                        req_toggle <= 1'b0;
                         if (align_ack_sync) begin
                             align_state <= ALIGN_RELEASE;
                             align_req   <= 1'b0;
