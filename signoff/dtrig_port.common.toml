@@ -100,7 +100,7 @@ reason = "link FIFO: Gray-coded pointers and the four-phase clear handshake, eac
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request_toggle", "u_ring_core.ack_toggle", "u_ring_core.realign_request", "u_ring_node.realign_ack", "u_ring_node.ring_ok"]
-reason = "ring node: request and acknowledge toggles, the realign handshake and the ring side's ready flag, each through a two-flop synchronizer"
+reason = "ring node: request and acknowledge toggles, the realign handshake and the ring side's ready flag, each through a two-flop synchronizer. No reset changes a toggle; the realignment clears them while neither side takes a change for a request or an answer"
 
 [[crossing]]
 scheme = "qualified"
@@ -118,7 +118,7 @@ reason = "the request fields are loaded only with a change of the request toggle
 scheme = "qualified"
 from = ["u_ring_core.response_rdata"]
 to = ["u_ring_node.answer_data"]
-reason = "the response data is held on the core side until the acknowledge toggle has crossed"
+reason = "the response data changes only with the acknowledge toggle and no reset changes it, so it is held from the toggle's change until the next request"
 
 [[crossing]]
 scheme = "reset"

@@ -40,7 +40,7 @@ reason = "lockup latches where a scan chain passes from one clock branch to anot
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_port*.lnk_active", "u_port*.ring_pending", "u_ring_master.align_req", "u_ring_master.req_toggle", "u_ring_master.u_core.ack_toggle", "u_ring_master.u_core.align_ack", "u_ring_master.u_core.core_up"]
-reason = "wake requests from the partitions' link and ring sides, and the ring master's request, acknowledge, realign and ready flags, each through a two-flop synchronizer"
+reason = "wake requests from the partitions' link and ring sides, and the ring master's request, acknowledge, realign and ready flags, each through a two-flop synchronizer. No reset changes a toggle of the ring master; the alignment clears them while neither side takes a change for a request or an answer"
 
 [[crossing]]
 scheme = "qualified"
@@ -52,7 +52,7 @@ reason = "the request fields change a ring cycle before the request toggle and n
 scheme = "qualified"
 from = ["u_ring_master.u_core.ack_rdata"]
 to = ["u_ring_master.response"]
-reason = "the response data is held on the core side until the acknowledge toggle has crossed"
+reason = "the response data changes only with the acknowledge toggle and no reset changes it, so it is held from the toggle's change until the next request"
 
 [[crossing]]
 scheme = "other"

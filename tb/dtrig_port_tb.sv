@@ -1695,6 +1695,8 @@ module dtrig_port_tb;
             end
             probe_frame(118, "after the ring reset with the core clock stopped");
             check_counters();
+
+            read_across_core_reset();
         endtask
 
         //--------------------------------------------------------------------------------------------
@@ -1923,6 +1925,47 @@ module dtrig_port_tb;
             join
             checkpoint("frame with ring accesses");
             check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // ring read racing a core reset
+
+        // A minimum core reset starts 0 to 79 core cycles after the last byte of a WIN_X0 read has
+        // reached the node. The response carries the written value or an error.
+        task read_across_core_reset();
+            logic [55:0] request;
+            logic [55:0] response;
+            logic [31:0] written;
+            longint first;
+            longint cycle;
+            bit found;
+            for (int start = 0; start < 80; start++) begin
+                written = 32'h0100 + start;
+                write_reg_retry(REG_WIN_X0, written);
+                request = {8'h80, 16'(REG_WIN_X0), 32'h0};
+                fork
+                    ring_send(request, 7, first);
+                    begin
+                        @(negedge ring_clk);
+                        repeat (7) @(posedge ring_clk);
+                        repeat (start) @(posedge core_clk_free);
+                        @(negedge core_clk_free);
+                        core_rst_n = 0;
+                        repeat (16) @(negedge core_clk_free);
+                        core_rst_n = 1;
+                    end
+                join
+                ring_wait_packet(400, found, response, cycle);
+                after_core_reset();
+                if (!found) begin
+                    fail($sformatf("no response to a read with a core reset %0d cycles behind it", start));
+                end else if (response[55:54] !== 2'b11 || response[52:48] !== 5'd0 || response[47:32] !== 16'(REG_WIN_X0)) begin
+                    fail($sformatf("response %h to a read with a core reset %0d cycles behind it", response, start));
+                end else if (!response[53] && response[31:0] !== written) begin
+                    fail($sformatf("read with a core reset %0d cycles behind it answered %h without error, written %h",
+                                   start, response[31:0], written));
+                end
+            end
         endtask
 
         //--------------------------------------------------------------------------------------------

@@ -1126,6 +1126,35 @@ module dtrig_top_tb;
             wait_capture_done(ports);
         endtask
 
+        // ring read racing a core reset
+        // A minimum core reset starts 0 to 79 core cycles after the last byte of an ID read has
+        // reached the master. The response carries ID or an error.
+        task automatic read_across_core_reset();
+            logic [31:0] data;
+            ring_status_t status;
+            for (int start = 0; start < 80; start++) begin
+                reg_read_settled(TOP_NODE, ID, data);
+                fork
+                    ring_access(1'b1, TOP_NODE, ID, 0, data, status);
+                    begin
+                        @(posedge ring_clk);
+                        repeat (7) @(posedge ring_clk);
+                        repeat (start) @(posedge core_clk);
+                        core_rst_n <= 1'b0;
+                        repeat (16) @(posedge core_clk);
+                        core_rst_n <= 1'b1;
+                    end
+                join
+                model.reset();
+                if (status == RING_DROPPED) begin
+                    fail($sformatf("no response to an ID read with a core reset %0d cycles behind it", start));
+                end else if (status == RING_OK && data != 32'h4454_5247) begin
+                    fail($sformatf("ID read with a core reset %0d cycles behind it answered 0x%0h without error",
+                                   start, data));
+                end
+            end
+        endtask
+
         // Workload: every link at full rate, capture, then two rounds of compare
         function automatic void build_workload_frame(int port, int variant);
             if (port < 4) begin
@@ -2843,6 +2872,8 @@ module dtrig_top_tb;
             check_core_reset_values();
             standard_setup();
             standard_round(8'hFF);
+
+            read_across_core_reset();
         endtask
 
         task automatic test_reset_ring();

@@ -59,13 +59,14 @@ module port_ring_core (
     assign new_request = (state == RUN) && ring_ok_sync && !access && (request_sync != request_seen);
     assign busy        = new_request || access;
 
+    // A reset leaves the acknowledge toggle and the read data alone, so that the ring side sees
+    // no answer that the reset made before our realignment request reaches it. The realignment
+    // clears the toggle.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state           <= REQUEST;
             realign_request <= 1'b1;
-            ack_toggle      <= 1'b0;
             request_seen    <= 1'b0;
-            response_rdata  <= 32'd0;
             access          <= 1'b0;
             access_write    <= 1'b0;
             access_addr     <= 16'd0;

@@ -64,24 +64,26 @@ module ring_master_core (
         .sync_out (req_toggle_sync)
     );
 
-    // The request of alignment reads as set during reset, so that a stale toggle
-    // from before a core reset is never taken for a new request.
-    sync_bit #(
-        .RESET_VALUE (1'b1)
-    ) u_align_req_sync (
+    sync_bit u_align_req_sync (
         .clk      (clk),
         .rst_n    (rst_n),
         .async_in (align_req),
         .sync_out (align_req_sync)
     );
 
+    // After a reset core_up stays low until the ring side's alignment request arrives, so the ring
+    // side sees it low however short the reset, and we align only when it asks. Aligning of our
+    // own accord could come before the ring side has cleared its toggle, and take the last
+    // request again.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             core_up   <= 1'b0;
             align_ack <= 1'b0;
             aligned   <= 1'b0;
         end else begin
-            core_up   <= 1'b1;
+            if (align_req_sync) begin
+                core_up <= 1'b1;
+            end
             align_ack <= align_req_sync;
             if (align_req_sync) begin
                 aligned <= 1'b0;
@@ -160,11 +162,11 @@ module ring_master_core (
     assign take        = (step == STEP_IDLE) && pending && !data_held;
     assign local_write = take && !req_read && !to_compare && !to_arm;
 
+    // A reset leaves the acknowledge toggle and the read data alone, so that the ring side sees
+    // no answer that the reset made before core_up falls there. The alignment clears the toggle.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             step          <= STEP_IDLE;
-            ack_toggle    <= 1'b0;
-            ack_rdata     <= '0;
             compare_wake  <= 1'b0;
             compare_req   <= 1'b0;
             compare_write <= 1'b0;

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Ring resets against the ring crossings of a port and of the ring master, with one crossing net late
+// Ring and core resets against the ring crossings of a port and of the ring master
 module ring_reset_tb;
 
     localparam int RESETS = 40;
@@ -8,8 +8,8 @@ module ring_reset_tb;
     localparam logic [31:0] VALUE = 32'h0000_001D;
 
     // clocks
-    // The core clock slips by 20 ps once before every ring reset, so that 40 resets walk the ring
-    // edge across one core period.
+    // The core clock slips by 20 ps once before every reset, so that 40 resets walk the ring edge
+    // across one core period.
     logic core_clk = 1'b0;
     logic ring_clk = 1'b0;
     bit   core_slip = 0;
@@ -336,10 +336,11 @@ module ring_reset_tb;
     int master_writes = 0;
     bit written = 0;
 
-    // One case: 40 ring resets of 8 ring cycles, each after an odd number of writes since the last
-    // realignment. A core-side access that no write asked for, or a change of CTRL or TRIG_EN,
-    // fails the case.
-    task automatic reset_sweep(string name);
+    // One case: 40 resets, each after an odd number of writes since the last realignment. A ring
+    // reset of 8 ring cycles must leave CTRL and TRIG_EN as written, and a core reset of 16 core
+    // cycles, started 0 to 6 core cycles after a ring edge, must leave them at 0. A core-side
+    // access that no write asked for fails the case.
+    task automatic reset_sweep(string name, bit core_reset);
         int port_faults;
         int master_faults;
         int port_before;
@@ -353,7 +354,7 @@ module ring_reset_tb;
                 port_writes++;
                 master_writes++;
             end
-            written = 1;
+            written = !core_reset;
             repeat (4) @(posedge ring_clk);
             if (port_accesses != port_writes || master_takes != master_writes) begin
                 fail($sformatf("%0d port accesses for %0d writes, %0d master accesses for %0d writes",
@@ -363,21 +364,29 @@ module ring_reset_tb;
             master_before = master_takes;
 
             core_slip = 1;
-            @(negedge ring_clk);
-            ring_rst_n = 1'b0;
-            repeat (8) @(negedge ring_clk);
-            ring_rst_n = 1'b1;
+            if (core_reset) begin
+                @(posedge ring_clk);
+                repeat (reset % 7) @(negedge core_clk);
+                core_rst_n = 1'b0;
+                repeat (16) @(negedge core_clk);
+                core_rst_n = 1'b1;
+            end else begin
+                @(negedge ring_clk);
+                ring_rst_n = 1'b0;
+                repeat (8) @(negedge ring_clk);
+                ring_rst_n = 1'b1;
+            end
             repeat (60) @(posedge ring_clk);
 
-            if (port_accesses != port_before) begin
+            if (port_accesses != port_before || (core_reset && ctrl !== 5'd0)) begin
                 port_faults++;
-                fail($sformatf("%s, reset %0d: %0d port accesses without a request", name, reset,
-                               port_accesses - port_before));
+                fail($sformatf("%s, reset %0d: %0d port accesses without a request, CTRL %h", name, reset,
+                               port_accesses - port_before, ctrl));
             end
-            if (master_takes != master_before) begin
+            if (master_takes != master_before || (core_reset && trig_enable !== 8'd0)) begin
                 master_faults++;
-                fail($sformatf("%s, reset %0d: %0d master accesses without a request", name, reset,
-                               master_takes - master_before));
+                fail($sformatf("%s, reset %0d: %0d master accesses without a request, TRIG_EN %h", name,
+                               reset, master_takes - master_before, trig_enable));
             end
             port_writes += port_accesses - port_before;
             master_writes += master_takes - master_before;
@@ -411,11 +420,15 @@ module ring_reset_tb;
 
         ready_delay = 0.3;
         toggle_delay = 0.0;
-        reset_sweep("ready late");
+        reset_sweep("ready late", 0);
 
         ready_delay = 0.0;
         toggle_delay = 0.3;
-        reset_sweep("toggle late");
+        reset_sweep("toggle late", 0);
+
+        ready_delay = 0.0;
+        toggle_delay = 0.0;
+        reset_sweep("core reset", 1);
 
         if (errors == 0) begin
             $display("RING RESET PASS");
