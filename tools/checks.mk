@@ -22,9 +22,10 @@ TRUNK_CORNERS = SS $(if $(shell awk -F, 'NR > 1 && $$4 != ""' $(CHECK_PLAN) 2>/d
 
 .PHONY: checks checks-selftest check-flat-timing check-clock-tree check-trunk-plan check-gate-enable \
     trunk-plan trunk-calibration \
-    check-gated-share check-slvt-share $(FLAT_RUNS:%=flat-timing-%)
+    check-gated-share check-slvt-share check-ring-reset $(FLAT_RUNS:%=flat-timing-%)
 
-checks: check-flat-timing check-clock-tree check-trunk-plan check-gate-enable check-gated-share check-slvt-share checks-1125
+checks: check-flat-timing check-clock-tree check-trunk-plan check-gate-enable check-gated-share check-slvt-share \
+    check-ring-reset checks-1125
 
 # The checks where the period enters, again at the 1,125 MHz grade, in a folder of their own
 .PHONY: checks-1125
@@ -108,6 +109,22 @@ check-slvt-share:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/check_slvt_share.py dtrig_port=$(CHECK_PORT_NETLIST) \
 	    $(if $(filter port,$(CHECK_LEVEL)),,dtrig_top=$(CHECK_TOP_NETLIST)) --report $(CHECKS)/slvt_share.rpt
+
+# Ring crossings of a port and of the ring master across ring and core resets, in poppy, with one
+# crossing net late by 300 ps in each ring reset case: a count of the resets that made an access
+RING_RESET_SOURCES := rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/port/port_regs.sv \
+    rtl/port/port_ring_node.sv rtl/port/port_ring_core.sv rtl/top/ring_master.sv rtl/top/ring_master_core.sv \
+    rtl/top/ring_receiver.sv rtl/top/ring_sender.sv tests/cases/ring_reset_tb.sv
+
+check-ring-reset:
+	@mkdir -p $(CHECKS)/ring_reset
+	@printf '%s\n' $(abspath $(RING_RESET_SOURCES)) > $(CHECKS)/ring_reset/files.f
+	@cd $(CHECKS)/ring_reset && { poppy sim --timescale 1ns/1ps --threads 2 --build-threads 2 -f files.f \
+	    --top ring_reset_tb > sim.log 2>&1; echo $$? > status; }
+	@grep -E '^(ready late|toggle late|core reset):' $(CHECKS)/ring_reset/sim.log; \
+	test "$$(cat $(CHECKS)/ring_reset/status)" = 0 && grep -q '^RING RESET PASS' $(CHECKS)/ring_reset/sim.log \
+	    || { tail -20 $(CHECKS)/ring_reset/sim.log; echo "ring reset: FAIL"; exit 1; }
+	@echo "ring reset: PASS"
 
 # Each check fed a bad input must fail, and fail with the line named here: case, make words, line.
 SELFTEST = $(CHECKS)/selftest
