@@ -399,8 +399,9 @@ in its core domain, and sends the packet on with response set and, for a read, t
 passes the returning packet to ``ring_out``. The response of a write carries the written data.
 
 A request in flight when ``ring_rst_n`` is asserted is lost, and the host sends it again after its own
-time-out. A request that reaches the master while an earlier one is unanswered, or while the previous
-response is still being sent on ``ring_out``, is dropped and sets ``STATUS.ring_overrun``. A request
+time-out. A request reaches the master when its last byte arrives on ``ring_in``. It is dropped and sets
+``STATUS.ring_overrun`` when an earlier request is still unanswered then, or when the previous
+response is sending its second byte on ``ring_out`` or has not yet reached it. A request
 that reaches a port while the port holds or answers an earlier one is dropped there.
 
 A port whose core side is in reset, or whose ring crossing is not yet realigned after a reset, answers
