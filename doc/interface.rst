@@ -293,8 +293,8 @@ the position.
 Window end
 ~~~~~~~~~~
 
-In video mode the window ends when its last pixel (index W x H - 1) is written, or at the next VSE or VSS
-if that comes first after the window was opened by VSS. Each frame ends its window once.
+In video mode the window ends when its last pixel (index W x H - 1) is written, or at the next VSS if
+that comes first. VSE does not end a window. Each frame ends its window once.
 
 In command mode the window ends when the pixel at the rectangle's end (EC, EP) is written, provided
 that at least one window pixel was written since the last window end. A rectangle that touches no

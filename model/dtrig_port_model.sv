@@ -126,7 +126,7 @@ package dtrig_port_model;
             placed = 0;
         endfunction
 
-        // the port's window state is unknown after lossy traffic; the bench ends it with VSE
+        // the port's window state is unknown after lossy traffic; the bench ends it with a 0x2C
         function void forget_window();
             current = null;
             y = -1;
@@ -311,7 +311,6 @@ package dtrig_port_model;
         function void video_short(int data_type);
             case (data_type)
                 DT_VSS: load_settings(1);
-                DT_VSE: end_window();
                 DT_HSS: begin
                     y++;
                     x = 0;

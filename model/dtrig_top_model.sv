@@ -244,10 +244,8 @@ package dtrig_top_model;
             load_registers(1);
         endfunction
 
+        // VSE ends the sync pulse and leaves the window open
         function void video_end();
-            if (!active_mode && window_open) begin
-                end_window();
-            end
             frame_open = 0;
         endfunction
 

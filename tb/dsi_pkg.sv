@@ -466,4 +466,35 @@ package dsi_pkg;
         endtask
     endclass
 
+    typedef pixels_t pixel_lines_t[$];
+
+    // One line without pixels: HSS, HSE and horizontal blanking
+    function automatic bytes_t blank_line(int vc, int blank_bytes);
+        return {short_packet(vc, DT_HSS), short_packet(vc, DT_HSE), filler(vc, DT_BLANK, blank_bytes)};
+    endfunction
+
+    // Video frame of the non-burst mode with sync pulses, as one burst: the VSS line, the sync
+    // lines, the VSE line, the back porch, one RGB888 packet per active line and the front porch.
+    // The VSS and VSE lines carry no HSS, so the first active line is line sync_lines + back_porch.
+    function automatic bytes_t sync_pulse_frame(int vc, pixel_lines_t active, int sync_lines = 1,
+                                               int back_porch = 3, int front_porch = 2, int blank_bytes = 8);
+        bytes_t bytes;
+        bytes = {short_packet(vc, DT_VSS), short_packet(vc, DT_HSE), filler(vc, DT_BLANK, blank_bytes)};
+        for (int i = 0; i < sync_lines; i++) begin
+            bytes = {bytes, blank_line(vc, blank_bytes)};
+        end
+        bytes = {bytes, short_packet(vc, DT_VSE), short_packet(vc, DT_HSE), filler(vc, DT_BLANK, blank_bytes)};
+        for (int i = 0; i < back_porch; i++) begin
+            bytes = {bytes, blank_line(vc, blank_bytes)};
+        end
+        foreach (active[i]) begin
+            bytes = {bytes, blank_line(vc, blank_bytes), pixel_packet(vc, active[i], 0)};
+            bytes = {bytes, filler(vc, DT_BLANK, blank_bytes)};
+        end
+        for (int i = 0; i < front_porch; i++) begin
+            bytes = {bytes, blank_line(vc, blank_bytes)};
+        end
+        return bytes;
+    endfunction
+
 endpackage

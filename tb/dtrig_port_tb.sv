@@ -712,11 +712,12 @@ module dtrig_port_tb;
         endtask
 
         // Lossy traffic around a reset: the window's pixel values are still checked. The stretch ends
-        // with a VSE, once the FIFO is realigned, so that no window stays open.
+        // with a 0x2C, once the FIFO is realigned, so that no window stays open: in video mode it
+        // ends the window and opens none.
         task end_lossy_stretch();
             logic [31:0] value;
             wait_realigned();
-            driver.send(short_packet(model.vc, DT_VSE));
+            driver.send(long_packet(model.vc, DT_DCS_LONG, {DCS_WRITE_START}));
             driver.idle(12);
             wait_quiet();
             scoreboard.end_tolerant();
@@ -836,7 +837,7 @@ module dtrig_port_tb;
             send_frame(frame);
             checkpoint("1,024 x 1 window");
 
-            // window over the right edge: short count at VSE
+            // window over the right edge: short count at the next VSS
             set_window(36, 2, 8, 3);
             frame = new();
             frame.width = 40;
@@ -1267,9 +1268,9 @@ module dtrig_port_tb;
             frame.vse = 0;
             send_frame(frame, 4);
             expect_gate_closed("after half a window");
-            send_burst(short_packet(model.vc, DT_VSE), 4);
-            expect_gate_closed("after a VSE alone");
-            checkpoint("window ended by a VSE alone");
+            send_burst(short_packet(model.vc, DT_VSS), 4);
+            expect_gate_closed("after a VSS alone");
+            checkpoint("window ended by a VSS alone");
             frame.seed = 69;
             send_frame(frame, 4);
             expect_gate_closed("after half a window");
@@ -1277,7 +1278,7 @@ module dtrig_port_tb;
             expect_gate_closed("after a VSS alone");
             send_burst(short_packet(model.vc, DT_VSE), 4);
             expect_gate_closed("after a VSE alone");
-            checkpoint("windows ended by a VSS and a VSE alone");
+            checkpoint("window ended by a VSS alone, then a VSE alone");
 
             // The core side goes idle in the rx_valid gap at the end of each burst, so the burst's
             // end reaches the FIFO on its own.
@@ -1288,8 +1289,8 @@ module dtrig_port_tb;
                 send_burst_tail(bursts[i], 40);
                 expect_gate_closed("after a burst with an idle tail");
             end
-            send_burst_tail(short_packet(model.vc, DT_VSE), 40);
-            expect_gate_closed("after a VSE with an idle tail");
+            send_burst_tail(short_packet(model.vc, DT_VSS), 40);
+            expect_gate_closed("after a VSS with an idle tail");
             checkpoint("bursts with an idle tail");
 
             // command mode: the update ends the window in the burst's last bytes

@@ -1126,6 +1126,50 @@ module dtrig_top_tb;
             wait_capture_done(ports);
         endtask
 
+        // window ends and capture at loads
+
+        // Two frames of the video mode with sync pulses, each equal to the reference. VSE comes
+        // ahead of the active lines, and the window ends at its last pixel.
+        task automatic sync_pulse_frames();
+            pixel_lines_t lines;
+            port_model pm;
+            logic [31:0] result;
+            pm = model.ports[0];
+            planted[0].delete();
+            configure_port(0, 0, 0, 0, 4, 24, 8);
+            arm_ports(8'h01);
+            capture_video(8'h01, 24, 12, 8'h00, 45);
+            for (int y = 4; y < 12; y++) begin
+                pixels_t pixels;
+                for (int x = 0; x < 24; x++) begin
+                    pixels.push_back(frame_pixel(0, 45, 0, x, y));
+                end
+                lines.push_back(pixels);
+            end
+            for (int frame = 0; frame < 2; frame++) begin
+                add(0, sync_pulse_frame(0, lines));
+                close_burst(0);
+
+                // one sync line, then VSE, three back porch lines, eight active lines and two
+                // front porch lines
+                pm.video_start();
+                pm.line_start();
+                pm.video_end();
+                for (int y = 1; y < 14; y++) begin
+                    pm.line_start();
+                    if (y >= 4 && y < 12) begin
+                        foreach (lines[y - 4][x]) begin
+                            pm.video_pixel(as_sent(lines[y - 4][x], 0));
+                        end
+                    end
+                end
+            end
+            send_plans(8'h01);
+            settle(8'h01);
+            reg_read(TOP_NODE, port_figure(0, 24), result);
+            check_equal("RESULT of port 0 after two sync-pulse frames like the reference", result, 32'h0002_0000);
+        endtask
+
         // Workload: every link at full rate, capture, then two rounds of compare
         function automatic void build_workload_frame(int port, int variant);
             if (port < 4) begin
@@ -2093,8 +2137,8 @@ module dtrig_top_tb;
             build_video(0, v);
             send_plans(8'h01, 2);
             settle(8'h0F, 8'h01);
-            add(0, short_packet(0, DT_VSE));
-            model.ports[0].video_end();
+            // a 0x2C in video mode ends the short window and opens none
+            build_memory_write(0, 0, 0, 71);
             close_burst(0);
             send_plans(8'h01);
             settle(8'h01);
@@ -2253,8 +2297,10 @@ module dtrig_top_tb;
             send_plans(8'h01);
             settle(8'h01);
 
-            // the frame ends before the window: the window ends at VSE
+            // the frame ends before the window: the window stays open through VSE, and the next
+            // frame's VSS ends it short
             build_video(0, video(24, 6, 0, 41));
+            build_video(0, video(24, 12, 0, 41));
             send_plans(8'h01);
             settle(8'h01);
 
@@ -2326,6 +2372,7 @@ module dtrig_top_tb;
             end
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
             partial_words();
+            sync_pulse_frames();
         endtask
 
         // Every port: partial words, credit stalls, page wrap, corrected headers and a foreign EoTp
@@ -2462,10 +2509,13 @@ module dtrig_top_tb;
 
             // Frames two columns narrower than the window, into a cleared shadow bank. Each line
             // leaves its last word partial in the combiner while the next line's first word fills.
-            // The frames are RGB101010, and two words of each shadow bank are read back.
+            // The frames are RGB101010, and two words of each shadow bank are read back. A 0x2C
+            // after each frame ends its window short and opens none.
             arm_ports(8'hFF);
             for (int p = 0; p < 8; p++) begin
                 build_video(p, video(14, 6, 1, 97, 1));
+                build_memory_write(p, 0, 0, 97);
+                close_burst(p);
             end
             send_plans(8'hFF);
             settle(8'hFF);
@@ -2993,9 +3043,9 @@ module dtrig_top_tb;
             standard_round(8'(1 << port), 0);
         endtask
 
-        // A lone VSE ends a window that a cut frame left open
+        // A lone 0x2C ends a window that a cut frame left open, and opens none in video mode
         task automatic close_open_window(int port);
-            add(port, short_packet(0, DT_VSE));
+            add(port, long_packet(0, DT_DCS_LONG, {DCS_WRITE_START}));
             close_burst(port);
             send_plans(8'(1 << port));
             repeat (1500) @(posedge core_clk);
@@ -3183,7 +3233,7 @@ module dtrig_top_tb;
             join
             repeat (300) @(posedge core_clk);
             for (int p = 0; p < 8; p++) begin
-                add(p, short_packet(0, DT_VSE));
+                add(p, long_packet(0, DT_DCS_LONG, {DCS_WRITE_START}));
                 close_burst(p);
             end
             send_plans(8'hFF);

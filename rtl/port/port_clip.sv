@@ -17,7 +17,9 @@ module port_clip (
     input  logic [10:0] position_row_index,
     input  logic        position_rect_end,
     input  logic        position_frame,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        position_vse,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        position_load,
     input  logic        position_mode,
     input  logic        position_capture,
@@ -69,7 +71,7 @@ module port_clip (
         end_pixel   = video ? (in_window && index == area_last)
                             : (window_open && position_valid && position_pixel && position_rect_end
                                && count_now != 11'd0);
-        end_sync    = video && window_open && position_valid && (position_frame || position_vse || position_load);
+        end_sync    = video && window_open && position_valid && (position_frame || position_load);
         window_end  = end_pixel || end_sync;
         // A switch to video mode drops the open command window without a window end. Its
         // words still waiting in the combiner are flushed here, or they would be sent inside
