@@ -902,6 +902,7 @@ module dtrig_port_tb;
             noise_frame(2, 24);
             checkpoint("virtual channel 2");
             check_counters();
+            capture_ended_by_loads();
         endtask
 
         function bytes_t noise(int vc_other);
@@ -1924,6 +1925,67 @@ module dtrig_port_tb;
             join
             checkpoint("frame with ring accesses");
             check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // window ends and capture at loads
+
+        // Capture windows ended short by a load: by the next VSS, and by a 0x2C that switches to
+        // command mode while the capture bit still reads 1. The window each load opens is compared.
+        task capture_ended_by_loads();
+            video_frame frame;
+            set_window(0, 0, 8, 4);
+            write_reg(REG_CTRL, 32'h02);
+            frame = new();
+            frame.width = 8;
+            frame.height = 2;
+            frame.vse = 0;
+            frame.seed = 80;
+            send_frame(frame);
+            frame.height = 4;
+            frame.vse = 1;
+            frame.seed = 81;
+            send_frame(frame);
+            checkpoint("capture ended by the next VSS");
+            check_reg(REG_CTRL);
+
+            write_reg(REG_CTRL, 32'h02);
+            frame.height = 2;
+            frame.vse = 0;
+            frame.seed = 82;
+            send_frame(frame);
+            write_reg(REG_CTRL, 32'h03);
+            update(83, 0, 7, 0, 3);
+            checkpoint("capture ended by a 0x2C");
+            check_reg(REG_CTRL);
+            check_reg(REG_STATUS);
+
+            // Frames without HSE, VSE or blanking in one burst: the capture ends at a last pixel
+            // that only the CRC separates from the next VSS.
+            for (int format = 0; format < 2; format++) begin
+                bytes_t burst;
+                write_reg(REG_CTRL, 32'h02);
+                set_window(0, 0, 8, 2);
+                frame = new();
+                frame.width = 8;
+                frame.height = 2;
+                frame.rgb101010 = format;
+                frame.one_burst = 1;
+                frame.blank_bytes = 0;
+                frame.hse = 0;
+                frame.vse = 0;
+                frame.with_eotp = 0;
+                burst = {};
+                for (int f = 0; f < 2; f++) begin
+                    bytes_t bursts[$];
+                    frame.seed = 89 + 2 * format + f;
+                    frame.build(bursts);
+                    burst = {burst, bursts[0]};
+                end
+                send_burst(burst);
+                checkpoint("capture ended just ahead of a VSS");
+                check_reg(REG_CTRL);
+            end
         endtask
 
         //--------------------------------------------------------------------------------------------

@@ -1170,6 +1170,22 @@ module dtrig_top_tb;
             check_equal("RESULT of port 0 after two sync-pulse frames like the reference", result, 32'h0002_0000);
         endtask
 
+        // A capture window that the next VSS ends short: the frame of that VSS is compared
+        task automatic capture_ended_by_vss();
+            video_t v;
+            configure_port(0, 0, 0, 0, 0, 8, 4);
+            arm_ports(8'h01);
+            set_capture(0);
+            v = video(8, 2, 0, 46);
+            v.vse = 0;
+            build_video(0, v);
+            build_video(0, video(8, 4, 0, 46));
+            send_plans(8'h01);
+            settle(8'h01);
+            reg_expect(0, CTRL, 32'h0, "CTRL of port 0 after a capture ended by VSS");
+            reg_expect(0, WINDOWS, model.ports[0].window_ends, "WINDOWS");
+        endtask
+
         // Workload: every link at full rate, capture, then two rounds of compare
         function automatic void build_workload_frame(int port, int variant);
             if (port < 4) begin
@@ -2373,6 +2389,7 @@ module dtrig_top_tb;
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
             partial_words();
             sync_pulse_frames();
+            capture_ended_by_vss();
         endtask
 
         // Every port: partial words, credit stalls, page wrap, corrected headers and a foreign EoTp

@@ -48,6 +48,7 @@ module port_clip (
     logic [10:0] count;
     logic        error_seen;
     logic        overrun_seen;
+    logic [1:0]  capture_ended;
 
     logic [15:0] x_offset;
     logic        in_window;
@@ -59,6 +60,8 @@ module port_clip (
     logic        end_sync;
     logic        window_end;
     logic        window_drop;
+    logic        capture_end;
+    logic        capture_next;
 
     always_comb begin
         x_offset    = position_x - window_x0;
@@ -77,6 +80,14 @@ module port_clip (
         // words still waiting in the combiner are flushed here, or they would be sent inside
         // the next window.
         window_drop = !video && window_open && position_valid && position_load && !position_mode;
+
+        // The position stage samples CTRL.capture as the load reaches it, while the two items
+        // ahead of the load are still on their way to us, and the bit clears two cycles after
+        // a capture window ends. A capture window ended by the load or by either of those items
+        // was therefore seen still armed, and the window the load opens must not be a capture.
+        // At a load only end_sync can end a window.
+        capture_end  = position_valid && window_end && capture;
+        capture_next = position_capture && !(end_sync && capture) && capture_ended == 2'd0;
     end
 
     always_ff @(posedge clk) begin
@@ -104,7 +115,7 @@ module port_clip (
             end
             if (position_load) begin
                 video   <= !position_mode;
-                capture <= position_capture;
+                capture <= capture_next;
                 area    <= position_area;
                 area_last <= position_area - 11'd1;
                 window_open    <= position_area_ok && (position_frame || position_mode);
@@ -143,9 +154,13 @@ module port_clip (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            capture_done <= 1'b0;
+            capture_done  <= 1'b0;
+            capture_ended <= 2'd0;
         end else begin
-            capture_done <= advance && position_valid && window_end && capture;
+            capture_done <= advance && capture_end;
+            if (advance) begin
+                capture_ended <= {capture_ended[0], capture_end};
+            end
         end
     end
 
