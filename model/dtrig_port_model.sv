@@ -174,7 +174,8 @@ package dtrig_port_model;
         // there, a command window is kept only while command mode stays, and the
         // command-mode position is lost until the next 0x2C. A command window dropped
         // by the switch to video mode sends no window end, but the pixels it already
-        // took still reach the bank ahead of the next window.
+        // took still reach the bank ahead of the next window. A kept command window
+        // takes no pixel or error and ends nothing while the registers are invalid.
         function void load_settings(bit frame_start);
             if (!active_mode) begin
                 end_window();
@@ -235,7 +236,7 @@ package dtrig_port_model;
         endfunction
 
         function void mark_error();
-            if (current != null) begin
+            if (current != null && window_valid()) begin
                 current.error = 1;
             end
         endfunction
@@ -243,7 +244,7 @@ package dtrig_port_model;
         // one pixel at (px, py); returns 1 when it wrote the window's last pixel
         function bit place(int px, int py, pixel_t value);
             int index;
-            if (current == null) begin
+            if (current == null || !window_valid()) begin
                 return 0;
             end
             if (px < active_x0 || px >= active_x0 + active_w || py < active_y0 || py >= active_y0 + active_h) begin
@@ -269,9 +270,9 @@ package dtrig_port_model;
                 open_window();
             end
             void'(place(cx, cy, value));
-            if (at_end && current != null && current.count > 0) begin
-                end_window();
-                if (window_valid()) begin
+            if (at_end && current != null && window_valid()) begin
+                if (current.count > 0) begin
+                    end_window();
                     open_window();
                 end
             end

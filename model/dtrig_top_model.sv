@@ -213,7 +213,8 @@ package dtrig_top_model;
         // there, a command window is kept only while command mode stays, and the
         // command-mode position is lost until the next 0x2C. A command window dropped
         // by the switch to video mode sends no window end, but the pixels it already
-        // took still reach the bank ahead of the next window.
+        // took still reach the bank ahead of the next window. Invalid registers close a
+        // kept command window, and its count goes on when it opens again.
         function void load_registers(bit frame_start);
             if (!active_mode) begin
                 if (window_open) begin
@@ -227,6 +228,9 @@ package dtrig_top_model;
                 window_overflow = 0;
             end
             take_registers();
+            if (active_mode && !size_valid()) begin
+                window_open = 0;
+            end
             if (frame_start && !active_mode) begin
                 window_open = size_valid();
                 window_pixels = 0;

@@ -1114,6 +1114,7 @@ module dtrig_port_tb;
             update(49, 0, 15, 0, 7, 2, 1);
             checkpoint("second update without VSS");
             check_counters();
+            closed_window_at_switch();
         endtask
 
         //--------------------------------------------------------------------------------------------
@@ -1986,6 +1987,42 @@ module dtrig_port_tb;
                 checkpoint("capture ended just ahead of a VSS");
                 check_reg(REG_CTRL);
             end
+        endtask
+
+        // A load with invalid registers closes a command window whose last words wait in the
+        // combiner. The switch to video mode must send them ahead of the capture, and a second
+        // switch with the combiner empty sends nothing of its own.
+        task closed_window_at_switch();
+            video_frame frame;
+            write_reg(REG_CTRL, 32'h01);
+            set_window(0, 0, 16, 16);
+            send_burst({dcs_column(model.vc, 2, 5), dcs_page(model.vc, 0, 1),
+                        dcs_memory_write(model.vc, 0, row(84, 2, 0, 4), 0)});
+            write_reg(REG_WIN_W, 40);
+            write_reg(REG_WIN_H, 40);
+            send_burst(dcs_memory_write(model.vc, 0, row(85, 2, 0, 3), 0));
+            write_reg(REG_CTRL, 32'h02);
+            write_reg(REG_WIN_W, 16);
+            write_reg(REG_WIN_H, 4);
+            frame = new();
+            frame.width = 16;
+            frame.height = 4;
+            frame.seed = 86;
+            send_frame(frame);
+            checkpoint("closed command window at a switch to video");
+            check_reg(REG_CTRL);
+
+            write_reg(REG_CTRL, 32'h01);
+            write_reg(REG_WIN_W, 40);
+            write_reg(REG_WIN_H, 40);
+            send_burst(dcs_memory_write(model.vc, 0, row(87, 2, 0, 4), 0));
+            write_reg(REG_CTRL, 32'h00);
+            write_reg(REG_WIN_W, 16);
+            write_reg(REG_WIN_H, 4);
+            frame.seed = 88;
+            send_frame(frame);
+            checkpoint("empty combiner at a switch to video");
+            check_counters();
         endtask
 
         //--------------------------------------------------------------------------------------------

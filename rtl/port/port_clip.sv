@@ -76,10 +76,11 @@ module port_clip (
                                && count_now != 11'd0);
         end_sync    = video && window_open && position_valid && (position_frame || position_load);
         window_end  = end_pixel || end_sync;
-        // A switch to video mode drops the open command window without a window end. Its
-        // words still waiting in the combiner are flushed here, or they would be sent inside
-        // the next window.
-        window_drop = !video && window_open && position_valid && position_load && !position_mode;
+        // A switch to video mode drops the command window without a window end. Its words
+        // still waiting in the combiner are flushed here, or they would be sent inside the
+        // next window. This holds also when a load with invalid registers has already closed
+        // the window, and with nothing waiting the flush sends no word.
+        window_drop = !video && position_valid && position_load && !position_mode;
 
         // The position stage samples CTRL.capture as the load reaches it, while the two items
         // ahead of the load are still on their way to us, and the bit clears two cycles after
