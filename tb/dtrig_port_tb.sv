@@ -712,11 +712,12 @@ module dtrig_port_tb;
         endtask
 
         // Lossy traffic around a reset: the window's pixel values are still checked. The stretch ends
-        // with a VSE, once the FIFO is realigned, so that no window stays open.
+        // with a 0x2C, once the FIFO is realigned, so that no window stays open: in video mode it
+        // ends the window and opens none.
         task end_lossy_stretch();
             logic [31:0] value;
             wait_realigned();
-            driver.send(short_packet(model.vc, DT_VSE));
+            driver.send(long_packet(model.vc, DT_DCS_LONG, {DCS_WRITE_START}));
             driver.idle(12);
             wait_quiet();
             scoreboard.end_tolerant();
@@ -836,7 +837,7 @@ module dtrig_port_tb;
             send_frame(frame);
             checkpoint("1,024 x 1 window");
 
-            // window over the right edge: short count at VSE
+            // window over the right edge: short count at the next VSS
             set_window(36, 2, 8, 3);
             frame = new();
             frame.width = 40;
@@ -902,6 +903,7 @@ module dtrig_port_tb;
             checkpoint("virtual channel 2");
             check_counters();
             test_lane_lead();
+            capture_ended_by_loads();
         endtask
 
         function bytes_t noise(int vc_other);
@@ -1113,6 +1115,7 @@ module dtrig_port_tb;
             update(49, 0, 15, 0, 7, 2, 1);
             checkpoint("second update without VSS");
             check_counters();
+            closed_window_at_switch();
         endtask
 
         //--------------------------------------------------------------------------------------------
@@ -1268,9 +1271,9 @@ module dtrig_port_tb;
             frame.vse = 0;
             send_frame(frame, 4);
             expect_gate_closed("after half a window");
-            send_burst(short_packet(model.vc, DT_VSE), 4);
-            expect_gate_closed("after a VSE alone");
-            checkpoint("window ended by a VSE alone");
+            send_burst(short_packet(model.vc, DT_VSS), 4);
+            expect_gate_closed("after a VSS alone");
+            checkpoint("window ended by a VSS alone");
             frame.seed = 69;
             send_frame(frame, 4);
             expect_gate_closed("after half a window");
@@ -1278,7 +1281,7 @@ module dtrig_port_tb;
             expect_gate_closed("after a VSS alone");
             send_burst(short_packet(model.vc, DT_VSE), 4);
             expect_gate_closed("after a VSE alone");
-            checkpoint("windows ended by a VSS and a VSE alone");
+            checkpoint("window ended by a VSS alone, then a VSE alone");
 
             // The core side goes idle in the rx_valid gap at the end of each burst, so the burst's
             // end reaches the FIFO on its own.
@@ -1289,8 +1292,8 @@ module dtrig_port_tb;
                 send_burst_tail(bursts[i], 40);
                 expect_gate_closed("after a burst with an idle tail");
             end
-            send_burst_tail(short_packet(model.vc, DT_VSE), 40);
-            expect_gate_closed("after a VSE with an idle tail");
+            send_burst_tail(short_packet(model.vc, DT_VSS), 40);
+            expect_gate_closed("after a VSS with an idle tail");
             checkpoint("bursts with an idle tail");
 
             // command mode: the update ends the window in the burst's last bytes
@@ -2157,6 +2160,103 @@ module dtrig_port_tb;
                 update(220 + i, 63, 63, 15, 15);
                 checkpoint($sformatf("window after %0d loads", packets[i]));
             end
+            check_counters();
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // window ends and capture at loads
+
+        // Capture windows ended short by a load: by the next VSS, and by a 0x2C that switches to
+        // command mode while the capture bit still reads 1. The window each load opens is compared.
+        task capture_ended_by_loads();
+            video_frame frame;
+            set_window(0, 0, 8, 4);
+            write_reg(REG_CTRL, 32'h02);
+            frame = new();
+            frame.width = 8;
+            frame.height = 2;
+            frame.vse = 0;
+            frame.seed = 80;
+            send_frame(frame);
+            frame.height = 4;
+            frame.vse = 1;
+            frame.seed = 81;
+            send_frame(frame);
+            checkpoint("capture ended by the next VSS");
+            check_reg(REG_CTRL);
+
+            write_reg(REG_CTRL, 32'h02);
+            frame.height = 2;
+            frame.vse = 0;
+            frame.seed = 82;
+            send_frame(frame);
+            write_reg(REG_CTRL, 32'h03);
+            update(83, 0, 7, 0, 3);
+            checkpoint("capture ended by a 0x2C");
+            check_reg(REG_CTRL);
+            check_reg(REG_STATUS);
+
+            // Frames without HSE, VSE or blanking in one burst: the capture ends at a last pixel
+            // that only the CRC separates from the next VSS.
+            for (int format = 0; format < 2; format++) begin
+                bytes_t burst;
+                write_reg(REG_CTRL, 32'h02);
+                set_window(0, 0, 8, 2);
+                frame = new();
+                frame.width = 8;
+                frame.height = 2;
+                frame.rgb101010 = format;
+                frame.one_burst = 1;
+                frame.blank_bytes = 0;
+                frame.hse = 0;
+                frame.vse = 0;
+                frame.with_eotp = 0;
+                burst = {};
+                for (int f = 0; f < 2; f++) begin
+                    bytes_t bursts[$];
+                    frame.seed = 89 + 2 * format + f;
+                    frame.build(bursts);
+                    burst = {burst, bursts[0]};
+                end
+                send_burst(burst);
+                checkpoint("capture ended just ahead of a VSS");
+                check_reg(REG_CTRL);
+            end
+        endtask
+
+        // A load with invalid registers closes a command window whose last words wait in the
+        // combiner. The switch to video mode must send them ahead of the capture, and a second
+        // switch with the combiner empty sends nothing of its own.
+        task closed_window_at_switch();
+            video_frame frame;
+            write_reg(REG_CTRL, 32'h01);
+            set_window(0, 0, 16, 16);
+            send_burst({dcs_column(model.vc, 2, 5), dcs_page(model.vc, 0, 1),
+                        dcs_memory_write(model.vc, 0, row(84, 2, 0, 4), 0)});
+            write_reg(REG_WIN_W, 40);
+            write_reg(REG_WIN_H, 40);
+            send_burst(dcs_memory_write(model.vc, 0, row(85, 2, 0, 3), 0));
+            write_reg(REG_CTRL, 32'h02);
+            write_reg(REG_WIN_W, 16);
+            write_reg(REG_WIN_H, 4);
+            frame = new();
+            frame.width = 16;
+            frame.height = 4;
+            frame.seed = 86;
+            send_frame(frame);
+            checkpoint("closed command window at a switch to video");
+            check_reg(REG_CTRL);
+
+            write_reg(REG_CTRL, 32'h01);
+            write_reg(REG_WIN_W, 40);
+            write_reg(REG_WIN_H, 40);
+            send_burst(dcs_memory_write(model.vc, 0, row(87, 2, 0, 4), 0));
+            write_reg(REG_CTRL, 32'h00);
+            write_reg(REG_WIN_W, 16);
+            write_reg(REG_WIN_H, 4);
+            frame.seed = 88;
+            send_frame(frame);
+            checkpoint("empty combiner at a switch to video");
             check_counters();
         endtask
 

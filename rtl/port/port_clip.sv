@@ -17,7 +17,9 @@ module port_clip (
     input  logic [10:0] position_row_index,
     input  logic        position_rect_end,
     input  logic        position_frame,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        position_vse,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        position_load,
     input  logic        position_mode,
     input  logic        position_capture,
@@ -46,6 +48,7 @@ module port_clip (
     logic [10:0] count;
     logic        error_seen;
     logic        overrun_seen;
+    logic [1:0]  capture_ended;
 
     logic [15:0] x_offset;
     logic        in_window;
@@ -57,6 +60,8 @@ module port_clip (
     logic        end_sync;
     logic        window_end;
     logic        window_drop;
+    logic        capture_end;
+    logic        capture_next;
 
     always_comb begin
         x_offset    = position_x - window_x0;
@@ -69,12 +74,21 @@ module port_clip (
         end_pixel   = video ? (in_window && index == area_last)
                             : (window_open && position_valid && position_pixel && position_rect_end
                                && count_now != 11'd0);
-        end_sync    = video && window_open && position_valid && (position_frame || position_vse || position_load);
+        end_sync    = video && window_open && position_valid && (position_frame || position_load);
         window_end  = end_pixel || end_sync;
-        // A switch to video mode drops the open command window without a window end. Its
-        // words still waiting in the combiner are flushed here, or they would be sent inside
-        // the next window.
-        window_drop = !video && window_open && position_valid && position_load && !position_mode;
+        // A switch to video mode drops the command window without a window end. Its words
+        // still waiting in the combiner are flushed here, or they would be sent inside the
+        // next window. This holds also when a load with invalid registers has already closed
+        // the window, and with nothing waiting the flush sends no word.
+        window_drop = !video && position_valid && position_load && !position_mode;
+
+        // The position stage samples CTRL.capture as the load reaches it, while the two items
+        // ahead of the load are still on their way to us, and the bit clears two cycles after
+        // a capture window ends. A capture window ended by the load or by either of those items
+        // was therefore seen still armed, and the window the load opens must not be a capture.
+        // At a load only end_sync can end a window.
+        capture_end  = position_valid && window_end && capture;
+        capture_next = position_capture && !(end_sync && capture) && capture_ended == 2'd0;
     end
 
     always_ff @(posedge clk) begin
@@ -102,7 +116,7 @@ module port_clip (
             end
             if (position_load) begin
                 video   <= !position_mode;
-                capture <= position_capture;
+                capture <= capture_next;
                 area    <= position_area;
                 area_last <= position_area - 11'd1;
                 window_open    <= position_area_ok && (position_frame || position_mode);
@@ -141,9 +155,13 @@ module port_clip (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            capture_done <= 1'b0;
+            capture_done  <= 1'b0;
+            capture_ended <= 2'd0;
         end else begin
-            capture_done <= advance && position_valid && window_end && capture;
+            capture_done <= advance && capture_end;
+            if (advance) begin
+                capture_ended <= {capture_ended[0], capture_end};
+            end
         end
     end
 
