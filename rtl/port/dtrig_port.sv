@@ -238,7 +238,6 @@ module dtrig_port #(
 
     logic        decode_valid;
     logic        decode_vss;
-    logic        decode_vse;
     logic        decode_hss;
     logic        decode_write_start;
     logic        decode_load_mode;
@@ -279,7 +278,6 @@ module dtrig_port #(
         .frame_overrun         (frame_overrun),
         .decode_valid          (decode_valid),
         .decode_vss            (decode_vss),
-        .decode_vse            (decode_vse),
         .decode_hss            (decode_hss),
         .decode_write_start    (decode_write_start),
         .decode_load_mode      (decode_load_mode),
@@ -303,7 +301,6 @@ module dtrig_port #(
 
     logic        unpack_valid;
     logic        unpack_vss;
-    logic        unpack_vse;
     logic        unpack_hss;
     logic        unpack_write_start;
     logic        unpack_load_mode;
@@ -322,7 +319,6 @@ module dtrig_port #(
         .advance               (advance),
         .decode_valid          (decode_valid),
         .decode_vss            (decode_vss),
-        .decode_vse            (decode_vse),
         .decode_hss            (decode_hss),
         .decode_write_start    (decode_write_start),
         .decode_load_mode      (decode_load_mode),
@@ -338,7 +334,6 @@ module dtrig_port #(
         .decode_overrun        (decode_overrun),
         .unpack_valid          (unpack_valid),
         .unpack_vss            (unpack_vss),
-        .unpack_vse            (unpack_vse),
         .unpack_hss            (unpack_hss),
         .unpack_write_start    (unpack_write_start),
         .unpack_load_mode      (unpack_load_mode),
@@ -364,7 +359,6 @@ module dtrig_port #(
     logic [10:0] position_row_index;
     logic        position_rect_end;
     logic        position_frame;
-    logic        position_vse;
     logic        position_load;
     logic        position_mode;
     logic        position_capture;
@@ -386,7 +380,6 @@ module dtrig_port #(
         .win_h                (win_h),
         .unpack_valid         (unpack_valid),
         .unpack_vss           (unpack_vss),
-        .unpack_vse           (unpack_vse),
         .unpack_hss           (unpack_hss),
         .unpack_write_start   (unpack_write_start),
         .unpack_load_mode     (unpack_load_mode),
@@ -408,7 +401,6 @@ module dtrig_port #(
         .position_row_index   (position_row_index),
         .position_rect_end    (position_rect_end),
         .position_frame       (position_frame),
-        .position_vse         (position_vse),
         .position_load        (position_load),
         .position_mode        (position_mode),
         .position_capture     (position_capture),
@@ -445,7 +437,6 @@ module dtrig_port #(
         .position_row_index (position_row_index),
         .position_rect_end  (position_rect_end),
         .position_frame     (position_frame),
-        .position_vse       (position_vse),
         .position_load      (position_load),
         .position_mode      (position_mode),
         .position_capture   (position_capture),

@@ -17,9 +17,6 @@ module port_clip (
     input  logic [10:0] position_row_index,
     input  logic        position_rect_end,
     input  logic        position_frame,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic        position_vse,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        position_load,
     input  logic        position_mode,
     input  logic        position_capture,

@@ -31,7 +31,6 @@ module port_decode (
     input  logic        frame_overrun,
     output logic        decode_valid,
     output logic        decode_vss,
-    output logic        decode_vse,
     output logic        decode_hss,
     output logic        decode_write_start,
     output logic        decode_load_mode,
@@ -215,7 +214,6 @@ module port_decode (
         if (!rst_n) begin
             decode_valid         <= 1'b0;
             decode_vss           <= 1'b0;
-            decode_vse           <= 1'b0;
             decode_hss           <= 1'b0;
             decode_write_start   <= 1'b0;
             decode_load_mode     <= 1'b0;
@@ -232,7 +230,6 @@ module port_decode (
         end else if (advance) begin
             decode_valid         <= frame_valid;
             decode_vss           <= sync_vss;
-            decode_vse           <= header_use && video_mode && frame_type == 6'h11;
             decode_hss           <= header_use && video_mode && frame_type == 6'h21;
             decode_write_start   <= start_now && packet_pixels;
             decode_load_mode     <= ctrl_mode;

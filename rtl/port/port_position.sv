@@ -20,7 +20,6 @@ module port_position (
     input  logic [10:0] win_h,
     input  logic        unpack_valid,
     input  logic        unpack_vss,
-    input  logic        unpack_vse,
     input  logic        unpack_hss,
     input  logic        unpack_write_start,
     input  logic        unpack_load_mode,
@@ -42,7 +41,6 @@ module port_position (
     output logic [10:0] position_row_index,
     output logic        position_rect_end,
     output logic        position_frame,
-    output logic        position_vse,
     output logic        position_load,
     output logic        position_mode,
     output logic        position_capture,
@@ -304,7 +302,6 @@ module port_position (
             position_row_index <= 11'd0;
             position_rect_end  <= 1'b0;
             position_frame     <= 1'b0;
-            position_vse       <= 1'b0;
             position_load      <= 1'b0;
             position_mode      <= 1'b0;
             position_capture   <= 1'b0;
@@ -321,7 +318,6 @@ module port_position (
             position_row_index <= row_index;
             position_rect_end  <= at_column_end && (y == walk_ep);
             position_frame     <= consume && unpack_vss;
-            position_vse       <= unpack_valid && unpack_vse && !mode;
             position_load      <= consume;
             position_mode      <= next_mode;
             position_capture   <= next_capture;

@@ -8,7 +8,6 @@ module port_unpack (
     input  logic        advance,
     input  logic        decode_valid,
     input  logic        decode_vss,
-    input  logic        decode_vse,
     input  logic        decode_hss,
     input  logic        decode_write_start,
     input  logic        decode_load_mode,
@@ -24,7 +23,6 @@ module port_unpack (
     input  logic        decode_overrun,
     output logic        unpack_valid,
     output logic        unpack_vss,
-    output logic        unpack_vse,
     output logic        unpack_hss,
     output logic        unpack_write_start,
     output logic        unpack_load_mode,
@@ -141,7 +139,6 @@ module port_unpack (
         if (!rst_n) begin
             unpack_valid          <= 1'b0;
             unpack_vss            <= 1'b0;
-            unpack_vse            <= 1'b0;
             unpack_hss            <= 1'b0;
             unpack_write_start    <= 1'b0;
             unpack_load_mode      <= 1'b0;
@@ -156,7 +153,6 @@ module port_unpack (
         end else if (advance) begin
             unpack_valid          <= decode_valid;
             unpack_vss            <= decode_valid && decode_vss;
-            unpack_vse            <= decode_valid && decode_vse;
             unpack_hss            <= decode_valid && decode_hss;
             unpack_write_start    <= decode_valid && decode_write_start;
             unpack_load_mode      <= decode_load_mode;
