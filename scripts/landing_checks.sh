@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks that every landing must pass: the benches, coverage and mutants through sign-off at both levels,
-# the lock at both grades, the flow through placement with its equivalence and floorplan checks, and
-# the early sign-off of each level at both grades. Every step runs; the script fails if any step failed.
+# the ring reset unit bench, the lock at both grades, the flow through placement with its equivalence
+# and floorplan checks, and the early sign-off of each level at both grades. Every step runs; the script fails if any step failed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -59,6 +59,7 @@ step() {
         --out "$build/signoff/dtrig_top" -j 4
     step port-1250-lock signoff run signoff/dtrig_port_1250.toml --only lock --out "$build/signoff/dtrig_port_1250" -j 4
     step top-1250-lock signoff run signoff/dtrig_top_1250.toml --only lock --out "$build/signoff/dtrig_top_1250" -j 4
+    step ring-reset make check-ring-reset CHECKS="$build/checks"
 ) &
 wait
 
@@ -66,7 +67,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in port-function top-function port-1250-lock top-1250-lock top-mutants port-flow port-equivalence \
+for name in port-function top-function port-1250-lock top-1250-lock ring-reset top-mutants port-flow port-equivalence \
         port-early port-floorplan top-synthesis top-early top-placement top-floorplan reset-four-state; do
     if head -n 1 "$build/$name.result" 2>/dev/null | grep -q '^PASS  '; then
         passed=$((passed + 1))
