@@ -8,6 +8,7 @@ lassign $argv def_file settings_file
 
 # The plan
 set plan_utilization 0.62
+set plan_outline_rows 217
 set plan_aspect 2.0
 set plan_max_layer M6
 set plan_supply_layer M6
@@ -24,7 +25,7 @@ proc fault {text} { lappend ::faults $text }
 
 # Settings
 namespace eval settings { source [lindex $::argv 1] }
-foreach {name planned} [list utilization $plan_utilization aspect $plan_aspect max_routing_layer $plan_max_layer \
+foreach {name planned} [list outline_rows $plan_outline_rows aspect $plan_aspect max_routing_layer $plan_max_layer \
         supply_pin_layer $plan_supply_layer outer_ports $plan_outer_ports centre_port $plan_centre_port \
         macro_orientations $plan_macro_orientations keepouts $plan_keepouts] {
     if {[set settings::$name] ne $planned} {

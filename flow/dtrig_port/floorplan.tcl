@@ -1,4 +1,4 @@
-# Port partition floorplan: outline from the synthesized area, rows, tracks and pins
+# Port partition floorplan: the frozen outline, rows, tracks and pins
 
 source $::env(FLOW_DIR)/common/read.tcl
 source $::env(FLOW_DIR)/dtrig_port/settings.tcl
@@ -22,9 +22,7 @@ foreach inst [$block getInsts] {
 # The die is an exact 2:1 rectangle whose height is a whole number of rows; the core keeps a margin of
 # a few rows on every side for the pins and the ends of the straps.
 set margin [expr {$core_margin_rows * $row_height}]
-set core_need [expr {$cell_area / $utilization}]
-set height [expr {(6 * $margin + sqrt(4 * $margin ** 2 + 8 * $core_need)) / 4}]
-set height [expr {round($height / $row_height) * $row_height}]
+set height [expr {$outline_rows * $row_height}]
 set width [expr {$aspect * $height}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $width $height] \
@@ -35,6 +33,9 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $square_um}]
 puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, cells with scan %.1f um2 (%d flops), utilization %.1f%%" \
     $width $height $core_area $cell_area $flops [expr {100 * $cell_area / $core_area}]]
+if {$cell_area > $max_utilization * $core_area} {
+    error "floorplan: cells with scan fill more than [expr {100 * $max_utilization}]% of the frozen outline's core"
+}
 
 # Layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

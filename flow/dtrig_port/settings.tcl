@@ -1,7 +1,10 @@
 # Floorplan and layout settings of the port partition
 
 # Outline
-set utilization 0.62
+# The outline is frozen at 117.18 x 58.59 um (217 rows), which release 2.0 sized for 62% of its cells
+# with scan. The floorplan stops if the cells fill more than max_utilization of the core.
+set outline_rows 217
+set max_utilization 0.64
 set aspect 2.0
 set core_margin_rows 4
 set site asap7sc7p5t
