@@ -28,6 +28,7 @@ KINDS = [
     "scan: chain head buffers",
     "scan: scan_en tree",
     "port buffers",
+    "tie cells",
     "spare cells",
     "partitions",
     "macros",
@@ -53,6 +54,8 @@ NAMED = [
     ("scan: chain head buffers", r"^scan_in_buffer_\d+$", r"^BUF"),
     ("port buffers", r"^(input|output)\d+$", r"^BUF"),
     ("hold buffers", r"^hold\d+$", r"^BUF"),
+    # The flow gives each constant input a tie cell of its own, named after the instance it feeds.
+    ("tie cells", r"_\d+$", r"^TIE(HI|LO)x"),
     ("setup repair: buffers", r"^(rebuffer|split|clone)\d+$", None),
     ("setup repair: rebuilt logic", r"^remap\d+$", None),
     ("electrical repair: buffers", r"^(load_slew|max_length|max_cap|wire|fanout)\d+$", r"^BUF"),
