@@ -2078,7 +2078,7 @@ module dtrig_port_tb;
             expect_link_idle(where);
             if (which == 1) begin
                 wait_realigned();
-                set_window(0, 0, 16, 8);
+                set_window(0, 0, 16, 1);
             end
             frame = new();
             frame.width = 16;
@@ -2096,7 +2096,7 @@ module dtrig_port_tb;
         task test_lane_arming();
             int leads[$] = '{8, 10, 12};
             write_reg(REG_CTRL, 0);
-            set_window(0, 0, 16, 8);
+            set_window(0, 0, 16, 1);
             foreach (leads[i]) begin
                 staggered_burst(0, 0, leads[i], 420 + i);
             end
