@@ -2006,10 +2006,11 @@ module dtrig_port_tb;
             end
         endtask
 
-        // Each lane in turn falls behind the other three by up to 16 bytes after its 8th packet byte, and a
-        // clean burst follows. Each burst carries one line of 64 pixels into a 64 x 16 window.
+        // Each lane in turn falls behind the other three after its 8th packet byte, by 1 to 15 bytes and then
+        // by the full 16, and a clean burst follows. Each burst carries one line of 64 pixels into a 64 x 16
+        // window.
         task test_lane_lead();
-            int leads[$] = '{1, 8, 14, 15, 16};
+            int leads[$] = '{1, 8, 14, 15, 16, 16, 16, 16};
             int start[4] = '{0, 0, 0, 0};
             int zeros[4] = '{1, 1, 1, 1};
             bytes_t burst;
