@@ -132,6 +132,9 @@ module dtrig_port_tb;
     longint hold_from_word = -1;
     int     hold_length = 0;
     int     hold_left = 0;
+    longint hold_end_cycle = 0;
+    bit     record_words = 0;
+    longint word_cycles[$];
     bit     wake_before = 0;
     int     reset_cycles = 0;
     int     ecc_events = 0;
@@ -195,6 +198,9 @@ module dtrig_port_tb;
                 credits--;
             end
             words_sent++;
+            if (record_words) begin
+                word_cycles.push_back(core_cycle);
+            end
             partial_queue.push_back(wr_kind != KIND_END && wr_mask != 4'hF);
             scoreboard.word(wr_kind, wr_addr, wr_data, wr_mask);
         end
@@ -251,6 +257,9 @@ module dtrig_port_tb;
         if (hold_left > 0) begin
             hold_left--;
             wr_credit <= 0;
+            if (hold_left == 0) begin
+                hold_end_cycle = core_cycle;
+            end
         end else if (credits_owed > 0) begin
             wr_credit <= 1;
             credits_owed--;
@@ -1402,6 +1411,7 @@ module dtrig_port_tb;
             end
             checkpoint("window ends during a credit stall");
             check_counters();
+            credit_stall_release();
             test_full_rate();
         endtask
 
@@ -2300,6 +2310,42 @@ module dtrig_port_tb;
                                    start, response[31:0], written));
                 end
             end
+        endtask
+
+        //--------------------------------------------------------------------------------------------
+        // pipeline stalls
+
+        // The bank pair withholds its credits in mid-update until the port's queue is full and the
+        // pipeline stops with a backlog in the FIFO. Once the credits return, the 2 x 64 window must
+        // again send a full word every 6 cycles (two rows of 6 bytes at 2 bytes per cycle). A cycle lost
+        // at the restart would stay in the FIFO as 16 bits of backlog for the rest of a full-rate burst.
+        task credit_stall_release();
+            int first;
+            set_window(0, 0, 2, 64);
+            hold_length = 60;
+            hold_from_word = words_sent + 8;
+            word_cycles.delete();
+            record_words = 1;
+            update(90, 0, 1, 0, 63);
+            wait_quiet();
+            record_words = 0;
+            hold_from_word = -1;
+
+            first = 0;
+            while (first < word_cycles.size() && word_cycles[first] <= hold_end_cycle) begin
+                first++;
+            end
+            if (first == 0 || first + 6 > word_cycles.size() || word_cycles[first] - word_cycles[first - 1] < 20) begin
+                fail("credit hold: the port did not stop for the hold");
+            end else begin
+                for (int i = first + 1; i < first + 6; i++) begin
+                    if (word_cycles[i] - word_cycles[i - 1] > 6) begin
+                        fail($sformatf("credit hold: word %0d after the hold came %0d cycles after the one before",
+                                       i - first, word_cycles[i] - word_cycles[i - 1]));
+                    end
+                end
+            end
+            checkpoint("full words after a credit hold");
         endtask
 
         //--------------------------------------------------------------------------------------------
