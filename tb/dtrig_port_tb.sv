@@ -1217,6 +1217,7 @@ module dtrig_port_tb;
             send_frame(frame);
             checkpoint("frame after errors");
             check_counters();
+            corrected_header_in_stall();
         endtask
 
         //--------------------------------------------------------------------------------------------
@@ -2346,6 +2347,25 @@ module dtrig_port_tb;
                 end
             end
             checkpoint("full words after a credit hold");
+        endtask
+
+        // A VSS right behind a 0x2B waits two cycles for the window products, and meanwhile the
+        // corrected header two packets behind it waits at the framer output. It counts once.
+        task corrected_header_in_stall();
+            bytes_t burst;
+            int gap_percent;
+            gap_percent = driver.gap_percent;
+            driver.gap_percent = 0;
+            set_window(0, 0, 0, 0);
+            burst = {};
+            for (int i = 0; i < 16; i++) begin
+                burst = {burst, dcs_page(model.vc, i, i + 3), short_packet(model.vc, DT_VSS), short_packet(model.vc, DT_HSE)};
+                burst = {burst, flip_bit(short_packet(model.vc, DT_HSE), (5 * i) % 24)};
+            end
+            send_burst(burst);
+            driver.gap_percent = gap_percent;
+            checkpoint("corrected headers behind a waiting VSS");
+            check_reg(REG_ERRORS);
         endtask
 
         //--------------------------------------------------------------------------------------------
