@@ -15,19 +15,20 @@ constraints of each mode and corner, and the trunk plan) come from the hand-off 
 which is built from the final layouts of both levels and described in the Alcova-DTRIG hand-off
 set.
 
-Release 3.0 is built once, with the 1,250 MHz grade's constraints, and each grade signs the same
+Release 3.1 is built once, with the 1,250 MHz grade's constraints, and each grade signs the same
 layout off with its own configuration and record: ``dtrig_port`` and ``dtrig_top`` at 1,125 MHz,
 ``dtrig_port_1250`` and ``dtrig_top_1250`` at 1,250 MHz. Only the ``core_clk`` and ``lnk_clkN``
-periods differ between the grades. The outlines, pins, port budgets in ps and function stay as in
-release 2.0, with ``STATUS`` bit 1 now in the RTL, so every requirement at the pins below holds at
-both grades unless it names a period.
+periods differ between the grades. The outlines, pins and port budgets in ps stay as in release 2.0,
+and the function is that of the Alcova-DTRIG interface, whose rules for the video window end, the
+deskew, the lane start and the ring crossings' resets changed in release 3.1. Every requirement at
+the pins below holds at both grades unless it names a period.
 
-Measured figures are quoted from run 64, the clean build of commit a7a7634 (release 2.0), unless a
-table names another run, and are labelled as release 2.0's. Release 2.0 had only the 1,125 MHz
-grade, so every such figure belongs to it. Release 2.0 is the second base with the metal-only
-``STATUS`` change on its routed top, which kept every cell, the fill, the ports, pins and clock tree
-of the base (run record 012). The figures of release 3.0 at each grade are under Release 3.0 figures
-below.
+Each table of measured figures names its release and run. Release 3.1's build of record is run 92,
+the clean build of commit ebcb161. Tables labelled release 2.0 quote run 64, the clean build of
+commit a7a7634, at 1,125 MHz, the only grade of that release; they describe the supply grid, power
+and the timing model, whose make-up release 3.1 keeps. Release 2.0 is the second base with the
+metal-only ``STATUS`` change on its routed top (run record 012). The figures of release 3.1 at each
+grade are under Release 3.1 figures below.
 
 Outline and placement
 ---------------------
@@ -68,7 +69,9 @@ Pins
 ----
 
 Signal pins are on M3 along the north and south edges, where M3 carries no supply strap, and on M4
-along the east and west edges. The positions are those of run 41.
+along the east and west edges. The pin placer sets them inside the regions below by their
+connections, so they move when the netlist changes. The positions are those of release 3.1 (run
+92), and the hand-off LEF gives each one.
 
 .. list-table::
    :header-rows: 1
@@ -80,19 +83,19 @@ along the east and west edges. The positions are those of run 41.
    * - north
      - ``ppiN_rx_data[31:0]``, ``ppiN_rx_valid[3:0]``, ``ppiN_rx_active[3:0]``, ``lnk_clkN`` and
        ``lnk_rst_nN`` for N = 0 to 3
-     - over port N's outer pins, x 87.3 to 123.0 um for port 0 and one partition pitch (about
+     - over port N's outer pins, x 79.1 to 126.7 um for port 0 and one partition pitch (about
        119.3 um) further east for each next port
    * - south
      - the same for N = 4 to 7
      - at the same x as port N - 4
    * - east
      - ``tbase[47:0]``, ``trig_valid``, ``trig_port[2:0]``, ``trig_time[47:0]``
-     - y 71.2 to 100.6 um
+     - y 140.0 to 181.2 um
    * - west
      - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,
        ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``, ``scan_clk``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - y 86.3 to 128.3 um, ``core_clk`` at y 126.3 um
+     - y 86.3 to 140.0 um, ``core_clk`` at y 126.3 um
 
 Port budgets
 ~~~~~~~~~~~~
@@ -241,7 +244,7 @@ full height on M9, 1.6 um wide, with one VDD and one VSS strap every 25 um acros
 them lie an M8 and M9 mesh, M7 straps that land on the partitions' M6 pins, and M5 straps over the
 SRAMs, whose supply pins are M4 straps. A partition has 11 straps per rail on M6, 0.288 um wide at
 a 5.4 um pitch, running east to west over its whole width above M1 and M2 rails and M5 straps.
-These are the straps of runs 41 and 64. Release 3.0 adds a second M8 pair midway between the mesh
+These are the straps of runs 41 and 64. Releases 3.0 and 3.1 add a second M8 pair midway between the mesh
 pairs over each partition row (three over the north row, two over the south), for the 1,250 MHz
 grade's partition current, and both grades share them (Alcova-DTRIG specification, Power). M8 carries
 no signal, so the M7 tracks over the partitions are as before.
@@ -267,7 +270,7 @@ the assumed 3 mW each (48 mW), plus 7.2 mW that the SRAM's timing model gives on
 the two levels come to 1.53% on VDD and 1.53% on VSS, against the 2% limit. The activity comes
 from bench runs without cell delays, so glitch power is left out.
 
-In release 3.0 each grade's configuration names its workload, and the 1,250 MHz configurations run
+Each grade's configuration names its workload, and the 1,250 MHz configurations run
 it with ``+period_ns=0.8``. The partition bench scales ``lnk_clk`` with the core clock, so each
 partition counts at its own run's full link rate. The top bench keeps its links at 1777.8 ps, which
 the power check accepts as slower, so the top's own power at the 1,250 MHz grade is taken with its
@@ -300,30 +303,35 @@ Its plan gives the arrival at each gate and partition pin at SS and FF, and the 
 land within 15 ps of it (Alcova-DTRIG specification, Trunk plan). The plan is
 ``doc/trunk_plan.csv``, and it is part of the hand-off set.
 
-.. table:: Late clock arrivals with the 5% derate (release 2.0 at 1,125 MHz, run 64, own checks), ps
+.. table:: Late clock arrivals with the 5% derate (release 3.1, run 92, own checks), ps
 
    ==============================================  ==============  ==============  ==========
    point                                           SS              FF              limit
    ==============================================  ==============  ==============  ==========
-   compare gate clock pin                          204.5           127.4
-   pair 0 gate clock pin, fed early                141.8           88.9
-   other 15 gate clock pins                        249.1 to 260.7  156.6 to 166.5
-   gates and partition pins against the plan       within 3.1      within 2.6      15
-   partition ``core_clk`` pins                     279.9 to 290.6  177.0 to 183.5  spread 30
-   ``core_clk`` at the flops of both levels        449.9 to 484.6                  595 latest
-   skew over those flops                           34.8                            100
-   ``core_clk`` at the SRAM clock pins             456.1 to 477.5
-   ``lnk_clkN`` at the partition's flops, 8 ports  228.3 to 236.3                  350 latest
-   ``lnk_clkN`` skew inside one port               7.2                             80
+   compare gate clock pin                          211.2           132.1
+   pair 0 gate clock pin, fed early                147.0           92.5
+   pair 4 gate clock pin, fed early                139.5           86.0
+   other 14 gate clock pins                        256.9 to 272.0  161.6 to 175.2
+   gates and partition pins against the plan       within 7.7      within 5.8      15
+   partition ``core_clk`` pins                     289.1 to 302.7  182.0 to 192.6  spread 30
+   ``core_clk`` at the flops of both levels        458.9 to 506.1                  595 latest
+   skew over those flops                           47.1                            100
+   ``core_clk`` at the SRAM clock pins             462.4 to 485.7
+   ``lnk_clkN`` at the partition's flops, 8 ports  209.4 to 217.4                  350 latest
+   ``lnk_clkN`` skew inside one port               7.3                             80
    ==============================================  ==============  ==============  ==========
 
-33,361 of the 33,910 ``core_clk`` flops (98.38%) and all sixteen SRAMs are behind a regional gate;
+The plan that these are held to is the tree stage's of the same build (``doc/trunk_plan.csv``), in
+which the gates of pairs 0 and 4 are fed from the west repeater.
+
+33,095 of the 33,649 ``core_clk`` flops (98.35%) and all sixteen SRAMs are behind a regional gate;
 the flops count the spare flops, which are clocked like the registers around them. The enable of
-each gate, registered one cycle ahead beside it, keeps 324.6 to 514.8 ps of setup slack at SS at
-1,125 MHz and 143.1 to 235.0 ps of hold slack at FF. The trunk keeps its arrivals in ps, so at
-1,250 MHz these setup slacks are 89 ps smaller (Alcova-DTRIG specification, Enable path). The
-sign-off's clock figures count only the registers of the top, one mode at a time, and read 446.6 ps
-of latency and 157.1 ps of skew. That skew is the spread in shift, where the ring registers clock
+each gate, registered one cycle ahead beside it, keeps 300.2 to 509.2 ps of setup slack at SS at
+1,125 MHz and 140.3 to 248.9 ps of hold slack at FF (release 3.1, run 92). The trunk keeps its
+arrivals in ps, so at 1,250 MHz these setup slacks are 89 ps smaller (Alcova-DTRIG specification,
+Enable path). The sign-off's clock figures count only the registers of the top, one mode at a time,
+and read 456.3 ps of latency and 125.9 ps of skew (run 92 at 1,125 MHz). That skew is the spread in
+shift, where the ring registers clock
 100 to 150 ps ahead of the core registers (Alcova-DTRIG specification, Trunk plan).
 
 Timing results
@@ -333,27 +341,31 @@ The sign-off times each level on its extracted layout at SS, TT and FF in both m
 derates and the specification's uncertainty. The top's run takes each partition as its Liberty
 model, so the project's own check also times both levels flat, at SS and FF.
 
-.. table:: Worst slack (release 2.0 at 1,125 MHz, run 64, the base and the changed top alike), ps
+.. table:: Worst slack (release 3.1 at 1,125 MHz, run 92), ps
 
    ==================================  ========  ========  ========  =======  =======  =======
    level, mode, analysis               setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
    ==================================  ========  ========  ========  =======  =======  =======
-   partition, func, sign-off           44.1      211.8     263.3     28.0     16.3     10.0
-   partition, shift, sign-off          4,521.3   4,574.6   4,603.3   28.0     16.3     10.0
-   top, func, sign-off                 89.0      178.5     214.3     24.8     13.7     5.9
-   top, shift, sign-off                4,226.5   4,446.3   4,563.7   24.8     13.7     5.9
-   both levels flat, func, own check   40.2                215.4     25.4              6.3
-   both levels flat, shift, own check  4,229.4             4,567.2   25.4              6.3
+   partition, func, sign-off           144.4     236.2     278.2     27.3     17.4     10.8
+   partition, shift, sign-off          4,595.2   4,633.1   4,650.8   27.3     17.4     10.8
+   top, func, sign-off                 96.5      166.5     205.3     23.3     14.5     5.0
+   top, shift, sign-off                4,231.4   4,446.3   4,563.5   23.3     14.5     5.0
+   both levels flat, func, own check   90.7                206.2     23.1              6.1
+   both levels flat, shift, own check  4,234.6             4,567.6   23.1              6.1
    ==================================  ========  ========  ========  =======  =======  =======
 
-No path has negative slack. The worst flat setup path is the same one in each of the eight
-partitions, inside the framer. The top's worst sign-off setup path runs from a partition's scan
-output into a lockup latch in functional mode, where the latch borrows. At the outputs the sign-off
-reads a worst setup slack of 160.5 ps at SS (``trig_valid``) and a worst hold slack of 60.1 ps at
-FF (``trig_time[36]``). Paths that touch an SRAM are estimates, as explained under Memories.
+No path has negative slack. The partition's worst setup path is in the position stage's window
+products (``operand_dy`` into ``base_part``). The top's worst setup path, in sign-off and flat, runs
+from a bank pair's register along a scan hop buffered eleven times into a lockup latch in functional
+mode, where the latch opens on the falling edge; its worst hold paths at FF are scan hops inside a
+bank pair, from a register's output to the next register's scan input. Neither kind carries data
+while ``scan_en`` is 0. At the outputs the sign-off reads a worst setup slack of 213.0 ps at SS
+(``trig_time[34]``) and a worst hold slack of 52.6 ps at FF (``trig_time[16]``). Paths that touch an
+SRAM are estimates, as explained under Memories. The 1,250 MHz figures are under Release 3.1
+figures below.
 
-The links from the partitions' scan outputs carry nothing in functional mode, so release 3.0
-bounds them to 2 ns there, like the links into the partitions' scan inputs (Alcova-DTRIG
+The links from the partitions' scan outputs carry nothing in functional mode, so they are
+bounded to 2 ns there, like the links into the partitions' scan inputs (Alcova-DTRIG
 specification, Scan).
 
 Timing model of the block
@@ -383,12 +395,12 @@ standalone constraints of the hand-off set were read on the handed-off views of 
 and corner with no warning or error, and gave the sign-off's port slacks within 0.0 ps
 (``make handoff-check``).
 
-Release 3.0 figures
+Release 3.1 figures
 -------------------
 
-Release 3.0's one layout is signed off at each grade with that grade's periods, port budgets and
-workload. The tables hold the figures of its build of record by grade, with setup, power and IR
-drop at SS and hold at FF.
+Release 3.1's one layout is signed off at each grade with that grade's periods, port budgets and
+workload. The tables hold the figures of its build of record (run 92) by grade, with setup, power
+and IR drop at SS and hold at FF.
 
 .. list-table:: 1,125 MHz grade (``dtrig_port``, ``dtrig_top``)
    :header-rows: 1
@@ -399,11 +411,11 @@ drop at SS and hold at FF.
      - measured
    * - partition: setup, hold, power, static IR drop (sign-off)
      - setup and hold 0 ps, IR drop 0.5%, power none set
-     - setup +157.6 ps, hold +10.1 ps, power 8.35 mW, IR drop 0.20% (run 80)
+     - setup +144.4 ps, hold +10.8 ps, power 8.38 mW, IR drop 0.30%
    * - top: setup, hold, power, static IR drop (sign-off), and setup and hold flat across both
        levels (own check)
      - setup and hold 0 ps in both checks, IR drop 1.5%, power none set
-     - setup +156.8 ps, hold +7.0 ps, power 128.2 mW, IR drop 0.95% (run 80); flat +152.5 ps, +5.7 ps
+     - setup +96.5 ps, hold +5.0 ps, power 128.1 mW, IR drop 0.96%; flat +90.7 ps, +6.1 ps
 
 .. list-table:: 1,250 MHz grade (``dtrig_port_1250``, ``dtrig_top_1250``)
    :header-rows: 1
@@ -414,37 +426,40 @@ drop at SS and hold at FF.
      - measured
    * - partition: setup, hold, power, static IR drop (sign-off)
      - setup and hold 0 ps, IR drop 0.5%, power none set
-     - setup +68.7 ps, hold +10.1 ps, power 9.25 mW, IR drop 0.22% (run 80)
+     - setup +55.5 ps, hold +10.8 ps, power 9.28 mW, IR drop 0.33%
    * - top: setup, hold, power with its links at 90% of the full rate, static IR drop (sign-off),
        and setup and hold flat across both levels (own check)
      - setup and hold 0 ps in both checks, IR drop 1.5%, power none set
-     - setup +67.9 ps, hold +7.0 ps, power 135.8 mW with its links at 90% of the full rate, IR drop 1.05% (run 84); flat +63.6 ps, +5.7 ps
+     - setup @@T1250_SETUP@@ ps, hold @@T1250_HOLD@@ ps, power @@T1250_POWER@@ mW with its links at 90% of the
+       full rate, IR drop @@T1250_IR@@%; flat +44.0 ps, +6.1 ps
 
 What was run and what was not
 -----------------------------
 
-.. list-table:: Run on the layouts of run 64 (release 2.0)
+.. list-table:: Run on the layouts of run 92 (release 3.1)
    :header-rows: 1
    :widths: 60 40
 
    * - what
      - result
-   * - sign-off of the partition, all checks, both modes at SS, TT and FF
-     - SIGNOFF PASS, 27 checks passed, 7 not applicable
-   * - sign-off of the base top, all checks, both modes at SS, TT and FF
-     - SIGNOFF PASS, 29 checks passed, 5 not applicable
-   * - sign-off of the changed top, all checks, both modes at SS, TT and FF, with its frozen table
-       against the base and its goals
-     - SIGNOFF PASS, 30 checks passed, 4 not applicable; goals 9 of 9
+   * - sign-off of the partition at each grade, all checks, both modes at SS, TT and FF
+     - SIGNOFF PASS, 27 checks passed at 1,125 MHz and 27 at 1,250 MHz, 7 not applicable
+   * - sign-off of the top at each grade, all checks, both modes at SS, TT and FF
+     - SIGNOFF PASS, 29 checks passed at 1,125 MHz and @@T1250_N@@ at 1,250 MHz, 5 not applicable
+   * - the release bars, each configuration in a run of its own after the record
+     - @@RELEASE_ROW@@
    * - within the sign-off runs: the benches on the RTL and on the synthesized and final
        netlists, coverage, mutants, equivalence of the final netlist with the synthesized one and
        with the RTL, crossings, DRC, LVS, power and static IR drop
      - pass
-   * - own checks on both tops: flat timing, clock tree, trunk plan, gate enables, gated share,
-       SLVT share, worst paths, placed cells and spares
+   * - own checks on both levels: flat timing and gate enables at both grades, clock tree, trunk
+       plan, gated share, SLVT share, worst paths, placed cells and spares
      - pass, and each check fails on its bad input
-   * - scan shift simulation of the base's and the changed top's final netlists, all eight chains at
-       once, with the functional clocks running and the PPI, timebase and ring inputs toggling
+   * - the ring crossings' unit bench, with one crossing net 300 ps late, across 40 ring resets and
+       40 core resets at the port and at the ring master
+     - pass, no access that no request asked for
+   * - scan shift simulation of the top's final netlist, all eight chains at once, with the
+       functional clocks running and the PPI, timebase and ring inputs toggling
      - pass, no wrong cycle
    * - scan shift simulation of the partition's final netlist, its four chains with its three clock
        pins 50 to 350 ps behind ``scan_clk`` in two orders
@@ -464,9 +479,9 @@ The following was not run, or was run only in part:
 * an antenna check, since the kit has no antenna rules.
 * LVS with device extraction. The kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins, and at the top the partitions and SRAMs were traced to their pins only.
-* DRC of the whole die. The deck ran on 276 of the top's 1,377 windows and 36 of the partition's
-  72, and markers in rules that stock blocks also break (16 rules at the top, 9 in the partition)
-  were not judged.
+* DRC of the whole die. The deck ran on 266 of the top's 1,326 windows and 36 of the partition's
+  72 (run 92 at 1,125 MHz), and markers in rules that stock blocks also break (15 rules at the top,
+  11 in the partition) were not judged.
 * a crossing search in shift mode, and at the top a search inside the partitions, which the
   partition's run checks. Gray coding and the stability of crossing data are left to the benches.
 * equivalence in scan. The proofs hold ``scan_en`` at 0 and do not compare ``scan_out``.

@@ -946,7 +946,7 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
    * - 85
      - top, release bars at 1,250 MHz on run 80's build: signoff run signoff/dtrig_top_1250.toml --release, own output folder
      - bf9f311
-     - not finished: 24 checks passed by 14:59 UTC (lock to ir); routing, drc and mutants still running when the release was landed
+     - not finished: 24 checks passed by 14:59 UTC (lock to ir); routing, drc and mutants still running when the release was landed, and the run ended with that session; release 3.1 replaced the layout before it was run again
      - +67.9 (its slack check)
      - 0
      - +7.0
@@ -965,11 +965,90 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - model within 0.5 ps of the flat layout once derated
      - 013-speed-grade
-
+   * - 87
+     - partition mutants with the link, rate and ring repairs merged: signoff run signoff/dtrig_port.toml --only mutants
+     - ce7d39d
+     - mutants FAIL: 25 of 30 (bar 26), control pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - survivors in the write queue's room, the deskew bypass, the products' freshness and two in decode
+     - 014-function-repairs
+   * - 88
+     - both levels, first flow of the repaired RTL (working build)
+     - 0e35740
+     - partition routed; top stopped in its grid script
+     - -
+     - -
+     - -
+     - -
+     - -
+     - partition outline 117.72 x 58.86 um from its cell area, over the die-area goal of 6,866 um2
+     - 014-function-repairs
+   * - 89
+     - both levels with the partition's outline frozen at 217 rows (working build), then the own checks
+     - 132817a
+     - routed, GDS; own checks pass (placed-cell report after its tie-cell kind, ea83cba)
+     - +50.6 partition, +46.3 top (flow, 800 ps); flat +44.0
+     - 0
+     - +10.9 partition, +6.1 top
+     - 0
+     - 0 router violations
+     - partition 117.18 x 58.59 um, 62.4% at the floorplan
+     - 014-function-repairs
+   * - 90
+     - top mutants on the merged repairs: signoff run signoff/dtrig_top.toml --only mutants
+     - 0e35740
+     - mutants PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27 of 30, 17 of 20
+     - 014-function-repairs
+   * - 91
+     - partition mutants after the bench additions: signoff run signoff/dtrig_port.toml --only design,bench,coverage,mutants
+     - 45cd32e
+     - PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 30, 20 of 20; 99.82% of lines, 99.28% of branches
+     - 014-function-repairs
+   * - 92
+     - both levels, clean build of record of release 3.1: make signoff (first with --record --release, which the sign-off refuses, then with --record on the same build) on a fresh clone
+     - ebcb161
+     - routed, GDS; SIGNOFF PASS at dtrig_port (27), dtrig_top (29), dtrig_port_1250 (27), dtrig_top_1250 (@@T1250_N@@); @@CHECKS_SHORT@@
+     - +144.4 partition, +96.5 top at 1,125 MHz; +55.5 partition, @@T1250_SETUP@@ top at 1,250 MHz (sign-off)
+     - 0
+     - +10.8 partition, +5.0 top (FF)
+     - 0
+     - DRC and LVS pass
+     - top 61,819 cells, 9,095.5 um2, wire 1,174,095 um; partition 27,556 cells
+     - 014-function-repairs
+   * - 93
+     - landing checks: make test's script with an empty HOME on a fresh clone, pinned to 3 cores beside run 92
+     - ebcb161
+     - 15 of 15 steps passed in 2,399 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top mutants 27 of 30, 17 of 20; partition 28 of 30, 20 of 20
+     - 014-function-repairs
+@@RELEASE_ROWS@@
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
 commit d610f40, which applies release 1.2's patches to ``rtl/``; runs 59 to 69 use it, and apply
 the STATUS change's patch in ``eco/`` to copies of it. Release 3.0 lifts the freeze: runs 70 to 79
 use the RTL with that patch folded in (commit f995d76) and, from run 72 on, the read dating
 parameter and its assertion (commit 0e81f0d), which leave the netlist unchanged; runs 80 to 86
-are on commit e49ece5's build inputs.
+are on commit e49ece5's build inputs. Release 3.1 changes the RTL again for its function repairs:
+runs 87 to 91 are on the merged repairs as they landed, and runs 92 on are on commit ebcb161's build
+inputs.
