@@ -196,11 +196,12 @@ inverts at each flop. The chain order of each level is in its chain report in th
    ================  =========  ================  ============  ===================  ============
 
 In release 2.0, chain 4 holds the spare flop that the ``STATUS`` change used, so it is one flop
-longer than in the base, where every chain holds 1,350 top flops and inverts. In release 3.0 the
-flag is an ordinary flop of the top, stitched like the others: chain 0 holds 7,578 flops and the
-other seven 7,577 (run 80, its scan shift simulation). Unused spare flops are in no chain. A partition's four chains hold 1,557, 1,557, 1,557
-and 1,556 flops, with four lockup latches inside the partition. A full load of release 2.0's longest
-chain therefore takes 7,578 shift cycles, 75.8 us at 100 MHz. In shift the tester takes a fifth of
+longer than in the base, where every chain holds 1,350 top flops and inverts. From release 3.0 the
+flag is an ordinary flop of the top, stitched like the others. In release 3.1 chain 0 holds 7,545
+flops and the other seven 7,544 (run 92, its scan shift simulation), and a partition's four chains
+hold 1,549, 1,548, 1,549 and 1,548 flops, with four lockup latches inside the partition. Unused
+spare flops are in no chain. A full load of the longest chain therefore takes 7,545 shift cycles,
+75.5 us at 100 MHz. In shift the tester takes a fifth of
 the 10 ns cycle on each side. Inputs may change from 400 ps to 2 ns after the mean ``scan_clk``
 arrival at the registers, and outputs have 2 ns outside.
 
@@ -430,8 +431,8 @@ and IR drop at SS and hold at FF.
    * - top: setup, hold, power with its links at 90% of the full rate, static IR drop (sign-off),
        and setup and hold flat across both levels (own check)
      - setup and hold 0 ps in both checks, IR drop 1.5%, power none set
-     - setup @@T1250_SETUP@@ ps, hold @@T1250_HOLD@@ ps, power @@T1250_POWER@@ mW with its links at 90% of the
-       full rate, IR drop @@T1250_IR@@%; flat +44.0 ps, +6.1 ps
+     - setup +52.0 ps, hold +5.0 ps, power 135.7 mW with its links at 90% of the
+       full rate, IR drop 1.06%; flat +44.0 ps, +6.1 ps
 
 What was run and what was not
 -----------------------------
@@ -445,9 +446,9 @@ What was run and what was not
    * - sign-off of the partition at each grade, all checks, both modes at SS, TT and FF
      - SIGNOFF PASS, 27 checks passed at 1,125 MHz and 27 at 1,250 MHz, 7 not applicable
    * - sign-off of the top at each grade, all checks, both modes at SS, TT and FF
-     - SIGNOFF PASS, 29 checks passed at 1,125 MHz and @@T1250_N@@ at 1,250 MHz, 5 not applicable
+     - SIGNOFF PASS, 29 checks passed at 1,125 MHz and 29 at 1,250 MHz, 5 not applicable
    * - the release bars, each configuration in a run of its own after the record
-     - @@RELEASE_ROW@@
+     - SIGNOFF PASS at ``dtrig_top_1250`` (30 checks, the run record 18 of 18), ``dtrig_port`` (28, 16 of 16) and ``dtrig_port_1250`` (28, 16 of 16); the run at ``dtrig_top`` had not ended when the release was landed
    * - within the sign-off runs: the benches on the RTL and on the synthesized and final
        netlists, coverage, mutants, equivalence of the final netlist with the synthesized one and
        with the RTL, crossings, DRC, LVS, power and static IR drop
