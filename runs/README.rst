@@ -1023,8 +1023,8 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
    * - 92
      - both levels, clean build of record of release 3.1: make signoff (first with --record --release, which the sign-off refuses, then with --record on the same build) on a fresh clone
      - ebcb161
-     - routed, GDS; SIGNOFF PASS at dtrig_port (27), dtrig_top (29), dtrig_port_1250 (27), dtrig_top_1250 (@@T1250_N@@); @@CHECKS_SHORT@@
-     - +144.4 partition, +96.5 top at 1,125 MHz; +55.5 partition, @@T1250_SETUP@@ top at 1,250 MHz (sign-off)
+     - routed, GDS; SIGNOFF PASS at dtrig_port (27), dtrig_top (29), dtrig_port_1250 (27), dtrig_top_1250 (29); own checks, self-tests, ring reset bench, scan shift (top 7,545 + 7 x 7,544; partition 1,549, 1,548, 1,549, 1,548) and reset-x PASS
+     - +144.4 partition, +96.5 top at 1,125 MHz; +55.5 partition, +52.0 top at 1,250 MHz (sign-off)
      - 0
      - +10.8 partition, +5.0 top (FF)
      - 0
@@ -1042,7 +1042,51 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - top mutants 27 of 30, 17 of 20; partition 28 of 30, 20 of 20
      - 014-function-repairs
-@@RELEASE_ROWS@@
+   * - 94
+     - top, release bars at 1,250 MHz on run 92's build: signoff run signoff/dtrig_top_1250.toml --release, own output folder
+     - ebcb161
+     - SIGNOFF PASS, 30 passed, the run record 18 of 18
+     - +52.0
+     - 0
+     - +5.0
+     - -
+     - -
+     - power 135.7 mW (links at 90%), IR 1.06%
+     - 014-function-repairs
+   * - 95
+     - partition, release bars at 1,125 MHz on run 92's build: signoff run signoff/dtrig_port.toml --release, own output folder
+     - ebcb161
+     - SIGNOFF PASS, 28 passed, the run record 16 of 16
+     - +144.4
+     - 0
+     - +10.8
+     - -
+     - -
+     - power 8.38 mW, IR 0.30%
+     - 014-function-repairs
+   * - 96
+     - partition, release bars at 1,250 MHz on run 92's build: signoff run signoff/dtrig_port_1250.toml --release, own output folder
+     - ebcb161
+     - SIGNOFF PASS, 28, the run record 16 of 16
+     - +55.5
+     - 0
+     - +10.8
+     - -
+     - -
+     - power 9.28 mW, IR 0.33%
+     - 014-function-repairs
+   * - 97
+     - top, release bars at 1,125 MHz on run 92's build: signoff run signoff/dtrig_top.toml --release, own output folder
+     - ebcb161
+     - not finished: started at 02:57:25 UTC, still running when the release was landed
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 014-function-repairs
+
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
 commit d610f40, which applies release 1.2's patches to ``rtl/``; runs 59 to 69 use it, and apply
