@@ -220,7 +220,18 @@ checks passed, the run record 18 of 18), ``dtrig_port`` (run 95: SIGNOFF PASS, 2
 run record 16 of 16) and ``dtrig_port_1250`` (run 96: SIGNOFF PASS, 28 checks passed, the run record
 16 of 16). The release run of ``dtrig_top`` (run 97) started at 02:57:25 UTC and had not ended when
 the release was landed; the four record runs and the release runs, one whole sign-off at a time,
-took longer than the session left.
+took longer than the session left, and it was stopped before it ended. Run 98 ran it again on the
+same build, with nothing else in the build changed, from 03:45:55 to 04:48:09 UTC: SIGNOFF PASS, 30
+checks passed, the run record 18 of 18; its figures equal run 92's (setup +96.5 ps, hold +5.0 ps,
+128.1 mW).
+
+.. code-block:: text
+
+   run 98, signoff run signoff/dtrig_top.toml --release (excerpt of its summary)
+   PASS  drc          3 of 3 items passed, 2411 s
+   PASS  ir           2 of 2 items passed, 3205 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dtrig_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The landing checks (run 93: ``make test``'s script with an empty HOME on a fresh clone of ebcb161)
 passed 15 of 15 steps in 2,399 s, pinned to three cores beside run 92; the top's mutants took

@@ -1078,13 +1078,24 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
    * - 97
      - top, release bars at 1,125 MHz on run 92's build: signoff run signoff/dtrig_top.toml --release, own output folder
      - ebcb161
-     - not finished: started at 02:57:25 UTC, still running when the release was landed
+     - not finished: started at 02:57:25 UTC and stopped before it ended; run again as run 98
      - -
      - 0
      - -
      - -
      - -
      - -
+     - 014-function-repairs
+   * - 98
+     - top, release bars at 1,125 MHz on run 92's build, run 97 again: signoff run signoff/dtrig_top.toml --release, own output folder
+     - ebcb161
+     - SIGNOFF PASS, 30 passed, the run record 18 of 18
+     - +96.5
+     - 0
+     - +5.0
+     - -
+     - -
+     - power 128.1 mW, IR 0.96%
      - 014-function-repairs
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
