@@ -124,7 +124,8 @@ parasitics) at SS and FF, on three ports of each interface with every port at 0 
 runs with the 1,250 MHz grade's constraints. Every figure counts from the clock's edge, so the
 period drops out, and the 1,125 MHz grade gives the same table. Input setup and hold values agree
 to within 1 ps. The output arcs and the model's clock tree paths carry no derate, so the model must
-be derated like the design, 5% early and late on cells and nets. It then matches the flat delays to
-within 0.5 ps. Without the derate its late delays are up to 42 ps short and its early ones up to
-39 ps long at SS (22 and 21 ps at FF), the most on the ring outputs. No sampled path starts or ends
+be derated like the design, 5% early and late on cells and nets. On release 3.1's set (run 99) it
+then matches the flat delays to within 0.9 ps. Without the derate its late delays are up to 47 ps
+short and its early ones up to 44 ps long at SS (24 ps both ways at FF), the most on the ring
+outputs. No sampled path starts or ends
 at an SRAM, so none of these figures rests on the SRAM's typical-only model.

@@ -18,15 +18,16 @@ set.
 Release 3.1 is built once, with the 1,250 MHz grade's constraints, and each grade signs the same
 layout off with its own configuration and record: ``dtrig_port`` and ``dtrig_top`` at 1,125 MHz,
 ``dtrig_port_1250`` and ``dtrig_top_1250`` at 1,250 MHz. Only the ``core_clk`` and ``lnk_clkN``
-periods differ between the grades. The outlines, pins and port budgets in ps stay as in release 2.0,
+periods differ between the grades. The outlines, the pins' edge regions and the port budgets in ps
+stay as in release 2.0, while the top's pins moved inside their regions with the new netlist (Pins),
 and the function is that of the Alcova-DTRIG interface, whose rules for the video window end, the
 deskew, the lane start and the ring crossings' resets changed in release 3.1. Every requirement at
 the pins below holds at both grades unless it names a period.
 
 Each table of measured figures names its release and run. Release 3.1's build of record is run 92,
 the clean build of commit ebcb161. Tables labelled release 2.0 quote run 64, the clean build of
-commit a7a7634, at 1,125 MHz, the only grade of that release; they describe the supply grid, power
-and the timing model, whose make-up release 3.1 keeps. Release 2.0 is the second base with the
+commit a7a7634, at 1,125 MHz, the only grade of that release; they describe the supply grid and power,
+whose make-up release 3.1 keeps. Release 2.0 is the second base with the
 metal-only ``STATUS`` change on its routed top (run record 012). The figures of release 3.1 at each
 grade are under Release 3.1 figures below.
 
@@ -377,24 +378,24 @@ models, one corner a session, from constraints without an input driver. ``make h
 times it against the flat layout (both netlists and the flow's parasitics) on sample ports of every
 interface, with each port at 0 from its clock. The model's output arcs carry no derate, so the chip
 must derate the model by 5% late and early, as the block's own constraints do. With that derate it
-agrees with the layout within 1.0 ps.
+agrees with the layout within 0.9 ps.
 
-.. table:: Model against layout, largest difference on the sampled ports (release 2.0 at 1,125 MHz, run 67 on run 64's changed top), ps
+.. table:: Model against layout, largest difference on the sampled ports (release 3.1, run 99 on run 92's build, with the 1,250 MHz grade's constraints; figures count from the clock edge, so the 1,125 MHz grade gives the same), ps
 
    ========================  ===========  ========================  ===========  ========================
    interface, check          SS as built  SS with the 5% derate     FF as built  FF with the 5% derate
    ========================  ===========  ========================  ===========  ========================
-   PPI setup and hold        1.0          1.0                       0.9          0.9
+   PPI setup and hold        0.6          0.6                       0.5          0.5
    ``tbase`` setup and hold  0.0          0.0                       0.0          0.0
-   ``trig_*`` output delay   32.1         0.4                       19.1         0.5
+   ``trig_*`` output delay   29.7         0.5                       17.9         0.5
    ``ring_in*`` setup, hold  0.0          0.0                       0.0          0.0
-   ``ring_out*`` delay       43.8         0.9                       22.3         0.5
+   ``ring_out*`` delay       46.8         0.9                       24.0         0.5
    ========================  ===========  ========================  ===========  ========================
 
 No sampled path starts or ends at an SRAM, so none of these rests on the SRAM's typical model. The
 standalone constraints of the hand-off set were read on the handed-off views of each level, mode
-and corner with no warning or error, and gave the sign-off's port slacks within 0.0 ps
-(``make handoff-check``).
+and corner with no warning or error, and gave the sign-off's port slacks within 0.0 ps in 24 of 24
+runs at both grades (``make handoff-check``, run 99).
 
 Release 3.1 figures
 -------------------
@@ -465,6 +466,10 @@ What was run and what was not
    * - scan shift simulation of the partition's final netlist, its four chains with its three clock
        pins 50 to 350 ps behind ``scan_clk`` in two orders
      - pass, no wrong cycle
+   * - the hand-off set of both levels (run 99): the standalone constraints of both grades read on
+       the hand-off views, the check's self-test, the top's model against the flat layout
+     - 24 of 24 runs within 0.0 ps of the sign-off's port slacks; the self-test failed on its three
+       bad inputs; the model within 0.9 ps once derated
 
 The following was not run, or was run only in part:
 

@@ -234,8 +234,33 @@ checks passed, the run record 18 of 18; its figures equal run 92's (setup +96.5 
    SIGNOFF PASS dtrig_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The landing checks (run 93: ``make test``'s script with an empty HOME on a fresh clone of ebcb161)
-passed 15 of 15 steps in 2,399 s, pinned to three cores beside run 92; the top's mutants took
-2,399 s there.
+passed 15 of 15 steps in 2,399 s, pinned to three cores beside run 92; the top's mutants took 2,399
+s there. Run 100 ran ``.ci/run`` the same way on a fresh clone of 9afd04b (the documents of this
+release on ebcb161's build inputs), pinned to 11 of the 15 cores beside the hand-off run: 15 of 15
+steps in 859 s, the top's mutants 859 s of it. Neither was timed on an idle machine.
+
+Hand-off set
+------------
+
+Run 99 made the hand-off set of both levels from run 92's build with ``make handoff handoff-check
+handoff-selftest handoff-model`` and 4 threads. It began at 01:53 UTC beside the release runs, was
+stopped at 02:58 UTC while it wrote the standalone constraints, to leave the machine to run 97, and
+was resumed at 03:47 UTC; the stages it had finished were not built again, since their inputs had
+not changed. It ended at 05:41:26 UTC with exit status 0. The standalone constraints of both grades
+(``dtrig_port``, ``dtrig_port_1250``, ``dtrig_top`` and ``dtrig_top_1250``, each in both modes at SS,
+TT and FF) read clean on the hand-off views and gave each configuration's sign-off port slacks
+within 0.0 ps in 24 of 24 runs. The self-test failed on its three bad inputs. The top's model agreed
+with its flat layout within 0.9 ps once derated (the ring outputs at SS; 46.8 ps without the derate).
+
+.. code-block:: text
+
+   dtrig_port: 6 of 6 runs passed, largest difference 0.0 ps
+   dtrig_port_1250: 6 of 6 runs passed, largest difference 0.0 ps
+   dtrig_top: 6 of 6 runs passed, largest difference 0.0 ps
+   dtrig_top_1250: 6 of 6 runs passed, largest difference 0.0 ps
+   selftest handoff_sdc_missing: fault: wr_valid out setup: timed in only one of the two runs
+   selftest handoff_sdc_wrong: fault: wr_valid out setup: standalone slack 211.1 ps is -20.0 ps from the sign-off's
+   selftest handoff_sdc_unknown: fault: constraints: [WARNING STA-0366] port 'wr_valid_late' not found.
 
 What failed or went unchecked
 -----------------------------
@@ -252,5 +277,5 @@ What failed or went unchecked
 - The placed-cell report failed on the two tie cells (above); fixed in the report.
 - The first ``make signoff`` of run 92 asked for the record and the release bars at once, which the
   sign-off refuses; the release bars ran afterwards, each in a run of its own.
-- The hand-off set was not made again from this build.
+
 - The mend of the lane aligners' arming is not shown by a test at the pins on its own (see Link side).

@@ -1097,6 +1097,28 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - power 128.1 mW, IR 0.96%
      - 014-function-repairs
+   * - 99
+     - hand-off set of run 92's build at both grades: make handoff handoff-check handoff-selftest handoff-model, 4 threads (stopped at 02:58 UTC, resumed at 03:47 UTC)
+     - ebcb161
+     - written; standalone constraints of both grades within 0.0 ps of each configuration's sign-off port slacks in 24 of 24 runs; self-test failed on its 3 bad inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - model within 0.9 ps of the flat layout once derated
+     - 014-function-repairs
+   * - 100
+     - landing checks: .ci/run with an empty HOME on a fresh clone, pinned to 11 of the 15 cores beside run 99
+     - 9afd04b
+     - 15 of 15 steps passed in 859 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 014-function-repairs
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
