@@ -237,7 +237,10 @@ The landing checks (run 93: ``make test``'s script with an empty HOME on a fresh
 passed 15 of 15 steps in 2,399 s, pinned to three cores beside run 92; the top's mutants took 2,399
 s there. Run 100 ran ``.ci/run`` the same way on a fresh clone of 9afd04b (the documents of this
 release on ebcb161's build inputs), pinned to 11 of the 15 cores beside the hand-off run: 15 of 15
-steps in 859 s, the top's mutants 859 s of it. Neither was timed on an idle machine.
+steps in 859 s, the top's mutants 859 s of it. Run 101 ran it once more on a fresh clone of bac0f94
+(the documents of runs 98 to 100 added) with nothing else running on the machine: 15 of 15 steps in
+755 s (12 min 36 s), the top's mutants 754 s of it, within the 20 minutes that the README's targets
+allow.
 
 Hand-off set
 ------------

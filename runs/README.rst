@@ -1119,6 +1119,17 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - -
      - 014-function-repairs
+   * - 101
+     - landing checks: .ci/run with an empty HOME on a fresh clone, nothing else running on the machine
+     - bac0f94
+     - 15 of 15 steps passed in 755 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 014-function-repairs
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
