@@ -320,7 +320,11 @@ window pixel ends nothing. Partial and split updates (one 0x2C and any number of
 exactly one compare, once the rectangle is complete.
 
 At a window end the write combiner flushes every entry, and then sends one window-end word on the same
-channel, unless the window was a capture (see ``CTRL.capture``), which sends no window end.
+channel, unless the window was a capture (see ``CTRL.capture``), which sends no window end. Every word
+of a window leaves ahead of its window-end word and ahead of every word of the next window. The flush
+sends one word per cycle while the packets that follow go on being decoded; only a pixel of the next
+window, or its end, waits for it. Back-to-back short windows at the full link rate, within the bank's
+service rate, therefore lose no pixel.
 
 .. list-table:: Window-end word (``wr_kind`` = 2)
    :header-rows: 1

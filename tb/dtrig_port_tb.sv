@@ -2163,6 +2163,17 @@ module dtrig_port_tb;
             checkpoint("first 4 x 1 window");
             send_full_rate(memory_write_run(model.vc, 1, 216, 4, 201), "216 window ends at the full rate");
 
+            // an 8 x 1 window ended by every 0x3C at columns 2 to 5 or 1 to 4: two partial words
+            // and one window end each, flushed while the CRC and the next header go by
+            set_window(0, 0, 8, 1);
+            for (int first = 2; first > 0; first--) begin
+                update(230 + first, first, first + 3, 0, 0);
+                checkpoint($sformatf("first 8 x 1 window at columns %0d to %0d", first, first + 3));
+                send_full_rate(memory_write_run(model.vc, 1, 216, 4, 232 + first),
+                               $sformatf("216 window ends of two partial words at columns %0d to %0d", first,
+                                         first + 3));
+            end
+
             // back-to-back 0x2C, each loading the window, then one pixel at (63, 15) ends it
             set_window(0, 0, 64, 16);
             for (int i = 0; i < 3; i++) begin

@@ -1127,19 +1127,21 @@ module dtrig_top_tb;
         endtask
 
         // full-rate window ends and loads
-        // One burst at the full link rate on port 0 of 216 packets 0x3C, each filling the word of a
-        // 4 x 1 window and ending it. Every window end must leave the port, with no FIFO overflow.
+        // One burst at the full link rate on port 0 of 216 packets 0x3C of four pixels, each at
+        // columns first to first + 3 of a window width x 1, and each ending the window: one full
+        // word per packet at columns 0 to 3 of a 4 x 1 window, two partial words at columns 2 to
+        // 5 of an 8 x 1 window. Every window end must leave the port, with no FIFO overflow.
         // The engine decides at most one window per 10 cycles and the window ends come every 9.5,
         // so some are replaced at the pair. The pixels equal the captured reference and error
         // triggers are off, so no window may trigger.
-        task automatic full_rate_window_ends();
+        task automatic full_rate_window_ends(int first, int width);
             logic [31:0] result;
             logic [31:0] previous;
-            configure_port(0, 1, 0, 0, 0, 4, 1);
+            configure_port(0, 1, 0, 0, 0, width, 1);
             clear_errors(0);
             arm_ports(8'h01);
             set_capture(0);
-            build_rectangle(0, 0, 3, 0, 0);
+            build_rectangle(0, first, first + 3, 0, 0);
             build_memory_write(0, 0, 4, 61);
             close_burst(0);
             send_plans(8'h01);
@@ -1159,10 +1161,11 @@ module dtrig_top_tb;
                 repeat (200) @(posedge core_clk);
                 reg_read(TOP_NODE, port_figure(0, 24), result);
             end
-            $display("port 0 full-rate burst: %0d of 216 window ends compared, the others replaced at the pair",
-                     result[31:16]);
+            $display("port 0 full-rate burst at columns %0d to %0d: %0d of 216 window ends compared, the others replaced at the pair",
+                     first, first + 3, result[31:16]);
             if (result[31:16] == 0 || result[31:16] > 216 || result[RESULT_MISMATCH] || result[RESULT_TRIGGERED]) begin
-                fail($sformatf("RESULT of port 0 is 0x%0h after the full-rate burst", result));
+                fail($sformatf("RESULT of port 0 is 0x%0h after the full-rate burst at columns %0d to %0d", result,
+                               first, first + 3));
             end
             model.pending[0].delete();
             model.compared[0] = result[31:16];
@@ -2461,7 +2464,8 @@ module dtrig_top_tb;
             end
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
             partial_words();
-            full_rate_window_ends();
+            full_rate_window_ends(0, 4);
+            full_rate_window_ends(2, 8);
             sync_pulse_frames();
             capture_ended_by_vss();
         endtask

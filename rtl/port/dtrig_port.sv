@@ -411,6 +411,7 @@ module dtrig_port #(
         .busy                 (position_busy)
     );
 
+    logic        item_next;
     logic        item_valid;
     logic        item_pixel;
     logic [7:0]  item_addr;
@@ -444,6 +445,7 @@ module dtrig_port #(
         .position_area_ok   (position_area_ok),
         .position_error     (position_error),
         .position_overrun   (position_overrun),
+        .item_next          (item_next),
         .item_valid         (item_valid),
         .item_pixel         (item_pixel),
         .item_addr          (item_addr),
@@ -475,6 +477,7 @@ module dtrig_port #(
         .advance       (advance),
         .send_room     (send_room),
         .ready_next    (combiner_ready_next),
+        .item_ahead    (advance ? item_next : item_valid),
         .item_valid    (item_valid),
         .item_pixel    (item_pixel),
         .item_addr     (item_addr),

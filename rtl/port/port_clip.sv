@@ -24,6 +24,7 @@ module port_clip (
     input  logic        position_area_ok,
     input  logic        position_error,
     input  logic        position_overrun,
+    output logic        item_next,
     output logic        item_valid,
     output logic        item_pixel,
     output logic [7:0]  item_addr,
@@ -84,6 +85,13 @@ module port_clip (
         // a capture window ends. A capture window ended by the load or by either of those items
         // was therefore seen still armed, and the window the load opens must not be a capture.
         // At a load only end_sync can end a window.
+        // The item this cycle's position would give: a window pixel, a window end or a drop.
+        // A video window's last pixel is a window pixel, and a command window's end needs a
+        // pixel written before it, so the index and count sums stay off this term.
+        item_next = position_valid
+                    && (in_window || end_sync || window_drop
+                        || (!video && window_open && position_pixel && position_rect_end && count != 11'd0));
+
         capture_end  = position_valid && window_end && capture;
         capture_next = position_capture && !(end_sync && capture) && capture_ended == 2'd0;
     end
@@ -138,7 +146,7 @@ module port_clip (
             item_end_send <= 1'b0;
             item_end_word <= 25'd0;
         end else if (advance) begin
-            item_valid    <= position_valid && (in_window || window_end || window_drop);
+            item_valid    <= item_next;
             item_pixel    <= in_window;
             item_addr     <= index[9:2];
             item_slot     <= index[1:0];
@@ -159,6 +167,12 @@ module port_clip (
             if (advance) begin
                 capture_ended <= {capture_ended[0], capture_end};
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (item_next == (position_valid && (in_window || window_end || window_drop)));
         end
     end
 

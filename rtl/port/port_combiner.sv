@@ -3,8 +3,9 @@
 // use; a word whose four slots are written leaves at once. A window end flushes the
 // entries oldest first, one per cycle, and then sends the window-end word. At most
 // one word leaves per cycle, and only while the output queue has room. The pipeline
-// is held only while old entries remain to be flushed: an item taken in the cycle of
-// the window-end word finds the table empty, so it can only append.
+// is held only while old entries remain to be flushed and the next item is a pixel or
+// a window end; items that need no entry go by during the flush. An item taken in the
+// cycle of the window-end word finds the table empty, so it can only append.
 module port_combiner #(
     parameter int ENTRIES = 4
 ) (
@@ -13,6 +14,7 @@ module port_combiner #(
     input  logic         advance,
     input  logic         send_room,
     output logic         ready_next,
+    input  logic         item_ahead,
     input  logic         item_valid,
     input  logic         item_pixel,
     input  logic [7:0]   item_addr,
@@ -63,13 +65,14 @@ module port_combiner #(
 
     assign accept = advance && item_valid;
 
-    // held only while entries of the ended window remain
+    // held only while entries of the ended window remain and the next item needs the table
     assign single_full = (entry_addr[0] == item_addr)
                          && ((entry_mask[0] | (4'd1 << item_slot)) == 4'hF);
     assign empty_next  = (used == '0 && !(accept && item_pixel))
                          || (used == COUNT_BITS'(1)
                              && ((accept && item_pixel && single_full) || flush_entry));
-    assign ready_next  = !((accept && item_end) || (flushing && !flush_done)) || empty_next;
+    assign ready_next  = !((accept && item_end) || (flushing && !flush_done)) || empty_next
+                         || !item_ahead;
 
     // match and merge
     always_comb begin
@@ -188,6 +191,13 @@ module port_combiner #(
             entry_data[e]    <= next_data[e];
             entry_mask[e]    <= next_mask[e];
             entry_capture[e] <= next_capture[e];
+        end
+    end
+
+    // no item that needs the table is taken while entries of an ended window remain
+    always_ff @(posedge clk) begin
+        if (rst_n && flushing && used != '0) begin
+            assert (!accept);
         end
     end
 
