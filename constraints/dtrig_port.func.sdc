@@ -105,8 +105,9 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lnk_clk]
 
 # Link to ring
-# No path joins the link and ring clocks: no functional one, and the scan stitch keeps the two trees'
-# flops in separate chains, so no lockup latch joins them either.
+# No path joins the link and ring clocks: no functional one, and the scan stitch never lets a chain
+# pass from one of the two trees straight to the other (core_clk flops lie between), so no lockup
+# latch joins them either.
 
 # Ring to core crossings
 # Request and acknowledge toggles with held data, bounded to one core period so that the data has

@@ -163,28 +163,45 @@ proc settle_chain_end {order flops} {
     error "scan: no flop of $port can end the chain that ends on [lindex $order end]"
 }
 
+# No functional path joins lnk_clk and ring_clk, and the constraints time none, so no chain may
+# pass from one of their trees straight to the other. A column that holds flops of both puts the
+# first half of its core_clk flops between them and the second half after.
 set chains {}
 foreach column $columns {
-    set order {}
+    set groups {}
     foreach port $scan_clock_ports {
         set group {}
         foreach item $column {
             if {[lindex [dict get $flops [lindex $item 2 0]] 1] eq $port} { lappend group $item }
         }
-        lappend order {*}[serpentine $group $band]
+        dict set groups $port [serpentine $group $band]
+    }
+    set order {}
+    if {[llength [dict get $groups lnk_clk]] && [llength [dict get $groups ring_clk]]} {
+        set core [dict get $groups core_clk]
+        set half [expr {[llength $core] / 2}]
+        if {$half == 0} {
+            error "scan: a column holds lnk_clk and ring_clk flops and too few core_clk flops to part them"
+        }
+        lappend order {*}[dict get $groups lnk_clk] {*}[lrange $core 0 [expr {$half - 1}]] \
+            {*}[dict get $groups ring_clk] {*}[lrange $core $half end]
+        puts "scan: a column holds lnk_clk and ring_clk flops, parted by $half core_clk flops"
+    } else {
+        foreach port $scan_clock_ports {
+            lappend order {*}[dict get $groups $port]
+        }
     }
     lappend chains [settle_chain_end $order $flops]
 }
 
-# No functional path joins lnk_clk and ring_clk, and the constraints time none, so no chain may
-# pass from one of their trees to the other.
 foreach order $chains {
-    set ports {}
+    set previous ""
     foreach name $order {
-        dict set ports [lindex [dict get $flops $name] 1] 1
-    }
-    if {[dict exists $ports lnk_clk] && [dict exists $ports ring_clk]} {
-        error "scan: a chain holds both lnk_clk and ring_clk flops"
+        set port [lindex [dict get $flops $name] 1]
+        if {[lsort [list $previous $port]] eq {lnk_clk ring_clk}} {
+            error "scan: a chain passes from $previous to $port at $name"
+        }
+        set previous $port
     }
 }
 

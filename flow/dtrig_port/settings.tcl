@@ -34,7 +34,8 @@ set place_density 0.70
 # Scan chains
 set scan_chain_count 4
 # Chains visit the ports' flops in this order, so that each ends on a core_clk flop, the clock that
-# times scan_out in functional mode.
+# times scan_out in functional mode; a chain that meets both lnk_clk and ring_clk flops visits half
+# its core_clk flops between them (scan_stitch.tcl).
 set scan_clock_ports {lnk_clk ring_clk core_clk}
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_input_buffer BUFx2_ASAP7_75t_R
