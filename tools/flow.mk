@@ -60,7 +60,8 @@ $(eval $(call synthesis,dtrig_top,$(TOP_RTL),dtrig_port))
 PORT := $(BUILD)/dtrig_port
 PORT_ENV := FLOW_TOP=dtrig_port FLOW_SDC=$(CURDIR)/constraints/dtrig_port.func.sdc
 
-$(PORT)/floorplan.md5: $(PORT)/synth/netlist.v flow/dtrig_port/floorplan.tcl flow/dtrig_port/settings.tcl $(FLOW_COMMON) FORCE
+$(PORT)/floorplan.md5: $(PORT)/synth/netlist.v flow/dtrig_port/floorplan.tcl flow/dtrig_port/pins.tcl flow/dtrig_port/settings.tcl \
+    $(FLOW_COMMON) FORCE
 	mkdir -p $(@D)/logs
 	@$(stamp)
 $(PORT)/floorplan.odb: $(PORT)/floorplan.md5
