@@ -41,20 +41,26 @@ if {$cell_area > $max_utilization * $core_area} {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Pins
-# core_clk sits at the middle of the inner edge, under the trunk's leaf. The PPI group and its
-# clock take the outer edge, everything else the inner edge, and the short edges stay empty.
-set outer_names {}
-foreach pattern $outer_ports {
-    foreach port [get_ports $pattern] { lappend outer_names [get_full_name $port] }
+# core_clk sits at the middle of the inner edge, under the trunk's leaf. Every other signal pin stays
+# where release 3.1's build of record put it (pins.tcl, written from that layout), so that the
+# partition's abstract, and with it the top's pins and placement, do not move when the partition's
+# netlist changes. The PPI group and its clock are on the outer edge, everything else on the inner
+# edge, and the short edges are empty; the floorplan check holds the sides.
+source $::env(FLOW_DIR)/dtrig_port/pins.tcl
+place_pin -pin_name $centre_port -layer $pin_layer -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+set frozen_names {}
+foreach {name layer x y pin_width pin_height} $frozen_pins {
+    if {[get_ports -quiet $name] eq ""} {
+        error "pins: $name of pins.tcl is no port of the netlist"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height]
+    lappend frozen_names $name
 }
-set inner_names {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name ni $outer_names && $name ne $centre_port} { lappend inner_names $name }
+    if {$name ne $centre_port && $name ni $frozen_names} {
+        error "pins: $name has no place in pins.tcl"
+    }
 }
-place_pin -pin_name $centre_port -layer $pin_layer -location [list [expr {$width / 2}] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names $outer_names -region $outer_edge:*
-set_io_pin_constraint -pin_names $inner_names -region $inner_edge:*
-place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -corner_avoidance 2
 
 write_db $::env(FLOW_OUTPUT_DB)

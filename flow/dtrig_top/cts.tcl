@@ -119,9 +119,11 @@ set ring_net [lindex [lmap net $leaf_nets {$net getName}] end]
 
 # A gate whose tree came out later than the target, because global placement spread its registers
 # wide, is fed from an earlier point of the trunk through a buffer of its own at that point, which
-# drives the long wire to the gate, and the
-# levelling below then brings it back to the target. The trunk point is the latest one that, with
-# an estimate of the long wire's delay, still leaves a buffer's delay in hand.
+# drives the long wire to the gate, and the levelling below then brings it back to the target. The
+# points are tried latest first among those that an estimate of the long wire's delay puts early
+# enough with a margin in hand. The estimate is linear in the wire's length and falls short on the
+# longest wires (45 ps on 215 um from the root), so each feed is timed once built and kept only if
+# the gate's clock arrives as early as the branch needs; otherwise it is taken out again.
 set trunk_points {}
 foreach inst [$block getInsts] {
     if {[regexp {^trunk_(root|west_repeater|centre|half_\w+|column_\d+)$} [$inst getName]]} {
@@ -134,41 +136,59 @@ dict for {net_name sinks} $branch_sinks {
     set late [expr {[branch_mean $sinks] - $core_target}]
     if {$late <= $branch_delay_step / 2} continue
     set gate [[[$block findNet $net_name] getFirstOutput] getInst]
+    set gate_name [$gate getName]
     set clock_pin [$gate findITerm CLK]
-    set needed [expr {[arrival [$gate getName]/CLK] - $late - $early_feed_margin}]
-    set chosen ""
-    set chosen_arrival -1
+    set trunk_net [$clock_pin getNet]
+    set gate_arrival [arrival $gate_name/CLK]
+    set needed [expr {$gate_arrival - $late - $early_feed_margin}]
+    set candidates {}
     lassign [$gate getLocation] gate_x gate_y
     dict for {point point_arrival} $trunk_points {
         lassign [[$block findInst $point] getLocation] point_x point_y
         set distance [expr {(abs($point_x - $gate_x) + abs($point_y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
         set expected [expr {$point_arrival + $early_feed_wire * $distance}]
-        if {$expected <= $needed && $expected > $chosen_arrival} {
-            set chosen $point
-            set chosen_arrival $expected
+        if {$expected <= $needed} {
+            lappend candidates [list $expected $point]
         }
     }
-    if {$chosen eq ""} {
-        puts "cts: no trunk point is early enough for [$gate getName]"
-        continue
+    set chosen ""
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate expected point
+        set kept [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        $clock_pin disconnect
+        set feed [odb::dbNet_create $block trunk_feed_${early_feeds}_clk]
+        $feed setSigType CLOCK
+        $clock_pin connect $feed
+        set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] trunk_feed_$early_feeds]
+        [$buffer findITerm A] connect [[[$block findInst $point] findITerm Y] getNet]
+        [$buffer findITerm Y] connect $feed
+        $buffer setLocation {*}[[$block findInst $point] getLocation]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        estimate_parasitics -placement
+        set measured [arrival $gate_name/CLK]
+        if {$measured <= $gate_arrival - $late} {
+            $gate setDoNotTouch $kept
+            set chosen $point
+            incr early_feeds
+            puts [format "cts: gate %s fed from %s (%.1f ps estimated, %.1f ps timed), its branch was %.1f ps late" \
+                $gate_name $point $expected $measured $late]
+            break
+        }
+        puts [format "cts: gate %s not fed from %s: %.1f ps estimated, %.1f ps timed, %.1f ps needed" \
+            $gate_name $point $expected $measured [expr {$gate_arrival - $late}]]
+        $buffer setDoNotTouch 0
+        odb::dbInst_destroy $buffer
+        $clock_pin disconnect
+        odb::dbNet_destroy $feed
+        $clock_pin connect $trunk_net
+        $gate setDoNotTouch $kept
+        estimate_parasitics -placement
     }
-    set kept [$gate isDoNotTouch]
-    $gate setDoNotTouch 0
-    $clock_pin disconnect
-    set feed [odb::dbNet_create $block trunk_feed_${early_feeds}_clk]
-    $feed setSigType CLOCK
-    $clock_pin connect $feed
-    $gate setDoNotTouch $kept
-    set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] trunk_feed_$early_feeds]
-    [$buffer findITerm A] connect [[[$block findInst $chosen] findITerm Y] getNet]
-    [$buffer findITerm Y] connect $feed
-    $buffer setLocation {*}[[$block findInst $chosen] getLocation]
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    incr early_feeds
-    estimate_parasitics -placement
-    puts [format "cts: gate %s fed from %s (%.1f ps with its wire), its branch was %.1f ps late" [$gate getName] \
-        $chosen $chosen_arrival $late]
+    if {$chosen eq ""} {
+        puts [format "cts: no trunk point is early enough for %s, whose branch is %.1f ps late" $gate_name $late]
+    }
 }
 
 dict for {net_name sinks} $branch_sinks {
