@@ -133,12 +133,19 @@ $(TOP)/route.odb: $(TOP)/route.md5
 	    FLOW_REPORTS=reports,flow/common/detailed_route.tcl,route)
 	grep 'Number of violations' $(@D)/logs/route.log | tail -1
 
+# Timing repair on the routed layout's extraction (ECO)
+$(TOP)/eco.md5: $(TOP)/route.odb flow/dtrig_top/eco.tcl $(FLOW_REPAIR_HOOK) $(TOP_LAYOUT_COMMON) FORCE
+	@$(stamp)
+$(TOP)/eco.odb: $(TOP)/eco.md5
+	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=route.odb FLOW_OUTPUT_DB=eco.odb FLOW_REPORTS=reports,flow/dtrig_top/eco.tcl,eco)
+	cat $(@D)/reports/eco_timing.rpt
+
 # A failed extraction (a short left by the router) keeps the written layout for inspection and sign-off.
 .PRECIOUS: $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v
-$(TOP)/final.md5: $(TOP)/route.odb flow/common/finish.tcl $(TOP_LAYOUT_COMMON) FORCE
+$(TOP)/final.md5: $(TOP)/eco.odb flow/common/finish.tcl $(TOP_LAYOUT_COMMON) FORCE
 	@$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/final.md5
-	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=route.odb FLOW_OUTPUT_DB=final.odb FLOW_OUTPUT_DEF=final.def \
+	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=eco.odb FLOW_OUTPUT_DB=final.odb FLOW_OUTPUT_DEF=final.def \
 	    FLOW_OUTPUT_NETLIST=final.v FLOW_OUTPUT_SPEF=final.spef FLOW_REPORTS=reports,flow/common/finish.tcl,finish)
 	grep '^finish:' $(@D)/logs/finish.log
 	cat $(@D)/reports/final_timing.rpt
