@@ -140,6 +140,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 # points more SLVT, so 80 ps stays.
 set setup_margin 80
 set hold_margin 10
+# Repair on the routed layout's extraction aims for this much setup and hold slack at 800 ps
+set eco_setup_margin 20
+set eco_hold_margin 5
 # Repair gives the timebase input register (now) 30 ps of hold uncertainty, 20 ps over the clock's. Flat timing through the
 # partitions' own trees puts the core clock's mean arrival, which the tbase budget counts from,
 # 15 ps earlier than the top's view of the partitions does, and these paths lose about 5 ps from the
