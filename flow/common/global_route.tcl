@@ -11,6 +11,31 @@ set reports $::env(FLOW_REPORTS)
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+# Trunk nets (the top's trunk_* buffers) are routed first, on the trunk's layers and no longer than a
+# little over the span of their pins, so that congestion does not lead them round (settings)
+if {[info exists trunk_routing_layers]} {
+    set trunk_nets 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match trunk_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set units [[ord::get_db_block] getDbUnitsPerMicron]
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+        set_net_routing -layers $trunk_routing_layers -max_length [expr {$span * $trunk_length_factor + 2.0}] \
+            [get_nets [$net getName]]
+        incr trunk_nets
+    }
+    puts "groute: $trunk_nets trunk nets routed first on $trunk_routing_layers"
+}
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

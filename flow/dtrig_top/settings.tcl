@@ -47,6 +47,10 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set place_density 0.65
 
 # core_clk trunk
+# Global route takes the trunk's nets first, on these layers, and at most this factor (plus 2 um) over
+# the span of their pins. Without it release 3.2's first route led the east half 16% round.
+set trunk_routing_layers M6-M7
+set trunk_length_factor 1.1
 # Trunk cells are LVT. The root buffer drives the long wire to the first repeater, and the
 # compare gate, which sits at the centre, is brought level by a short chain.
 set trunk_root_buffer BUFx16f_ASAP7_75t_L
