@@ -14,6 +14,7 @@ SIGNOFF := signoff
 export PLATFORM_DIR
 export FLOW_DIR := $(CURDIR)/flow
 export FLOW_REPAIR_HOOK := $(CURDIR)/tools/hooks/repair.tcl
+export FLOW_ROUTING_HOOK := $(CURDIR)/tools/hooks/routing.tcl
 
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
@@ -114,7 +115,7 @@ $(PORT)/cts.odb: $(PORT)/cts.md5
 	cat $(@D)/reports/cts_timing.rpt
 
 # Global route and repair in functional mode, then shift hold on the routes
-$(PORT)/groute.md5: $(PORT)/cts.odb flow/common/global_route.tcl tools/hooks/repair.tcl flow/dtrig_port/settings.tcl constraints/dtrig_port.func.sdc \
+$(PORT)/groute.md5: $(PORT)/cts.odb flow/common/global_route.tcl tools/hooks/repair.tcl tools/hooks/routing.tcl flow/dtrig_port/settings.tcl constraints/dtrig_port.func.sdc \
         $(LAYOUT_COMMON) FORCE
 	@$(stamp)
 $(PORT)/groute.odb: $(PORT)/groute.md5

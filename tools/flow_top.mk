@@ -111,7 +111,8 @@ $(TOP)/cts.odb: $(TOP)/cts.md5
 route-top: $(TOP)/final.odb
 
 # Global route and repair in functional mode, then shift hold on the routes
-$(TOP)/groute.md5: $(TOP)/cts.odb flow/common/global_route.tcl tools/hooks/repair.tcl $(TOP_LAYOUT_COMMON) FORCE
+$(TOP)/groute.md5: $(TOP)/cts.odb flow/common/global_route.tcl tools/hooks/repair.tcl tools/hooks/routing.tcl \
+    $(TOP_LAYOUT_COMMON) FORCE
 	@$(stamp)
 $(TOP)/groute.odb: $(TOP)/groute.md5
 	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=cts.odb FLOW_OUTPUT_DB=groute.odb FLOW_REPORTS=reports,flow/common/global_route.tcl,groute)
@@ -134,7 +135,7 @@ $(TOP)/route.odb: $(TOP)/route.md5
 	grep 'Number of violations' $(@D)/logs/route.log | tail -1
 
 # Timing repair on the routed layout's extraction (ECO)
-$(TOP)/eco.md5: $(TOP)/route.odb flow/dtrig_top/eco.tcl $(FLOW_REPAIR_HOOK) $(TOP_LAYOUT_COMMON) FORCE
+$(TOP)/eco.md5: $(TOP)/route.odb flow/dtrig_top/eco.tcl $(FLOW_REPAIR_HOOK) $(FLOW_ROUTING_HOOK) $(TOP_LAYOUT_COMMON) FORCE
 	@$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.md5
 	$(call router,$(TOP_LAYOUT_ENV) FLOW_INPUT_DB=route.odb FLOW_OUTPUT_DB=eco.odb FLOW_REPORTS=reports,flow/dtrig_top/eco.tcl,eco)
