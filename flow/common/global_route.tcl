@@ -7,6 +7,8 @@ source $::env(FLOW_DIR)/common/constraints.tcl
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/timing_reports.tcl
+# Routing procedures of the router's own (tools/hooks)
+source $::env(FLOW_ROUTING_HOOK)
 set reports $::env(FLOW_REPORTS)
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -30,8 +32,7 @@ if {[info exists trunk_routing_layers]} {
         set units [[ord::get_db_block] getDbUnitsPerMicron]
         set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
-        set_net_routing -layers $trunk_routing_layers -max_length [expr {$span * $trunk_length_factor + 2.0}] \
-            [get_nets [$net getName]]
+        route_first [get_nets [$net getName]] $trunk_routing_layers [expr {$span * $trunk_length_factor + 2.0}]
         incr trunk_nets
     }
     puts "groute: $trunk_nets trunk nets routed first on $trunk_routing_layers"

@@ -10,16 +10,16 @@ source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/timing_reports.tcl
 set reports $::env(FLOW_REPORTS)
 
-# Repair settings of the router's own (tools/hooks)
+# Repair settings and routing procedures of the router's own (tools/hooks)
 source $::env(FLOW_REPAIR_HOOK)
+source $::env(FLOW_ROUTING_HOOK)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 
 # Global route prices a leaf's wire to an SRAM clock pin well above its routed value, so hold repair
 # there pads SRAM inputs that the routed clock does not need padded, and those paths can miss setup
 # after routing. This stage repairs against the extraction of the routed layout.
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+repair_routed $eco_setup_margin $eco_hold_margin [list -ext_model_file $platform/rcx_patterns.rules] \
+    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
 check_placement -verbose
 global_connect
 
