@@ -556,7 +556,7 @@ and an overrun in the same cycle as the clearing write leaves it set.
 two reads of ``TRIG_COUNT``. It is set in the cycle after ``trig_valid`` is high, for every trigger
 sent, and it stays set until a ring write to ``STATUS`` with bit 1 set takes effect on the core side.
 Bits 0 and 1 of such a write act independently, so writing 0x3 clears both and writing 0x1 or 0x2
-clears one. Releases 3.0 and 3.1 have the bit in their RTL. Release 2.0 has it only on its changed top, and its
+clears one. Releases 3.0 to 3.2 have the bit in their RTL. Release 2.0 has it only on its changed top, and its
 base and the releases before it read 0 in bit 1.
 
 .. list-table:: Requests that meet on ``STATUS.triggered``
@@ -624,11 +624,11 @@ port's last decided window was held off.
 
 Seen at the ports, a window whose trigger would assert ``trig_valid`` in cycle T + m is held off when
 m <= ``TRIG_HOLDOFF`` + 2, and triggers when m >= ``TRIG_HOLDOFF`` + 3. The decision comes two cycles
-before its ``trig_valid``. As built in releases 3.0 and 3.1, at both grades, the next decision follows a
+before its ``trig_valid``. As built in releases 3.0 to 3.2, at both grades, the next decision follows a
 trigger's decision by 10 cycles at the earliest, so m is never below 10. The values 1 to 7 therefore
 hold nothing off, and 8 is the smallest value that does: with 8, a window that would trigger at
 T + 10 is held off and one at T + 11 triggers. These figures are counted in cycles and are the same
-as in releases 1.2 and 2.0, because releases 3.0 and 3.1 add no stage to the compare pipeline.
+as in releases 1.2 and 2.0, because releases 3.0 to 3.2 add no stage to the compare pipeline.
 A held-off decision does not load the count, so a holdoff is never extended by the windows that it
 holds off.
 
@@ -738,7 +738,7 @@ its index is below W x H. A compared pixel mismatches when any channel differs b
 channel's ``TOL`` field. A window's decision is a trigger when ``TRIG_EN`` has its port and any of:
 a mismatch; a short video window (fewer pixels written than W x H); or, with ``TRIG_ERR_EN``, an
 error, FIFO overrun or bank overrun flag. The trigger follows the last read by at most 10 cycles (7
-as built in releases 3.0 and 3.1, at both grades), and ``trig_time`` is the timestamp at which the window end
+as built in releases 3.0 to 3.2, at both grades), and ``trig_time`` is the timestamp at which the window end
 reached its pair's pending slot. The engine decides one window at a time, so two triggers never meet
 in one cycle. A window that both mismatches and carries a flag gives one trigger, and ``RESULT``
 records every reason.

@@ -1130,6 +1130,171 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - -
      - 014-function-repairs
+   * - 102
+     - both levels' benches, fail-before and after: the port r3 run and the top windows run built in Verilator on release 3.1's RTL with the new benches, and every run of both benches on the mended RTL
+     - 95d18c8
+     - 3.1: port r3 15 errors (119 window ends missing, 1 FIFO overflow, twice), top windows 3 errors (ERRORS 0x01000000, WINDOWS 0x147 against 0x1be); mended: every run BENCH PASS, also with WC_ENTRIES = 2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 015-flush-rate
+   * - 103
+     - partition function checks: signoff run signoff/dtrig_port.toml --only lock,design,bench,coverage,mutants
+     - 95d18c8
+     - PARTIAL, 5 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28 of 30, 20 of 20; 99.82% of lines, 99.29% of branches
+     - 015-flush-rate
+   * - 104
+     - top function checks: signoff run signoff/dtrig_top.toml --only lock,design,bench,coverage,mutants
+     - 2118366
+     - PARTIAL, 5 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29 of 30, 17 of 20; 99.61%, 98.28%
+     - 015-flush-rate
+   * - 105
+     - both levels: make gds-port routed-views-port gds-top on a fresh clone, 8 threads
+     - 95d18c8
+     - stopped in the partition's scan stitch: a chain would hold both link and ring flops
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 015-flush-rate
+   * - 106
+     - both levels, flow as run 105
+     - 2118366
+     - routed; partition +44.4 / +11.2 (800 ps, flow); top missed setup after 2,182 hold buffers at global route
+     - -342.0 top (800 ps, flow)
+     - -43,112.8
+     - -35.4 (FF)
+     - 0
+     - 0 router violations
+     - -
+     - 015-flush-rate
+   * - 107
+     - top from the tree stage with the timed early feed
+     - 2118366 and the change of 790141a's tree stage
+     - global route -177.7 ps (a long wire in pair 7); stopped in detailed route
+     - -177.7 (global route)
+     - -685.6
+     - -
+     - -
+     - not routed
+     - -
+     - 015-flush-rate
+   * - 108
+     - both levels, partition pins held at release 3.1's places
+     - 790141a
+     - routed; partition +53.1 / +10.2; top pins and partition LEF pins equal to release 3.1's
+     - -23.0 top (800 ps, flow)
+     - -198.2
+     - +6.0 (FF)
+     - 0
+     - 0 router violations
+     - -
+     - 015-flush-rate
+   * - 109
+     - top with the routed timing repair stage; then make gds-port routed-views-port gds-top on fdc156f built nothing again
+     - fdc156f
+     - routed, repaired (two rounds kept), GDS
+     - +25.2 (800 ps, flow)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0 router violations
+     - -
+     - 015-flush-rate
+   * - 110
+     - trunk plan: make trunk-plan
+     - fdc156f
+     - plan written: partition pins 283 to 295 ps (SS)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 015-flush-rate
+   * - 111
+     - own checks on run 109's build: make -k checks checks-selftest reports reports-selftest report-spares scan-shift-port scan-shift-selftest reset-x, 4 threads
+     - fdc156f
+     - FAIL: trunk plan at SS, port 6's pin 16.1 ps off the plan (15 allowed); every other check and self-test passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 015-flush-rate
+   * - 112
+     - partition record sign-off: signoff run signoff/dtrig_port.toml --record, 11 threads (the partition's build is byte for byte that of run 115)
+     - fdc156f
+     - SIGNOFF PASS, 27 passed
+     - +147.1
+     - 0
+     - +10.1
+     - -
+     - DRC and LVS pass
+     - 27,567 cells, 4,281.3 um2, wire 117,735 um; 8.32 mW, IR 0.24%
+     - 015-flush-rate
+   * - 113
+     - top record sign-off on run 109's build
+     - fdc156f
+     - stopped unfinished once run 111's trunk miss was found
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 015-flush-rate
+   * - 114
+     - trunk calibration: make trunk-calibration on run 109's build
+     - fdc156f
+     - east half and column 2 routed 141 um and 182 um (122 um and 138 um on the west); largest difference at a plan point 15.9 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 015-flush-rate
+   * - 115
+     - top from global route with the trunk nets first (build copied from run 109's)
+     - 8279edb
+     - routed, repaired (one round kept), GDS; trunk within 5.9 ps of the plan (SS); partition files byte for byte as run 109's
+     - +37.2 (800 ps, flow)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 router violations
+     - -
+     - 015-flush-rate
+   * - 116
+     - rebuild after the routing commands moved into the hook (build copied from run 115's)
+     - d012a57
+     - final DEFs, netlists, SPEF and views byte for byte as run 115's; the GDS differs only in its dates
+     - +37.2 (800 ps, flow)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0 router violations
+     - -
+     - 015-flush-rate
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
@@ -1138,5 +1303,7 @@ the STATUS change's patch in ``eco/`` to copies of it. Release 3.0 lifts the fre
 use the RTL with that patch folded in (commit f995d76) and, from run 72 on, the read dating
 parameter and its assertion (commit 0e81f0d), which leave the netlist unchanged; runs 80 to 86
 are on commit e49ece5's build inputs. Release 3.1 changes the RTL again for its function repairs:
-runs 87 to 91 are on the merged repairs as they landed, and runs 92 on are on commit ebcb161's build
-inputs.
+runs 87 to 91 are on the merged repairs as they landed, and runs 92 to 101 are on commit ebcb161's
+build inputs. Release 3.2 changes the RTL once more for the window-end flush: runs 102 to 116 are on
+the commits they name, and runs 117 on are on commit 8279edb's build inputs, whose partition layout
+is byte for byte that of run 112's build.
