@@ -467,7 +467,7 @@ module dtrig_port #(
     logic [7:0]   send_addr;
     logic [119:0] send_data;
     logic [3:0]   send_mask;
-    logic         flushing;
+    logic         combiner_busy;
 
     port_combiner #(
         .ENTRIES (WC_ENTRIES)
@@ -492,7 +492,7 @@ module dtrig_port #(
         .send_addr     (send_addr),
         .send_data     (send_data),
         .send_mask     (send_mask),
-        .flushing      (flushing)
+        .busy          (combiner_busy)
     );
 
     // pipeline enable, registered from the next-cycle readiness of its three sources
@@ -622,7 +622,7 @@ module dtrig_port #(
         end else begin
             core_idle <= fifo_empty && !read_valid && !framer_busy
                          && !frame_valid && !decode_valid && !unpack_valid && !position_valid
-                         && !item_valid && !flushing && !position_busy && write_idle
+                         && !item_valid && !combiner_busy && !position_busy && write_idle
                          && !evt_ecc_err && !evt_crc_err && !count_fixed && !count_overrun
                          && !format_load && !capture_done && !window_sent && !ring_core_busy;
         end

@@ -1,11 +1,9 @@
-// Write combiner. Entries are kept in age order, oldest first. A pixel joins the
-// entry of its bank word, or takes a new entry, evicting the oldest when all are in
-// use; a word whose four slots are written leaves at once. A window end flushes the
-// entries oldest first, one per cycle, and then sends the window-end word. At most
-// one word leaves per cycle, and only while the output queue has room. The pipeline
-// is held only while old entries remain to be flushed and the next item is a pixel or
-// a window end; items that need no entry go by during the flush. An item taken in the
-// cycle of the window-end word finds the table empty, so it can only append.
+// Write combiner. Entries are kept in age order; a pixel joins the entry of its bank word or
+// takes a new one, evicting the oldest when all are in use, and a word whose four slots are
+// written leaves at once. A window end flushes its window's entries oldest first, one per cycle
+// while the output queue has room, and then sends the window-end word. Meanwhile the next
+// window's pixels go into entries of their own behind the ended window's, and a word of theirs
+// that fills up stays in its entry until the window-end word has left.
 module port_combiner #(
     parameter int ENTRIES = 4
 ) (
@@ -29,7 +27,7 @@ module port_combiner #(
     output logic [7:0]   send_addr,
     output logic [119:0] send_data,
     output logic [3:0]   send_mask,
-    output logic         flushing
+    output logic         busy
 );
 
     localparam int COUNT_BITS = $clog2(ENTRIES + 1);
@@ -40,46 +38,52 @@ module port_combiner #(
     logic [3:0]   entry_mask    [ENTRIES];
     logic         entry_capture [ENTRIES];
     logic [COUNT_BITS-1:0] used;
+    logic [COUNT_BITS-1:0] ended;
 
     logic         end_send;
     logic [24:0]  end_word;
+    logic         second_end;
+    logic         second_send;
+    logic [24:0]  second_word;
 
+    logic [7:0]   merged_addr  [ENTRIES];
+    logic [119:0] merged_table [ENTRIES];
+    logic [3:0]   merged_masks [ENTRIES];
+    logic         merged_capture [ENTRIES];
     logic [7:0]   next_addr    [ENTRIES];
     logic [119:0] next_data    [ENTRIES];
     logic [3:0]   next_mask    [ENTRIES];
     logic         next_capture [ENTRIES];
     logic [COUNT_BITS-1:0] next_used;
+    logic [COUNT_BITS-1:0] next_ended;
+    logic         next_flushing;
+    logic         next_second_end;
 
     logic         accept;
+    logic         take;
     logic         hit;
     logic [INDEX_BITS-1:0] hit_index;
+    logic         full_any;
+    logic [INDEX_BITS-1:0] full_index;
     logic [INDEX_BITS-1:0] remove_index;
     logic         remove;
     logic         append;
+    logic         merge;
     logic [119:0] merged_data;
     logic [3:0]   merged_mask;
     logic         flush_entry;
     logic         flush_done;
-    logic         single_full;
-    logic         empty_next;
+    logic         flushing;
 
     assign accept = advance && item_valid;
+    assign take   = accept && item_pixel;
 
-    // held only while entries of the ended window remain and the next item needs the table
-    assign single_full = (entry_addr[0] == item_addr)
-                         && ((entry_mask[0] | (4'd1 << item_slot)) == 4'hF);
-    assign empty_next  = (used == '0 && !(accept && item_pixel))
-                         || (used == COUNT_BITS'(1)
-                             && ((accept && item_pixel && single_full) || flush_entry));
-    assign ready_next  = !((accept && item_end) || (flushing && !flush_done)) || empty_next
-                         || !item_ahead;
-
-    // match and merge
+    // match among the entries of the open window, and merge
     always_comb begin
         hit       = 1'b0;
         hit_index = '0;
         for (int e = 0; e < ENTRIES; e++) begin
-            if (COUNT_BITS'(e) < used && entry_addr[e] == item_addr) begin
+            if (COUNT_BITS'(e) >= ended && COUNT_BITS'(e) < used && entry_addr[e] == item_addr) begin
                 hit       = 1'b1;
                 hit_index = INDEX_BITS'(e);
             end
@@ -94,7 +98,19 @@ module port_combiner #(
         end
     end
 
-    // what leaves and what changes
+    // oldest full word held back by a flush
+    always_comb begin
+        full_any   = 1'b0;
+        full_index = '0;
+        for (int e = ENTRIES - 1; e >= 0; e--) begin
+            if (COUNT_BITS'(e) < used && entry_mask[e] == 4'hF) begin
+                full_any   = 1'b1;
+                full_index = INDEX_BITS'(e);
+            end
+        end
+    end
+
+    // what leaves
     always_comb begin
         send_valid   = 1'b0;
         send_kind    = 2'd0;
@@ -103,9 +119,8 @@ module port_combiner #(
         send_mask    = 4'd0;
         remove       = 1'b0;
         remove_index = '0;
-        append       = 1'b0;
-        flush_entry  = flushing && send_room && (used != '0);
-        flush_done   = flushing && send_room && (used == '0);
+        flush_entry  = flushing && send_room && (ended != '0);
+        flush_done   = flushing && send_room && (ended == '0);
 
         if (flush_entry) begin
             send_valid = 1'b1;
@@ -118,55 +133,68 @@ module port_combiner #(
             send_valid = end_send;
             send_kind  = 2'd2;
             send_data  = {95'd0, end_word};
-            append     = accept && item_pixel;
-        end else if (accept && item_pixel) begin
-            if (hit) begin
-                if (merged_mask == 4'hF) begin
-                    send_valid   = 1'b1;
-                    send_kind    = {1'b0, item_capture};
-                    send_addr    = item_addr;
-                    send_data    = merged_data;
-                    send_mask    = 4'hF;
-                    remove       = 1'b1;
-                    remove_index = hit_index;
-                end
-            end else begin
-                append = 1'b1;
-                if (used == COUNT_BITS'(ENTRIES)) begin
-                    send_valid = 1'b1;
-                    send_kind  = {1'b0, entry_capture[0]};
-                    send_addr  = entry_addr[0];
-                    send_data  = entry_data[0];
-                    send_mask  = entry_mask[0];
-                    remove     = 1'b1;
-                end
+        end else if (!flushing && full_any && send_room) begin
+            send_valid   = 1'b1;
+            send_kind    = {1'b0, entry_capture[full_index]};
+            send_addr    = entry_addr[full_index];
+            send_data    = entry_data[full_index];
+            send_mask    = 4'hF;
+            remove       = 1'b1;
+            remove_index = full_index;
+            if (take && hit && hit_index == full_index) begin
+                send_kind = {1'b0, item_capture};
+                send_data = merged_data;
             end
+        end else if (!flushing && take && hit && merged_mask == 4'hF) begin
+            send_valid   = 1'b1;
+            send_kind    = {1'b0, item_capture};
+            send_addr    = item_addr;
+            send_data    = merged_data;
+            send_mask    = 4'hF;
+            remove       = 1'b1;
+            remove_index = hit_index;
+        end else if (!flushing && take && !hit && used == COUNT_BITS'(ENTRIES)) begin
+            send_valid = 1'b1;
+            send_kind  = {1'b0, entry_capture[0]};
+            send_addr  = entry_addr[0];
+            send_data  = entry_data[0];
+            send_mask  = entry_mask[0];
+            remove     = 1'b1;
         end
     end
 
+    assign merge  = take && hit && !(remove && remove_index == hit_index);
+    assign append = take && !hit;
+
+    // merge, close the gap of a removed entry, append
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
-            next_addr[e]    = entry_addr[e];
-            next_data[e]    = entry_data[e];
-            next_mask[e]    = entry_mask[e];
-            next_capture[e] = entry_capture[e];
+            merged_addr[e]    = entry_addr[e];
+            merged_table[e]   = entry_data[e];
+            merged_masks[e]   = entry_mask[e];
+            merged_capture[e] = entry_capture[e];
+            if (merge && INDEX_BITS'(e) == hit_index) begin
+                merged_table[e]   = merged_data;
+                merged_masks[e]   = merged_mask;
+                merged_capture[e] = item_capture;
+            end
+        end
+
+        for (int e = 0; e < ENTRIES; e++) begin
+            next_addr[e]    = merged_addr[e];
+            next_data[e]    = merged_table[e];
+            next_mask[e]    = merged_masks[e];
+            next_capture[e] = merged_capture[e];
         end
         next_used = used;
 
-        if (accept && item_pixel && hit && !remove) begin
-            next_data[hit_index]    = merged_data;
-            next_mask[hit_index]    = merged_mask;
-            next_capture[hit_index] = item_capture;
-        end
-
-        // close the gap of a removed entry
         if (remove) begin
             for (int e = 0; e < ENTRIES - 1; e++) begin
                 if (INDEX_BITS'(e) >= remove_index) begin
-                    next_addr[e]    = entry_addr[e + 1];
-                    next_data[e]    = entry_data[e + 1];
-                    next_mask[e]    = entry_mask[e + 1];
-                    next_capture[e] = entry_capture[e + 1];
+                    next_addr[e]    = merged_addr[e + 1];
+                    next_data[e]    = merged_table[e + 1];
+                    next_mask[e]    = merged_masks[e + 1];
+                    next_capture[e] = merged_capture[e + 1];
                 end
             end
             next_used = used - 1'b1;
@@ -185,6 +213,38 @@ module port_combiner #(
         end
     end
 
+    // flush state: the ended window's entries are the first `ended` of the table
+    always_comb begin
+        next_flushing   = flushing;
+        next_ended      = ended;
+        next_second_end = second_end;
+        if (flush_entry) begin
+            next_ended = ended - 1'b1;
+        end
+        if (accept && item_end) begin
+            if (flushing && !flush_done) begin
+                next_second_end = 1'b1;
+            end else begin
+                next_flushing = 1'b1;
+                next_ended    = next_used;
+            end
+        end else if (flush_done) begin
+            next_flushing   = second_end;
+            next_ended      = second_end ? used : '0;
+            next_second_end = 1'b0;
+        end
+    end
+
+    assign busy = flushing || full_any;
+
+    // A window end taken during a flush is held in second_end, and the pipeline then waits
+    // until the first window-end word has left. It also waits for the cycle of a window-end
+    // word when every entry is in use, since a pixel that misses would have to evict a word
+    // while the channel is taken.
+    assign ready_next = !(next_second_end
+                          || (next_flushing && next_ended == '0 && next_used == COUNT_BITS'(ENTRIES)))
+                        || !item_ahead;
+
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
             entry_addr[e]    <= next_addr[e];
@@ -194,28 +254,43 @@ module port_combiner #(
         end
     end
 
-    // no item that needs the table is taken while entries of an ended window remain
     always_ff @(posedge clk) begin
-        if (rst_n && flushing && used != '0) begin
-            assert (!accept);
+        if (!rst_n) begin
+            used        <= '0;
+            ended       <= '0;
+            flushing    <= 1'b0;
+            end_send    <= 1'b0;
+            end_word    <= 25'd0;
+            second_end  <= 1'b0;
+            second_send <= 1'b0;
+            second_word <= 25'd0;
+        end else begin
+            used       <= next_used;
+            ended      <= next_ended;
+            flushing   <= next_flushing;
+            second_end <= next_second_end;
+            if (accept && item_end && flushing && !flush_done) begin
+                second_send <= item_end_send;
+                second_word <= item_end_word;
+            end else if (accept && item_end) begin
+                end_send <= item_end_send;
+                end_word <= item_end_word;
+            end else if (flush_done && second_end) begin
+                end_send <= second_send;
+                end_word <= second_word;
+            end
         end
     end
 
+    // An item is taken only with room for a word, a second window end only while the
+    // first one's entries leave, and no pixel needs to evict during a flush.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            used     <= '0;
-            flushing <= 1'b0;
-            end_send <= 1'b0;
-            end_word <= 25'd0;
-        end else begin
-            used <= next_used;
-            if (accept && item_end) begin
-                flushing <= 1'b1;
-                end_send <= item_end_send;
-                end_word <= item_end_word;
-            end else if (flush_done) begin
-                flushing <= 1'b0;
-            end
+        if (rst_n) begin
+            assert (!accept || send_room);
+            assert (!(accept && second_end));
+            assert (!(accept && item_end && flushing && !flush_entry && !flush_done));
+            assert (!(flushing && take && !hit && used == COUNT_BITS'(ENTRIES) && !flush_entry));
+            assert (ended <= used);
         end
     end
 
