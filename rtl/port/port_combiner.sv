@@ -3,7 +3,7 @@
 // written leaves at once. A window end flushes its window's entries oldest first, one per cycle
 // while the output queue has room, and then sends the window-end word. Meanwhile the next
 // window's pixels go into entries of their own behind the ended window's, and a word of theirs
-// that fills up stays in its entry until the window-end word has left.
+// that fills up stays in its entry, to leave once it is the oldest.
 module port_combiner #(
     parameter int ENTRIES = 4
 ) (
@@ -63,8 +63,7 @@ module port_combiner #(
     logic         take;
     logic         hit;
     logic [INDEX_BITS-1:0] hit_index;
-    logic         full_any;
-    logic [INDEX_BITS-1:0] full_index;
+    logic         front_full;
     logic [INDEX_BITS-1:0] remove_index;
     logic         remove;
     logic         append;
@@ -98,17 +97,8 @@ module port_combiner #(
         end
     end
 
-    // oldest full word held back by a flush
-    always_comb begin
-        full_any   = 1'b0;
-        full_index = '0;
-        for (int e = ENTRIES - 1; e >= 0; e--) begin
-            if (COUNT_BITS'(e) < used && entry_mask[e] == 4'hF) begin
-                full_any   = 1'b1;
-                full_index = INDEX_BITS'(e);
-            end
-        end
-    end
+    // a full word kept through a flush leaves once it is the oldest entry
+    assign front_full = (used != '0) && (entry_mask[0] == 4'hF);
 
     // what leaves
     always_comb begin
@@ -133,19 +123,8 @@ module port_combiner #(
             send_valid = end_send;
             send_kind  = 2'd2;
             send_data  = {95'd0, end_word};
-        end else if (!flushing && full_any && send_room) begin
-            send_valid   = 1'b1;
-            send_kind    = {1'b0, entry_capture[full_index]};
-            send_addr    = entry_addr[full_index];
-            send_data    = entry_data[full_index];
-            send_mask    = 4'hF;
-            remove       = 1'b1;
-            remove_index = full_index;
-            if (take && hit && hit_index == full_index) begin
-                send_kind = {1'b0, item_capture};
-                send_data = merged_data;
-            end
-        end else if (!flushing && take && hit && merged_mask == 4'hF) begin
+        end else if (!flushing && take && hit && merged_mask == 4'hF
+                     && (!front_full || hit_index == '0)) begin
             send_valid   = 1'b1;
             send_kind    = {1'b0, item_capture};
             send_addr    = item_addr;
@@ -153,7 +132,8 @@ module port_combiner #(
             send_mask    = 4'hF;
             remove       = 1'b1;
             remove_index = hit_index;
-        end else if (!flushing && take && !hit && used == COUNT_BITS'(ENTRIES)) begin
+        end else if (!flushing && send_room
+                     && (front_full || (take && !hit && used == COUNT_BITS'(ENTRIES)))) begin
             send_valid = 1'b1;
             send_kind  = {1'b0, entry_capture[0]};
             send_addr  = entry_addr[0];
@@ -235,7 +215,7 @@ module port_combiner #(
         end
     end
 
-    assign busy = flushing || full_any;
+    assign busy = flushing || front_full;
 
     // A window end taken during a flush is held in second_end, and the pipeline then waits
     // until the first window-end word has left. It also waits for the cycle of a window-end
