@@ -476,6 +476,7 @@ module dtrig_port #(
         .rst_n         (core_reset_n),
         .advance       (advance),
         .send_room     (send_room),
+        .send_room_next (send_room_next),
         .ready_next    (combiner_ready_next),
         .item_ahead    (advance ? item_next : item_valid),
         .item_valid    (item_valid),
@@ -500,7 +501,7 @@ module dtrig_port #(
         if (!core_reset_n) begin
             advance <= 1'b1;
         end else begin
-            advance <= combiner_ready_next && send_room_next && position_ready_next;
+            advance <= combiner_ready_next && position_ready_next;
         end
     end
 

@@ -2,8 +2,8 @@
 // takes a new one, evicting the oldest when all are in use, and a word whose four slots are
 // written leaves at once. A window end flushes its window's entries oldest first, one per cycle
 // while the output queue has room, and then sends the window-end word. Meanwhile the next
-// window's pixels go into entries of their own behind the ended window's, and a word of theirs
-// that fills up stays in its entry, to leave once it is the oldest.
+// window's pixels go into entries of their own behind the ended window's. A word that fills up
+// while the channel is busy or taken by a flush stays in its entry, to leave once it is the oldest.
 module port_combiner #(
     parameter int ENTRIES = 4
 ) (
@@ -11,6 +11,7 @@ module port_combiner #(
     input  logic         rst_n,
     input  logic         advance,
     input  logic         send_room,
+    input  logic         send_room_next,
     output logic         ready_next,
     input  logic         item_ahead,
     input  logic         item_valid,
@@ -123,7 +124,7 @@ module port_combiner #(
             send_valid = end_send;
             send_kind  = 2'd2;
             send_data  = {95'd0, end_word};
-        end else if (!flushing && take && hit && merged_mask == 4'hF
+        end else if (!flushing && send_room && take && hit && merged_mask == 4'hF
                      && (!front_full || hit_index == '0)) begin
             send_valid   = 1'b1;
             send_kind    = {1'b0, item_capture};
@@ -217,13 +218,14 @@ module port_combiner #(
 
     assign busy = flushing || front_full;
 
-    // A window end taken during a flush is held in second_end, and the pipeline then waits
-    // until the first window-end word has left. It also waits for the cycle of a window-end
-    // word when every entry is in use, since a pixel that misses would have to evict a word
-    // while the channel is taken.
-    assign ready_next = !(next_second_end
-                          || (next_flushing && next_ended == '0 && next_used == COUNT_BITS'(ENTRIES)))
-                        || !item_ahead;
+    // A pixel waits for the channel only when it needs a new entry and every entry is in
+    // use; during a flush only the entry that the flush frees in that cycle can serve it.
+    // A window end taken during a flush is held in second_end, and the next item then waits
+    // until the first window-end word has left.
+    assign ready_next = !item_ahead
+                        || (!next_second_end
+                            && (next_used != COUNT_BITS'(ENTRIES)
+                                || (send_room_next && !(next_flushing && next_ended == '0))));
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
@@ -262,14 +264,13 @@ module port_combiner #(
         end
     end
 
-    // An item is taken only with room for a word, a second window end only while the
-    // first one's entries leave, and no pixel needs to evict during a flush.
+    // No pixel evicts without room or during a flush, no window end comes while a second one
+    // is held, and the ended window's entries are the oldest.
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!accept || send_room);
-            assert (!(accept && second_end));
-            assert (!(accept && item_end && flushing && !flush_entry && !flush_done));
+            assert (!(take && !hit && used == COUNT_BITS'(ENTRIES) && !send_room));
             assert (!(flushing && take && !hit && used == COUNT_BITS'(ENTRIES) && !flush_entry));
+            assert (!(accept && second_end));
             assert (ended <= used);
         end
     end
