@@ -129,6 +129,7 @@ module dtrig_port_tb;
     int     credit_timers[$];
     int     credits_owed = 0;
     int     service_left = 0;
+    bit     credits_at_once = 0;
     longint hold_from_word = -1;
     int     hold_length = 0;
     int     hold_left = 0;
@@ -220,7 +221,8 @@ module dtrig_port_tb;
 
     // The bank pair takes a full word per cycle and a partial word per two cycles, and frees the
     // word's queue slot when it starts on it; the credit follows one to three cycles later. A test
-    // can hold wr_credit low for hold_length cycles once hold_from_word words have been sent.
+    // can hold wr_credit low for hold_length cycles once hold_from_word words have been sent, and
+    // with credits_at_once every word's credit comes back in the next cycle.
     task automatic bank_pair_step();
         if (!core_rst_n) begin
             partial_queue.delete();
@@ -239,7 +241,10 @@ module dtrig_port_tb;
         if (service_left > 0) begin
             service_left--;
         end
-        if (service_left == 0 && partial_queue.size() > 0) begin
+        if (credits_at_once) begin
+            credits_owed += partial_queue.size();
+            partial_queue.delete();
+        end else if (service_left == 0 && partial_queue.size() > 0) begin
             service_left = partial_queue.pop_front() ? 2 : 1;
             credit_timers.push_back($urandom_range(1, 3));
         end
@@ -2183,6 +2188,93 @@ module dtrig_port_tb;
                 update(220 + i, 63, 63, 15, 15);
                 checkpoint($sformatf("window after %0d loads", packets[i]));
             end
+
+            // one long 0x2C through an 8 x 1 window
+            set_window(0, 0, 8, 1);
+            for (int first = 0; first < 3; first++) begin
+                long_update_at_full_rate(first, 0);
+                long_update_at_full_rate(first, 1);
+            end
+
+            six_line_windows();
+
+            // windows of two pixels, each ending while the last one's flush still waits
+            set_window(0, 0, 8, 1);
+            update(238, 1, 2, 0, 0);
+            checkpoint("first two-pixel window");
+            driver.gap_percent = 60;
+            send_burst(memory_write_run(model.vc, 0, 1, 200, 239));
+            driver.idle(12);
+            checkpoint("100 two-pixel windows");
+            driver.gap_percent = 0;
+            check_counters();
+        endtask
+
+        // One 0x2C of 1,364 pixels at the full rate through columns first to first + 3 of an 8 x 1
+        // window. The position wraps after every fourth pixel, so a window ends every 6 cycles, 341
+        // in all, and unless the columns start at 0 each leaves two partial words in the combiner
+        // while the next window's pixels come in. Every window has pixels of its own, so that a
+        // pixel merged into the wrong window shows.
+        task long_update_at_full_rate(int first, bit at_once);
+            pixels_t pixels;
+            logic [31:0] count_before;
+            logic [31:0] count_after;
+            int expected;
+            int errors;
+            string where;
+            where = $sformatf("one 0x2C through columns %0d to %0d, credits at the pair's rate", first,
+                              first + 3);
+            if (at_once) begin
+                where = $sformatf("one 0x2C through columns %0d to %0d, credits at once", first, first + 3);
+            end
+            update(240 + first, first, first + 3, 0, 0);
+            checkpoint($sformatf("first window of %s", where));
+            for (int window = 0; window < 341; window++) begin
+                pixels = {pixels, row(250 + window, first, 0, 4)};
+            end
+            read_reg(REG_WINDOWS, count_before);
+            expected = model.windows_sent + 341;
+            errors = scoreboard.errors;
+            credits_at_once = at_once;
+            send_full_rate(dcs_memory_write(model.vc, 0, pixels, 0), where);
+            credits_at_once = 0;
+            if (model.windows_sent != expected) begin
+                fail($sformatf("%s: the model ended %0d windows", where, model.windows_sent - expected + 341));
+            end
+            read_reg(REG_WINDOWS, count_after);
+            $display("%s: %0d of 341 window ends", where, 16'(count_after - count_before));
+
+            // After a miss the port is left with a window that the model does not know, so a core
+            // reset clears both before the next case.
+            if (scoreboard.errors != errors) begin
+                pulse_core_reset(16);
+                after_core_reset();
+                scoreboard.end_tolerant();
+                wait_realigned();
+                write_reg(REG_CTRL, 32'h01);
+                set_window(0, 0, 8, 1);
+            end
+        endtask
+
+        // Windows of six lines at columns 0 to 4 of an 8 x 6 window, each leaving six full and six
+        // partial words: the next window's first word fills up while the flush waits for credits,
+        // and the backlog must not grow with the burst.
+        task six_line_windows();
+            set_window(0, 0, 8, 6);
+            update(236, 0, 4, 0, 5);
+            checkpoint("first 8 x 6 window at columns 0 to 4");
+            send_full_rate(memory_write_run(model.vc, 0, 1, 900, 237),
+                           "one 0x2C of 30 windows with six full and six partial words each");
+        endtask
+
+        // the long 0x2C cases for builds at other combiner sizes
+        task test_flush_entries();
+            driver.gap_percent = 0;
+            write_reg(REG_CTRL, 32'h01);
+            set_window(0, 0, 8, 1);
+            long_update_at_full_rate(1, 0);
+            long_update_at_full_rate(1, 1);
+            six_line_windows();
             check_counters();
         endtask
 
@@ -2471,6 +2563,7 @@ module dtrig_port_tb;
             "reset_sweep": steps.test_reset_sweep();
             "ring": steps.test_ring();
             "workload": steps.test_workload();
+            "flush_entries": steps.test_flush_entries();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         steps.checkpoint("end of test");

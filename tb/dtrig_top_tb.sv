@@ -1173,6 +1173,96 @@ module dtrig_top_tb;
             reg_expect(0, WINDOWS, model.ports[0].window_ends, "WINDOWS");
         endtask
 
+        // One 0x2C of 1,364 pixels at columns first to first + 3 of an 8 x 1 window. The position
+        // wraps after every fourth pixel, so a window of two partial words ends every 6 cycles,
+        // 341 in all.
+        task automatic long_update_window_ends(int first);
+            configure_port(0, 1, 0, 0, 0, 8, 1);
+            clear_errors(0);
+            arm_ports(8'h01);
+            set_capture(0);
+            build_rectangle(0, first, first + 3, 0, 0);
+            build_memory_write(0, 0, 4, 62);
+            close_burst(0);
+            send_plans(8'h01);
+            wait_capture_done(8'h01);
+            build_memory_write(0, 0, 1364, 62);
+            close_burst(0);
+            burst_window_ends(341, $sformatf("one 0x2C through columns %0d to %0d", first, first + 3));
+        endtask
+
+        // 0x3C updates of 2 x height pixels at columns 1 and 2 of a 4 x height window. Each ends
+        // the window with one partial word per row in the combiner, all flushed at its window end.
+        task automatic flush_window_ends(int height, int packets);
+            configure_port(0, 1, 0, 0, 0, 4, height);
+            clear_errors(0);
+            arm_ports(8'h01);
+            set_capture(0);
+            build_format(0, 0);
+            build_rectangle(0, 1, 2, 0, height - 1);
+            build_memory_write(0, 0, 2 * height, 63);
+            close_burst(0);
+            send_plans(8'h01);
+            wait_capture_done(8'h01);
+            for (int i = 0; i < packets; i++) begin
+                build_memory_write(0, 1, 2 * height, 63);
+            end
+            close_burst(0);
+            burst_window_ends(packets, $sformatf("%0d 0x3C of a 4 x %0d window", packets, height));
+        endtask
+
+        // Port 0's planned burst, all of whose windows equal the captured reference, with error
+        // triggers off. Every window end must leave the port, with no FIFO overflow. The engine
+        // decides one window per 10 cycles, so at these rates some windows are replaced at the pair
+        // and are never compared, but none may mismatch or trigger.
+        task automatic burst_window_ends(int count, string what);
+            logic [31:0] result;
+            logic [31:0] previous;
+            logic [31:0] windows_before;
+            logic [31:0] windows;
+            trigger_t taken[$];
+            int failures_before;
+            failures_before = failures;
+            reg_read(0, WINDOWS, windows_before);
+            send_plans(8'h01);
+            check_equal($sformatf("window ends of %s in the model", what), model.pending[0].size(), count);
+
+            // the engine has finished once RESULT stays the same
+            previous = '1;
+            reg_read(TOP_NODE, port_figure(0, 24), result);
+            while (result != previous) begin
+                previous = result;
+                repeat (200) @(posedge core_clk);
+                reg_read(TOP_NODE, port_figure(0, 24), result);
+            end
+            reg_read(0, WINDOWS, windows);
+            $display("port 0 %s: %0d of %0d window ends out of the port, %0d compared", what,
+                     16'(windows - windows_before), count, result[31:16]);
+            if (result[31:16] == 0 || result[31:16] > count || result[RESULT_MISMATCH]
+                || result[RESULT_TRIGGERED]) begin
+                fail($sformatf("RESULT of port 0 is 0x%0h after %s", result, what));
+            end
+            model.pending[0].delete();
+            model.compared[0] = result[31:16];
+            check_errors(0);
+            check_equal("WINDOWS of port 0", windows, model.ports[0].window_ends);
+
+            // After a miss the port holds a window that the model does not know. A 0x2C in video
+            // mode drops it, and the next case arms the port again.
+            if (failures != failures_before) begin
+                reg_write(0, CTRL, 32'h0);
+                build_memory_write(0, 0, 0, 63);
+                close_burst(0);
+                send_plans(8'h01);
+                repeat (1500) @(posedge core_clk);
+                clear_errors(0);
+                reg_read(0, WINDOWS, windows);
+                model.ports[0].window_ends = windows[15:0];
+                take_triggers(0, taken);
+                model.trigger_count += taken.size();
+            end
+        endtask
+
         // ring read racing a core reset
         // A minimum core reset starts 0 to 79 core cycles after the last byte of an ID read has
         // reached the master. The response carries ID or an error.
@@ -2466,6 +2556,10 @@ module dtrig_top_tb;
             partial_words();
             full_rate_window_ends(0, 4);
             full_rate_window_ends(2, 8);
+            long_update_window_ends(2);
+            flush_window_ends(6, 96);
+            flush_window_ends(8, 75);
+            flush_window_ends(4, 133);
             sync_pulse_frames();
             capture_ended_by_vss();
         endtask
