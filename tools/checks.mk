@@ -22,10 +22,10 @@ TRUNK_CORNERS = SS $(if $(shell awk -F, 'NR > 1 && $$4 != ""' $(CHECK_PLAN) 2>/d
 
 .PHONY: checks checks-selftest check-flat-timing check-clock-tree check-trunk-plan check-gate-enable \
     trunk-plan trunk-calibration \
-    check-gated-share check-slvt-share check-ring-reset $(FLAT_RUNS:%=flat-timing-%)
+    check-gated-share check-slvt-share check-ring-reset check-flush-entries $(FLAT_RUNS:%=flat-timing-%)
 
 checks: check-flat-timing check-clock-tree check-trunk-plan check-gate-enable check-gated-share check-slvt-share \
-    check-ring-reset checks-1125
+    check-ring-reset check-flush-entries checks-1125
 
 # The checks where the period enters, again at the 1,125 MHz grade, in a folder of their own
 .PHONY: checks-1125
@@ -125,6 +125,31 @@ check-ring-reset:
 	test "$$(cat $(CHECKS)/ring_reset/status)" = 0 && grep -q '^RING RESET PASS' $(CHECKS)/ring_reset/sim.log \
 	    || { tail -20 $(CHECKS)/ring_reset/sim.log; echo "ring reset: FAIL"; exit 1; }
 	@echo "ring reset: PASS"
+
+# The port bench's long 0x2C through columns 1 to 4 (+test=flush_entries) in poppy, with the partition
+# built at every combiner size it takes. Sign-off builds the bench as it stands, so each size runs a
+# copy of the bench whose instance sets WC_ENTRIES. One line a size, with the window ends that left
+# the port with credits at the pair's rate and at once.
+FLUSH_ENTRIES := 2 3 4 5 6 7 8
+FLUSH_SOURCES = $(abspath $(PORT_RTL) tb/dsi_pkg.sv model/dtrig_port_model.sv)
+
+check-flush-entries:
+	@mkdir -p $(CHECKS)/flush_entries; rm -f $(CHECKS)/flush_entries.rpt; status=0; \
+	for entries in $(FLUSH_ENTRIES); do \
+	    dir=$(abspath $(CHECKS))/flush_entries/$$entries; mkdir -p $$dir; \
+	    sed "s/^\( *\)dtrig_port dut (/\1dtrig_port #(.WC_ENTRIES($$entries)) dut (/" tb/dtrig_port_tb.sv \
+	        > $$dir/dtrig_port_tb.sv; \
+	    grep -q "WC_ENTRIES($$entries)) dut (" $$dir/dtrig_port_tb.sv \
+	        || { echo "flush entries: no instance 'dtrig_port dut (' in tb/dtrig_port_tb.sv"; exit 1; }; \
+	    printf '%s\n' $(FLUSH_SOURCES) $$dir/dtrig_port_tb.sv > $$dir/files.f; \
+	    (cd $$dir && poppy sim --timescale 1ns/1ps --threads 2 --build-threads 2 -f files.f --top dtrig_port_tb \
+	        +test=flush_entries > sim.log 2>&1); code=$$?; \
+	    ends=$$(grep -o '[0-9]* of 341 window ends' $$dir/sim.log | cut -d' ' -f1 | paste -sd/ -); \
+	    if [ $$code = 0 ] && grep -q '^BENCH PASS' $$dir/sim.log; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	    echo "WC_ENTRIES $$entries: $${ends:-no} of 341 window ends: $$verdict" | tee -a $(CHECKS)/flush_entries.rpt; \
+	done; \
+	if [ $$status = 0 ]; then echo "flush entries: PASS"; else echo "flush entries: FAIL"; fi \
+	    | tee -a $(CHECKS)/flush_entries.rpt; exit $$status
 
 # Each check fed a bad input must fail, and fail with the line named here: case, make words, line.
 SELFTEST = $(CHECKS)/selftest
