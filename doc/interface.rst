@@ -319,12 +319,13 @@ that at least one window pixel was written since the last window end. A rectangl
 window pixel ends nothing. Partial and split updates (one 0x2C and any number of 0x3C) therefore give
 exactly one compare, once the rectangle is complete.
 
-At a window end the write combiner flushes every entry, and then sends one window-end word on the same
-channel, unless the window was a capture (see ``CTRL.capture``), which sends no window end. Every word
-of a window leaves ahead of its window-end word and ahead of every word of the next window. The flush
-sends one word per cycle while the packets that follow go on being decoded; only a pixel of the next
-window, or its end, waits for it. Back-to-back short windows at the full link rate, within the bank's
-service rate, therefore lose no pixel.
+At a window end the write combiner flushes the window's entries, and then sends one window-end word
+on the same channel, unless the window was a capture (see ``CTRL.capture``), which sends no window
+end. Every word of a window leaves ahead of its window-end word and ahead of every word of the next
+window. The flush sends one word per cycle while the packets that follow go on being decoded and the
+next window's pixels are combined, and only the next window's own end waits until the window-end
+word has left. Back-to-back short windows at the full link rate, within the bank's service rate,
+therefore lose no pixel.
 
 .. list-table:: Window-end word (``wr_kind`` = 2)
    :header-rows: 1
@@ -355,12 +356,12 @@ Write channel
 
 Each pixel in the window becomes a write of its bank word with its slot's bit set in ``wr_mask``.
 The combiner holds ``WC_ENTRIES`` words, each with its address and mask. A pixel for a word already
-held joins it. A word whose four slots are written is sent at once as a full word. When a pixel needs a
-new entry and none is free, the oldest entry is sent (eviction). Entries are sent oldest first.
-Words of different bank addresses may leave in any order, and the words of one address leave in the
-order of its pixels. The channel sends a word only with a credit. The partition starts with 4 credits
-after reset (the depth of the bank pair's queue), spends one per word and regains one per
-``wr_credit`` pulse.
+held joins it. A word whose four slots are written is sent as a full word, at once when the channel
+has room, and otherwise once it is the oldest entry. When a pixel needs a new entry and none is
+free, the oldest entry is sent (eviction). Entries are sent oldest first. Words of different bank
+addresses may leave in any order, and the words of one address leave in the order of its pixels. The
+channel sends a word only with a credit. The partition starts with 4 credits after reset (the depth
+of the bank pair's queue), spends one per word and regains one per ``wr_credit`` pulse.
 
 ``wr_kind`` is 0 in compare mode and 1 for a capture window. Each slot written carries the pixel's 30
 bits, and the slots of a partial word that are not written are 0. The top sets the written flag (bit 30
@@ -812,9 +813,10 @@ registered idle must also be high before its gate closes.
      - nothing queued, output register fired
 
 ``core_idle`` is high only when every pipeline valid is clear, the FIFO read side is empty, every
-credit is home, no window end, flush or event is pending, the ring crossing has no request, the core
-side is out of reset, and every valid and pulse output is low. Combiner entries waiting for more
-pixels of an open window may stay. A stopped region's outputs hold 0.
+credit is home, no window end, flush or event is pending, no full word is the combiner's oldest
+entry, the ring crossing has no request, the core side is out of reset, and every valid and pulse
+output is low. Combiner entries of an open window may stay, among them a full word behind partial
+ones. A stopped region's outputs hold 0.
 
 Scan
 ----
