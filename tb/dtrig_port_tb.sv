@@ -1000,6 +1000,15 @@ module dtrig_port_tb;
             update(34, 4, 23, 2, 13);
             checkpoint("partial and oversized updates");
 
+            // A second 0x2C restarts one column from its first row while the combiner holds a
+            // partial word for each of the window's eight rows, so its first pixel joins the oldest
+            // entry of a full table. The rectangle's last row lies below the window.
+            burst = {dcs_column(model.vc, 10, 10), dcs_page(model.vc, 4, 12)};
+            burst = {burst, dcs_memory_write(model.vc, 0, rectangle(42, 10, 10, 4, 11), 0)};
+            burst = {burst, dcs_memory_write(model.vc, 0, rectangle(43, 10, 10, 4, 12), 0)};
+            send_burst(burst);
+            checkpoint("column written again through a full combiner");
+
             // an update that touches no window pixel ends nothing
             update(35, 30, 33, 0, 1);
             checkpoint("update outside the window");
