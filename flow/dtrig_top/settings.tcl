@@ -144,8 +144,11 @@ set port_buffer BUFx2_ASAP7_75t_R
 # points more SLVT, so 80 ps stays.
 set setup_margin 80
 set hold_margin 10
-# Repair on the routed layout's extraction aims for this much setup and hold slack at 800 ps
-set eco_setup_margin 20
+# Repair on the routed layout's extraction aims for this much setup and hold slack at 800 ps. The
+# trigger outputs are timed from the mean core_clk flop arrival, which here counts the top's own flops
+# (427 ps at SS) and across both levels also the partitions' (405 ps), so flat timing reads them about
+# 22 ps tighter than this stage does. At 20 ps they ended at -0.8 ps flat; 45 ps leaves +25.3 ps.
+set eco_setup_margin 45
 set eco_hold_margin 5
 # Repair gives the timebase input register (now) 30 ps of hold uncertainty, 20 ps over the clock's. Flat timing through the
 # partitions' own trees puts the core clock's mean arrival, which the tbase budget counts from,
