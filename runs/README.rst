@@ -1295,15 +1295,281 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - 0 router violations
      - -
      - 015-flush-rate
+   * - 117
+     - top, record sign-off at 1,125 MHz (``dtrig_top``)
+     - 8279edb
+     - SIGNOFF PASS, 29 passed; mutants 27 of 30, 17 of 20
+     - +125.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 9,188.5 um2, 127.7 mW
+     - 015-flush-rate
+   * - 118
+     - port, record sign-off at 1,250 MHz (``dtrig_port_1250``)
+     - 8279edb
+     - SIGNOFF PASS, 27 passed
+     - +58.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 9.22 mW
+     - 015-flush-rate
+   * - 119
+     - top, record sign-off at 1,250 MHz (``dtrig_top_1250``)
+     - 8279edb
+     - SIGNOFF PASS, 29 passed; mutants 30 of 30, 17 of 20
+     - +54.8
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 135.4 mW
+     - 015-flush-rate
+   * - 120
+     - both, own checks at both grades, self-tests, reports, partition scan shift, reset-x
+     - 8279edb
+     - all pass (flat +126.1/+37.2 ps, trunk within 5.9 ps)
+     - +126.1 (flat)
+     - -
+     - +9.6 (flat)
+     - -
+     - -
+     - -
+     - 015-flush-rate
+   * - 121
+     - top, scan shift simulation
+     - 8279edb
+     - PASS, 7,545 + 7 x 7,544 flops
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 015-flush-rate
+   * - 122
+     - port, release bars at 1,125 MHz
+     - 8279edb
+     - SIGNOFF PASS, 28 passed, record 16 of 16
+     - +147.1
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - -
+     - 015-flush-rate
+   * - 123
+     - port, release bars at 1,250 MHz
+     - 8279edb
+     - SIGNOFF PASS, 28 passed, record 16 of 16
+     - +58.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - -
+     - 015-flush-rate
+   * - 124
+     - top, release bars at 1,125 MHz
+     - 8279edb
+     - SIGNOFF PASS, 30 passed, record 18 of 18
+     - +125.2
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - -
+     - 015-flush-rate
+   * - 125
+     - top, release bars at 1,250 MHz
+     - 8279edb
+     - SIGNOFF PASS, 30 passed, record 18 of 18
+     - +54.8
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - -
+     - 015-flush-rate
+   * - 126
+     - both, hand-off set and its checks
+     - 8279edb
+     - 24 of 24 standalone runs within 0.0 ps; self-test 3 of 3 faults; model within 1.1 ps derated
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 015-flush-rate
+   * - 127
+     - landing checks on a fresh clone, three cores beside runs 122 to 124
+     - 98378d1
+     - 15 of 15 in 2,409 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 015-flush-rate
+   * - 128
+     - both, benches on release 3.2's RTL, d35e5e8's and 34e16eb's; flush cases at WC_ENTRIES 2 to 8
+     - 34e16eb
+     - 3.2: 85 of 341 window ends and an overflow (port and top); 34e16eb: every run passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016-next-window
+   * - 129
+     - port, flow on a fresh clone
+     - 92e6f82
+     - stopped at the floorplan: 64.6% over the 64% bound
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,191.0 um2 with scan
+     - 016-next-window
+   * - 130
+     - both, flow on a fresh clone, not kept
+     - d35e5e8
+     - GDS of both levels; its RTL failed the six-line windows case
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 63.0%
+     - 016-next-window
+   * - 131
+     - both, flow on a fresh clone with an empty build
+     - 34e16eb
+     - routed, repaired, GDS; partition +29.8/+9.9, top after one repair round
+     - +21.1 (800 ps, flow)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 router violations
+     - 25,313 cells, 63.0%
+     - 016-next-window
+   * - 132
+     - top, trunk plan from the tree stage
+     - 99cd5d7
+     - plan file written: partition gates 259 to 271 ps, pins 292 to 307 ps at SS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016-next-window
+   * - 133
+     - both, own checks on run 131's build
+     - 99cd5d7
+     - FAIL: flat setup at 800 ps -0.8 ps at trig_time[7]; the rest pass
+     - -0.8 (flat, 800 ps)
+     - -0.8
+     - +9.9 (flat, FF)
+     - -
+     - -
+     - -
+     - 016-next-window
+   * - 134
+     - port, record sign-off, stopped
+     - 99cd5d7
+     - stopped to add a test: mutants 26 of 30, the combiner's eviction on a hit alive
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016-next-window
+   * - 135
+     - top, routed repair at a 45 ps margin on a copy of run 131's build
+     - 6335977
+     - flow +40.7/+8.3; flat at 800 ps +25.3/+8.3
+     - +25.3 (flat, 800 ps)
+     - 0
+     - +8.3 (flat, FF)
+     - 0
+     - 0 router violations
+     - -
+     - 016-next-window
+   * - 136
+     - port, record sign-off at 1,125 MHz (``dtrig_port``)
+     - 417baab
+     - SIGNOFF PASS, 27 passed; mutants 27 of 30, 20 of 20
+     - +123.6
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 8.49 mW
+     - 016-next-window
+   * - 137
+     - top, stages redone in the build of record
+     - 6335977
+     - final DEF as run 135's; trunk plan unchanged
+     - +40.7 (800 ps, flow)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 router violations
+     - -
+     - 016-next-window
+   * - 138
+     - top, record sign-off at 1,125 MHz (``dtrig_top``)
+     - 6335977
+     - SIGNOFF PASS, 29 passed; mutants 28 of 30, 17 of 20
+     - +92.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 9,231.2 um2, 128.7 mW
+     - 016-next-window
+   * - 139
+     - both, own checks at both grades, self-tests, reports, flush cases, partition scan shift, reset-x
+     - 6335977
+     - all pass (flat +85.2/+25.3 ps, trunk within 7.4/8.0 ps)
+     - +85.2 (flat)
+     - -
+     - +8.3 (flat)
+     - -
+     - -
+     - -
+     - 016-next-window
+   * - 140
+     - both, second build on a fresh clone with an empty build
+     - 6335977
+     - final DEFs, netlists, SPEF and partition views byte for byte those of the build of record
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016-next-window
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
-runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the freeze to
-commit d610f40, which applies release 1.2's patches to ``rtl/``; runs 59 to 69 use it, and apply
-the STATUS change's patch in ``eco/`` to copies of it. Release 3.0 lifts the freeze: runs 70 to 79
-use the RTL with that patch folded in (commit f995d76) and, from run 72 on, the read dating
-parameter and its assertion (commit 0e81f0d), which leave the netlist unchanged; runs 80 to 86
-are on commit e49ece5's build inputs. Release 3.1 changes the RTL again for its function repairs:
-runs 87 to 91 are on the merged repairs as they landed, and runs 92 to 101 are on commit ebcb161's
-build inputs. Release 3.2 changes the RTL once more for the window-end flush: runs 102 to 116 are on
-the commits they name, and runs 117 on are on commit 8279edb's build inputs, whose partition layout
-is byte for byte that of run 112's build.
+runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the
+freeze to commit d610f40, which applies release 1.2's patches to ``rtl/``; runs 59 to 69 use it, and
+apply the STATUS change's patch in ``eco/`` to copies of it. Release 3.0 lifts the freeze: runs 70
+to 79 use the RTL with that patch folded in (commit f995d76) and, from run 72 on, the read dating
+parameter and its assertion (commit 0e81f0d), which leave the netlist unchanged; runs 80 to 86 are
+on commit e49ece5's build inputs. Release 3.1 changes the RTL again for its function repairs: runs
+87 to 91 are on the merged repairs as they landed, and runs 92 to 101 are on commit ebcb161's build
+inputs. Release 3.2 changes the RTL once more for the window-end flush: runs 102 to 116 are on the
+commits they name, and runs 117 to 127 are on commit 8279edb's build inputs, whose partition layout
+is byte for byte that of run 112's build. Release 3.3 changes the RTL for the next window's pixels
+during a flush: runs 128 to 135 are on the commits they name, and runs 136 on are on commit
+6335977's build inputs (run 136 ran on 417baab, whose partition files are the same).
