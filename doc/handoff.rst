@@ -12,9 +12,9 @@ Grades
 ------
 
 The grades differ only in the periods of ``core_clk`` and the link clocks (``lnk_clk`` at the
-partition, ``lnk_clk0`` to ``lnk_clk7`` at the top). Each constraint file is named after the sign-off
-configuration of its level and grade (``dtrig_port_1250`` is the partition at 1,250 MHz) and is
-written with the periods that this configuration gives.
+partition, ``lnk_clk0`` to ``lnk_clk7`` at the top). Each constraint file is named after the
+sign-off configuration of its level and grade (``dtrig_port_1250`` is the partition at 1,250 MHz)
+and is written with the periods that this configuration gives.
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +82,12 @@ Constraints
 
 The project's constraints count each port budget from the mean clock arrival at the registers, and
 they need the sign-off's own Tcl to find it. The standalone constraints hold the same budgets as
-plain numbers, so any timer can read them. A number counts from the clock's edge at its port, and
-it holds the clock arrival at the register nearest the mean at that corner, source latency included. An input delay gains
-that register's arrival and an output delay loses it, the late arrival for ``-max`` and the early
-one for ``-min``. Because the arrival differs by corner (core_clk at the top lands near 440 ps at SS
-and 270 ps at FF), there is one file a corner. The header of each file names the register and its
-arrivals.
+plain numbers, so any timer can read them. A number counts from the clock's edge at its port, and it
+holds the clock arrival at the register nearest the mean at that corner, source latency included. An
+input delay gains that register's arrival and an output delay loses it, the late arrival for
+``-max`` and the early one for ``-min``. Because the arrival differs by corner (core_clk at the top
+lands near 440 ps at SS and 270 ps at FF), there is one file a corner. The header of each file names
+the register and its arrivals.
 
 Everything else is as the project's constraints have it: clocks, propagated, with their uncertainty
 and source latency, case analysis, derates, drive, load and every exception. The files start with
@@ -107,25 +107,24 @@ Checks
 ------
 
 ``make handoff-check`` reads each of the 24 standalone SDCs afresh on the hand-off views of its level
-(the kit's Liberty at its corner, the netlist and the SPEF, and at the top the partition's Liberty as
-the block's model). The sessions have no grade's periods in their environment, because a standalone
-file must not need them. Any warning or error in the read fails the check. It then lists the worst
-slack of each port group, for setup and hold, beside that of the sign-off run of the file's own
-configuration for the same mode and corner, and fails on a difference above 1 ps. It closes with
-the runs passed and the largest difference of each configuration. It reads the sign-off runs in
-``build/signoff``, one folder a configuration, and a run of the slack check alone is enough
-(``signoff run signoff/dtrig_top_1250.toml --only slack``, for example).
-``make handoff-selftest`` feeds it three bad copies of the 1,125 MHz partition's functional SDC at SS
-(a budget removed, a number 20 ps off, a port that does not exist) and passes only if each of them
-fails.
+(the kit's Liberty at its corner, the netlist and the SPEF, and at the top the partition's Liberty
+as the block's model). The sessions have no grade's periods in their environment, because a
+standalone file must not need them. Any warning or error in the read fails the check. It then lists
+the worst slack of each port group, for setup and hold, beside that of the sign-off run of the
+file's own configuration for the same mode and corner, and fails on a difference above 1 ps. It
+closes with the runs passed and the largest difference of each configuration. It reads the sign-off
+runs in ``build/signoff``, one folder a configuration, and a run of the slack check alone is enough
+(``signoff run signoff/dtrig_top_1250.toml --only slack``, for example). ``make handoff-selftest``
+feeds it three bad copies of the 1,125 MHz partition's functional SDC at SS (a budget removed, a
+number 20 ps off, a port that does not exist) and passes only if each of them fails.
 
 ``make handoff-model`` times the top's model against the flat layout (both netlists and the flow's
 parasitics) at SS and FF, on three ports of each interface with every port at 0 from its clock. It
 runs with the 1,250 MHz grade's constraints. Every figure counts from the clock's edge, so the
 period drops out, and the 1,125 MHz grade gives the same table. Input setup and hold values agree
 to within 1 ps. The output arcs and the model's clock tree paths carry no derate, so the model must
-be derated like the design, 5% early and late on cells and nets. On release 3.1's set (run 99) it
-then matches the flat delays to within 0.9 ps. Without the derate its late delays are up to 47 ps
-short and its early ones up to 44 ps long at SS (24 ps both ways at FF), the most on the ring
+be derated like the design, 5% early and late on cells and nets. On release 3.3's set (run 148) it
+then matches the flat delays to within 0.9 ps. Without the derate its late delays are up to 49 ps
+short and its early ones up to 48 ps long at SS (26 ps and 25 ps at FF), the most on the ring
 outputs. No sampled path starts or ends
 at an SRAM, so none of these figures rests on the SRAM's typical-only model.

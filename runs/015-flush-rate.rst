@@ -9,13 +9,13 @@ The fault
 ---------
 
 A window end that found partial words in the combiner held the packet engine for one cycle per word
-flushed: ``port_combiner`` kept ``ready_next`` low while ``flushing`` and not ``flush_done``, and let
-the pipeline go only as the last entry left. A DCS long write (0x39) of 0x3C and four RGB888 pixels
-is 19 bytes, 9.5 core cycles of link time at the full rate. At columns 2 to 5 it leaves two partial
-words (slots 2 and 3 of bank word 0, slots 0 and 1 of word 1) and a window end, so it took 11 core
-cycles (one for the header, eight for the command byte, the pixels and the CRC, two for the flush).
-The link and core rates are equal, so the 1.5-cycle deficit of each packet stayed in the FIFO until
-the burst ended, and a burst of 216 such packets overflowed it after 97 window ends.
+flushed: ``port_combiner`` kept ``ready_next`` low while ``flushing`` and not ``flush_done``, and
+let the pipeline go only as the last entry left. A DCS long write (0x39) of 0x3C and four RGB888
+pixels is 19 bytes, 9.5 core cycles of link time at the full rate. At columns 2 to 5 it leaves two
+partial words (slots 2 and 3 of bank word 0, slots 0 and 1 of word 1) and a window end, so it took
+11 core cycles (one for the header, eight for the command byte, the pixels and the CRC, two for the
+flush). The link and core rates are equal, so the 1.5-cycle deficit of each packet stayed in the
+FIFO until the burst ended, and a burst of 216 such packets overflowed it after 97 window ends.
 
 The flushed words need only the write channel, one a cycle, and the items that follow a window end
 (the CRC, the next header and command byte) need no entry. The clip now gives the combiner the item
@@ -142,14 +142,15 @@ Build of record
 The build of record is run 115's build at commit 8279edb. Its stages were first built on a fresh
 clone with an empty ``build/`` at 95d18c8 (run 105), and each later commit redid the stages whose
 inputs had changed (runs 106 to 109); run 115 took run 109's build into a clone of 8279edb, where
-the trunk change redid the top from global route and left the partition byte for byte as it was.
-No build from an empty ``build/`` was made at 8279edb or later. Run 116 showed that commit d012a57, which moves the two routing commands into the routing hook, builds
-the same final DEFs, netlists, SPEF and views (the top's GDS differs only in the dates of its
-headers). The sign-off ran on that build one whole run at a time, each with its own output folder,
-in this order: ``dtrig_top`` (run 117, 07:49:07 to 08:51:25 UTC, 12 threads), ``dtrig_port_1250``
-(run 118, to 09:05:18 UTC), ``dtrig_top_1250`` (run 119, to 10:05:08 UTC), all with ``--record``. The record run of ``dtrig_port`` is
-run 112, made on run 109's identical partition and copied into the build with its line of
-``runs/signoff.csv``; the tops' levels and power read it. The own checks (run 120: ``make -k
+the trunk change redid the top from global route and left the partition byte for byte as it was. No
+build from an empty ``build/`` was made at 8279edb or later. Run 116 showed that commit d012a57,
+which moves the two routing commands into the routing hook, builds the same final DEFs, netlists,
+SPEF and views (the top's GDS differs only in the dates of its headers). The sign-off ran on that
+build one whole run at a time, each with its own output folder, in this order: ``dtrig_top`` (run
+117, 07:49:07 to 08:51:25 UTC, 12 threads), ``dtrig_port_1250`` (run 118, to 09:05:18 UTC),
+``dtrig_top_1250`` (run 119, to 10:05:08 UTC), all with ``--record``. The record run of
+``dtrig_port`` is run 112, made on run 109's identical partition and copied into the build with its
+line of ``runs/signoff.csv``; the tops' levels and power read it. The own checks (run 120: ``make -k
 THREADS=3 checks checks-selftest reports reports-selftest report-spares scan-shift-port
 scan-shift-selftest reset-x``, 07:49:07 to 08:04:01 UTC, exit status 0) and the top's scan shift
 simulation (run 121, ``make scan-shift-top``, to 08:55:51 UTC, exit status 0) ran beside the first
@@ -184,23 +185,23 @@ record run on three threads.
      - 135.4 mW (links at 90%), 1.05%
      - 30 of 30, 17 of 20; 99.61%, 98.28%
 
-The top's worst sign-off setup path at 1,125 MHz is a scan hop in pair 4 into a lockup latch,
-which opens on the falling edge in functional mode (``u_pair4.mk_time[26]`` into
-``scan_lockup_4_27``, +125.2 ps), and its worst hold at FF a scan hop inside pair 6 (+9.0 ps). The
-partition's worst setup path runs from the window origin through the clip's window test into its
-pixel count (``u_position.x0`` into ``u_clip.count``, +147.1 ps). In the record run of the top, three
-mutants of the full draw survived (a pair gate's linger count, the clock mux's test select, the
-compare gate's enable stuck at 1) and three of the control draw (those of run 104). Run 104 had
-caught the first and the third, and run 119 (the same RTL and benches, the 1,250 MHz configuration)
-caught all 30 of the full draw, two of them proved equivalent, with the same three control
-survivors: the outcome of these mutants differs between runs. The partition's two survivors are the
-same in every run. The 1,250 MHz partition reads the same mutants and coverage as at 1,125 MHz. Flat across both levels (own check) the top reads +126.1 ps and
-+9.6 ps at 1,125 MHz and +37.2 ps and +9.6 ps at 1,250 MHz. The own checks passed, and every
-self-test failed on its bad input: the trunk landed within 5.9 ps of the plan at SS and 4.1 ps at
-FF, the core flops of both levels at 451.0 to 506.0 ps (skew 55.0 ps), the gate enables at +364.7
-ps setup or more at 1,125 MHz (+275.8 ps at 1,250 MHz) and +139.6 ps hold. The top's chains hold
-7,545 flops (chain 0) and 7,544, the partition's 1,549, 1,548, 1,549 and 1,548; no shift cycle was
-wrong.
+The top's worst sign-off setup path at 1,125 MHz is a scan hop in pair 4 into a lockup latch, which
+opens on the falling edge in functional mode (``u_pair4.mk_time[26]`` into ``scan_lockup_4_27``,
++125.2 ps), and its worst hold at FF a scan hop inside pair 6 (+9.0 ps). The partition's worst setup
+path runs from the window origin through the clip's window test into its pixel count
+(``u_position.x0`` into ``u_clip.count``, +147.1 ps). In the record run of the top, three mutants of
+the full draw survived (a pair gate's linger count, the clock mux's test select, the compare gate's
+enable stuck at 1) and three of the control draw (those of run 104). Run 104 had caught the first
+and the third, and run 119 (the same RTL and benches, the 1,250 MHz configuration) caught all 30 of
+the full draw, two of them proved equivalent, with the same three control survivors: the outcome of
+these mutants differs between runs. The partition's two survivors are the same in every run. The
+1,250 MHz partition reads the same mutants and coverage as at 1,125 MHz. Flat across both levels
+(own check) the top reads +126.1 ps and +9.6 ps at 1,125 MHz and +37.2 ps and +9.6 ps at 1,250 MHz.
+The own checks passed, and every self-test failed on its bad input: the trunk landed within 5.9 ps
+of the plan at SS and 4.1 ps at FF, the core flops of both levels at 451.0 to 506.0 ps (skew 55.0
+ps), the gate enables at +364.7 ps setup or more at 1,125 MHz (+275.8 ps at 1,250 MHz) and +139.6 ps
+hold. The top's chains hold 7,545 flops (chain 0) and 7,544, the partition's 1,549, 1,548, 1,549 and
+1,548; no shift cycle was wrong.
 
 Release bars, hand-off set and landing checks
 ---------------------------------------------

@@ -1559,6 +1559,105 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
      - -
      - -
      - 016-next-window
+   * - 141
+     - port, record sign-off at 1,250 MHz (``dtrig_port_1250``)
+     - 6335977
+     - SIGNOFF PASS, 27 passed; mutants 27 of 30, 20 of 20
+     - +34.7
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 9.39 mW
+     - 016-next-window
+   * - 142
+     - top, record sign-off at 1,250 MHz (``dtrig_top_1250``)
+     - 6335977
+     - SIGNOFF PASS, 29 passed; mutants 30 of 30, 20 of 20
+     - +48.2
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 136.4 mW
+     - 016-next-window
+   * - 143
+     - top, scan shift simulation
+     - 6335977
+     - PASS, 7,576 + 7 x 7,575 flops
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016-next-window
+   * - 144
+     - port, release bars at 1,125 MHz
+     - 6335977
+     - SIGNOFF PASS, 28 passed, record 16 of 16
+     - +123.6
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - -
+     - 016-next-window
+   * - 145
+     - port, release bars at 1,250 MHz
+     - 6335977
+     - SIGNOFF PASS, 28 passed, record 16 of 16
+     - +34.7
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - -
+     - 016-next-window
+   * - 146
+     - top, release bars at 1,125 MHz
+     - 6335977
+     - SIGNOFF PASS, 30 passed, record 18 of 18
+     - +92.7
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - -
+     - 016-next-window
+   * - 147
+     - top, release bars at 1,250 MHz
+     - 6335977
+     - SIGNOFF PASS, 30 passed, record 18 of 18
+     - +48.2
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - -
+     - 016-next-window
+   * - 148
+     - both, hand-off set and its checks
+     - 6335977
+     - files made; model within 0.9 ps derated; self-test 3 of 3 faults; constraints 18 of 24 runs within 0.0 ps at landing, 6 running
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016-next-window
+   * - 149
+     - landing checks on a fresh clone, three cores beside runs 141 and 142
+     - 6335977
+     - 15 of 15 in 2,949 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016-next-window
 
 The RTL is frozen as of commit 40ff4de, the last change to ``rtl/``; runs 9 to 44 all use it, and
 runs 45 to 58 apply the patches of release 1.2 in ``eco/`` to copies of it. Release 2.0 moves the
