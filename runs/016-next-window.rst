@@ -261,11 +261,10 @@ during a flush.
 Run 148 made the hand-off set of this build on three threads (``make HANDOFF_THREADS=3 handoff``,
 18:37:53 to 19:59:51 UTC, exit status 0), then its checks (``make handoff-check handoff-selftest
 handoff-model``, from 19:59:51, stopped at 21:07:01 and started again with ``make -j 4`` once the
-release runs had ended). The top's timing model came within 0.9 ps of the flat layout once derated
-(49.3 ps without, on the ring outputs at SS), and the self-test failed on each of its three bad
-inputs. Of the 24 standalone constraint runs, the 18 that had ended when this record was written
-(both partitions at both grades and the 1,125 MHz top) gave the sign-off's port slacks within
-0.0 ps; the 1,250 MHz top's six were still running.
+release runs had ended, to 22:14:53 UTC, exit status 0). The top's timing model came within 0.9 ps
+of the flat layout once derated (49.3 ps without, on the ring outputs at SS), and the self-test
+failed on each of its three bad inputs. The standalone constraints gave each configuration's
+sign-off port slacks within 0.0 ps in 24 of 24 runs (tolerance 1.0 ps).
 
 Run 149, the landing checks on a fresh clone of 6335977 with an empty ``HOME``, pinned to three
 cores beside runs 141 and 142, passed 15 of 15 in 2,949 s (17:57:31 to 18:46:40 UTC). They were

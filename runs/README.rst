@@ -1639,7 +1639,7 @@ the SRAM's typical-only view are estimates. A record of each run is beside this 
    * - 148
      - both, hand-off set and its checks
      - 6335977
-     - files made; model within 0.9 ps derated; self-test 3 of 3 faults; constraints 18 of 24 runs within 0.0 ps at landing, 6 running
+     - 24 of 24 standalone runs within 0.0 ps; self-test 3 of 3 faults; model within 0.9 ps derated
      - -
      - -
      - -
