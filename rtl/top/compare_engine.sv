@@ -252,15 +252,32 @@ module compare_engine #(
     logic [10:0] running_count;
     logic [10:0] window_count;
     logic        decision_trigger;
+    logic        decision_error_trigger;
     logic [4:0]  decision_flags;
     logic [10:0] decision_count;
     logic        window_mismatch;
     logic        window_bank;
     logic        window_flagged;
 
+    // An arm of the window's port in any cycle from the pair's wake to the decision marks the
+    // window with a bank overrun: window_armed holds a clear seen up to the cycle before, the clear
+    // of the cycle of the last reduce joins window_bank directly, and a clear in the decision's own
+    // cycle joins the flags and the trigger there.
+    logic window_armed;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            window_armed <= 1'b0;
+        end else if (phase == PHASE_IDLE) begin
+            window_armed <= 1'b0;
+        end else if (clear[port]) begin
+            window_armed <= 1'b1;
+        end
+    end
+
     assign window_count    = running_count + 11'(reduce_count);
     assign window_mismatch = (window_count != 11'd0);
-    assign window_bank     = window_bank_overrun || reduce_overrun;
+    assign window_bank     = window_bank_overrun || reduce_overrun || window_armed || clear[port];
     assign window_flagged  = window_error || window_fifo_overrun || window_bank;
 
     always_ff @(posedge clk) begin
@@ -268,6 +285,7 @@ module compare_engine #(
             running_count    <= '0;
             decision_valid   <= 1'b0;
             decision_trigger <= 1'b0;
+            decision_error_trigger <= 1'b0;
             decision_flags   <= '0;
             decision_count   <= '0;
         end else begin
@@ -282,17 +300,25 @@ module compare_engine #(
                 decision_trigger <= trig_enable[port]
                                  && (window_mismatch || window_short
                                   || (trig_error_enable[port] && window_flagged));
+                decision_error_trigger <= trig_enable[port] && trig_error_enable[port];
                 decision_flags   <= {window_bank, window_fifo_overrun, window_error,
                                      window_short, window_mismatch};
             end
         end
     end
 
+    // the decision with an arm of its port in its own cycle
+    logic       final_trigger;
+    logic [4:0] final_flags;
+
+    assign final_trigger = decision_trigger || (decision_error_trigger && clear[port]);
+    assign final_flags   = {decision_flags[4] || clear[port], decision_flags[3:0]};
+
     // trigger register and compare figures
     // A decision that would trigger while the holdoff count runs is recorded as held off.
     logic trigger_taken;
 
-    assign trigger_taken = decision_valid && decision_trigger && !holdoff_active;
+    assign trigger_taken = decision_valid && final_trigger && !holdoff_active;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -327,8 +353,8 @@ module compare_engine #(
                 first_read[port]       <= window_first_read;
                 last_read[port]        <= window_last_read;
                 mismatch_count[port]   <= decision_count;
-                result_flags[port]     <= {decision_flags, decision_trigger && !holdoff_active};
-                held_off[port]         <= decision_trigger && holdoff_active;
+                result_flags[port]     <= {final_flags, final_trigger && !holdoff_active};
+                held_off[port]         <= final_trigger && holdoff_active;
                 windows_compared[port] <= (clear[port] ? 16'd0 : windows_compared[port]) + 16'd1;
             end
         end
