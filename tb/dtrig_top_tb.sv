@@ -39,6 +39,10 @@ module dtrig_top_tb;
     localparam int EDGE_COLUMNS = 272;
     localparam int EDGE_END = 255;
 
+    // ARM across a decision: port 7's command-mode line of ARM_COLUMNS pixels, windows ending at ARM_END
+    localparam int ARM_COLUMNS = 1040;
+    localparam int ARM_END = 1023;
+
     // STATUS.triggered cases
     localparam int IDLE_CLEAR_CYCLES = 8000;
 
@@ -392,6 +396,20 @@ module dtrig_top_tb;
 
     // last read to trig_valid, from the run's first trigger
     longint trigger_delay = -1;
+
+    // one step of the ARM sweep; times from the step's aligned start, -1 where there is none
+    typedef struct {
+        int          words;
+        int          launch;
+        logic [31:0] result;
+        int          mismatch;
+        longint      first_read;
+        longint      last_read;
+        int          triggers;
+        longint      seen;
+        longint      request;
+        longint      answer;
+    } arm_step_t;
 
     // Test procedures are class methods, which the simulator builds once rather than at every call.
     class bench;
@@ -3439,6 +3457,260 @@ module dtrig_top_tb;
             standard_round(8'hFF);
         endtask
 
+        // ARM across the end of a compare (Interface, Bank pair and compare: an arm of a port while its
+        // compare is running, from its start to its decision, marks the decision with a bank overrun;
+        // Registers of the top: a decision in the ARM's own cycle is written after the clear, so the
+        // count reads 1 and bit 5 is set).
+        // The ring and link clocks are locked to the core clock in this test (5 ring and 14 link cycles
+        // to 28 core cycles), so that an ARM launched at the same point of an aligned step takes effect
+        // in the same core cycle and a window that ends at the same column ends in the same cycle. The
+        // window ends at a fixed column and grows by one word a step from its left edge, so its reads, its
+        // decision and its trigger move one cycle a step while the ARM stays. The first step in which
+        // the count reads 1 puts the decision in the ARM's cycle; a step with w more words has the ARM w
+        // cycles before its decision.
+        task automatic arm_window(int port, int words);
+            int last_column;
+            last_column = (port == 3) ? EDGE_END : ARM_END;
+            reg_write(port, WIN_X0, last_column + 1 - 4 * words);
+            reg_write(port, WIN_W, 4 * words);
+        endtask
+
+        // port 3: a one-line video frame; port 7: a command-mode line in a 0x2C and a 0x3C
+        function automatic void build_arm_frame(int port, int variant);
+            if (port == 3) begin
+                build_video(3, video(EDGE_COLUMNS, 1, 0, 13, variant));
+            end else begin
+                build_rectangle(port, 0, ARM_COLUMNS - 1, 0, 0);
+                build_memory_write(port, 0, ARM_COLUMNS / 2, 17, variant);
+                build_memory_write(port, 1, ARM_COLUMNS / 2, 17, variant);
+                close_burst(port);
+            end
+        endfunction
+
+        // One frame with the ARM of its port launched launch ring cycles after the aligned start (none
+        // for -1). The model follows what the figures and the trigger monitor show; arm_check judges them.
+        task automatic arm_step(int port, int words, int launch, output arm_step_t s);
+            longint start;
+            longint requested;
+            longint answered;
+            figures_t f;
+            trigger_t taken[$];
+            arm_window(port, words);
+            build_arm_frame(port, 1);
+            s.words = words;
+            s.launch = launch;
+            s.request = -1;
+            s.answer = -1;
+            repeat (200) @(posedge core_clk);
+            do begin
+                @(posedge ring_clk);
+            end while (ring_edges % 5 != 0);
+            start = tbase;
+            fork
+                send_plans(8'(1 << port));
+                if (launch >= 0) begin
+                    repeat (launch) @(posedge ring_clk);
+                    arm_raw(8'(1 << port), requested, answered);
+                    s.request = requested - start;
+                    s.answer = answered - start;
+                end
+            join
+            repeat (400) @(posedge core_clk);
+            if (launch >= 0) begin
+                wait_sweep(8'(1 << port));
+                model.arm(port);
+            end
+            read_figures(port, f);
+            take_triggers(port, taken);
+            s.result = f.result;
+            s.mismatch = f.mismatch;
+            s.first_read = (f.result[31:16] != 0) ? longint'(f.first_read) - start : -1;
+            s.last_read = (f.result[31:16] != 0) ? longint'(f.last_read) - start : -1;
+            s.triggers = taken.size();
+            s.seen = (taken.size() > 0) ? taken[0].seen - start : -1;
+            model.pending[port].delete();
+            model.compared[port] = f.result[31:16];
+            model.trigger_count += taken.size();
+            if (taken.size() > 0) begin
+                model.triggered = 1;
+                model.triggered_cycle = -1;
+            end
+            $display("arm sweep: port %0d, %0d words, ARM launched %0d (requested %0d, answered %0d), trigger %0d, RESULT 0x%08h, MISMATCH %0d, reads %0d to %0d",
+                     port, words, launch, s.request, s.answer, s.seen, s.result, s.mismatch, s.first_read,
+                     s.last_read);
+        endtask
+
+        // What every step with an ARM must show. A decision that the figures keep after the clear belongs
+        // to the compare that ran across the ARM, so it carries the bank overrun, and RESULT bit 0 follows
+        // the trigger. mismatches: the frame differs from the reference, and TRIG_ERR_EN is clear.
+        task automatic arm_check(int port, string where, arm_step_t s, bit mismatches);
+            string what;
+            what = $sformatf("port %0d, %0d words, ARM launched %0d, %s", port, s.words, s.launch, where);
+            if (s.result[31:16] > 1) begin
+                fail($sformatf("%s: count %0d after the ARM", what, s.result[31:16]));
+            end else if (s.result[31:16] == 1) begin
+                check_equal($sformatf("RESULT bit 5 (bank overrun), %s", what), s.result[5], 1);
+                check_equal($sformatf("RESULT bit 0 against the trigger, %s", what), s.result[0], s.triggers);
+                check_equal($sformatf("RESULT bit 1 against MISMATCH, %s", what), s.result[1], s.mismatch != 0);
+                check_equal($sformatf("RESULT bits 15:2 but 5, %s", what), s.result[15:0] & 16'hFFDC, 0);
+                if (!mismatches) begin
+                    check_equal($sformatf("trigger from the overrun with TRIG_ERR_EN, %s", what), s.triggers, 1);
+                end
+            end else begin
+                check_equal($sformatf("RESULT after an ARM behind the decision, %s", what), s.result, 0);
+                check_equal($sformatf("MISMATCH after an ARM behind the decision, %s", what), s.mismatch, 0);
+                check_equal($sformatf("triggers of a decision ahead of the ARM, %s", what), s.triggers,
+                            mismatches);
+            end
+            if (s.triggers > 1) begin
+                fail($sformatf("%s: %0d triggers", what, s.triggers));
+            end
+        endtask
+
+        // The sweep of one port: the launch that puts the ARM within a ring cycle before the centre
+        // window's decision, then centre - 8 to centre + 13 words with that launch. errors_too: the
+        // steps around the decision again with TRIG_ERR_EN and a tolerance that passes every pixel.
+        task automatic arm_sweep(int port, int centre, bit errors_too);
+            arm_step_t calibration;
+            arm_step_t s;
+            arm_step_t steps[$];
+            int launch;
+            int boundary;
+            int first_words;
+            int last_words;
+            longint first_request;
+            longint first_answer;
+            longint latency;
+            int high;
+
+            // no ARM: the centre window's trigger
+            arm_step(port, centre, -1, calibration);
+            check_equal($sformatf("trigger of port %0d without an ARM", port), calibration.triggers, 1);
+            check_equal($sformatf("RESULT bits 15:0 of port %0d without an ARM", port), calibration.result[15:0], 16'h0003);
+            check_equal($sformatf("reads of port %0d without an ARM", port),
+                        calibration.last_read - calibration.first_read + 1, centre);
+            latency = calibration.seen - 1 - calibration.last_read;
+            model.compared[port] = 0;
+            arm_ports(8'(1 << port));
+            model.arm(port);
+
+            // coarse: halve the launches between one whose ARM lands after the decision and launch 0,
+            // whose ARM comes before the frame. The count reads 1 for every launch up to the last whose
+            // ARM lands in or before the decision's cycle, and 0 after it.
+            high = int'(calibration.seen / 5.6) + 2;
+            arm_step(port, centre, high, s);
+            if (s.result[31:16] != 0) begin
+                fail($sformatf("port %0d: ARM launched %0d ring cycles after the start lands before the decision", port, high));
+                return;
+            end
+            check_equal($sformatf("triggers of port %0d with the ARM after the decision", port), s.triggers, 1);
+            launch = 0;
+            while (high - launch > 1) begin
+                int middle;
+                middle = (launch + high) / 2;
+                arm_step(port, centre, middle, s);
+                if (s.result[31:16] == 1) begin
+                    launch = middle;
+                end else begin
+                    high = middle;
+                end
+            end
+            if (launch == 0) begin
+                fail($sformatf("port %0d: no ARM launch landed before the decision", port));
+                return;
+            end
+
+            // fine: the window a word longer a step
+            first_words = (centre - 8 < 1) ? 1 : centre - 8;
+            last_words = (centre + 13 > 256) ? 256 : centre + 13;
+            boundary = -1;
+            for (int words = first_words; words <= last_words; words++) begin
+                arm_step(port, words, launch, s);
+                steps.push_back(s);
+                if (words == first_words) begin
+                    first_request = s.request;
+                    first_answer = s.answer;
+                end else if (s.request != first_request || s.answer != first_answer) begin
+                    fail($sformatf("port %0d: ARM requested at %0d and answered at %0d, first at %0d and %0d", port,
+                                   s.request, s.answer, first_request, first_answer));
+                end
+                if (boundary < 0 && s.result[31:16] == 1) begin
+                    boundary = words;
+                end
+            end
+            if (boundary < 0) begin
+                fail($sformatf("port %0d: no step of the sweep kept its decision after the ARM", port));
+                return;
+            end
+            if (boundary - first_words < 2 || last_words - boundary < 8) begin
+                fail($sformatf("port %0d: the decision's step (%0d words) leaves the sweep of %0d to %0d words without 2 steps with the ARM after the decision and 8 with it before",
+                               port, boundary, first_words, last_words));
+            end
+            foreach (steps[i]) begin
+                int ahead;
+                s = steps[i];
+                ahead = s.words - boundary;
+                arm_check(port, $sformatf("%0d cycles before the decision", ahead), s, 1);
+                check_equal($sformatf("count of port %0d with the ARM %0d cycles before the decision", port, ahead),
+                            s.result[31:16], ahead >= 0);
+                // the ARM at or after the last read: reads, decision and trigger at their places
+                if (ahead >= 0 && ahead <= 6) begin
+                    check_equal($sformatf("trigger of port %0d, %0d words, after the decision's step", port, s.words),
+                                s.seen - steps[boundary - first_words].seen, ahead);
+                    check_equal($sformatf("last read to trigger of port %0d, %0d words", port, s.words),
+                                s.seen - 1 - s.last_read, latency);
+                end
+            end
+            $display("arm sweep: port %0d, the decision's step at %0d words; ARM from %0d cycles after to %0d before the decision",
+                     port, boundary, boundary - first_words, last_words - boundary);
+
+            if (errors_too) begin
+                reg_write(TOP_NODE, port_figure(port, 0), 32'h3FFF_FFFF);
+                reg_write(TOP_NODE, TRIG_ERR_EN, 32'(1 << port));
+                for (int words = boundary - 2; words <= boundary + 8; words++) begin
+                    int ahead;
+                    ahead = words - boundary;
+                    arm_step(port, words, launch, s);
+                    arm_check(port, $sformatf("%0d cycles before the decision, TRIG_ERR_EN", ahead), s, 0);
+                    check_equal($sformatf("count of port %0d with TRIG_ERR_EN, ARM %0d cycles before the decision",
+                                          port, ahead), s.result[31:16], ahead >= 0);
+                    check_equal($sformatf("MISMATCH of port %0d inside the tolerance", port), s.mismatch, 0);
+                    if (ahead >= 0 && ahead <= 6) begin
+                        check_equal($sformatf("trigger of port %0d from the overrun, %0d words", port, words),
+                                    s.seen, steps[words - first_words].seen);
+                    end
+                end
+                reg_write(TOP_NODE, TRIG_ERR_EN, 32'h00);
+                reg_write(TOP_NODE, port_figure(port, 0), 32'h0);
+            end
+        endtask
+
+        task automatic test_arm_decision();
+            power_up();
+            reg_write(TOP_NODE, PORT_EN, 32'hFF);
+            reg_write(TOP_NODE, TRIG_EN, 32'h88);
+            reg_write(TOP_NODE, TRIG_ERR_EN, 32'h00);
+            foreach (drivers[p]) begin
+                if (p == 3 || p == 7) begin
+                    drivers[p].random_alignment = 0;
+                    drivers[p].skew = '{0, 0, 0, 0};
+                    drivers[p].offset = '{0, 0, 0, 0};
+                end
+            end
+            configure_port(3, 0, 0, 0, 0, 256, 1);
+            configure_port(7, 1, 0, 0, 0, 1024, 1);
+            arm_ports(8'h88);
+            set_capture(3);
+            set_capture(7);
+            build_arm_frame(3, 0);
+            build_arm_frame(7, 0);
+            send_plans(8'h88);
+            wait_capture_done(8'h88);
+            arm_sweep(3, 10, 1);
+            arm_sweep(7, 243, 0);
+            reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
+        endtask
+
         task automatic run_test();
             case (test_name)
                 "workload":   test_workload();
@@ -3453,6 +3725,7 @@ module dtrig_top_tb;
                 "reset_ring": test_reset_ring();
                 "reset_link": test_reset_link();
                 "reset_min":  test_reset_min();
+                "arm_decision": test_arm_decision();
                 default:      fail($sformatf("no test named %s", test_name));
             endcase
         endtask
@@ -3485,6 +3758,11 @@ module dtrig_top_tb;
         if (test_name == "compare") begin
             ring_period_ns = core_period_ns * 5.6;
         end
+        // The ARM sweep also needs each link clock locked to it, at twice the core period.
+        if (test_name == "arm_decision") begin
+            ring_period_ns = core_period_ns * 5.6;
+            lnk_period_ns = core_period_ns * 2.0;
+        end
         model = new();
         for (int p = 0; p < 8; p++) begin
             lnk_running[p] = (test_name != "r5" || p != 7);
@@ -3501,7 +3779,7 @@ module dtrig_top_tb;
         int limit_us;
         name = "workload";
         void'($value$plusargs("test=%s", name));
-        limit_us = (name == "workload") ? 400 : 300;
+        limit_us = (name == "workload" || name == "arm_decision") ? 400 : 300;
         #(limit_us * 1000.0);
         fail($sformatf("watchdog after %0d us", limit_us));
         finish_run();
