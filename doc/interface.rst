@@ -587,7 +587,7 @@ base and the releases before it read 0 in bit 1.
 
 Writing ``ARM`` bit N clears port N's ``FIRST_READ``, ``LAST_READ``, ``MISMATCH`` and ``RESULT``, the
 count of windows compared included. A decision of port N in the same cycle is written after the clear,
-so the count reads 1. The compare engine samples a port's ``TOL`` when the compare of a window starts,
+so the count reads 1 and bit 5 is set. The compare engine samples a port's ``TOL`` when the compare of a window starts,
 and ``TRIG_EN`` and ``TRIG_ERR_EN`` when the window is decided.
 
 ``RESULT`` bit 1 counts pixel mismatches only. The error, FIFO overrun and bank overrun flags set bits
@@ -710,7 +710,7 @@ writes and sweep writes) count alike for the bank overrun marks below.
      - the compare read waits
    * - compare read between an RMW's read and its write-back
      - the compare read sees the word before the write, and the write does not mark the compare
-   * - arm of a port while its compare is running
+   * - arm of a port while its compare is running, from its start to its decision
      - the compare finishes on the old flags as far as the sweep allows and is marked with a bank overrun,
        even if it ends before the sweep reaches its words
    * - arm of a port while a window end is pending

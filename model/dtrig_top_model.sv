@@ -508,6 +508,10 @@ package dtrig_top_model;
             end
         endfunction
 
+        // An ARM clears the port's shadow bank and figures. A compare of the port that is running when
+        // the ARM takes effect, from its start to its decision, is still decided and kept after the
+        // clear (count 1), with the bank overrun: the model has no cycles, so the bench that places
+        // the ARM passes that mark as bank_overrun.
         function void arm(int port);
             clear_shadow(port);
             compared[port] = 0;
