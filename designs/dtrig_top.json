@@ -161,8 +161,7 @@
       "+test=reset_core +verilator+quiet",
       "+test=reset_ring +verilator+quiet",
       "+test=reset_link +verilator+quiet",
-      "+test=reset_min +verilator+quiet",
-      "+test=arm_decision +verilator+quiet"
+      "+test=reset_min +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",

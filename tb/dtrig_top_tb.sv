@@ -1547,6 +1547,7 @@ module dtrig_top_tb;
             status_bits();
             holdoff_edges();
             reg_expect(TOP_NODE, TRIG_COUNT, model.trigger_count, "TRIG_COUNT");
+            arm_decision();
         endtask
 
         // STATUS bits 0 and 1 together, with port 1 failing every pixel to set bit 1
@@ -3461,7 +3462,7 @@ module dtrig_top_tb;
         // compare is running, from its start to its decision, marks the decision with a bank overrun;
         // Registers of the top: a decision in the ARM's own cycle is written after the clear, so the
         // count reads 1 and bit 5 is set).
-        // The ring and link clocks are locked to the core clock in this test (5 ring and 14 link cycles
+        // The ring and link clocks are locked to the core clock in the compare run (5 ring and 14 link cycles
         // to 28 core cycles), so that an ARM launched at the same point of an aligned step takes effect
         // in the same core cycle and a window that ends at the same column ends in the same cycle. The
         // window ends at a fixed column and grows by one word a step from its left edge, so its reads, its
@@ -3685,9 +3686,9 @@ module dtrig_top_tb;
             end
         endtask
 
-        task automatic test_arm_decision();
-            power_up();
-            reg_write(TOP_NODE, PORT_EN, 32'hFF);
+        // Part of the compare run, after the holdoff cases, which leave port 3 armed with its reference
+        // captured and TRIG_HOLDOFF at 0.
+        task automatic arm_decision();
             reg_write(TOP_NODE, TRIG_EN, 32'h88);
             reg_write(TOP_NODE, TRIG_ERR_EN, 32'h00);
             foreach (drivers[p]) begin
@@ -3725,7 +3726,6 @@ module dtrig_top_tb;
                 "reset_ring": test_reset_ring();
                 "reset_link": test_reset_link();
                 "reset_min":  test_reset_min();
-                "arm_decision": test_arm_decision();
                 default:      fail($sformatf("no test named %s", test_name));
             endcase
         endtask
@@ -3755,11 +3755,9 @@ module dtrig_top_tb;
         void'($value$plusargs("test=%s", test_name));
         // The write sweep needs the ring clock locked to the core clock (28 core cycles to 5 ring
         // cycles), so that a write launched at the same point always takes effect in the same cycle.
+        // The ARM sweep also needs each link clock locked to it, at twice the core period (the
+        // grade's link period at either grade).
         if (test_name == "compare") begin
-            ring_period_ns = core_period_ns * 5.6;
-        end
-        // The ARM sweep also needs each link clock locked to it, at twice the core period.
-        if (test_name == "arm_decision") begin
             ring_period_ns = core_period_ns * 5.6;
             lnk_period_ns = core_period_ns * 2.0;
         end
@@ -3779,7 +3777,7 @@ module dtrig_top_tb;
         int limit_us;
         name = "workload";
         void'($value$plusargs("test=%s", name));
-        limit_us = (name == "workload" || name == "arm_decision") ? 400 : 300;
+        limit_us = (name == "workload") ? 400 : (name == "compare") ? 500 : 300;
         #(limit_us * 1000.0);
         fail($sformatf("watchdog after %0d us", limit_us));
         finish_run();
