@@ -150,13 +150,14 @@ set hold_margin 10
 # 22 ps tighter than this stage does. At 20 ps they ended at -0.8 ps flat; 45 ps leaves +25.3 ps.
 set eco_setup_margin 45
 set eco_hold_margin 5
-# Repair gives the timebase input register (now) 40 ps of hold uncertainty, 30 ps over the clock's. Flat timing through the
+# Repair gives the timebase input register (now) 55 ps of hold uncertainty, 45 ps over the clock's. Flat timing through the
 # partitions' own trees puts the core clock's mean arrival, which the tbase budget counts from,
 # 15 ps earlier than the top's view of the partitions does, and these paths lose about 5 ps from the
-# tree to the routed layout. With 10 ps they ended at -3.4 ps flat; with 30 ps the layout with the
-# arm mark ended at -1.3 ps flat at FF (now[5], on the ungated branch), and a hold margin of 20 ps
-# for every path cost 2,600 more hold buffers.
-set hold_guard {now* 40}
+# tree to the routed layout. With 10 ps they ended at -3.4 ps flat. On the layout with the arm mark
+# 30 ps ended at -1.3 ps flat at FF (now[5], on the ungated branch), 40 ps at +1.7 ps (now[3]) and
+# 55 ps at +8.8 ps, where the trigger output register's scan hops are the worst. A hold margin of
+# 20 ps for every path cost 2,600 more hold buffers.
+set hold_guard {now* 55}
 
 # Routing
 set routing_adjustment 0.25
