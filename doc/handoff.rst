@@ -123,8 +123,8 @@ parasitics) at SS and FF, on three ports of each interface with every port at 0 
 runs with the 1,250 MHz grade's constraints. Every figure counts from the clock's edge, so the
 period drops out, and the 1,125 MHz grade gives the same table. Input setup and hold values agree
 to within 1 ps. The output arcs and the model's clock tree paths carry no derate, so the model must
-be derated like the design, 5% early and late on cells and nets. On release 3.3's set (run 148) it
-then matches the flat delays to within 0.9 ps. Without the derate its late delays are up to 49 ps
-short and its early ones up to 48 ps long at SS (26 ps and 25 ps at FF), the most on the ring
+be derated like the design, 5% early and late on cells and nets. On release 3.4's set (run 167) it
+then matches the flat delays to within 0.9 ps. Without the derate its late delays are up to 46 ps
+short and its early ones up to 44 ps long at SS (24 ps and 23 ps at FF), the most on the ring
 outputs. No sampled path starts or ends
 at an SRAM, so none of these figures rests on the SRAM's typical-only model.

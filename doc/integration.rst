@@ -15,25 +15,28 @@ constraints of each mode and corner, and the trunk plan) come from the hand-off 
 which is built from the final layouts of both levels and described in the Alcova-DTRIG hand-off
 set.
 
-Release 3.3 is built once, with the 1,250 MHz grade's constraints, and each grade signs the same
-layout off with its own configuration and record: ``dtrig_port`` and ``dtrig_top`` at 1,125 MHz,
+Release 3.4 is built once, with the 1,250 MHz grade's constraints, and each grade signs the same
+layout off with its own configuration: ``dtrig_port`` and ``dtrig_top`` at 1,125 MHz,
 ``dtrig_port_1250`` and ``dtrig_top_1250`` at 1,250 MHz. Only the ``core_clk`` and ``lnk_clkN``
 periods differ between the grades. The outlines, the pins' edge regions and the port budgets in ps
-stay as in release 2.0, and the pins stand where release 3.1 put them (Pins). The function is that
-of the Alcova-DTRIG interface, whose rules for the video window end, the deskew, the lane start and
-the ring crossings' resets changed in release 3.1, and whose write combiner, from release 3.3,
-flushes an ended window while the next window's pixels go on. Every requirement at the pins below
-holds at both grades unless it names a period.
+stay as in release 2.0, and the partition's pins stand where release 3.1 put them; the top's pins
+moved with release 3.4's netlist (Pins). The function is that of the Alcova-DTRIG interface, whose
+rules for the video window end, the deskew, the lane start and the ring crossings' resets changed in
+release 3.1, whose write combiner, from release 3.3, flushes an ended window while the next window's
+pixels go on, and whose compare engine, from release 3.4, marks every decision that the figures keep
+after an ``ARM`` with the bank overrun. Every requirement at the pins below holds at both grades
+unless it names a period.
 
-Each table of measured figures names its release and run. Release 3.3's build of record is the build
-of commit 6335977, signed off in runs 136, 138, 141 and 142 and, for the release bars, 144 to 147
-(run record 016). A build of that commit on a fresh clone with an empty ``build/`` gave the same
-final DEFs, netlists, parasitics and views (run 140), and the commits after it change no build input
+Each table of measured figures names its release and run. Release 3.4's build of record is the build
+of commit bd227cc (run record 017): the partition as built from an empty ``build/`` at 62b5d96 (run
+151) and the top's stages redone at bd227cc (run 160). The partition is signed off in runs 153 and
+156, the top's figures are recorded in runs 161 and 162, and its whole sign-off with the release
+bars is runs 164 and 165; the own checks are run 166. The commits after bd227cc change no build input
 that the layout or the sign-off reads. Tables labelled release 2.0 quote run 64, the clean build of
 commit a7a7634, at 1,125 MHz, the only grade of that release; they describe the supply grid and
-power, whose make-up release 3.3 keeps. Release 2.0 is the second base with the metal-only
-``STATUS`` change on its routed top (run record 012). The figures of release 3.3 at each grade are
-under Release 3.3 figures below.
+power, whose make-up release 3.4 keeps. Release 2.0 is the second base with the metal-only
+``STATUS`` change on its routed top (run record 012). The figures of release 3.4 at each grade are
+under Release 3.4 figures below.
 
 Outline and placement
 ---------------------
@@ -75,11 +78,14 @@ Pins
 
 Signal pins are on M3 along the north and south edges, where M3 carries no supply strap, and on M4
 along the east and west edges. The pin placer sets them inside the regions below by their
-connections, so they would move when the netlist changes. From release 3.2 the partition's signal
-pins are held where release 3.1 placed them, so the top's pins, which follow their connections to
-the partitions, also stand where they stood in release 3.1 (run 92): the top's final DEF of release
-3.3 gives every pin the same place and shape, and so does the partition's LEF. The hand-off LEF
-gives each one.
+connections, so they move when the netlist changes. From release 3.2 the partition's signal pins
+are held where release 3.1 placed them, and the partition's LEF of release 3.4 gives every pin the
+same place and shape. The top's pins moved with release 3.4's netlist: against release 3.3's
+floorplan (built again from commit faa59bd for the comparison), 133 of the 477 signal pins stand
+elsewhere. The PPI pins of every port keep their places but for ``lnk_clk0`` and ``lnk_clk4``,
+0.07 um further west; the east pins (``tbase``, ``trig_*``) moved from y 140.0 to 181.2 um down to y
+69.4 to 119.5 um; of the west pins ``core_clk`` stays at y 126.3 um and the others now lie between y
+86.3 and 129.4 um. The top's final DEF gives each pin's place and shape.
 
 .. list-table::
    :header-rows: 1
@@ -98,12 +104,12 @@ gives each one.
      - at the same x as port N - 4
    * - east
      - ``tbase[47:0]``, ``trig_valid``, ``trig_port[2:0]``, ``trig_time[47:0]``
-     - y 140.0 to 181.2 um
+     - y 69.4 to 119.5 um
    * - west
      - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``,
        ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``, ``scan_clk``, ``scan_en``,
        ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - y 86.3 to 140.0 um, ``core_clk`` at y 126.3 um
+     - y 86.3 to 129.4 um, ``core_clk`` at y 126.3 um
 
 Port budgets
 ~~~~~~~~~~~~
@@ -205,13 +211,13 @@ inverts at each flop. The chain order of each level is in its chain report in th
 
 In release 2.0, chain 4 holds the spare flop that the ``STATUS`` change used, so it is one flop
 longer than in the base, where every chain holds 1,350 top flops and inverts. From release 3.0 the
-flag is an ordinary flop of the top, stitched like the others. In release 3.3 chain 0 holds 1,351
-top flops and 7,576 flops in all, and the other seven 1,350 and 7,575 (run 143, its scan shift
-simulation), and a partition's four chains hold 1,557, 1,556, 1,556 and 1,556 flops (run 139), with
-four lockup latches inside the partition. Unused spare flops are in no chain. A full load of the
-longest chain therefore takes 7,576 shift cycles, 75.8 us at 100 MHz. In shift the tester takes a
-fifth of the 10 ns cycle on each side. Inputs may change from 400 ps to 2 ns after the mean
-``scan_clk`` arrival at the registers, and outputs have 2 ns outside.
+flag is an ordinary flop of the top, stitched like the others. In release 3.4 chains 0, 1 and 6 hold
+7,576 flops in all and the other five 7,575 (run 163, its scan shift simulation), and a partition's
+four chains hold 1,557, 1,556, 1,556 and 1,556 flops (run 166), with four lockup latches inside the
+partition. Unused spare flops are in no chain. A full load of the longest chain therefore takes
+7,576 shift cycles, 75.8 us at 100 MHz. In shift the tester takes a fifth of the 10 ns cycle on each
+side. Inputs may change from 400 ps to 2 ns after the mean ``scan_clk`` arrival at the registers,
+and outputs have 2 ns outside.
 
 A lockup latch sits wherever a chain passes from one clock branch to another, because in shift
 ``scan_clk`` reaches the ring, core and link trees by different routes. The top of release 2.0 has
@@ -253,7 +259,7 @@ full height on M9, 1.6 um wide, with one VDD and one VSS strap every 25 um acros
 them lie an M8 and M9 mesh, M7 straps that land on the partitions' M6 pins, and M5 straps over the
 SRAMs, whose supply pins are M4 straps. A partition has 11 straps per rail on M6, 0.288 um wide at a
 5.4 um pitch, running east to west over its whole width above M1 and M2 rails and M5 straps. These
-are the straps of runs 41 and 64. Releases 3.0 to 3.3 add a second M8 pair midway between the mesh
+are the straps of runs 41 and 64. Releases 3.0 to 3.4 add a second M8 pair midway between the mesh
 pairs over each partition row (three over the north row, two over the south), for the 1,250 MHz
 grade's partition current, and both grades share them (Alcova-DTRIG specification, Power). M8
 carries no signal, so the M7 tracks over the partitions are as before.
@@ -312,37 +318,35 @@ Its plan gives the arrival at each gate and partition pin at SS and FF, and the 
 land within 15 ps of it (Alcova-DTRIG specification, Trunk plan). The plan is
 ``doc/trunk_plan.csv``, and it is part of the hand-off set.
 
-.. table:: Trunk plan of release 3.3 (``doc/trunk_plan.csv``, run 132) and the routed trunk (run 139, own checks), late arrivals with the 5% derate, ps
+.. table:: Trunk plan of release 3.4 (``doc/trunk_plan.csv`` of commit d72f8ce, run 160) and the routed trunk (run 166, own checks), late arrivals with the 5% derate, ps
 
    ==============================================  ==========  ==========  ==============  ==============  ==========
    point                                           plan SS     plan FF     routed SS       routed FF       limit
    ==============================================  ==========  ==========  ==============  ==============  ==========
-   compare gate clock pin                          212         132         212.3           132.7
-   pair 0 gate clock pin, fed early                146         92          146.4           92.2
-   pair 1 gate clock pin, fed early                208         132         207.9           132.5
-   pair 4 gate clock pin, fed early                138         85          139.5           86.5
-   gate clock pins of the 8 partitions             259 to 271  165 to 174  259.0 to 276.0  164.8 to 179.1
-   gate clock pins of pairs 2, 3 and 5 to 7        254 to 269  160 to 172  254.9 to 274.1  160.9 to 177.2
-   partition ``core_clk`` pins                     292 to 307  184 to 193  293.6 to 314.4  184.3 to 201.0  spread 30
-   routed against the plan, every point                                    within 7.4      within 8.0      15
-   ``core_clk`` at the flops of both levels                                452.5 to 501.6                  595 latest
-   skew over those flops                                                   49.1                            100
-   ``core_clk`` at the SRAM clock pins                                     470.2 to 491.7
-   ``lnk_clkN`` at the partition's flops, 8 ports                          222.9 to 230.4                  350 latest
+   compare gate clock pin                          206         129         206.2           128.7
+   pair 4 gate clock pin, fed early                133         82          134.5           82.6
+   gate clock pins of the 8 partitions             257 to 264  164 to 169  255.9 to 262.8  162.9 to 168.9
+   gate clock pins of pairs 0 to 3 and 5 to 7      251 to 262  158 to 167  250.9 to 261.4  158.0 to 167.4
+   partition ``core_clk`` pins                     292 to 299  183 to 188  291.6 to 299.5  183.3 to 189.8  spread 30
+   routed against the plan, every point                                    within 4.0      within 2.9      15
+   ``core_clk`` at the flops of both levels                                450.6 to 492.4                  595 latest
+   skew over those flops                                                   41.8                            100
+   ``core_clk`` at the SRAM clock pins                                     463.6 to 483.7
+   ``lnk_clkN`` at the partition's flops, 8 ports                          222.8 to 230.5                  350 latest
    ``lnk_clkN`` skew inside one port                                       6.9                             80
    ==============================================  ==========  ==========  ==============  ==============  ==========
 
-The plan is the tree stage's of the same build, in which the gates of pairs 0 and 4 are fed from the
-west repeater and the gate of pair 1 from the centre buffer. Every leaf branch's mean flop arrival
-came out between 465 and 481 ps at the tree stage, against the partitions' 474 ps.
+The plan is the tree stage's of the same build, in which only the gate of pair 4 is fed early, from
+the west repeater. Every leaf branch's mean flop arrival came out between 466 and 480 ps at the tree
+stage, against the partitions' 475 ps.
 
-33,361 of the 33,911 ``core_clk`` flops (98.38%) and all sixteen SRAMs are behind a regional gate;
+33,365 of the 33,911 ``core_clk`` flops (98.39%) and all sixteen SRAMs are behind a regional gate;
 the flops count the spare flops, which are clocked like the registers around them. The enable of
-each gate, registered one cycle ahead beside it, keeps 295.9 to 478.8 ps of setup slack at SS at
-1,125 MHz and 144.5 to 250.3 ps of hold slack at FF (release 3.3, run 139). The trunk keeps its
+each gate, registered one cycle ahead beside it, keeps 323.0 to 508.3 ps of setup slack at SS at
+1,125 MHz and 138.9 to 241.2 ps of hold slack at FF (release 3.4, run 166). The trunk keeps its
 arrivals in ps, so at 1,250 MHz these setup slacks are 89 ps smaller (Alcova-DTRIG specification,
 Enable path). The sign-off's clock figures count only the registers of the top, one mode at a time,
-and read 461.1 ps of latency and 186.9 ps of skew (run 138 at 1,125 MHz). That skew takes in the
+and read 453.9 ps of latency and 162.4 ps of skew (run 164 at 1,125 MHz). That skew takes in the
 ring registers, which in shift clock well ahead of the core registers (Alcova-DTRIG specification,
 Trunk plan).
 
@@ -353,31 +357,33 @@ The sign-off times each level on its extracted layout at SS, TT and FF in both m
 derates and the specification's uncertainty. The top's run takes each partition as its Liberty
 model, so the project's own check also times both levels flat, at SS and FF.
 
-.. table:: Worst slack (release 3.3 at 1,125 MHz, runs 136, 138 and 139), ps
+.. table:: Worst slack (release 3.4 at 1,125 MHz, runs 153, 164 and 166), ps
 
    ==================================  ========  ========  ========  =======  =======  =======
    level, mode, analysis               setup SS  setup TT  setup FF  hold SS  hold TT  hold FF
    ==================================  ========  ========  ========  =======  =======  =======
    partition, func, sign-off           123.6     227.0     273.0     25.5     15.8     9.8
    partition, shift, sign-off          4,563.3   4,607.1   4,630.6   25.5     15.8     9.8
-   top, func, sign-off                 92.7      160.4     196.9     26.7     15.5     8.3
-   top, shift, sign-off                4,207.3   4,433.7   4,554.5   26.7     15.5     8.3
-   both levels flat, func, own check   85.2                196.0     25.1              8.3
-   both levels flat, shift, own check  4,212.6             4,558.9   25.1              8.3
+   top, func, sign-off                 123.7     192.8     229.8     23.6     14.0     8.7
+   top, shift, sign-off                4,220.2   4,441.8   4,562.3   23.6     14.0     8.7
+   both levels flat, func, own check   116.4               229.2     23.6              8.8
+   both levels flat, shift, own check  4,224.5             4,567.3   23.6              8.8
    ==================================  ========  ========  ========  =======  =======  =======
 
-No path has negative slack. The partition's worst setup path runs inside the position stage, from an
-operand register of the row sum into the row base (``u_position.operand_dy[1]`` into
-``u_position.base_part[0][10]``), and its worst hold path at FF is a scan hop between two combiner
-entries. The top's worst setup path, in sign-off, runs from a bank pair's register along a scan hop
-into a lockup latch in functional mode (``u_pair4.mk_time[11]`` into ``scan_lockup_4_28``), where
+No path has negative slack. The partition's layout is release 3.3's, and its sign-off gives the same
+figures: its worst setup path runs inside the position stage, from an operand register of the row
+sum into the row base (``u_position.operand_dy[1]`` into ``u_position.base_part[0][10]``), and its
+worst hold path at FF is a scan hop between two combiner entries. The top's worst setup path, in
+sign-off, runs from a partition gate's enable register along a scan hop into a lockup latch in
+functional mode (``u_clock_ctrl.gen_port[0].u_port_gate.enable`` into ``scan_lockup_0_2``), where
 the latch opens on the falling edge; its worst hold path at FF is a scan hop inside the trigger
-output register (``u_trig_out.trig_time[11]`` to ``trig_time[1]``). Neither kind carries data while
-``scan_en`` is 0. Flat across both levels the trigger outputs are the top's tightest setup endpoints
-(``trig_time[2]``, +85.2 ps at 1,125 MHz and +25.3 ps at 1,250 MHz). Their budget counts from the
-mean ``core_clk`` arrival, which over the flops of both levels (405 ps at SS) is about 22 ps earlier
-than over the top's own flops, which the top's sign-off sees. Paths that touch an SRAM are
-estimates, as explained under Memories. The 1,250 MHz figures are under Release 3.3 figures below.
+output register (``u_trig_out.trig_time[41]`` to ``trig_time[12]``), also the worst flat. Neither
+kind carries data while ``scan_en`` is 0. The trigger outputs' budget counts from the mean
+``core_clk`` arrival, which over the flops of both levels is earlier than over the top's own flops,
+which the top's sign-off sees, and so is the ``tbase`` budget, whose hold at the timebase register
+the top's repair guards with a 55 ps hold uncertainty (flat, it is not among the five worst hold
+paths at FF, which read +8.8 to +9.9 ps). Paths that touch an SRAM are estimates, as explained under
+Memories. The 1,250 MHz figures are under Release 3.4 figures below.
 
 The links from the partitions' scan outputs carry nothing in functional mode, so they are
 bounded to 2 ns there, like the links into the partitions' scan inputs (Alcova-DTRIG
@@ -391,31 +397,32 @@ models, one corner a session, from constraints without an input driver. ``make h
 times it against the flat layout (both netlists and the flow's parasitics) on sample ports of every
 interface, with each port at 0 from its clock. The model's output arcs carry no derate, so the chip
 must derate the model by 5% late and early, as the block's own constraints do. With that derate it
-agrees with the layout within 0.9 ps.
+agrees with the layout within 0.9 ps (run 167).
 
-.. table:: Model against layout, largest difference on the sampled ports (release 3.3, run 148, with the 1,250 MHz grade's constraints; figures count from the clock edge, so the 1,125 MHz grade gives the same), ps
+.. table:: Model against layout, largest difference on the sampled ports (release 3.4, run 167, with the 1,250 MHz grade's constraints; figures count from the clock edge, so the 1,125 MHz grade gives the same), ps
 
    ========================  ===========  ========================  ===========  ========================
    interface, check          SS as built  SS with the 5% derate     FF as built  FF with the 5% derate
    ========================  ===========  ========================  ===========  ========================
    PPI setup and hold        0.7          0.7                       0.6          0.6
    ``tbase`` setup and hold  0.0          0.0                       0.0          0.0
-   ``trig_*`` output delay   32.0         0.4                       18.8         0.5
+   ``trig_*`` output delay   31.8         0.5                       18.7         0.5
    ``ring_in*`` setup, hold  0.0          0.0                       0.0          0.0
-   ``ring_out*`` delay       49.3         0.9                       25.5         0.5
+   ``ring_out*`` delay       46.2         0.9                       23.7         0.7
    ========================  ===========  ========================  ===========  ========================
 
 No sampled path starts or ends at an SRAM, so none of these rests on the SRAM's typical model. The
-standalone constraints of the hand-off set were read on the handed-off views of each level, mode and
-corner with no warning or error, and gave the sign-off's port slacks within 0.0 ps in 24 of 24 runs
-at both grades (``make handoff-check``, run 148).
+check of the hand-off set's standalone constraints against the sign-off's port slacks (``make
+handoff-check``) was not run on release 3.4's set; on release 3.3's set it gave the sign-off's port
+slacks within 0.0 ps in 24 of 24 runs at both grades (run 148). Its self-test failed on each of its
+three bad inputs on release 3.4's set (run 167).
 
-Release 3.3 figures
+Release 3.4 figures
 -------------------
 
-Release 3.3's one layout is signed off at each grade with that grade's periods, port budgets and
-workload. The tables hold the figures of its build of record by grade (runs 136, 138, 139, 141 and
-142), with setup, power and IR drop at SS and hold at FF.
+Release 3.4's one layout is signed off at each grade with that grade's periods, port budgets and
+workload. The tables hold the figures of its build of record by grade (runs 153, 156, 164, 165 and
+166), with setup, power and IR drop at SS and hold at FF.
 
 .. list-table:: 1,125 MHz grade (``dtrig_port``, ``dtrig_top``)
    :header-rows: 1
@@ -430,7 +437,7 @@ workload. The tables hold the figures of its build of record by grade (runs 136,
    * - top: setup, hold, power, static IR drop (sign-off), and setup and hold flat across both
        levels (own check)
      - setup and hold 0 ps in both checks, IR drop 1.5%, power none set
-     - setup +92.7 ps, hold +8.3 ps, power 128.7 mW, IR drop 0.97%; flat +85.2 ps, +8.3 ps
+     - setup +123.7 ps, hold +8.7 ps, power 128.6 mW, IR drop 0.97%; flat +116.4 ps, +8.8 ps
 
 .. list-table:: 1,250 MHz grade (``dtrig_port_1250``, ``dtrig_top_1250``)
    :header-rows: 1
@@ -445,45 +452,48 @@ workload. The tables hold the figures of its build of record by grade (runs 136,
    * - top: setup, hold, power with its links at 90% of the full rate, static IR drop (sign-off),
        and setup and hold flat across both levels (own check)
      - setup and hold 0 ps in both checks, IR drop 1.5%, power none set
-     - setup +48.2 ps, hold +8.3 ps, power 136.4 mW with its links at 90% of the full rate, IR drop 1.07%; flat +25.3 ps, +8.3 ps
+     - setup +63.9 ps, hold +8.7 ps, power 136.3 mW with its links at 90% of the full rate, IR drop 1.07%; flat +27.5 ps, +8.8 ps
 
 What was run and what was not
 -----------------------------
 
-.. list-table:: Run on the layouts of release 3.3's build of record
+.. list-table:: Run on the layouts of release 3.4's build of record
    :header-rows: 1
    :widths: 60 40
 
    * - what
      - result
-   * - sign-off of the partition at each grade, all checks, both modes at SS, TT and FF (runs 136,
-       141)
+   * - sign-off of the partition at each grade, all checks, both modes at SS, TT and FF (runs 153,
+       156)
      - SIGNOFF PASS, 27 checks passed at 1,125 MHz and 27 at 1,250 MHz, 7 not applicable
-   * - sign-off of the top at each grade, all checks, both modes at SS, TT and FF (runs 138, 142)
-     - SIGNOFF PASS, 29 checks passed at 1,125 MHz and 29 at 1,250 MHz, 5 not applicable
-   * - the release bars, each configuration in a run of its own after the record (runs 144 to 147)
-     - SIGNOFF PASS at all four: 28, 28, 30 and 30 checks passed, record 16, 16, 18 and 18 of 18
+   * - the top's figures at each grade, with the checks that give them (runs 161, 162)
+     - recorded; SIGNOFF PARTIAL, 9 checks passed in each
+   * - sign-off of the top at each grade with the release bars, all checks, both modes at SS, TT and
+       FF (runs 164, 165)
+     - SIGNOFF PASS, 30 checks passed at 1,125 MHz and 30 at 1,250 MHz, record 18 of 18 in each
    * - within the sign-off runs: the benches on the RTL and on the synthesized and final
        netlists, coverage, mutants, equivalence of the final netlist with the synthesized one and
        with the RTL, crossings, DRC, LVS, power and static IR drop
-     - pass
-   * - own checks on both levels (run 139): flat timing and gate enables at both grades, clock tree,
+     - pass; of the top's mutants, 27 of 50 in run 164 count as caught because a run, in 26 cases the
+       compare run during its ARM sweep, passed its time budget (29 of 50 in run 165, 28 of them in the compare run)
+   * - own checks on both levels (run 166): flat timing and gate enables at both grades, clock tree,
        trunk plan, gated share, SLVT share, worst paths, placed cells and spares
      - pass, and each check fails on its bad input
    * - the ring crossings' unit bench, with one crossing net 300 ps late, across 40 ring resets and
-       40 core resets at the port and at the ring master (run 139)
+       40 core resets at the port and at the ring master (run 166)
      - pass, no access that no request asked for
-   * - the port bench's flush cases with the partition at every ``WC_ENTRIES`` from 2 to 8 (run 139)
+   * - the port bench's flush cases with the partition at every ``WC_ENTRIES`` from 2 to 8 (run 166)
      - pass, 341 of 341 window ends at every size
    * - scan shift simulation of the top's final netlist, all eight chains at once, with the
-       functional clocks running and the PPI, timebase and ring inputs toggling (run 143)
+       functional clocks running and the PPI, timebase and ring inputs toggling (run 163)
      - pass, no wrong cycle
    * - scan shift simulation of the partition's final netlist, its four chains with its three clock
-       pins 50 to 350 ps behind ``scan_clk`` in two orders (run 139)
+       pins 50 to 350 ps behind ``scan_clk`` in two orders (run 166)
      - pass, no wrong cycle
-   * - the hand-off set of both levels (run 148): the standalone constraints of both grades read on
-       the hand-off views, the check's self-test, the top's model against the flat layout
-     - pass: standalone constraints within 0.0 ps of the sign-off in 24 of 24 runs, model within 0.9 ps once derated, self-test failed on each bad input
+   * - the hand-off set of both levels (run 167): its files, the check's self-test on bad constraints,
+       the top's model against the flat layout
+     - made; self-test failed on each bad input; model within 0.9 ps once derated. The check of the
+       standalone constraints against the sign-off (``make handoff-check``) was not run on this set
 
 The following was not run, or was run only in part:
 
@@ -500,7 +510,7 @@ The following was not run, or was run only in part:
 * LVS with device extraction. The kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins, and at the top the partitions and SRAMs were traced to their pins only.
 * DRC of the whole die. The deck ran on 266 of the top's 1,326 windows and 36 of the partition's
-  72 (runs 138 and 136 at 1,125 MHz), and markers in rules that stock blocks also break (16 rules at
+  72 (runs 164 and 153 at 1,125 MHz), and markers in rules that stock blocks also break (16 rules at
   the top, 12 in the partition) were not judged.
 * a crossing search in shift mode, and at the top a search inside the partitions, which the
   partition's run checks. Gray coding and the stability of crossing data are left to the benches.
