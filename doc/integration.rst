@@ -413,8 +413,10 @@ agrees with the layout within 0.9 ps (run 167).
 
 No sampled path starts or ends at an SRAM, so none of these rests on the SRAM's typical model. The
 check of the hand-off set's standalone constraints against the sign-off's port slacks (``make
-handoff-check``) was not run on release 3.4's set; on release 3.3's set it gave the sign-off's port
-slacks within 0.0 ps in 24 of 24 runs at both grades (run 148). Its self-test failed on each of its
+handoff-check``) was stopped on release 3.4's set after 15 of its 24 runs: the partition's 12 at both
+grades and the top's functional mode at 1,125 MHz at SS, TT and FF gave the sign-off's port slacks
+within 0.0 ps (run 169); the top's shift mode and its 1,250 MHz runs were not run. On release 3.3's
+set all 24 passed (run 148). Its self-test failed on each of its
 three bad inputs on release 3.4's set (run 167).
 
 Release 3.4 figures
@@ -493,7 +495,8 @@ What was run and what was not
    * - the hand-off set of both levels (run 167): its files, the check's self-test on bad constraints,
        the top's model against the flat layout
      - made; self-test failed on each bad input; model within 0.9 ps once derated. The check of the
-       standalone constraints against the sign-off (``make handoff-check``) was not run on this set
+       standalone constraints against the sign-off (``make handoff-check``) stopped after 15 of 24 runs,
+       each within 0.0 ps (run 169)
 
 The following was not run, or was run only in part:
 

@@ -209,9 +209,11 @@ Run 163 (``make scan-shift-top``, 17:01 to 17:30 UTC, 2 threads): SCAN SHIFT PAS
 Run 167 (``make -k handoff handoff-selftest handoff-model`` on the build of record, 4 threads,
 18:04 to 19:21 UTC, exit status 0) made the hand-off set of both levels; its check's self-test
 failed on each of its three bad inputs, and the top's Liberty model matched the flat layout within
-0.9 ps once derated by 5% (46.2 ps without the derate, on the ring outputs at SS). The check of the
-standalone constraints against the sign-off's port slacks (``make handoff-check``, 24 runs) was not
-run on this set for want of time.
+0.9 ps once derated by 5% (46.2 ps without the derate, on the ring outputs at SS). Run 169 (``make
+handoff-check`` on the same set, 19:41 to 20:05 UTC) was stopped for want of time after 15 of its 24
+runs: the partition's 12 at both grades and the top's functional mode at 1,125 MHz at SS, TT and FF
+gave the sign-off's port slacks within 0.0 ps; the top's shift mode and its 1,250 MHz runs were not
+run.
 
 Landing checks
 --------------
